@@ -92,8 +92,14 @@ module lpbk_quad
   logic [QUAD_LANES*64-1:0] mem_rdata;
 
   // reset from the top, registered once more
-  always_ff @(posedge core_clk) begin
-    rst <= !rst_n;
+  // The register asserts with the pin, so that no unit of the partition runs
+  // from its power-up state while the reset is still a cycle away.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst <= 1'b1;
+    end else begin
+      rst <= 1'b0;
+    end
   end
 
   // input registers at the partition pins take their reset straight from the

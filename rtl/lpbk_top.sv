@@ -36,19 +36,17 @@ module lpbk_top
   );
 
   // One register stage feeds both the top's units and every partition pin,
-  // so all lanes leave reset in the same cycle. The top's copy asserts
-  // together with the synchronizer, so that no top register runs from its
-  // power-up state while the partitions' reset is still on its way.
+  // so all lanes leave reset in the same cycle. Both copies assert together
+  // with the synchronizer, so that no register runs from its power-up state
+  // while the reset is still on its way.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       core_rst <= 1'b1;
+      quad_rst_n <= 1'b0;
     end else begin
       core_rst <= 1'b0;
+      quad_rst_n <= 1'b1;
     end
-  end
-
-  always_ff @(posedge core_clk) begin
-    quad_rst_n <= core_reset_n;
   end
 
   // partition chains pass through, the top's own four are stitched after placement

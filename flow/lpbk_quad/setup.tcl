@@ -22,7 +22,9 @@ set scan_chains 6
 set scan_port_base 0
 set scan_edge $top_facing_edge
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_exempt {}
+# The reset register asserts with its pin, and no scan flop of the kit has an asynchronous set, so
+# it stays off the chains.
+set scan_exempt {rst$_*}
 set sync_first_stages {}
 set scan_enable_fanout 24
 set scan_enable_cells {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}

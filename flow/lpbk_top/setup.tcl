@@ -25,9 +25,9 @@ set scan_chains 4
 set scan_port_base 24
 set scan_edge top
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-# The top's reset copy asserts asynchronously, and no scan flop of the kit has an asynchronous set, so
+# The top's reset copies assert asynchronously, and no scan flop of the kit has an asynchronous set, so
 # it stays off the chains like the synchronizer stages.
-set scan_exempt {*_reset_sync.stage* *_ready_sync.stage* core_rst$_*}
+set scan_exempt {*_reset_sync.stage* *_ready_sync.stage* core_rst$_* quad_rst_n$_*}
 set sync_first_stages {*_sync.stage\[0\]*}
 set scan_enable_fanout 24
 set scan_enable_cells {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
