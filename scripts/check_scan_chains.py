@@ -5,7 +5,7 @@ import sys
 
 SPREAD_LIMIT = 0.10
 SYNC_FIRST_STAGE = re.compile(r"_sync\.stage\[0\]")
-PASS_THROUGH = ("BUF", "HB", "INV")
+PASS_THROUGH = ("BUF", "HB", "INV", "CKINV")
 
 
 def read_def(path):
