@@ -45,7 +45,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "pipe input buffers added: $added"
 
-repair_design
+# test_mode is a constant in every mode, so buffer_ports and a plain repair leave its net with all
+# its loads across the die. -case_ports buffers it for slew and load like any other net.
+repair_design -case_ports
 detailed_placement
 check_placement
 
