@@ -50,7 +50,7 @@ proc global_route_clean {report} {
 # global route
 # M2 carries most pin access under the M1 rails, so it gets the largest cut.
 set clock_trunk_layers M4-M5
-set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.25}
+set route_adjustments {M2 0.4 M3 0.3 M4 0.1 M5 0.25}
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
