@@ -11,6 +11,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and M5 straps where the top has rows, and the M8 and M9 mesh over the whole die
 # V6 cuts need 0.078 um and V8 cuts 0.114 um of pitch, more than pdngen's default arrays leave.
+# The M5-to-M8 stacks take at most six rows of cuts: a stack as tall as the 1.6 um M8 strap leaves
+# M6 pads 1.5 um tall, over M6's 0.64 um width limit, and V7 cuts at the ends of its M7 pads
+# without enclosure. Six rows give pads of 0.44 um.
+set strap_via_rows 6
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -19,7 +23,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $strap_via_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions join the mesh from their M5 strap pins
@@ -28,7 +32,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # spacing to them. The strip's top rows lie below the halo, so every rail keeps its vias.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -grid_over_pg_pins \
   -halo [list 0 $macro_halo 0 0]
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows $strap_via_rows
 
 # log macros take their M4 stripes up to the M5 straps
 define_pdn_grid -name logs -voltage_domains CORE -macro -cells $log_master -orient {R0 MY MX R180} -halo $macro_halo
