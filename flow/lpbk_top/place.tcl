@@ -45,9 +45,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "pipe input buffers added: $added"
 
-# test_mode is a constant in every mode, so buffer_ports and a plain repair leave its net with all
-# its loads across the die. -case_ports buffers it for slew and load like any other net.
-repair_design -case_ports
+# test_mode is a constant in every mode, and the placement estimate gives a constant net no wire, so
+# repair left it with all its loads across the die. Its case analysis is lifted for the repair, which
+# then buffers it like any other net, and set again to the flow's func value.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement
 
