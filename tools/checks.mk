@@ -34,6 +34,12 @@ $(CHECKS)/%_placed.v: $(BUILD)/%/place.odb scripts/write_netlist.tcl
 
 $(CHECKS)/%_placed.spef: $(CHECKS)/%_placed.v ;
 
+# netlists of the routed levels without their physical-only cells
+$(CHECKS)/%_routed.v: $(BUILD)/%/route.odb scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	DATABASE=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(@:.v=.log) 2>&1
+	test -s $@
+
 # cell models for netlist simulation; the clock gate and the macros take the testbench's models
 CELL_MODELS = $(CHECKS)/cells.v
 
@@ -44,20 +50,27 @@ $(CELL_MODELS): $(LIBERTY)
 # scan shift through every chain, at the shift period
 SCAN_QUAD_NETLIST ?= $(CHECKS)/lpbk_quad_placed.v
 SCAN_TOP_NETLIST ?= $(CHECKS)/lpbk_top_placed.v
-SCAN_MODELS = $(CELL_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/models/lpbk_sram_fault_pkg.sv \
+# The routed netlists hold clock gates of every size and flavor, whose models are written from the LEFs.
+ICG_MODELS = $(CHECKS)/icg_cells.v
+
+$(ICG_MODELS): scripts/icg_models.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/icg_models.py $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) -o $@
+
+SCAN_MODELS = $(CELL_MODELS) $(ICG_MODELS) tb/models/ICGx1_ASAP7_75t_R.sv tb/models/lpbk_sram_fault_pkg.sv \
     tb/models/fakeram_256x64.sv tb/models/fakeram7_256x256.sv
 scan_shift = $(SIM) sim -D SCAN_LEVEL=$1 -D SCAN_CHAINS=$2 -nospecify $(SCAN_MODELS) $3 tests/scan_shift_tb.sv \
     --top scan_shift_tb --seed $(SEED)
 
-check-scan-shift-quad: $(SCAN_QUAD_NETLIST) $(CELL_MODELS)
+check-scan-shift-quad: $(SCAN_QUAD_NETLIST) $(CELL_MODELS) $(ICG_MODELS)
 	$(call scan_shift,lpbk_quad,6,$(SCAN_QUAD_NETLIST)) 2>&1 | tee $(CHECKS)/scan_shift_quad.log
 	grep -q '^SCAN SHIFT PASS' $(CHECKS)/scan_shift_quad.log
 
-check-scan-shift-top: $(SCAN_QUAD_NETLIST) $(SCAN_TOP_NETLIST) $(CELL_MODELS)
+check-scan-shift-top: $(SCAN_QUAD_NETLIST) $(SCAN_TOP_NETLIST) $(CELL_MODELS) $(ICG_MODELS)
 	$(call scan_shift,lpbk_top,28,$(SCAN_QUAD_NETLIST) $(SCAN_TOP_NETLIST)) 2>&1 | tee $(CHECKS)/scan_shift_top.log
 	grep -q '^SCAN SHIFT PASS' $(CHECKS)/scan_shift_top.log
 
-check-scan-shift-bad: $(SCAN_QUAD_NETLIST) $(CELL_MODELS)
+check-scan-shift-bad: $(SCAN_QUAD_NETLIST) $(CELL_MODELS) $(ICG_MODELS)
 	sed -f tests/cases/scan_si_reconnected.sed $(SCAN_QUAD_NETLIST) > $(CHECKS)/scan_broken.v
 	! cmp -s $(SCAN_QUAD_NETLIST) $(CHECKS)/scan_broken.v
 	! $(call scan_shift,lpbk_quad,6,$(CHECKS)/scan_broken.v) > $(CHECKS)/scan_shift_bad.log 2>&1
