@@ -31,6 +31,7 @@ include tools/tools.mk
 include tools/checks.mk
 -include flow/route.mk
 -include flow/top_route.mk
+-include flow/handoff.mk
 
 synth-quad: $(BUILD)/lpbk_quad/synth/lpbk_quad.v
 synth-top: $(BUILD)/lpbk_top/synth/lpbk_top.v
@@ -56,6 +57,10 @@ clean:
 	rm -rf $(BUILD)/lpbk_quad $(BUILD)/lpbk_top $(BUILD)/sim $(BUILD)/sim.inputs
 
 # continuous integration, the test command of the README
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	scripts/ci.sh
+
+# every level rebuilt, signed off and checked by the project's own scripts
+signoff:
+	scripts/signoff.sh

@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common.tcl]
+
+# The top's hand-off views, one corner a session like the partition's, because with several corners
+# loaded the fast view takes the slow clock-to-output. Each corner reads the partition's view of the
+# same corner.
+set corner $::env(VIEW_CORNER)
+foreach lib [corner_libs [dict get {slow SS typical TT fast FF} $corner]] {
+  read_liberty $lib
+}
+read_liberty $::env(VIEW_PARTITION_LIB)
+read_db $::env(VIEW_DB)
+set_wire_values
+
+# The constraints leave out the input drivers for views, which would otherwise count the clock
+# port's driver into every arc. The routed top is timed on its extraction with the tree propagated.
+set ::timing_views 1
+read_spef $::env(VIEW_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $results_dir/${design}_$corner.lib
+report_clock_latency -digits 1 > $results_dir/${design}_$corner.latency.rpt
+report_checks -path_delay max -format end -group_path_count 5 > $results_dir/${design}_$corner.checks.rpt
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
+}
