@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# make signoff: both levels rebuilt from the committed files, the sign-off command on each, the hand-off
+# views, and the project's own checks on the routed levels. One line a step and a closing count; only a
+# SIGNOFF PASS passes a level's step.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+STEP_LOGS=signoff-steps
+source scripts/steps.sh
+CHECKS=build/checks
+
+# the partition first, since the top's sign-off reads the partition's run
+step quad-build make quad-gds quad-route quad-views
+signoff_step quad-signoff PASS signoff/lpbk_quad.toml -j 8
+step top-build make top-gds top-route
+signoff_step top-signoff PASS signoff/lpbk_top.toml -j 8
+step handoff make handoff
+
+# own checks on the routed levels
+routed="SCAN_QUAD_NETLIST=$CHECKS/lpbk_quad_routed.v SCAN_TOP_NETLIST=$CHECKS/lpbk_top_routed.v"
+step flat_timing make check-flat-timing
+step ir_sum make check-ir-sum
+step scan_shift_quad make check-scan-shift-quad $routed
+step scan_shift_top make check-scan-shift-top $routed
+step scan_chains_quad make check-scan-chains-quad SCAN_QUAD_DEF=build/lpbk_quad/final.def
+step scan_chains_top make check-scan-chains-top SCAN_TOP_DEF=build/lpbk_top/final.def
+step reset_x make check-reset-x
+step slvt make check-slvt SLVT_QUAD_NETLIST=$CHECKS/lpbk_quad_routed.v SLVT_TOP_NETLIST=$CHECKS/lpbk_top_routed.v
+step floorplan make check-floorplan
+step memory_paths make check-memory-paths MEMORY_QUAD_DB=build/lpbk_quad/route.odb \
+  MEMORY_QUAD_SPEF=build/lpbk_quad/final.spef MEMORY_TOP_DB=build/lpbk_top/route.odb MEMORY_TOP_SPEF=build/lpbk_top/final.spef
+step record_latency make check-record-latency
+
+steps_summary signoff
