@@ -21,11 +21,15 @@ check-slvt-bad:
 # scan chains of the placed levels
 check-scan-chains: check-scan-chains-quad check-scan-chains-top
 
+# placed DEFs unless the routed ones are named
+SCAN_QUAD_DEF ?= $(BUILD)/lpbk_quad/placed.def
+SCAN_TOP_DEF ?= $(BUILD)/lpbk_top/placed.def
+
 check-scan-chains-quad: $(BUILD)/lpbk_quad/place.odb
-	$(PYTHON) scripts/check_scan_chains.py --def $(BUILD)/lpbk_quad/placed.def --chains 0-5 --edge right
+	$(PYTHON) scripts/check_scan_chains.py --def $(SCAN_QUAD_DEF) --chains 0-5 --edge right
 
 check-scan-chains-top: $(BUILD)/lpbk_top/place.odb
-	$(PYTHON) scripts/check_scan_chains.py --def $(BUILD)/lpbk_top/placed.def --chains 24-27 --through 0-23 --edge top
+	$(PYTHON) scripts/check_scan_chains.py --def $(SCAN_TOP_DEF) --chains 24-27 --through 0-23 --edge top
 
 check-scan-chains-bad:
 	mkdir -p $(CHECKS)
