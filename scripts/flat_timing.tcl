@@ -22,9 +22,13 @@ foreach partition $partitions {
   read_spef -path $partition $::env(QUAD_SPEF)
 }
 
+# A placed design has no clock tree yet, so its clocks stay ideal. A routed one has its trees: the
+# constraints then count the port budgets from the registers' mean clock arrival, as sign-off does, and
+# must know that before they are read.
+if {![info exists ::env(IDEAL_CLOCKS)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
-
-# A placed design has no clock tree yet, so its clocks stay ideal.
 if {![info exists ::env(IDEAL_CLOCKS)]} {
   set_propagated_clock [all_clocks]
 }
