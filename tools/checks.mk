@@ -110,12 +110,13 @@ check-memory-paths-bad: $(MEMORY_QUAD_DB)
 FLAT_MODES = func mbist shift capture
 FLAT_CORNERS = SS FF
 FLAT_DIR ?= $(CHECKS)/flat
-FLAT_QUAD_NETLIST ?= $(BUILD)/signoff/lpbk_quad/layout/final.v
-FLAT_TOP_NETLIST ?= $(BUILD)/signoff/lpbk_top/layout/final.v
-FLAT_QUAD_SPEF_SS ?= $(BUILD)/signoff/lpbk_quad/parasitics/slow.spef
-FLAT_QUAD_SPEF_FF ?= $(BUILD)/signoff/lpbk_quad/parasitics/fast.spef
-FLAT_TOP_SPEF_SS ?= $(BUILD)/signoff/lpbk_top/parasitics/slow.spef
-FLAT_TOP_SPEF_FF ?= $(BUILD)/signoff/lpbk_top/parasitics/fast.spef
+# the routed netlists with the sign-off runs' extraction of each corner
+FLAT_QUAD_NETLIST ?= $(CHECKS)/lpbk_quad_routed.v
+FLAT_TOP_NETLIST ?= $(CHECKS)/lpbk_top_routed.v
+FLAT_QUAD_SPEF_SS ?= $(BUILD)/signoff/lpbk_quad/parasitics/SS.spef
+FLAT_QUAD_SPEF_FF ?= $(BUILD)/signoff/lpbk_quad/parasitics/FF.spef
+FLAT_TOP_SPEF_SS ?= $(BUILD)/signoff/lpbk_top/parasitics/SS.spef
+FLAT_TOP_SPEF_FF ?= $(BUILD)/signoff/lpbk_top/parasitics/FF.spef
 flat_timing = $(FLAT_CLOCKS) MODE=$1 CORNER=$2 QUAD_NETLIST=$(FLAT_QUAD_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
     QUAD_SPEF=$(FLAT_QUAD_SPEF_$2) TOP_SPEF=$(FLAT_TOP_SPEF_$2) $(PNR) scripts/flat_timing.tcl
 
@@ -130,7 +131,7 @@ done; \
 test $$failed = 0
 endef
 
-check-flat-timing:
+check-flat-timing: $(CHECKS)/lpbk_quad_routed.v $(CHECKS)/lpbk_top_routed.v
 	$(run_flat_timing)
 
 # before routing: the placed netlists with parasitics estimated from placement
