@@ -354,9 +354,19 @@ module lpbk_lane_cmp
     end
   end
 
-  a_row_landed: assert property (@(posedge clk) disable iff (rst) (compare && locked) |-> row_ready);
-  a_load_read: assert property (@(posedge clk) disable iff (rst || stop) pointer_loaded |-> read);
-  a_queue_room: assert property (@(posedge clk) disable iff (rst) push |-> (queue_count != 2'd2 || pop));
-  a_read_written: assert property (@(posedge clk) disable iff (rst) read |-> written);
+  // The checks start once a reset has reached this unit: a simulation from a random power-up state
+  // holds random values in every register until then. Synthesis reads none of the checks.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+  a_row_landed: assert property (@(posedge clk) disable iff (!checks_armed || rst) (compare && locked) |-> row_ready);
+  a_load_read: assert property (@(posedge clk) disable iff (!checks_armed || rst || stop) pointer_loaded |-> read);
+  a_queue_room: assert property (@(posedge clk) disable iff (!checks_armed || rst) push |-> (queue_count != 2'd2 || pop));
+  a_read_written: assert property (@(posedge clk) disable iff (!checks_armed || rst) read |-> written);
+`endif
 
 endmodule

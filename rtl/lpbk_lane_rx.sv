@@ -97,6 +97,16 @@ module lpbk_lane_rx
     word_position <= position_now;
   end
 
-  a_set_length: assert property (@(posedge clk) disable iff (rst) in_set |-> set_words < 3'(SKP_MAX_WORDS));
+  // The checks start once a reset has reached this unit: a simulation from a random power-up state
+  // holds random values in every register until then. Synthesis reads none of the checks.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+  a_set_length: assert property (@(posedge clk) disable iff (!checks_armed || rst) in_set |-> set_words < 3'(SKP_MAX_WORDS));
+`endif
 
 endmodule

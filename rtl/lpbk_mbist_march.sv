@@ -258,8 +258,18 @@ module lpbk_mbist_march #(
 
   assign done = state == DONE;
 
+  // The checks start once a reset has reached this unit: a simulation from a random power-up state
+  // holds random values in every register until then. Synthesis reads none of the checks.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
   // checks
-  a_no_issue_when_idle: assert property (@(posedge clk) disable iff (rst) !busy |=> !mem_ce);
-  a_done_after_full_march: assert property (@(posedge clk) disable iff (rst) done |-> tested == '1);
+  a_no_issue_when_idle: assert property (@(posedge clk) disable iff (!checks_armed || rst) !busy |=> !mem_ce);
+  a_done_after_full_march: assert property (@(posedge clk) disable iff (!checks_armed || rst) done |-> tested == '1);
+`endif
 
 endmodule

@@ -156,15 +156,25 @@ module lpbk_quad_merge
   assign rec_data = {2'b00, rec_lane, rec_payload[PAYLOAD_BITS-1:FLAG_AGE_LSB], AGE_BITS'(0), rec_payload[FLAG_AGE_LSB-1:0]};
 
   // checks
+  // The checks start once a reset has reached this unit: a simulation from a random power-up state
+  // holds random values in every register until then. Synthesis reads none of the checks.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
   for (genvar j = 0; j < QUAD_LANES; j++) begin : g_check
-    a_lane_record_eligible: assert property (@(posedge clk) disable iff (rst)
+    a_lane_record_eligible: assert property (@(posedge clk) disable iff (!checks_armed || rst)
       lane_valid[j] |-> int'(lane_age[j*AGE_BITS +: AGE_BITS]) + 1 <= SELECT_AGE_LIMIT);
-    a_lane_fields_clear: assert property (@(posedge clk) disable iff (rst)
+    a_lane_fields_clear: assert property (@(posedge clk) disable iff (!checks_armed || rst)
       lane_valid[j] |-> lane_data[j*REC_BITS+REC_LANE_LSB +: REC_BITS-REC_LANE_LSB] == '0
                         && lane_data[j*REC_BITS+FLAG_AGE_LSB +: AGE_BITS] == '0);
   end
 
-  a_output_age: assert property (@(posedge clk) disable iff (rst)
+  a_output_age: assert property (@(posedge clk) disable iff (!checks_armed || rst)
     rec_valid |-> int'(rec_age) <= OUT_AGE_LIMIT);
+`endif
 
 endmodule

@@ -104,6 +104,16 @@ module lpbk_quad_regs
   end
 
   // checks
-  a_one_response_per_request: assert property (@(posedge clk) disable iff (rst !== 1'b0) rsp_valid === ($past(req_valid, 2) === 1'b1));
+  // The checks start once a reset has reached this unit: a simulation from a random power-up state
+  // holds random values in every register until then. Synthesis reads none of the checks.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+  a_one_response_per_request: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) rsp_valid === ($past(req_valid, 2) === 1'b1));
+`endif
 
 endmodule

@@ -161,7 +161,17 @@ module lpbk_ring_mem (
     read_data <= ram_rdata;
   end
 
-  a_slot_taken_once: assert property (@(posedge clk) disable iff (rst || mbist_active) (read && !phase) |-> $past(!read));
-  a_two_pairs_wait: assert property (@(posedge clk) disable iff (rst || mbist_active) !(held && spare_full && write));
+  // The checks start once a reset has reached this unit: a simulation from a random power-up state
+  // holds random values in every register until then. Synthesis reads none of the checks.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+  a_slot_taken_once: assert property (@(posedge clk) disable iff (!checks_armed || rst || mbist_active) (read && !phase) |-> $past(!read));
+  a_two_pairs_wait: assert property (@(posedge clk) disable iff (!checks_armed || rst || mbist_active) !(held && spare_full && write));
+`endif
 
 endmodule

@@ -85,11 +85,21 @@ module lpbk_sig_table
   assign hit = |match;
   assign hit_row = {hit_block, 3'b010};
 
-  a_address_format: assert property (@(posedge clk) disable iff (rst) write |-> write_address[3:0] == 4'b0100);
+  // The checks start once a reset has reached this unit: a simulation from a random power-up state
+  // holds random values in every register until then. Synthesis reads none of the checks.
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+  a_address_format: assert property (@(posedge clk) disable iff (!checks_armed || rst) write |-> write_address[3:0] == 4'b0100);
 
   if (IMPLIED_BITS > 0) begin : g_implied_check
-    a_address_implied: assert property (@(posedge clk) disable iff (rst)
+    a_address_implied: assert property (@(posedge clk) disable iff (!checks_armed || rst)
       write |-> write_address[4 +: IMPLIED_BITS] == write_entry[IMPLIED_BITS-1:0]);
   end
+`endif
 
 endmodule
