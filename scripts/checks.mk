@@ -54,12 +54,21 @@ check-record-latency-bad:
 IR_QUAD_REPORT ?= $(BUILD)/signoff/lpbk_quad/report.json
 IR_TOP_REPORT ?= $(BUILD)/signoff/lpbk_top/report.json
 
+# The top's drop is read over its own instances: the sign-off run draws each partition's whole current at
+# one point of each of its pin shapes (see signoff/pending, lpbk_top:ir).
+IR_TOP_VOLTAGES ?= $(BUILD)/signoff/lpbk_top/ir
+
 check-ir-sum:
-	$(PYTHON) scripts/check_ir_sum.py --partition $(IR_QUAD_REPORT) --top $(IR_TOP_REPORT)
+	$(PYTHON) scripts/check_ir_sum.py --partition $(IR_QUAD_REPORT) --top $(IR_TOP_REPORT) \
+	    --top-voltages $(IR_TOP_VOLTAGES) --exclude u_quad
 
 check-ir-sum-bad:
 	mkdir -p $(CHECKS)
 	! $(PYTHON) scripts/check_ir_sum.py --partition tests/cases/ir_partition_report.json \
 	    --top tests/cases/ir_top_high_report.json > $(CHECKS)/ir_sum_bad.log 2>&1
 	grep -q '^FAIL static drop' $(CHECKS)/ir_sum_bad.log
+	! $(PYTHON) scripts/check_ir_sum.py --partition tests/cases/ir_partition_report.json \
+	    --top tests/cases/ir_partition_report.json --top-voltages tests/cases/ir_top_voltages_low --exclude u_quad \
+	    > $(CHECKS)/ir_own_bad.log 2>&1
+	grep -q "^FAIL static drop of the top's own instances on VDD: 3.00%" $(CHECKS)/ir_own_bad.log
 	@echo "high static drop refused as expected"
