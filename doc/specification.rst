@@ -651,8 +651,12 @@ Power
 A partition has M1 and M2 rails and vertical M5 straps. The straps are its supply pins
 and cross each ring's M4 supply stripes. The top has the same rails and straps in the
 central region and the channels, and an M8 and M9 mesh over the whole die that reaches
-all M5 straps through stacked vias. Each rail's bumps lie on a 50 um grid, and sign-off
-is given feed points on every M9 strap across each bump pad.
+all M5 straps through stacked vias. Each rail's bumps lie on a 50 um grid with 16 um pads.
+The VDD and VSS grids are offset by 25 um each way and centred on the die, so VDD bumps
+stand at x = 12 + 50i and y = 12.6, 62.6 and 112.6 um, and VSS bumps at x = 37 + 50i and
+y = 37.6 and 87.6 um. Each rail's M9 straps repeat every 10.8 um, so every pad covers at
+least one strap of its rail, and sign-off is given a feed point on every such strap at the
+bump's height.
 
 The static drop limit of 3% a rail is shared between the levels, since their drops add.
 A partition, fed over its M5 strap pins, gets 0.5%, and the top, which carries all the
@@ -836,7 +840,24 @@ RTL freeze
 
 The RTL is frozen from the commit that asserts the top's released reset copy with its
 synchronizer (git ``0b5ac0d``). A later change to ``rtl/`` needs a reason from a sign-off
-report, a review finding or a failing test, which its commit names.
+report, a review finding or a failing test, which its commit names. These changes were made
+after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``421bac1``
+     - The partition's reset register and the top's copy for the partitions assert with
+       their reset and release on ``core_clk``.
+     - top sign-off run 014, gatesim 0 of 20 from random power-up states
+   * - ``0a252a8``
+     - Each unit's assertions start once a reset has reached the unit (simulation only,
+       both synthesized netlists unchanged).
+     - top sign-off run 016, gatesim of the final netlist 10 of 20
 
 Sign-off
 ========

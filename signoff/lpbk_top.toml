@@ -115,3 +115,11 @@ reason = "address, data and direction are held stable while the request is synch
 scheme = "qualified"
 from = ["u_ring.core_response"]
 reason = "the core half holds its answer stable from before it raises the acknowledge until the ring half has seen the acknowledge and taken the answer"
+
+# supply feed points
+# feed points on the M9 straps under each bump pad, written by scripts/bump_sources.py
+[power]
+# VDD: 48 bumps, 78 points
+sources.VDD = [["M9", 5.740, 12.6], ["M9", 16.540, 12.6], ["M9", 59.740, 12.6], ["M9", 70.540, 12.6], ["M9", 113.740, 12.6], ["M9", 156.940, 12.6], ["M9", 167.740, 12.6], ["M9", 210.940, 12.6], ["M9", 254.140, 12.6], ["M9", 264.940, 12.6], ["M9", 308.140, 12.6], ["M9", 318.940, 12.6], ["M9", 362.140, 12.6], ["M9", 405.340, 12.6], ["M9", 416.140, 12.6], ["M9", 459.340, 12.6], ["M9", 470.140, 12.6], ["M9", 513.340, 12.6], ["M9", 556.540, 12.6], ["M9", 567.340, 12.6], ["M9", 610.540, 12.6], ["M9", 653.740, 12.6], ["M9", 664.540, 12.6], ["M9", 707.740, 12.6], ["M9", 718.540, 12.6], ["M9", 761.740, 12.6], ["M9", 5.740, 62.6], ["M9", 16.540, 62.6], ["M9", 59.740, 62.6], ["M9", 70.540, 62.6], ["M9", 113.740, 62.6], ["M9", 156.940, 62.6], ["M9", 167.740, 62.6], ["M9", 210.940, 62.6], ["M9", 254.140, 62.6], ["M9", 264.940, 62.6], ["M9", 308.140, 62.6], ["M9", 318.940, 62.6], ["M9", 362.140, 62.6], ["M9", 405.340, 62.6], ["M9", 416.140, 62.6], ["M9", 459.340, 62.6], ["M9", 470.140, 62.6], ["M9", 513.340, 62.6], ["M9", 556.540, 62.6], ["M9", 567.340, 62.6], ["M9", 610.540, 62.6], ["M9", 653.740, 62.6], ["M9", 664.540, 62.6], ["M9", 707.740, 62.6], ["M9", 718.540, 62.6], ["M9", 761.740, 62.6], ["M9", 5.740, 112.6], ["M9", 16.540, 112.6], ["M9", 59.740, 112.6], ["M9", 70.540, 112.6], ["M9", 113.740, 112.6], ["M9", 156.940, 112.6], ["M9", 167.740, 112.6], ["M9", 210.940, 112.6], ["M9", 254.140, 112.6], ["M9", 264.940, 112.6], ["M9", 308.140, 112.6], ["M9", 318.940, 112.6], ["M9", 362.140, 112.6], ["M9", 405.340, 112.6], ["M9", 416.140, 112.6], ["M9", 459.340, 112.6], ["M9", 470.140, 112.6], ["M9", 513.340, 112.6], ["M9", 556.540, 112.6], ["M9", 567.340, 112.6], ["M9", 610.540, 112.6], ["M9", 653.740, 112.6], ["M9", 664.540, 112.6], ["M9", 707.740, 112.6], ["M9", 718.540, 112.6], ["M9", 761.740, 112.6]]
+# VSS: 30 bumps, 48 points
+sources.VSS = [["M9", 34.940, 37.6], ["M9", 45.740, 37.6], ["M9", 88.940, 37.6], ["M9", 132.140, 37.6], ["M9", 142.940, 37.6], ["M9", 186.140, 37.6], ["M9", 229.340, 37.6], ["M9", 240.140, 37.6], ["M9", 283.340, 37.6], ["M9", 294.140, 37.6], ["M9", 337.340, 37.6], ["M9", 380.540, 37.6], ["M9", 391.340, 37.6], ["M9", 434.540, 37.6], ["M9", 445.340, 37.6], ["M9", 488.540, 37.6], ["M9", 531.740, 37.6], ["M9", 542.540, 37.6], ["M9", 585.740, 37.6], ["M9", 628.940, 37.6], ["M9", 639.740, 37.6], ["M9", 682.940, 37.6], ["M9", 693.740, 37.6], ["M9", 736.940, 37.6], ["M9", 34.940, 87.6], ["M9", 45.740, 87.6], ["M9", 88.940, 87.6], ["M9", 132.140, 87.6], ["M9", 142.940, 87.6], ["M9", 186.140, 87.6], ["M9", 229.340, 87.6], ["M9", 240.140, 87.6], ["M9", 283.340, 87.6], ["M9", 294.140, 87.6], ["M9", 337.340, 87.6], ["M9", 380.540, 87.6], ["M9", 391.340, 87.6], ["M9", 434.540, 87.6], ["M9", 445.340, 87.6], ["M9", 488.540, 87.6], ["M9", 531.740, 87.6], ["M9", 542.540, 87.6], ["M9", 585.740, 87.6], ["M9", 628.940, 87.6], ["M9", 639.740, 87.6], ["M9", 682.940, 87.6], ["M9", 693.740, 87.6], ["M9", 736.940, 87.6]]
