@@ -13,7 +13,8 @@ interface.
 Views
 =====
 
-The Makefile builds the views of each level from a clean checkout.
+``make handoff`` builds the views of each level from a clean checkout and gathers them in
+``build/handoff/lpbk_quad`` and ``build/handoff/lpbk_top``.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +34,13 @@ The Makefile builds the views of each level from a clean checkout.
      - the final Verilog netlist, scan included, with macros and the partition as
        instances
    * - SPEF
-     - extracted parasitics for each corner
+     - the flow's extraction, from the platform's one set of extraction rules (sign-off
+       extracts each corner anew)
    * - SDC
-     - one constraint file for each mode (func, mbist, shift, capture)
+     - one constraint file for each mode (func, mbist, shift, capture), which source the
+       sign-off command's constraint helper
+   * - pin order
+     - one row a pin with its edge, place along the edge, direction, layer and position
 
 Any figure that rests on the SRAM macros' typical-only views is an estimate.
 
@@ -90,7 +95,8 @@ Power and test
 
 The partition's supply pins are its vertical M5 straps. The top's M8 and M9 mesh reaches
 each strap through stacked vias, and the partition's share of the static drop assumes
-that it is fed at those pins. The partition's six scan chains and its ``mbist_run`` and
+that it is fed at those pins. The top's supply pins are its M9 straps, and the bump grid
+that its drop was signed off with is given in Linden-LPBK specification, section Power. The partition's six scan chains and its ``mbist_run`` and
 ``mbist_done`` pins stand on its top-facing edge. The top owns the resets. It
 synchronizes ``core_rst_n``, registers it, and gives it to the partitions through the
 same number of registers, so all sixteen lanes leave reset in the same cycle.
