@@ -24,3 +24,9 @@ run,date,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 012_top_upright_logs,2026-12-22 07:24,lpbk_top,route,shift,0,0,12.1,0,0,26605,77432,on global routes after repair; capture as shift
 013_quad_signoff_pass,2026-12-22 07:40,lpbk_quad,signoff,all,0,0,4.7,0,0,27388,16200,SIGNOFF PASS at commit c6328ee; 27 checks pass; power 35.8 mW
 014_top_signoff,2026-12-22 07:34,lpbk_top,signoff,func,0,0,7.6,0,0,26605,77432,SIGNOFF FAIL on gatesim crossings drc electrical levels; routing lvs slack pass; setup 34.1 ps; test_mode slew 770.7 ps; M6 width and V7 enclosure at M5-M8 via stacks; power 39.8 mW; IR 0.55%
+015_quad_signoff_pass,2026-12-22 16:13,lpbk_quad,route,func,0,0,7.0,0,0,,,rebuilt with rst off the chains; M2 0.4 M4 0.1; extracted setup 27.3 ps SS hold 16.6 SS 7.0 FF
+015_quad_signoff_pass,2026-12-22 16:13,lpbk_quad,signoff,all,0,0,7.3,0,0,27291,16200,SIGNOFF PASS at 9427678; 27 checks; setup 33.7 ps; power 36.1 mW; IR 0.20/0.22%
+016_top_signoff,2026-12-22 16:00,lpbk_top,signoff,all,0,0,9.8,0,0,15763,96978,SIGNOFF FAIL on gatesim crossings ir levels; electrical and drc pass; setup 27.3 ps; IR 3.81% at u_quad3
+017_top_signoff_open,2026-12-22 16:50,lpbk_top,route,func,0,0,10.1,0,0,,,bump-fed grid; M9 pitch 10.8; extracted setup 26.4 ps SS hold 29.2 SS 10.1 FF
+017_top_signoff_open,2026-12-22 16:50,lpbk_top,signoff,all,0,0,8.8,0,0,15763,96978,SIGNOFF OPEN at 3dec0f6; 28 pass; ir open (tool); setup 27.7 ps; power 184 mW; own drop 1.76/2.14%
+017_top_signoff_open,2026-12-22 16:33,both,flat,all,0,0,7.4,,,,,flat timing all modes: setup 27.3 ps SS; hold 20.7 ps SS 7.4 ps FF
