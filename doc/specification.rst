@@ -815,12 +815,12 @@ The project's own scripts hold the design to the targets that sign-off does not 
    * - four-state reset
      - no control output unknown after reset, in a four-state simulation of the RTL
    * - scan shift
-     - a pattern shifted intact through every one of the 28 chains of the placed netlists
-       at the test period
+     - a pattern shifted intact through every one of the 28 chains of the placed or
+       routed netlists at the test period
    * - SLVT share
      - the SLVT limit of section Timing budgets, in each level's netlist
    * - scan chains
-     - the chain counts and lengths of section Scan, in each placed level
+     - the chain counts and lengths of section Scan, in each placed or routed level
    * - floorplan
      - utilization, channel widths, the south strip, keep-outs, pin sides, macro
        orientation and routing layers of the placed levels
@@ -829,7 +829,10 @@ The project's own scripts hold the design to the targets that sign-off does not 
    * - record latency
      - the record bound of section Record pipeline, at every log write of the errors run
    * - IR sum
-     - the static drop limit of section Power, for both levels' drops added together
+     - the static drop limits of section Power: the top's drop over its own instances at
+       most 2.5%, and with the partition's drop at most 3%. The top's drop is read from
+       its sign-off run's voltage files, because that run draws each partition's whole
+       current at one point of each of its pin shapes
    * - flat timing
      - setup and hold across both levels from each level's netlist and parasitics, in all
        modes at SS and FF
