@@ -35,6 +35,8 @@ module lpbk_tb;
   localparam int RING_LATENCY_LIMIT = 16;
   localparam int MBIST_LIMIT = 25000;
   localparam int MBIST_OPERATIONS = 10240;
+  localparam int MBIST_QUAD_CYCLES = 10245;
+  localparam int QUAD_READ_CYCLES = 3;
   localparam int AGE_NOMINAL = 10;
 
   // clocks and resets
@@ -764,6 +766,9 @@ module lpbk_tb;
     if (mbist_done !== 1'b1) fatal("mbist_done did not rise");
     cycles = int'(cycle - started);
     if (cycles < MBIST_OPERATIONS + MBIST_DRAIN_CYCLES) fail($sformatf("mbist_done rose %0d cycles after the start, before the march could end", cycles));
+
+    // sixteen ring results read first
+    if (cycles < MBIST_DRAIN_CYCLES + MBIST_QUAD_CYCLES + LANES * QUAD_READ_CYCLES) fail($sformatf("mbist_done rose %0d cycles after the start, before the ring results could be collected", cycles));
     mbist_done_cycle = cycle;
     mbist_level = MBIST_HIGH;
     mbist_done_flag = 1'b1;
