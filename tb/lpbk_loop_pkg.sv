@@ -21,15 +21,18 @@ package lpbk_loop_pkg;
     int skp_drop;
     int skp_spoil;
     int skp_keep;
+    int skp_end_lost;
     bit skp_end_noise;
     bit in_os;
     bit os_dropping;
     bit os_spoiled;
+    bit os_end_lost;
     int os_target;
     int os_passed;
     int edits_seen [7];
     int skps_dropped;
     int skps_spoiled;
+    int skps_end_lost;
 
     // bit errors
     int error_rate;
@@ -54,8 +57,10 @@ package lpbk_loop_pkg;
       skp_drop = 0;
       skp_spoil = 0;
       skp_keep = 0;
+      skp_end_lost = 0;
       skp_end_noise = 1'b0;
       skps_spoiled = 0;
+      skps_end_lost = 0;
       error_rate = 0;
       error_burst = 0;
       error_after_skp = 1'b0;
@@ -69,6 +74,7 @@ package lpbk_loop_pkg;
       in_os = 1'b0;
       os_dropping = 1'b0;
       os_spoiled = 1'b0;
+      os_end_lost = 1'b0;
       os_target = 3;
       os_passed = 0;
       skp_just_passed = 1'b0;
@@ -123,12 +129,13 @@ package lpbk_loop_pkg;
         flush_pending = 1'b0;
       end
 
-      // ordered sets: drop whole, spoil the first word, or trim and pad the skp words
+      // ordered sets: drop whole, spoil the first or the end word, or trim and pad the skp words
       if (start) in_os = (header == HEADER_OS);
       if (in_os) begin
         if (start) begin
           os_dropping = (skp_drop > 0 && skp_keep == 0);
           os_spoiled = (skp_spoil > 0 && skp_keep == 0 && !os_dropping);
+          os_end_lost = (skp_end_lost > 0 && skp_keep == 0 && !os_dropping && !os_spoiled);
           if (skp_keep > 0) skp_keep--;
           if (os_dropping) begin
             skp_drop--;
@@ -137,6 +144,10 @@ package lpbk_loop_pkg;
           if (os_spoiled) begin
             skp_spoil--;
             skps_spoiled++;
+          end
+          if (os_end_lost) begin
+            skp_end_lost--;
+            skps_end_lost++;
           end
           os_target = 3;
           if (skp_lengths.size() > 0) begin
@@ -156,6 +167,7 @@ package lpbk_loop_pkg;
             noise = random32();
             data[31:8] = noise[31:8];
           end
+          if (os_end_lost) data[7:0] = data[7:0] ^ 8'h10;
           put(data, 1'b0, header, due);
           skp_just_passed = 1'b1;
           return;

@@ -948,6 +948,11 @@ module lpbk_tb;
     set_cfg(6, 1'b1, 1'b0, 8'd3, 16'd256);
     set_cfg(11, 1'b1, 1'b1, 8'd3, 16'd256);
     set_cfg(13, 1'b1, 1'b0, 8'd3, 16'd256);
+
+    // six-word skps, the first without its end word
+    loops[0].skp_lengths = '{6};
+    loops[0].skp_end_lost = 1;
+    loops[0].error_after_skp = 1'b1;
     start_run(1'b1);
     wait_locked(1000);
 
@@ -968,16 +973,18 @@ module lpbk_tb;
       waited += 8;
     end
     if (waited >= 4000) fatal("reference model lanes did not relock after the lost skps");
+    loops[0].error_after_skp = 1'b0;
     wait_cycles(100);
-    if (loops[9].skps_dropped != 1 || loops[4].skps_spoiled != 1) fail("scenario not reached: lanes 4 and 9 lost no skp");
+    if (loops[9].skps_dropped != 1 || loops[4].skps_spoiled != 1 || loops[0].skps_end_lost != 1) fail("scenario not reached: lanes 0, 4 and 9 lost no skp");
     check_states(stressed, "after resync");
     stop_run(1'b1);
     drain();
     check_counters("resync", stressed, high);
     check_whole_log("resync");
+    check_after_endless_skp(0);
     check_static("after resync");
     foreach (model.lanes[g]) begin
-      if (g inside {2, 4, 6, 9, 11, 13}) begin
+      if (g inside {0, 2, 4, 6, 9, 11, 13}) begin
         if (model.lanes[g].resyncs != 1) fail($sformatf("scenario gave lane %0d %0d resyncs in the reference model", g, model.lanes[g].resyncs));
       end else if (model.lanes[g].resyncs != 0) begin
         fail($sformatf("lane %0d resynchronized in the reference model", g));
@@ -985,6 +992,18 @@ module lpbk_tb;
     end
     report_lanes("resync");
     resync_steady();
+  endtask
+
+  // record after a skp without its end word
+  task automatic check_after_endless_skp(input int g);
+    foreach (model.lanes[g].records[n]) begin
+      record_t record = model.lanes[g].records[n];
+      if (record.flags[FLAG_AFTER_SKP]) begin
+        if (!logged.exists({record.lane, record.index})) fail($sformatf("scenario not reached: lane %0d record after a skp without its end word not logged", g));
+        return;
+      end
+    end
+    fail($sformatf("scenario not reached: lane %0d no error after a skp without its end word", g));
   endtask
 
   // an error every 80 words on every lane resynchronizes it 24 times and moves its next match
