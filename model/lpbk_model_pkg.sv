@@ -123,6 +123,8 @@ package lpbk_model_pkg;
     longint lock_index;
     longint skps_seen;
     int entry_hits [SIG_ENTRIES];
+    longint resync_cycle;
+    int quick_hits;
 
     record_t records [$];
     longint record_cycles [$];
@@ -155,6 +157,8 @@ package lpbk_model_pkg;
       errored = 0;
       bits = 0;
       resyncs = 0;
+      resync_cycle = -2;
+      quick_hits = 0;
       records.delete();
       record_cycles.delete();
     endfunction
@@ -292,6 +296,7 @@ package lpbk_model_pkg;
             if (sig_valid[e] && sig_word[e] == data) begin
               expected_index = sig_index[e] + BLOCK_WORDS;
               entry_hits[e]++;
+              if (now == resync_cycle + 1) quick_hits++;
               watchdog = 0;
               state = int'(STATE_CONFIRM);
               confirm_words = 0;
@@ -359,6 +364,7 @@ package lpbk_model_pkg;
       if (watchdog_expired && entry_state == int'(STATE_LOCKED)) resync = 1'b1;
       if (resync) begin
         resyncs++;
+        resync_cycle = now;
         enter_search();
       end else if (watchdog_expired && entry_state == int'(STATE_CONFIRM)) begin
         enter_search();

@@ -1008,7 +1008,8 @@ module lpbk_tb;
 
   // an error every 80 words on every lane resynchronizes it 24 times and moves its next match
   // five signature entries on each time, and a second error 14 to 21 words later often falls
-  // into the confirm words
+  // into the confirm words; on odd lanes the first error is the last word before a signature
+  // block, which is then searched at once
   task automatic resync_steady();
     bit [31:0] count;
     bit [31:0] drop_quad;
@@ -1018,7 +1019,7 @@ module lpbk_tb;
     start_run(1'b0);
     wait_locked(1000);
     for (int g = 0; g < LANES; g++) begin
-      loops[g].data_words = 0;
+      loops[g].data_words = g[0] ? model.frame.index + 1 : 0;
       loops[g].error_gap = 14 + g % 8;
       loops[g].error_period = 80;
     end
@@ -1034,6 +1035,7 @@ module lpbk_tb;
       foreach (model.lanes[g].entry_hits[e]) begin
         if (model.lanes[g].entry_hits[e] == 0) fail($sformatf("scenario not reached: lane %0d never locked through signature entry %0d", g, e));
       end
+      if (g[0] && model.lanes[g].quick_hits == 0) fail($sformatf("scenario not reached: lane %0d never matched the word right after a resync", g));
     end
     check_static("after steady errors");
     report_lanes("steady errors");
