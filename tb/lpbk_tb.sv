@@ -132,6 +132,8 @@ module lpbk_tb;
   longint tx_grace_until = 0;
   longint tx_words_checked = 0;
   bit core_rst_seen = 1'b0;
+  longint run_start_cycle = 0;
+  longint last_record_cycle [LANES];
 
   // expected levels of mbist_done and of the status bits the bench cannot read back otherwise
   typedef enum int {MBIST_FREE, MBIST_LOW, MBIST_HIGH} mbist_level_t;
@@ -187,7 +189,11 @@ module lpbk_tb;
     end
 
     if (tx_state == TX_ARMED && any_valid) begin
-      for (int g = 0; g < LANES; g++) model.cfg[g] = cfg_from_regs(cfg_reg[g], seed_reg[g]);
+      run_start_cycle = cycle;
+      for (int g = 0; g < LANES; g++) begin
+        last_record_cycle[g] = (model.lanes[g].record_cycles.size() > 0) ? model.lanes[g].record_cycles[$] : -1;
+        model.cfg[g] = cfg_from_regs(cfg_reg[g], seed_reg[g]);
+      end
       model.start_run();
       tx_state = TX_RUN;
     end
@@ -1534,6 +1540,36 @@ module lpbk_tb;
       if (model.lanes[g].errored != 0) fail($sformatf("lane %0d errors after restart in the reference model", g));
     end
     report_lanes("restart");
+    restart_errors_in_flight();
+  endtask
+
+  // errored words of the run before return at a run start
+  task automatic restart_errors_in_flight();
+    int lanes [$] = '{1, 6, 8, 14};
+    bit [31:0] count;
+    bit [31:0] drop_quad;
+    bit [31:0] drop_top;
+    bit [31:0] drop_log;
+    foreach (lanes[n]) set_cfg(lanes[n], 1'b1, cfg_reg[lanes[n]][1], 8'd0, 16'd256);
+    start_run(1'b0);
+    wait_locked(1000);
+    foreach (lanes[n]) loops[lanes[n]].error_rate = 100000;
+    wait_cycles(150);
+    stop_run(1'b0);
+    foreach (lanes[n]) loops[lanes[n]].error_rate = 0;
+    start_run(1'b0);
+    foreach (lanes[n]) begin
+      int g = lanes[n];
+      if (last_record_cycle[g] < 0 || run_start_cycle - last_record_cycle[g] > 16) fail($sformatf("scenario not reached: no errored word of lane %0d returned at the run start", g));
+    end
+    wait_locked(1000);
+    wait_cycles(200);
+    stop_run(1'b0);
+    drain();
+    check_counters("errors in flight at restart", lanes, lanes_none);
+    read_log_totals(count, drop_quad, drop_top, drop_log);
+    if (count != 0) fail($sformatf("errors in flight at restart: LOG_COUNT %0d without capture", count));
+    report_lanes("errors in flight at restart");
   endtask
 
   // run control
