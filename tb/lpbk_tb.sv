@@ -1204,15 +1204,25 @@ module lpbk_tb;
     int checked [$] = '{5, 0, 9, 12};
     int disabled [$] = '{5, 10};
     int high [$] = '{5};
+    int waited = 0;
     set_delays(delays_default);
     start_run(1'b1);
     wait_locked(1000);
     wait_cycles(300);
 
+    // a resync on lane 1 before the reset, so that its snapshot holds a count
+    loops[1].error_burst = 24;
+    while (!(model.lanes[1].resyncs == 1 && model.all_locked()) && waited < 2000) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    if (model.lanes[1].resyncs != 1) fail("scenario not reached: lane 1 made no resync before the core reset");
+
     // core reset alone in mid-traffic, with accesses at both edges
     reg_write(ADDR_CONTROL, control_reg | CONTROL_SNAPSHOT);
     core_reset_during_access(2, 1.3);
     check_static("after core reset");
+    for (int g = 0; g < LANES; g++) expect_read(ADDR_LANE + 16'(16 * g + 9), 32'h0, $sformatf("RESYNCS %0d after core reset", g));
     expect_read(ADDR_LANE + 16'(16 * 7), 32'h0100_1001, "LANE_CFG 7 after core reset");
     expect_read(ADDR_LANE + 16'(16 * 9 + 3), 32'h0, "COMPARED_LO 9 after core reset");
 
