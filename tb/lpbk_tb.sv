@@ -1431,6 +1431,7 @@ module lpbk_tb;
   task automatic test_mbist_fault();
     int cycles;
     int macros_some [$] = '{6, 7, 14, 17, 18};
+    int macros_quad0 [$] = '{0, 1, 2, 3, 16};
     lpbk_sram_fault_pkg::fault_instance = "u_quad3.u_lane1.u_ring.u_ram";
     lpbk_sram_fault_pkg::fault_row = 201;
     lpbk_sram_fault_pkg::fault_bit = 40;
@@ -1484,7 +1485,18 @@ module lpbk_tb;
     mbist_run(1'b0, 32'h0, cycles);
     $display("mbist_fault: ring of lane 6 row 77 bit 13, %0d cycles", cycles);
     check_mbist(6, 77, macros_some);
+
+    // A bit stuck at 0 on an even row and an even bit is written 1 only by the
+    // march's inverted elements, because every background writes it 0.
+    lpbk_sram_fault_pkg::fault_instance = "u_quad0.u_lane1.u_ring.u_ram";
+    lpbk_sram_fault_pkg::fault_row = 118;
+    lpbk_sram_fault_pkg::fault_bit = 22;
+    lpbk_sram_fault_pkg::fault_value = 1'b0;
+    mbist_run(1'b0, 32'h0, cycles);
+    $display("mbist_fault: ring of lane 1 row 118 bit 22 stuck at 0, %0d cycles", cycles);
+    check_mbist(1, 118, macros_quad0);
     lpbk_sram_fault_pkg::fault_instance = "";
+    lpbk_sram_fault_pkg::fault_value = 1'b1;
 
     // core reset abandons a memory test and clears the results
     mbist_level = MBIST_FREE;

@@ -14,14 +14,14 @@ module fakeram_256x64 (
     path = $sformatf("%m");
   end
 
-  // a planted fault holds one bit of one row at 1 on every read
+  // a planted fault holds one bit of one row at its stuck value on every read
   function automatic logic [63:0] read_word(logic [7:0] row);
     logic [63:0] stored;
     stored = mem[row];
     if (lpbk_sram_fault_pkg::fault_instance.len() != 0
         && int'(row) == lpbk_sram_fault_pkg::fault_row
         && lpbk_sram_fault_pkg::path_matches(path)) begin
-      stored = stored | (64'(1) << lpbk_sram_fault_pkg::fault_bit);
+      stored[lpbk_sram_fault_pkg::fault_bit] = lpbk_sram_fault_pkg::fault_value;
     end
     return stored;
   endfunction

@@ -4,6 +4,7 @@ package lpbk_sram_fault_pkg;
   string fault_instance = "";
   int fault_row = 0;
   int fault_bit = 0;
+  bit fault_value = 1'b1;
 
   // A netlist names a flattened macro by one escaped identifier, so the
   // backslash and the closing space are dropped before comparing.
