@@ -11,35 +11,45 @@ scan, and is built as four hardened lane-quad partitions (`lpbk_quad`) and a top
 
 ## Status
 
-The design is **not signed off**. The partition `lpbk_quad` gives **SIGNOFF PASS** (run 015, commit
-`9427678`). The top `lpbk_top` gives **SIGNOFF OPEN** (run 017, commit `3dec0f6`): 28 checks pass,
-and only `ir` is open. Sign-off draws each partition's whole current at one point of each of its
-pin shapes, which reads 5.39% on VDD and 5.80% on VSS at the partitions. That row stands in
-`signoff/pending` as a fault of the command's model, and the project's IR sum check stands in for
-it: the top's own instances drop 1.76% and 2.14%, and 2.36% with the partition's 0.22%. Flat timing
-across both levels, the scan shift of all 28 chains and the other own checks pass on the routed
-levels. The RTL is frozen (specification, section RTL freeze).
+The design is **not signed off**. `make signoff` (run 018, commit `6ceddc1`) rebuilt nothing, since
+no stage's inputs had changed since runs 015 and 017, and gave **SIGNOFF PASS** for the partition
+`lpbk_quad` and **SIGNOFF OPEN** for the top `lpbk_top`, where 29 checks pass and only `ir` is
+open. Sign-off draws each partition's whole current at one point of each of its pin shapes, which
+reads 5.39% on VDD and 5.80% on VSS at the partitions. That row stands in `signoff/pending` as a
+fault of the command's model, and the project's IR sum check stands in for it: the top's own
+instances drop 1.76% and 2.14%, and 2.36% with the partition's 0.22%. Flat timing across both
+levels, the scan shift of all 28 chains and the other own checks pass on the routed levels. The
+RTL is frozen (specification, section RTL freeze).
+
+Known limits of the verification: the drc check samples 10 um windows (36 of the partition's 180
+and 203 of the top's 1,014 a run; five draws of the partition and four of the top passed). Three
+mutants survive, two of the partition's draw (6, RX taken during MBIST; 92, the register
+response held during the partition's reset) and one of the top's (93, `pointer_loaded` during
+reset); bench runs aimed at each left every output unchanged cycle by cycle, which shows no
+effect but proves none. The reference model does not cover SKP ordered sets longer than six
+words without an end word. Hold margins at FF are thin (+7.3 ps in the partition, +8.8 ps at the
+top, +7.4 ps flat).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 017, testbench `workload` |
-| MBIST, start to done | at most 25,000 cycles | 10,371 cycles | 017, testbench `mbist` |
+| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 018, testbench `workload` |
+| MBIST, start to done | at most 25,000 cycles | 10,371 cycles | 018, testbench `mbist` |
 | record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | testbench `errors`, `log` |
 | partition size | about 26,000 cells | 27,291 cells at synthesis (`SIG_ENTRIES` = 24) | 015 |
 | top's own size | about 12,000 cells | 15,763 cells at synthesis | 017 |
 | SLVT share | at most 35% of cells | 1.1% at the top, 3.4% over the whole, routed | own check `check-slvt` |
 | partition utilization | 52% | 52.0% at floorplan | 001 |
 | top channels | at most 12 um | 10.75 to 11.26 um | 004, 012 |
-| partition setup and hold, extracted, all modes | no negative slack | +33.7 ps setup (SS), +7.3 ps hold (FF) | 015 |
-| top setup and hold, extracted, all modes | no negative slack | +27.7 ps setup (SS), +8.8 ps hold (FF) | 017 |
-| flat timing across both levels, all modes | no negative slack | +27.3 ps setup (SS), +7.4 ps hold (FF) | 017 |
+| partition setup and hold, extracted, all modes | no negative slack | +33.7 ps setup (SS), +7.3 ps hold (FF) | 015, 018 |
+| top setup and hold, extracted, all modes | no negative slack | +27.7 ps setup (SS), +8.8 ps hold (FF) | 017, 018 |
+| flat timing across both levels, all modes | no negative slack | +27.3 ps setup (SS), +7.4 ps hold (FF) | 017, 018 |
 | memory paths, func and mbist | 40 ps setup slack | 621.4 ps (partition), 106.6 ps (top) | own check `check-memory-paths` |
 | static IR drop | 0.5% partition, 2.5% top, 3% summed | 0.22%; 2.14% (top's instances); 2.36% | 015, 017 |
 | scan chains | six a partition, four at the top, within 10% | 1,557 to 1,558; 1,302 to 1,303 | own checks on the routed DEFs |
 | DRC, LVS | clean | clean at both levels | 015, 017 |
 | power (TT, workload) | none | 36.1 mW a partition, 184 mW in all | 015, 017 |
 
-The own checks ran on the routed levels of run 017. Figures that rest on the SRAM macros'
+The own checks ran on the routed levels in run 018. Figures that rest on the SRAM macros'
 typical-only views (slack at the macro pins, power, IR drop) are estimates.
 
 ## Building
