@@ -58,3 +58,8 @@ min = 512.0
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 25000
+
+# outline at RTL freeze: four partitions, the log region and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 97500.0
