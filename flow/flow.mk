@@ -154,14 +154,20 @@ check-floorplan-top: $(BUILD)/lpbk_top/place.odb
 	$(FLOORPLAN_CHECK) --def $(BUILD)/lpbk_top/placed.def --settings flow/lpbk_top/setup.tcl \
 	    --partition-lef $(PARTITION_LEF)
 
-# The bad case moves one ring off its lane column and must be refused.
+# The bad cases move one ring off its lane column and make the die one row pair taller than the
+# frozen outline, and must be refused.
 check-floorplan-bad: $(BUILD)/lpbk_quad/place.odb
 	mkdir -p $(BUILD)/check
 	sed -f tests/cases/quad_ring_moved.sed $(BUILD)/lpbk_quad/placed.def > $(BUILD)/check/quad_ring_moved.def
 	! $(FLOORPLAN_CHECK) --def $(BUILD)/check/quad_ring_moved.def --settings flow/lpbk_quad/setup.tcl \
 	    > $(BUILD)/check/quad_ring_moved.log 2>&1
 	grep -q 'u_lane2.u_ring.u_ram' $(BUILD)/check/quad_ring_moved.log
-	@echo "bad floorplan refused as expected"
+	sed -f tests/cases/quad_outline_taller.sed $(BUILD)/lpbk_quad/placed.def > $(BUILD)/check/quad_outline_taller.def
+	! $(FLOORPLAN_CHECK) --def $(BUILD)/check/quad_outline_taller.def --settings flow/lpbk_quad/setup.tcl \
+	    > $(BUILD)/check/quad_outline_taller.log 2>&1
+	grep -q '^FAIL die 142.182 x 114.480 um, the frozen outline is 142.182 x 113.940 um' \
+	    $(BUILD)/check/quad_outline_taller.log
+	@echo "bad floorplans refused as expected"
 
 # The second bad case sets the first log macro back 4 um from its region's edge, which widens the
 # channel beside u_quad1 past the specification's 12 um.

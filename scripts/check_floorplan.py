@@ -19,6 +19,8 @@ PIN_EDGE = {"N": "west", "FN": "east", "S": "east", "FS": "west", "W": "south", 
 # a turned fakeram has its M4 pins along a horizontal edge, off the M4 tracks
 UPRIGHT = ("N", "FN", "S", "FS")
 BUFFER_PREFIXES = ("BUF", "INV", "CKINV", "HB")
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
 
 failures = []
 
@@ -175,6 +177,42 @@ def lane_of_pipe_pin(name):
         raise RuntimeError("cannot read the lane of " + name)
     width = {"data": 32, "sync_header": 2}.get(match.group(1), 1)
     return int(match.group(2)) // width
+
+
+def check_outline(design, settings, level):
+    """The built outline against the figures frozen in the level's settings."""
+    margin = float(settings["core_margin"])
+    width = int(settings["core_sites"]) * SITE_WIDTH + 2 * margin
+    height = int(settings["core_rows"]) * ROW_HEIGHT + 2 * margin
+    die = design["die"]
+    if abs(die[2] - die[0] - width) > 0.001 or abs(die[3] - die[1] - height) > 0.001:
+        fail("die %.3f x %.3f um, the frozen outline is %.3f x %.3f um" % (die[2] - die[0], die[3] - die[1], width, height))
+    else:
+        passed("die %.3f x %.3f um as frozen (%d sites, %d rows)" % (width, height, int(settings["core_sites"]),
+                                                                   int(settings["core_rows"])))
+    if level != "lpbk_top":
+        return
+    components = design["components"]
+    moved = []
+    places = {name: (float(x), float(y), None) for name, x, y in
+              re.findall(r"(\S+)\s+\{\s*([-0-9.]+)\s+([-0-9.]+)\s*\}", settings["partition_origins"])}
+    for name, x, y, orientation in re.findall(r"(\S+)\s+\{\s*([-0-9.]+)\s+([-0-9.]+)\s+(\w+)\s*\}",
+                                              settings["log_places"]):
+        places[name] = (float(x), float(y), ORIENTATIONS[orientation])
+    if len(places) != 7:
+        fail("the settings give %d partition and log macro places, expected 7" % len(places))
+    for name, (x, y, orientation) in sorted(places.items()):
+        if name not in components:
+            moved.append("%s missing" % name)
+            continue
+        _, built_x, built_y, built_orientation = components[name]
+        if abs(built_x - x) > 0.001 or abs(built_y - y) > 0.001 or orientation not in (None, built_orientation):
+            moved.append("%s at %.3f %.3f %s, frozen at %.3f %.3f %s" % (name, built_x, built_y, built_orientation,
+                                                                      x, y, orientation or ""))
+    if moved:
+        fail("moved from the frozen outline: %s" % "; ".join(moved))
+    else:
+        passed("partitions and log macros at their frozen places")
 
 
 def check_pipe_order(design, pins, level):
@@ -463,6 +501,7 @@ def main():
     design = read_def(arguments.def_file)
 
     print("%s: %s" % (level, arguments.def_file))
+    check_outline(design, settings, level)
     check_common(design, settings, sizes, level)
     if level == "lpbk_quad":
         check_quad(design, settings, sizes)

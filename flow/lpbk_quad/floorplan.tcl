@@ -42,18 +42,17 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_width [expr {$lanes * $lane_pitch}]
-set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
+initialize_floorplan -site asap7sc7p5t -rows $core_rows -sites $core_sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 align_tracks
 set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%% (target %.0f%%)" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}] [expr {100 * $utilization}]]
 
 # rings, one a lane column, pin edge toward the lane logic
 # Macro origins sit on a multiple of 2.16 um (rows and M4 tracks), so the ring pins land on tracks.

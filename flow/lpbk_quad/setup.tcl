@@ -1,7 +1,11 @@
 set design lpbk_quad
 
 # floorplan
+# The outline was frozen at RTL freeze from 52% utilization (specification, section Floorplan), so
+# the core is given in sites and rows and no later netlist moves it.
 set utilization 0.52
+set core_sites 2593
+set core_rows 414
 set lane_pitch 35.0
 set core_margin 1.08
 set ring_master fakeram_256x64

@@ -3,13 +3,16 @@ set design lpbk_top
 # floorplan
 set partition_master lpbk_quad
 set partitions {u_quad0 R0 u_quad1 R0 u_quad2 MY u_quad3 MY}
-set channel_width 11.0
+# The outline was frozen at RTL freeze (specification, section Floorplan): core in sites and rows,
+# lower-left corners of the partitions and log macros, and the central region's span, in um.
+set core_sites 14315
+set core_rows 460
+set partition_origins {u_quad0 {0.864 6.480} u_quad1 {153.792 6.480} u_quad2 {476.082 6.480} u_quad3 {629.442 6.480}}
+set log_places {u_log.u_mem0.u_ram {307.152 10.800 MY} u_log.u_mem1.u_ram {350.352 10.800 MY} u_log.u_mem2.u_ram {431.568 10.800 R0}}
+set centre_span {306.904 465.014}
 set buffer_strip 5.0
-set north_margin 5.0
 set core_margin 0.54
 set log_master fakeram7_256x256
-set log_gap 10.0
-set log_logic_width 48.0
 set macro_halo 2.0
 set tap_distance 25
 
