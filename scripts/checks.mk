@@ -3,7 +3,8 @@ CHECKS = $(BUILD)/checks
 PYTHON = python3
 
 .PHONY: check-slvt check-slvt-bad check-scan-chains check-scan-chains-quad check-scan-chains-top \
-    check-scan-chains-bad check-record-latency check-record-latency-bad check-ir-sum check-ir-sum-bad
+    check-scan-chains-bad check-record-latency check-record-latency-bad check-ir-sum check-ir-sum-bad \
+    check-hold-margin check-hold-margin-bad
 
 # SLVT share, synthesized netlists until the final ones are named
 SLVT_QUAD_NETLIST ?= $(BUILD)/lpbk_quad/synth/lpbk_quad.v
@@ -54,13 +55,14 @@ check-record-latency-bad:
 IR_QUAD_REPORT ?= $(BUILD)/signoff/lpbk_quad/report.json
 IR_TOP_REPORT ?= $(BUILD)/signoff/lpbk_top/report.json
 
-# The top's drop is read over its own instances: the sign-off run draws each partition's whole current at
-# one point of each of its pin shapes (see signoff/pending, lpbk_top:ir).
+# The top's drop is read over its own instances and at the landings of its stacks on the partitions'
+# strap pins, because the sign-off run draws each partition's whole current at one point of each strap.
 IR_TOP_VOLTAGES ?= $(BUILD)/signoff/lpbk_top/ir
+IR_TOP_DEF ?= $(BUILD)/signoff/lpbk_top/layout/final.def
 
 check-ir-sum:
 	$(PYTHON) scripts/check_ir_sum.py --partition $(IR_QUAD_REPORT) --top $(IR_TOP_REPORT) \
-	    --top-voltages $(IR_TOP_VOLTAGES) --exclude u_quad
+	    --top-voltages $(IR_TOP_VOLTAGES) --exclude u_quad --top-def $(IR_TOP_DEF) --partition-lef $(PARTITION_LEF)
 
 check-ir-sum-bad:
 	mkdir -p $(CHECKS)
@@ -71,4 +73,26 @@ check-ir-sum-bad:
 	    --top tests/cases/ir_partition_report.json --top-voltages tests/cases/ir_top_voltages_low --exclude u_quad \
 	    > $(CHECKS)/ir_own_bad.log 2>&1
 	grep -q "^FAIL static drop of the top's own instances on VDD: 3.00%" $(CHECKS)/ir_own_bad.log
+	! $(PYTHON) scripts/check_ir_sum.py --partition tests/cases/ir_partition_report.json \
+	    --top tests/cases/ir_partition_report.json --top-voltages tests/cases/ir_landing_high --exclude u_quad \
+	    --top-def tests/cases/ir_landing_high/top.def --partition-lef tests/cases/ir_landing_high/partition.lef \
+	    > $(CHECKS)/ir_landing_bad.log 2>&1
+	grep -q "^FAIL static drop of the top's grid at the landings of u_quad0 on VDD: 3.30%" $(CHECKS)/ir_landing_bad.log
 	@echo "high static drop refused as expected"
+
+# Hold margin that each level keeps in its own sign-off for the difference between its own timing and
+# flat timing (specification, section Hold margin).
+HOLD_MARGIN_PS = 5
+HOLD_QUAD_REPORT ?= $(BUILD)/signoff/lpbk_quad/report.json
+HOLD_TOP_REPORT ?= $(BUILD)/signoff/lpbk_top/report.json
+
+check-hold-margin:
+	$(PYTHON) scripts/check_hold_margin.py --report $(HOLD_QUAD_REPORT) --margin-ps $(HOLD_MARGIN_PS)
+	$(PYTHON) scripts/check_hold_margin.py --report $(HOLD_TOP_REPORT) --margin-ps $(HOLD_MARGIN_PS)
+
+check-hold-margin-bad:
+	mkdir -p $(CHECKS)
+	! $(PYTHON) scripts/check_hold_margin.py --report tests/cases/hold_thin_report.json --margin-ps $(HOLD_MARGIN_PS) \
+	    > $(CHECKS)/hold_margin_bad.log 2>&1
+	grep -q "^FAIL hold func     FF +3.1 ps" $(CHECKS)/hold_margin_bad.log
+	@echo "thin hold margin refused as expected"

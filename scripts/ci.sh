@@ -25,5 +25,6 @@ step top-synth make synth-top
 signoff_step top-early "PASS|PARTIAL|OPEN" signoff/lpbk_top.toml --early build/lpbk_top/synth/lpbk_top.v --out build/ci/top-early
 step slvt-share make check-slvt
 step slvt-bad-case make check-slvt-bad
+step own-check-bad-cases make check-ir-sum-bad check-hold-margin-bad check-record-latency-bad
 
 steps_summary ci

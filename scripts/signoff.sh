@@ -20,6 +20,7 @@ step handoff make handoff
 routed="SCAN_QUAD_NETLIST=$CHECKS/lpbk_quad_routed.v SCAN_TOP_NETLIST=$CHECKS/lpbk_top_routed.v"
 step flat_timing make check-flat-timing
 step ir_sum make check-ir-sum
+step hold_margin make check-hold-margin
 step scan_shift_quad make check-scan-shift-quad $routed
 step scan_shift_top make check-scan-shift-top $routed
 step scan_chains_quad make check-scan-chains-quad SCAN_QUAD_DEF=build/lpbk_quad/final.def
