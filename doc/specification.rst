@@ -579,8 +579,8 @@ Each lane stands in a column with its ring. A lane needs (6,000 x 0.20 + 702) / 
 and the MBIST controller need about 770 um2 and form a column of about 7 um along the
 top-facing edge. The outline is therefore about 140 x 112 um (15,680 um2, 51% at the
 planned count). With the 26,681 cells measured at synthesis the formula gives
-(5,336 + 2,809) / 0.52 = 15,660 um2, which the planned outline still holds. The layout
-flow sizes the outline from the netlist's own cell area at the same utilization.
+(5,336 + 2,809) / 0.52 = 15,660 um2, which the planned outline still holds. The frozen outline
+below follows from the netlist at RTL freeze.
 
 A lane's 72 PIPE pins stand on the south edge below its column, on M5 at a pitch of about
 0.46 um. Its ring stands in the column with the pin edge toward the lane's logic and its
@@ -610,31 +610,71 @@ is about 768 x 122 um, an aspect ratio of 6.3 to 1.
 Records and schedule signals of ``u_quad0`` and ``u_quad3`` cross their neighbors on M6
 and M7, about 200 um, with buffers in the channels, and are registered at both ends.
 
-Outlines as built
------------------
+Frozen outline
+--------------
 
-The layout flow sizes each level from its netlist at the utilization above. The frozen RTL
-gives these outlines, which the layout's limits take over.
+The outline was frozen at RTL freeze and is written into each level's floorplan settings as
+fixed figures, so that a later netlist or ECO cannot move it. The partition's core follows
+from 52% utilization of the frozen netlist: 5,313 um2 of cells after the scan swap and
+2,809 um2 of rings need 8,122 / 0.52 = 15,619 um2. Four lane columns of 35 um give a core
+width of 2,593 sites (140.02 um), and the area then needs 111.55 um of height, rounded up to
+414 rows (111.78 um). With a 1.08 um margin all round, the die is 142.18 x 113.94 um.
+
+The top's width is four partitions, four channels of 11 um (inside the 12 um limit), and a
+central region of 3 x 33.25 + 10 + 48 = 157.75 um for the log macros, the gap between the first
+two and their logic, rounded up to 158.11 um. Partitions and macros stand on a grid of 0.432 um,
+which keeps their pins on the top's tracks, and the margins and that grid make up the rest.
+Its height is the partition's, the 5 um south strip and a 5 um north margin.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - Level
+     - Core (sites x rows)
      - Die (um)
      - Area (um2)
-     - Utilization
    * - ``lpbk_quad``
+     - 2,593 x 414
      - 142.18 x 113.94
-     - 16,200
-     - 52% at floorplan, 56% routed
+     - 16,200 (limit 16,300)
    * - ``lpbk_top``
+     - 14,315 x 460
      - 774.09 x 125.28
-     - 96,978
-     - partitions, log macros and cells, 80% of the core
+     - 96,978 (limit 97,500)
 
-The top's channels beside the central region are 11.18 and 11.26 um wide, and those
-between partitions 10.75 and 11.18 um.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Instance
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_quad0``
+     - 0.864, 6.480
+     - R0
+   * - ``u_quad1``
+     - 153.792, 6.480
+     - R0
+   * - ``u_quad2``
+     - 476.082, 6.480
+     - MY
+   * - ``u_quad3``
+     - 629.442, 6.480
+     - MY
+   * - ``u_log.u_mem0.u_ram``
+     - 307.152, 10.800
+     - MY
+   * - ``u_log.u_mem1.u_ram``
+     - 350.352, 10.800
+     - MY
+   * - ``u_log.u_mem2.u_ram``
+     - 431.568, 10.800
+     - R0
+
+The central region spans x = 306.90 to 465.01 um. The channels beside it are 11.18 and
+11.26 um wide, and those between partitions 10.75 and 11.18 um. The floorplan check holds
+the built die and these places to the figures above.
 
 Layers and pins
 ---------------
@@ -654,9 +694,10 @@ central region and the channels, and an M8 and M9 mesh over the whole die that r
 all M5 straps through stacked vias. Each rail's bumps lie on a 50 um grid with 16 um pads.
 The VDD and VSS grids are offset by 25 um each way and centred on the die, so VDD bumps
 stand at x = 12 + 50i and y = 12.6, 62.6 and 112.6 um, and VSS bumps at x = 37 + 50i and
-y = 37.6 and 87.6 um. Each rail's M9 straps repeat every 10.8 um, so every pad covers at
-least one strap of its rail, and sign-off is given a feed point on every such strap at the
-bump's height.
+y = 37.6 and 87.6 um. Each rail's M8 and M9 straps are 1.6 um wide and repeat every 5.4 um,
+so every pad covers two or three straps of its rail, and sign-off is given a feed point on
+every such strap at the bump's height. The top's stacks land on every partition strap pin
+where an M8 strap of its net crosses it, 504 landings a net in each partition.
 
 The static drop limit of 3% a rail is shared between the levels, since their drops add.
 A partition, fed over its M5 strap pins, gets 0.5%, and the top, which carries all the
@@ -664,6 +705,19 @@ macros' current from the bumps, gets 2.5%, so 0.5% + 2.5% = 3.0%. At the typical
 corner's 0.70 V these are 3.5 mV and 17.5 mV. Sign-off takes 4 mW for each 256x64 macro
 and 8 mW for each 256x256, so a partition's rings draw 16 mW and the top carries
 16 x 4 + 3 x 8 = 88 mW of macro power.
+
+The top's share is measured where its stacks land on the partitions' strap pins, which is
+where the partition's own share begins. A partition draws 36 mW, and the four together
+carry four times the top's own current, so the mesh is sized for them. At a strap pitch of
+10.8 um the top's grid dropped 2.6% to 3.4% at the landings (run record "Top grid at the
+partitions' landings"). At 5.4 um it drops at most 1.36% on VDD and 1.83% on VSS there.
+
+Sign-off draws each partition's current at one point of each strap pin, at the partition's
+middle row, and reads the drop there. That point adds the drop of up to 1.5 um of a 0.12 um
+strap carrying about 2 mA, which the partition's own rails do not ask of it. The IR sum check
+therefore reads the landings from sign-off's voltage and current files. The drop at a draw
+point, less the strap's I R from a landing to it, bounds the drop at every landing, because
+current flows along a strap only toward its draw point.
 
 
 Timing budgets
@@ -736,6 +790,16 @@ maximum delays and at its least in the minimum delays. The minimum input delay c
 negative,
 and RX hold is then closed inside the partition. Flat timing across both levels at SS and
 FF checks the result.
+
+Hold margin
+-----------
+
+Inside the top, a partition's clock pin is driven by the top's trunk and its input pins by the
+top's drivers, with slews and OCV paths that the partition's own sign-off does not see. Each
+level therefore keeps at least 5 ps of hold slack in every mode and corner of its own sign-off,
+and flat timing across both levels must show no negative hold slack. The layout flow repairs
+hold at both levels to a margin of 10 ps in its own timing, which sign-off's extraction reads a
+few picoseconds lower. The hold margin check holds both levels' sign-off figures to 5 ps.
 
 Deepest path
 ------------

@@ -119,7 +119,7 @@ reason = "the core half holds its answer stable from before it raises the acknow
 # supply feed points
 # feed points on the M9 straps under each bump pad, written by scripts/bump_sources.py
 [power]
-# VDD: 48 bumps, 78 points
-sources.VDD = [["M9", 5.740, 12.6], ["M9", 16.540, 12.6], ["M9", 59.740, 12.6], ["M9", 70.540, 12.6], ["M9", 113.740, 12.6], ["M9", 156.940, 12.6], ["M9", 167.740, 12.6], ["M9", 210.940, 12.6], ["M9", 254.140, 12.6], ["M9", 264.940, 12.6], ["M9", 308.140, 12.6], ["M9", 318.940, 12.6], ["M9", 362.140, 12.6], ["M9", 405.340, 12.6], ["M9", 416.140, 12.6], ["M9", 459.340, 12.6], ["M9", 470.140, 12.6], ["M9", 513.340, 12.6], ["M9", 556.540, 12.6], ["M9", 567.340, 12.6], ["M9", 610.540, 12.6], ["M9", 653.740, 12.6], ["M9", 664.540, 12.6], ["M9", 707.740, 12.6], ["M9", 718.540, 12.6], ["M9", 761.740, 12.6], ["M9", 5.740, 62.6], ["M9", 16.540, 62.6], ["M9", 59.740, 62.6], ["M9", 70.540, 62.6], ["M9", 113.740, 62.6], ["M9", 156.940, 62.6], ["M9", 167.740, 62.6], ["M9", 210.940, 62.6], ["M9", 254.140, 62.6], ["M9", 264.940, 62.6], ["M9", 308.140, 62.6], ["M9", 318.940, 62.6], ["M9", 362.140, 62.6], ["M9", 405.340, 62.6], ["M9", 416.140, 62.6], ["M9", 459.340, 62.6], ["M9", 470.140, 62.6], ["M9", 513.340, 62.6], ["M9", 556.540, 62.6], ["M9", 567.340, 62.6], ["M9", 610.540, 62.6], ["M9", 653.740, 62.6], ["M9", 664.540, 62.6], ["M9", 707.740, 62.6], ["M9", 718.540, 62.6], ["M9", 761.740, 62.6], ["M9", 5.740, 112.6], ["M9", 16.540, 112.6], ["M9", 59.740, 112.6], ["M9", 70.540, 112.6], ["M9", 113.740, 112.6], ["M9", 156.940, 112.6], ["M9", 167.740, 112.6], ["M9", 210.940, 112.6], ["M9", 254.140, 112.6], ["M9", 264.940, 112.6], ["M9", 308.140, 112.6], ["M9", 318.940, 112.6], ["M9", 362.140, 112.6], ["M9", 405.340, 112.6], ["M9", 416.140, 112.6], ["M9", 459.340, 112.6], ["M9", 470.140, 112.6], ["M9", 513.340, 112.6], ["M9", 556.540, 112.6], ["M9", 567.340, 112.6], ["M9", 610.540, 112.6], ["M9", 653.740, 112.6], ["M9", 664.540, 112.6], ["M9", 707.740, 112.6], ["M9", 718.540, 112.6], ["M9", 761.740, 112.6]]
-# VSS: 30 bumps, 48 points
-sources.VSS = [["M9", 34.940, 37.6], ["M9", 45.740, 37.6], ["M9", 88.940, 37.6], ["M9", 132.140, 37.6], ["M9", 142.940, 37.6], ["M9", 186.140, 37.6], ["M9", 229.340, 37.6], ["M9", 240.140, 37.6], ["M9", 283.340, 37.6], ["M9", 294.140, 37.6], ["M9", 337.340, 37.6], ["M9", 380.540, 37.6], ["M9", 391.340, 37.6], ["M9", 434.540, 37.6], ["M9", 445.340, 37.6], ["M9", 488.540, 37.6], ["M9", 531.740, 37.6], ["M9", 542.540, 37.6], ["M9", 585.740, 37.6], ["M9", 628.940, 37.6], ["M9", 639.740, 37.6], ["M9", 682.940, 37.6], ["M9", 693.740, 37.6], ["M9", 736.940, 37.6], ["M9", 34.940, 87.6], ["M9", 45.740, 87.6], ["M9", 88.940, 87.6], ["M9", 132.140, 87.6], ["M9", 142.940, 87.6], ["M9", 186.140, 87.6], ["M9", 229.340, 87.6], ["M9", 240.140, 87.6], ["M9", 283.340, 87.6], ["M9", 294.140, 87.6], ["M9", 337.340, 87.6], ["M9", 380.540, 87.6], ["M9", 391.340, 87.6], ["M9", 434.540, 87.6], ["M9", 445.340, 87.6], ["M9", 488.540, 87.6], ["M9", 531.740, 87.6], ["M9", 542.540, 87.6], ["M9", 585.740, 87.6], ["M9", 628.940, 87.6], ["M9", 639.740, 87.6], ["M9", 682.940, 87.6], ["M9", 693.740, 87.6], ["M9", 736.940, 87.6]]
+# VDD: 48 bumps, 156 points
+sources.VDD = [["M9", 5.240, 12.6], ["M9", 10.640, 12.6], ["M9", 16.040, 12.6], ["M9", 53.840, 12.6], ["M9", 59.240, 12.6], ["M9", 64.640, 12.6], ["M9", 70.040, 12.6], ["M9", 107.840, 12.6], ["M9", 113.240, 12.6], ["M9", 118.640, 12.6], ["M9", 156.440, 12.6], ["M9", 161.840, 12.6], ["M9", 167.240, 12.6], ["M9", 205.040, 12.6], ["M9", 210.440, 12.6], ["M9", 215.840, 12.6], ["M9", 253.640, 12.6], ["M9", 259.040, 12.6], ["M9", 264.440, 12.6], ["M9", 269.840, 12.6], ["M9", 307.640, 12.6], ["M9", 313.040, 12.6], ["M9", 318.440, 12.6], ["M9", 356.240, 12.6], ["M9", 361.640, 12.6], ["M9", 367.040, 12.6], ["M9", 404.840, 12.6], ["M9", 410.240, 12.6], ["M9", 415.640, 12.6], ["M9", 453.440, 12.6], ["M9", 458.840, 12.6], ["M9", 464.240, 12.6], ["M9", 469.640, 12.6], ["M9", 507.440, 12.6], ["M9", 512.840, 12.6], ["M9", 518.240, 12.6], ["M9", 556.040, 12.6], ["M9", 561.440, 12.6], ["M9", 566.840, 12.6], ["M9", 604.640, 12.6], ["M9", 610.040, 12.6], ["M9", 615.440, 12.6], ["M9", 653.240, 12.6], ["M9", 658.640, 12.6], ["M9", 664.040, 12.6], ["M9", 669.440, 12.6], ["M9", 707.240, 12.6], ["M9", 712.640, 12.6], ["M9", 718.040, 12.6], ["M9", 755.840, 12.6], ["M9", 761.240, 12.6], ["M9", 766.640, 12.6], ["M9", 5.240, 62.6], ["M9", 10.640, 62.6], ["M9", 16.040, 62.6], ["M9", 53.840, 62.6], ["M9", 59.240, 62.6], ["M9", 64.640, 62.6], ["M9", 70.040, 62.6], ["M9", 107.840, 62.6], ["M9", 113.240, 62.6], ["M9", 118.640, 62.6], ["M9", 156.440, 62.6], ["M9", 161.840, 62.6], ["M9", 167.240, 62.6], ["M9", 205.040, 62.6], ["M9", 210.440, 62.6], ["M9", 215.840, 62.6], ["M9", 253.640, 62.6], ["M9", 259.040, 62.6], ["M9", 264.440, 62.6], ["M9", 269.840, 62.6], ["M9", 307.640, 62.6], ["M9", 313.040, 62.6], ["M9", 318.440, 62.6], ["M9", 356.240, 62.6], ["M9", 361.640, 62.6], ["M9", 367.040, 62.6], ["M9", 404.840, 62.6], ["M9", 410.240, 62.6], ["M9", 415.640, 62.6], ["M9", 453.440, 62.6], ["M9", 458.840, 62.6], ["M9", 464.240, 62.6], ["M9", 469.640, 62.6], ["M9", 507.440, 62.6], ["M9", 512.840, 62.6], ["M9", 518.240, 62.6], ["M9", 556.040, 62.6], ["M9", 561.440, 62.6], ["M9", 566.840, 62.6], ["M9", 604.640, 62.6], ["M9", 610.040, 62.6], ["M9", 615.440, 62.6], ["M9", 653.240, 62.6], ["M9", 658.640, 62.6], ["M9", 664.040, 62.6], ["M9", 669.440, 62.6], ["M9", 707.240, 62.6], ["M9", 712.640, 62.6], ["M9", 718.040, 62.6], ["M9", 755.840, 62.6], ["M9", 761.240, 62.6], ["M9", 766.640, 62.6], ["M9", 5.240, 112.6], ["M9", 10.640, 112.6], ["M9", 16.040, 112.6], ["M9", 53.840, 112.6], ["M9", 59.240, 112.6], ["M9", 64.640, 112.6], ["M9", 70.040, 112.6], ["M9", 107.840, 112.6], ["M9", 113.240, 112.6], ["M9", 118.640, 112.6], ["M9", 156.440, 112.6], ["M9", 161.840, 112.6], ["M9", 167.240, 112.6], ["M9", 205.040, 112.6], ["M9", 210.440, 112.6], ["M9", 215.840, 112.6], ["M9", 253.640, 112.6], ["M9", 259.040, 112.6], ["M9", 264.440, 112.6], ["M9", 269.840, 112.6], ["M9", 307.640, 112.6], ["M9", 313.040, 112.6], ["M9", 318.440, 112.6], ["M9", 356.240, 112.6], ["M9", 361.640, 112.6], ["M9", 367.040, 112.6], ["M9", 404.840, 112.6], ["M9", 410.240, 112.6], ["M9", 415.640, 112.6], ["M9", 453.440, 112.6], ["M9", 458.840, 112.6], ["M9", 464.240, 112.6], ["M9", 469.640, 112.6], ["M9", 507.440, 112.6], ["M9", 512.840, 112.6], ["M9", 518.240, 112.6], ["M9", 556.040, 112.6], ["M9", 561.440, 112.6], ["M9", 566.840, 112.6], ["M9", 604.640, 112.6], ["M9", 610.040, 112.6], ["M9", 615.440, 112.6], ["M9", 653.240, 112.6], ["M9", 658.640, 112.6], ["M9", 664.040, 112.6], ["M9", 669.440, 112.6], ["M9", 707.240, 112.6], ["M9", 712.640, 112.6], ["M9", 718.040, 112.6], ["M9", 755.840, 112.6], ["M9", 761.240, 112.6], ["M9", 766.640, 112.6]]
+# VSS: 30 bumps, 98 points
+sources.VSS = [["M9", 29.540, 37.6], ["M9", 34.940, 37.6], ["M9", 40.340, 37.6], ["M9", 45.740, 37.6], ["M9", 83.540, 37.6], ["M9", 88.940, 37.6], ["M9", 94.340, 37.6], ["M9", 132.140, 37.6], ["M9", 137.540, 37.6], ["M9", 142.940, 37.6], ["M9", 180.740, 37.6], ["M9", 186.140, 37.6], ["M9", 191.540, 37.6], ["M9", 229.340, 37.6], ["M9", 234.740, 37.6], ["M9", 240.140, 37.6], ["M9", 245.540, 37.6], ["M9", 283.340, 37.6], ["M9", 288.740, 37.6], ["M9", 294.140, 37.6], ["M9", 331.940, 37.6], ["M9", 337.340, 37.6], ["M9", 342.740, 37.6], ["M9", 380.540, 37.6], ["M9", 385.940, 37.6], ["M9", 391.340, 37.6], ["M9", 429.140, 37.6], ["M9", 434.540, 37.6], ["M9", 439.940, 37.6], ["M9", 445.340, 37.6], ["M9", 483.140, 37.6], ["M9", 488.540, 37.6], ["M9", 493.940, 37.6], ["M9", 531.740, 37.6], ["M9", 537.140, 37.6], ["M9", 542.540, 37.6], ["M9", 580.340, 37.6], ["M9", 585.740, 37.6], ["M9", 591.140, 37.6], ["M9", 628.940, 37.6], ["M9", 634.340, 37.6], ["M9", 639.740, 37.6], ["M9", 645.140, 37.6], ["M9", 682.940, 37.6], ["M9", 688.340, 37.6], ["M9", 693.740, 37.6], ["M9", 731.540, 37.6], ["M9", 736.940, 37.6], ["M9", 742.340, 37.6], ["M9", 29.540, 87.6], ["M9", 34.940, 87.6], ["M9", 40.340, 87.6], ["M9", 45.740, 87.6], ["M9", 83.540, 87.6], ["M9", 88.940, 87.6], ["M9", 94.340, 87.6], ["M9", 132.140, 87.6], ["M9", 137.540, 87.6], ["M9", 142.940, 87.6], ["M9", 180.740, 87.6], ["M9", 186.140, 87.6], ["M9", 191.540, 87.6], ["M9", 229.340, 87.6], ["M9", 234.740, 87.6], ["M9", 240.140, 87.6], ["M9", 245.540, 87.6], ["M9", 283.340, 87.6], ["M9", 288.740, 87.6], ["M9", 294.140, 87.6], ["M9", 331.940, 87.6], ["M9", 337.340, 87.6], ["M9", 342.740, 87.6], ["M9", 380.540, 87.6], ["M9", 385.940, 87.6], ["M9", 391.340, 87.6], ["M9", 429.140, 87.6], ["M9", 434.540, 87.6], ["M9", 439.940, 87.6], ["M9", 445.340, 87.6], ["M9", 483.140, 87.6], ["M9", 488.540, 87.6], ["M9", 493.940, 87.6], ["M9", 531.740, 87.6], ["M9", 537.140, 87.6], ["M9", 542.540, 87.6], ["M9", 580.340, 87.6], ["M9", 585.740, 87.6], ["M9", 591.140, 87.6], ["M9", 628.940, 87.6], ["M9", 634.340, 87.6], ["M9", 639.740, 87.6], ["M9", 645.140, 87.6], ["M9", 682.940, 87.6], ["M9", 688.340, 87.6], ["M9", 693.740, 87.6], ["M9", 731.540, 87.6], ["M9", 736.940, 87.6], ["M9", 742.340, 87.6]]
