@@ -118,6 +118,7 @@ def landing_drops(folder, boxes, strap_width, supply):
             raise ValueError("%s.voltage.csv lacks partitions %s" % (net, sorted(set(boxes) - set(worst))))
         links = defaultdict(list)
         landings = set()
+        stacks = []
         with open(os.path.join(folder, "%s.current.csv" % net)) as handle:
             reader = csv.reader(handle)
             if next(reader)[:7] != ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer",
@@ -130,10 +131,12 @@ def landing_drops(folder, boxes, strap_width, supply):
                 node1 = (float(row[4]), float(row[5]))
                 if row[3] == "M6":
                     landings.add(node0)
+                    stacks.append((float(row[6]), node0))
                 elif node0[0] == node1[0]:
-                    drop = float(row[6]) * ohms * abs(node1[1] - node0[1]) / strap_width
-                    links[node0].append((node1, drop))
-                    links[node1].append((node0, drop))
+                    current = float(row[6])
+                    drop = current * ohms * abs(node1[1] - node0[1]) / strap_width
+                    links[node0].append((node1, drop, current))
+                    links[node1].append((node0, drop, current))
         for name, box in sorted(boxes.items()):
             straps = defaultdict(list)
             for node in links:
@@ -142,13 +145,15 @@ def landing_drops(folder, boxes, strap_width, supply):
             if not straps:
                 raise ValueError("no strap of %s on %s in the current file" % (name, net))
             bounds = []
+            drawn = []
             nearest = []
             for x, nodes in sorted(straps.items()):
                 nodes.sort(key=lambda node: node[1])
-                draws = [node for node in nodes if node not in landings and sum(d for _, d in links[node]) > 0]
+                draws = [node for node in nodes if node not in landings and sum(d for _, d, _ in links[node]) > 0]
                 if len(draws) != 1:
                     raise ValueError("%s strap at x %.3f on %s has %d draw nodes" % (name, x, net, len(draws)))
                 draw = draws[0]
+                drawn.append(sum(current for _, _, current in links[draw]))
                 index = nodes.index(draw)
                 first = []
                 for step in (-1, 1):
@@ -156,7 +161,7 @@ def landing_drops(folder, boxes, strap_width, supply):
                     position = index
                     while 0 <= position + step < len(nodes):
                         nearer, farther = nodes[position], nodes[position + step]
-                        total += next(d for other, d in links[nearer] if other == farther)
+                        total += next(d for other, d, _ in links[nearer] if other == farther)
                         if farther in landings:
                             bounds.append((total, farther))
                             if len(first) < (1 if step < 0 else 2):
@@ -173,6 +178,9 @@ def landing_drops(folder, boxes, strap_width, supply):
                 "strap_low": min(nearest),
                 "strap_high": max(nearest),
                 "landings": len(bounds),
+                "pin_ma": 1000 * max(drawn),
+                "stack_ma": 1000 * max(current for current, node in stacks
+                                       if box[0] <= node[0] <= box[2] and box[1] <= node[1] <= box[3]),
                 "at": least[1],
             }
     return results
@@ -216,6 +224,8 @@ def main():
                       1000 * figures["landing_low"], 1000 * figures["landing_high"], 1000 * figures["strap_low"],
                       1000 * figures["strap_high"], figures["landings"], 1000 * figures["landing_high"], percent,
                       *figures["at"]))
+            print("%-6s %s: at most %.2f mA drawn at one strap pin, %.2f mA through one stack (current density is not "
+                  "judged: the kit's technology LEF states no limit)" % (net, name, figures["pin_ma"], figures["stack_ma"]))
             if percent > TOP_LIMIT_PCT:
                 failed = True
                 print("FAIL static drop of the top's grid at the landings of %s on %s: %.2f%%, above %.1f%%" % (
