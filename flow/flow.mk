@@ -14,6 +14,7 @@ PARTITION_FAST_LIB = $(QUAD_VIEWS)/lpbk_quad_fast.lib
 TIMING_MODES = func mbist
 QUAD_PICTURE_WIDTH = 600
 TOP_PICTURE_WIDTH = 1400
+README_PICTURE_WIDTH = 900
 
 .PHONY: quad-floorplan quad-pdn quad-place quad-early-def quad-views quad-views-placed quad-place-timing top-floorplan top-pdn \
     top-place top-place-timing pictures check-floorplan check-floorplan-quad check-floorplan-top check-floorplan-bad \
@@ -29,7 +30,7 @@ top-floorplan: $(BUILD)/lpbk_top/floorplan.odb
 top-pdn: $(BUILD)/lpbk_top/pdn.odb
 top-place: $(BUILD)/lpbk_top/place.odb
 top-place-timing: $(TIMING_MODES:%=$(BUILD)/lpbk_top/place.%.timing.rpt)
-pictures: doc/images/lpbk_quad_placed.png doc/images/lpbk_top_placed.png
+pictures: doc/images/lpbk_quad_placed.png doc/images/lpbk_top_placed.png doc/images/lpbk_top_routed.png
 
 # One session a stage. The database is removed first and must exist afterwards, because it is the
 # last thing a stage script writes.
@@ -141,6 +142,14 @@ doc/images/lpbk_top_placed.png: $(BUILD)/lpbk_top/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/lpbk_top/placed.def PICTURE_PNG=$@ PICTURE_WIDTH=$$(( 3 * $(TOP_PICTURE_WIDTH) )) \
 	    BLOCK_LEFS=$(PARTITION_LEF) openroad -exit flow/picture.tcl > $(BUILD)/lpbk_top/picture.log 2>&1
 	convert $@ -resize $(TOP_PICTURE_WIDTH)x -colorspace Gray -colors 8 -depth 4 $@
+
+# the routed top for the README with its M7 wires, small enough that only partitions, log macros,
+# channels and the crossings read
+doc/images/lpbk_top_routed.png: $(BUILD)/lpbk_top/route.odb flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/lpbk_top/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$$(( 3 * $(README_PICTURE_WIDTH) )) \
+	    BLOCK_LEFS=$(PARTITION_LEF) PICTURE_ROUTES=M7 openroad -exit flow/picture.tcl > $(BUILD)/lpbk_top/picture_routed.log 2>&1
+	convert $@ -resize $(README_PICTURE_WIDTH)x $@
 
 # floorplan and scan targets on the placed levels
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py

@@ -19,4 +19,14 @@ set options {}
 foreach {control value} {Nets/* false Layers/* false Instances/* true Instances/Physical/* false Misc/Instances/Pins false Misc/Instances/Blockages false Misc/Instances/Names false} {
   lappend options -display_option [list $control $value]
 }
+# wires of the named layers over the cells, supplies left out
+if {[info exists ::env(PICTURE_ROUTES)]} {
+  lappend options -display_option [list Nets/* true]
+  foreach control {Nets/Power Nets/Ground} {
+    lappend options -display_option [list $control false]
+  }
+  foreach layer [split $::env(PICTURE_ROUTES) ,] {
+    lappend options -display_option [list Layers/$layer true]
+  }
+}
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
