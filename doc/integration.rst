@@ -1,102 +1,330 @@
-===============================
+=============================
 Linden-LPBK integration notes
-===============================
+=============================
 
-Linden-LPBK is handed to chip integration as one top level, ``lpbk_top``, that contains
-four instances of one hardened partition, ``lpbk_quad``. The top is placed as a strip
-between the PHY's lane quads and the host subsystem, with the PIPE ports on its south
-edge and the host's ports on its north edge. Its size, floorplan and budgets are derived
-in Linden-LPBK specification, and its ports and registers are given in Linden-LPBK
-interface.
+Linden-LPBK is handed to chip integration as one hardened block, ``lpbk_top``. It contains
+four copies of the lane-quad partition ``lpbk_quad`` and the three error-log macros, and is
+placed as a strip between the PHY's lane quads on the south and the host subsystem on the
+north. Its behaviour, ports and registers are given in Linden-LPBK specification and
+Linden-LPBK interface. Every figure below comes from run 018 (commit ``6ceddc1``), which
+signed off the layouts of runs 015 and 017 unchanged. Power, current and IR figures rest on
+the SRAM macros' typical-only views and are estimates.
 
 
-Views
+Outline and placement
+=====================
+
+==========  =================  =========  =================  ============  ===========
+Level       Die (um)           Area um2   Core (um)          Core origin   Utilization
+==========  =================  =========  =================  ============  ===========
+lpbk_quad   142.182 x 113.940  16,200     140.022 x 111.780  (1.08, 1.08)  56.1%
+lpbk_top    774.090 x 125.280  96,978     773.010 x 124.200  (0.54, 0.54)  80.6%
+==========  =================  =========  =================  ============  ===========
+
+======================  ================  =================  ===========
+Instance                Master            Origin (um)        Orientation
+======================  ================  =================  ===========
+``u_quad0``             lpbk_quad         (0.864, 6.480)     R0
+``u_quad1``             lpbk_quad         (153.792, 6.480)   R0
+``u_log.u_mem0.u_ram``  fakeram7_256x256  (307.152, 10.800)  MY
+``u_log.u_mem1.u_ram``  fakeram7_256x256  (350.352, 10.800)  MY
+``u_log.u_mem2.u_ram``  fakeram7_256x256  (431.568, 10.800)  R0
+``u_quad2``             lpbk_quad         (476.082, 6.480)   MY
+``u_quad3``             lpbk_quad         (629.442, 6.480)   MY
+======================  ================  =================  ===========
+
+Origins are the lower-left corners of the placed outlines, as the routed DEF gives them (MY
+is written FN there). Inside the partition the ring of lane N (``u_laneN.u_ring.u_ram``,
+fakeram_256x64) stands in MY at (1.080 + 34.992N, 15.120) um. Each partition's top-facing
+edge points at the central region, where the log macros face the logic between them. The
+partitions stand above a 5 um strip along the south edge that holds the top's PIPE port
+buffers. The channels between the partitions and beside the central region are 10.75 to
+11.26 um wide and hold top buffers only. The top crosses the partitions on M6 and M7.
+
+
+Pins
+====
+
+The pin order file lists each signal pin with its edge, index, direction, layer and
+position, read from the routed DEF in the level's own coordinates.
+
+=========  =====  =====  ======  =======  ====================  =========================
+Level      Edge   Layer  Inputs  Outputs  Extent (um)           Pitch (um)
+=========  =====  =====  ======  =======  ====================  =========================
+lpbk_quad  south  M5     144     144      x 3.228 to 138.924    0.432 within a lane
+lpbk_quad  east   M4     294     133      y 0.732 to 113.148    0.096 least, 0.264 mean
+lpbk_top   south  M5     577     576      x 4.092 to 768.396    0.432 within a lane
+lpbk_top   north  M5     42      37       x 308.988 to 462.972  0.096 least
+=========  =====  =====  ======  =======  ====================  =========================
+
+A lane's 72 PIPE pins form one group centred on its 35 um column, TX and RX bits of one
+index side by side (``pipe_tx_data[0]``, ``pipe_rx_data[0]``, ``pipe_tx_data[1]``) and then
+``data_valid``, ``start_block`` and the sync header. Local lane 0 is at the west edge in R0.
+The mirrored copies reverse each group and the lane order, so the die's south edge carries
+global lanes 0 to 15 from west to east, each top PIPE port straight below its partition pin.
+
+``core_clk`` enters the top on the south edge at x = 385.980 um on M5, in the middle of the
+central region, and the partition on its east edge at y = 56.988 um on M4 (the west edge in
+the MY copies). The north edge carries the scan ports of quads 0 and 1 and of the top at
+x = 308.988 to 311.580 um, the test controls, MBIST pins, resets and register ring at
+403.356 to 429.660 um, and the scan ports of quads 2 and 3 at 460.764 to 462.972 um.
+
+
+Clock
 =====
 
-``make handoff`` builds the views of each level from a clean checkout and gathers them in
-``build/handoff/lpbk_quad`` and ``build/handoff/lpbk_top``.
+``core_clk`` drives the top's own tree and a buffered trunk to each partition's clock pin.
+The trunk reaches each pin earlier than the mean arrival at the top's registers by the
+partition's insertion delay, so registers on both sides of a crossing are clocked together.
+The insertion delay is the mean of the minimum and maximum clock tree path of the
+partition's timing view at the slew on its pin. The layout flow pads early pins with buffers
+at SS and FF and reports the remaining skew, positive where the partition is clocked later.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
+======  ==============  ==============  =========  ==============  ==============  =============
+Corner  Partition tree  Insertion       Registers  Partition pins  Lead            Skew
+======  ==============  ==============  =========  ==============  ==============  =============
+SS      197.6 to 256.4  231.7 to 231.9  403.1      152.5 to 178.1  225.0 to 250.6  -18.9 to +6.9
+TT      148.8 to 193.0  175             299.3      not reported    not reported    not reported
+FF      121.3 to 160.1  143.9           240.7      103.1 to 112.5  128.2 to 137.6  +6.3 to +15.7
+======  ==============  ==============  =========  ==============  ==============  =============
 
-   * - View
-     - Contents
-   * - GDS
-     - the routed layout, with the partition merged into the top
-   * - LEF
-     - outline, pins and obstructions, M1 to M5 for the partition and M1 to M7 for the
-       top, with supply pins on M5 for the partition
-   * - Liberty
-     - one timing view for each corner, written in a session that holds only that
-       corner
-   * - netlist
-     - the final Verilog netlist, scan included, with macros and the partition as
-       instances
-   * - SPEF
-     - the flow's extraction, from the platform's one set of extraction rules (sign-off
-       extracts each corner anew)
-   * - SDC
-     - one constraint file for each mode (func, mbist, shift, capture), which source the
-       sign-off command's constraint helper
-   * - pin order
-     - one row a pin with its edge, place along the edge, direction, layer and position
-
-Any figure that rests on the SRAM macros' typical-only views is an estimate.
+Figures are in ps, on the extracted tree. The partition tree is the latency range of its
+registers in its views. The registers column is the mean arrival at the top's registers, and
+the lead is that less the arrival at the partition pins. The flow neither balances nor reports
+TT, so the TT insertion is read from the typical view at a 20 ps pin slew and the TT arrival
+from sign-off. The top's budgets count from the mean arrival at its registers (402.6, 299.3
+and 240.8 ps at SS, TT and FF in sign-off), so the chip's tree must reach the ``core_clk`` pin
+that much earlier than the PHY's PIPE registers.
 
 
-Partition
-=========
+Resets
+======
 
-The partition is placed four times. ``u_quad0`` and ``u_quad1`` stand in orientation R0
-and ``u_quad2`` and ``u_quad3`` in MY, so each top-facing edge points at the central
-region. The partition has one parameter, ``SIG_ENTRIES``, whose default is the package
-constant ``SIG_TABLE_ENTRIES`` and which is left at that default at all instances. Its RTL
-stays in the top's source list, so the top's simulation runs the partition as RTL and its
-netlist simulation uses the partition's netlist.
+==============  =========  ==========  ==========================================
+Pin             Level      Domain      Requirement
+==============  =========  ==========  ==========================================
+``core_rst_n``  top        core_clk    low for at least 16 ``core_clk`` cycles
+``ring_rst_n``  top        ring_clk    low for at least 4 ``ring_clk`` cycles
+``rst_n``       partition  core_clk    driven by the top's ``quad_rst_n`` register
+==============  =========  ==========  ==========================================
 
-Pin order
----------
+Both top resets are active low, independent, assert at once and are released through two
+synchronizer stages in their own domain (Linden-LPBK interface, section Resets). All other
+registers reset synchronously, so a domain's clock must run while its reset is low. The four
+partitions get the released core reset through the same number of registers. The
+partition's reset register asserts with ``rst_n`` and releases on ``core_clk``.
 
-The 288 PIPE pins stand on the south edge on M5, 72 under each lane's column, with local
-lane 0 at the partition's west edge in R0. The mirrored partitions therefore place local
-lane 3 to the west, and the die's south edge carries global lanes 0 to 15 from west to
-east. The other ports stand on the top-facing edge on M4, with ``core_clk`` at its middle.
-The pin positions are set by the pin placement script and are part of the LEF.
+A core reset alone stops the lanes, which hold TX ``data_valid`` low and ignore RX. It
+returns ``CONTROL``, the lane configuration, counters, log and drop counts and MBIST results
+to their reset values and abandons MBIST with ``mbist_done`` low. The log macros keep their
+contents. A rising edge of ``mbist_start`` is ignored, and the pin must be low when the reset
+ends. Register accesses are answered not-ready (``8'hC0``) until the core-ready flag is set,
+four ``ring_clk`` cycles after ``core_rst_n`` rises, give or take one.
 
-Budgets
--------
-
-The partition's constraints carry the port budgets given in Linden-LPBK specification,
-section Timing budgets. The top-facing budget is the same for all four instances. The
-PIPE budgets depend on the clock's arrival at each instance's clock pin, and the
-partition takes the worst of the four at each corner. After assembly, flat timing from the
-netlists and parasitics of both levels is the check that these budgets were right.
-
-Timing views
-------------
-
-Each arc of the partition's Liberty view is referenced to its ``core_clk`` pin. An output
-arc includes the partition's own clock insertion delay and the output register's
-clock-to-output delay, and an input check includes the insertion delay of the capturing
-register. The view is written from a constraint file without a driving cell on the clock
-port, because a driving cell there would be counted into every arc. The insertion delay
-that the top's trunk must lead by is read from the partition's clock latency report at
-each corner.
-
-The top drives ``core_clk`` to each partition's clock pin earlier than to its own
-registers by that insertion delay, so registers on both sides of a crossing are clocked
-together. The top is timed with the partition's views and does not see paths inside the
-partition.
+A ring reset alone sends ``8'h00`` on ``ring_out``, ignores ``ring_in`` and discards the
+answer of an access in flight. The lanes keep running and the core registers are unchanged.
+A request may begin in the first ``ring_clk`` cycle after the reset. In shift and capture
+``test_mode`` bypasses both synchronizers, and the tester drives the reset pins as test
+inputs on the test clock.
 
 
-Power and test
+Power
+=====
+
+The partition's supply pins are its vertical M5 straps, which the top's M8 and M9 mesh
+reaches through stacked vias. The top's supply pins are its M9 straps.
+
+=========  ===  =====  ==========  ==========  =====  ===============================
+Level      Net  Layer  Width (um)  Pitch (um)  Count  Place (um)
+=========  ===  =====  ==========  ==========  =====  ===============================
+lpbk_quad  VDD  M5     0.12        5.832       24     x from 2.712, y 1.071 to 112.869
+lpbk_quad  VSS  M5     0.12        5.832       24     x from 2.520, y 1.057 to 112.883
+lpbk_top   VDD  M9     1.6         10.8        72     x from 4.94, y 0.531 to 124.749
+lpbk_top   VSS  M9     1.6         10.8        72     x from 1.74, y 0.531 to 124.749
+=========  ===  =====  ==========  ==========  =====  ===============================
+
+Currents are the power of the workload bench run at TT over the typical corner's 0.70 V.
+The current of a partition pin is read from the VDD and VSS current files of the top's
+sign-off run, whose model draws each partition's whole current at one point of each strap,
+level with the partition's middle row. A pin's current is the sum of the two M5 segments
+that meet at that point. The 24 pins of each copy sum to 51.6 mA on each net, which matches
+36.11 mW at 0.70 V.
+
+================================  ===============  ==================================
+Figure (estimate)                 Value            Source
+================================  ===============  ==================================
+top power, TT, workload           184.0 mW         top sign-off, power check
+top current, each net             262.9 mA         184.0 mW / 0.70 V
+partition power, TT, workload     36.11 mW         partition sign-off, power check
+partition current, each net       51.6 mA          36.11 mW / 0.70 V
+top's own cells and log macros    56.5 mA          262.9 mA - 4 x 51.6 mA
+partition pin, mean               2.15 mA          51.6 mA / 24
+partition pin, VDD                2.00 to 2.38 mA  top sign-off, VDD current file
+partition pin, VSS                1.85 to 2.45 mA  top sign-off, VSS current file
+================================  ===============  ==================================
+
+Each net's bumps lie on a 50 um grid of 16 um pads, the two grids offset by 25 um each way
+(Linden-LPBK specification, section Power). Sign-off feeds each net at a point on every M9
+strap of that net under a pad, at the bump's height. The split of the current among the
+bumps was not extracted.
+
+===  =================  ==================  =====  ===========
+Net  x (um)             y (um)              Bumps  Feed points
+===  =================  ==================  =====  ===========
+VDD  12 + 50i, i 0..15  12.6, 62.6, 112.6   48     78
+VSS  37 + 50i, i 0..14  37.6, 87.6          30     48
+===  =================  ==================  =====  ===========
+
+=======================================  ===============  ===============  =====
+Static drop (estimate)                   VDD              VSS              Limit
+=======================================  ===============  ===============  =====
+partition, fed over its M5 pins          0.20% (1.41 mV)  0.22% (1.56 mV)  0.5%
+top sign-off, worst instance             5.39% (37.8 mV)  5.80% (40.6 mV)  2.5%
+top's own instances, same run            1.76% (12.3 mV)  2.14% (15.0 mV)  2.5%
+worst partition plus worst top instance                   2.36%            3.0%
+=======================================  ===============  ===============  =====
+
+The top's sign-off figure falls at the partitions' straps, where the model's point draw sends
+about 1.4 mA along a 0.12 um strap. The partition's rails feed its straps along their whole
+length, so the project's IR sum check reads the top's drop over its own instances.
+
+
+Timing budgets
 ==============
 
-The partition's supply pins are its vertical M5 straps. The top's M8 and M9 mesh reaches
-each strap through stacked vias, and the partition's share of the static drop assumes
-that it is fed at those pins. The top's supply pins are its M9 straps, and the bump grid
-that its drop was signed off with is given in Linden-LPBK specification, section Power. The partition's six scan chains and its ``mbist_run`` and
-``mbist_done`` pins stand on its top-facing edge. The top owns the resets. It
-synchronizes ``core_rst_n``, registers it, and gives it to the partitions through the
-same number of registers, so all sixteen lanes leave reset in the same cycle.
+Budgets count from the mean clock arrival at the level's own registers, with 30 ps setup and
+8 ps hold uncertainty, 5% on-chip variation and 10% on the SRAM macros. Inputs are driven by
+``BUFx2_ASAP7_75t_L``, outputs load 4 fF and every minimum delay is 0 ns.
+
+====================================  =========  =======  ==========================================
+Ports                                 Level      Maximum  Derivation
+====================================  =========  =======  ==========================================
+PIPE, func and mbist                  top        0.35 ns  specification
+ring, func and mbist                  top        4.5 ns   against ``ring_clk``
+test and ``mbist_done``, func, mbist  top        0.35 ns  as PIPE
+all, shift and capture                top        5.0 ns   half the test period
+PIPE, func and mbist                  partition  0.39 ns  0.35 ns and 40 ps for port buffer and wire
+top-facing, func and mbist            partition  0.60 ns  leaves 1.0 - 0.03 - 0.60 = 0.37 ns inside
+all, shift and capture                partition  5.2 ns   5.0 ns and 0.2 ns for buffers and wires
+====================================  =========  =======  ==========================================
+
+The partition's PIPE budget takes the skew between the partition's and the top's registers as
+zero (Linden-LPBK specification, section Timing budgets), and the skew column in section
+Clock gives that term as built. The margin left is the worst slack of each class of path in
+the levels' own sign-off timing, the same in func and mbist, and in flat timing across both
+levels. The top times the partitions by their views, so its slack at a partition pin includes
+the partition's path to its first register.
+
+====================================  =============  =============  =============
+Slack, setup / hold (ps)              SS             TT             FF
+====================================  =============  =============  =============
+partition, PIPE inputs                357.0 / 37.5   436.3 / 20.4   473.2 / 12.4
+partition, PIPE outputs               290.9 / 104.0  385.8 / 68.5   435.9 / 48.6
+partition, top-facing inputs          50.2 / 13.9    141.7 / 15.8   187.3 / 12.3
+partition, top-facing outputs         150.8 / 83.5   226.9 / 54.9   271.0 / 38.7
+top, registers to partition pins      156.4 / 98.3   429.1 / 67.3   576.4 / 44.6
+top, partition pins to registers      246.5 / 59.6   467.1 / 49.9   588.0 / 40.3
+top, PIPE inputs to partition pins    292.0 / 73.6   413.2 / 40.2   474.6 / 20.5
+top, partition pins to PIPE outputs   278.1 / 147.2  385.2 / 108.0  440.5 / 84.0
+partition, all paths                  33.7 / 13.9    141.7 / 15.8   187.3 / 7.3
+top, all paths                        27.7 / 29.0    204.6 / 20.5   301.9 / 9.9
+flat, both levels, all paths          27.3 / 20.7    not run        291.3 / 7.4
+====================================  =============  =============  =============
+
+Flat timing reports only the worst paths of each group, so it gives no separate figure for
+the crossings. In shift and capture the partition's port paths keep at least 4,450 ps of
+setup slack at SS, and the top's least hold slack is 8.8 ps at FF.
+
+
+Modes
+=====
+
+=======  =============  ===========  ============  ================================================
+Mode     ``test_mode``  ``scan_en``  ``core_clk``  ``ring_clk`` and exceptions
+=======  =============  ===========  ============  ================================================
+func     0              0            1.0 ns        10 ns, crossings and asynchronous pins at 1 ns
+mbist    0              0            1.0 ns        as func, with the same constraints
+shift    1              1            10 ns         none, the ring domain runs on ``core_clk``
+capture  1              0            10 ns         none, and no exception between the domains
+=======  =============  ===========  ============  ================================================
+
+Each level has one constraint file for each mode. In func and mbist the ``core_clk`` leg of the
+ring clock mux (``u_ring.u_clock_mux.u_mux``, pin A1 to Y) is disabled. The partition has
+``core_clk`` alone and takes the same case values. Its ``test_mode`` pin is not read.
+
+
+Test access
+===========
+
+========  ======================  ======  ======  ==============
+Chains    Ports                   Level   Count   Length (flops)
+========  ======================  ======  ======  ==============
+0 to 23   ``scan_in[6q +: 6]``    quad q  6 each  1,557 to 1,558
+24 to 27  ``scan_in[27:24]``      top     4       1,302 to 1,303
+========  ======================  ======  ======  ==============
+
+``scan_out`` uses the same bits, and chains 0 to 23 pass through the top with no top
+register. A shift runs with ``test_mode`` and ``scan_en`` high at 10 ns, so the longest chain
+loads in 1,558 x 10 ns = 15.58 us. The reset synchronizer and core-ready stages, the top's
+``core_rst`` and ``quad_rst_n`` registers and the partition's reset register are not on the
+chains. The scan shift check shifted a pattern intact through all 28 chains of the routed
+netlists at the test period.
+
+=========================  =========  =============================================================
+Access                     Level      Use
+=========================  =========  =============================================================
+``mbist_start``            top        rising edge starts all five controllers (or ``CONTROL[5]``)
+``mbist_done``             top        high once all 19 results are collected, until the next start
+``STATUS[4:2]``            top        mbist_fail, mbist_done, mbist_busy
+``MBIST_RESULT`` i         top        ``16'h0010 + i``, fail, tested and first failing row
+``mbist_run``              partition  level, a rising edge starts the quad's controller
+``mbist_done``             partition  level, high after the controller has finished
+quad register ``6'h20+j``  partition  ring result of local lane j, read by the top
+=========================  =========  =============================================================
+
+A result holds fail in ``[31]``, tested in ``[30]`` and the first failing row in ``[7:0]``.
+Results 0 to 15 are the rings of global lanes 0 to 15 and 16 to 18 the log macros. A start
+ends any run. The testbench measured 10,371 cycles from ``mbist_start`` to ``mbist_done`` at
+the ports, against a limit of 25,000.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes each level into ``build/handoff/<level>/``.
+
+===================================  =========================================================
+File                                 Contents
+===================================  =========================================================
+``<level>.gds``                      routed layout, the top's with the four partitions merged
+``<level>.lef``                      outline, pins, obstructions on every layer of the level
+``<level>_{slow,typical,fast}.lib``  timing views at SS, TT and FF, one corner a session
+``<level>.v``                        final netlist with scan, macros and partitions instanced
+``<level>_{SS,TT,FF}.spef``          parasitics of each corner
+``sdc/<level>_<mode>.sdc``           func, mbist, shift and capture, each resolved
+``<level>_pins.csv``                 pin order
+``MANIFEST``                         size and sha256 of every file
+===================================  =========================================================
+
+The hand-off of run 018 predates the per-corner SPEF, the resolved constraints and the
+manifest. It holds the flow's single SPEF and the constraint files as written, which source
+the sign-off command's helper. The top's LEF obstructs every layer over its whole outline,
+and a chip-level route to its pins was not tried.
+
+
+Known limits
+============
+
+- The top is not signed off. Its ``ir`` check stays open on the point-draw model above
+  (pending item ``lpbk_top:ir``), and the partition passes.
+- Hold margins at FF are thin, 7.3 ps in the partition, 9.9 ps at the top in func and 8.8 ps
+  in shift, and 7.4 ps flat.
+- The SRAM macros have typical views only. Timing derates them by 10%, and power, current,
+  IR drop and macro-pin slack are estimates.
+- The drc check samples 10 um windows (36 of the partition's 180 and 203 of the top's 1,014 a
+  run). Windows that no draw reached were not checked.
+- Three mutants survive (6 and 92 of the partition, 93 of the top). Bench runs aimed at each
+  left every output unchanged, which shows no effect but proves none.
+- The reference model does not cover SKP ordered sets longer than six words without an end
+  word.
+- Flat timing was run at SS and FF only, and the TT clock balance was not reported.
