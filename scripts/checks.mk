@@ -72,3 +72,37 @@ check-ir-sum-bad:
 	    > $(CHECKS)/ir_own_bad.log 2>&1
 	grep -q "^FAIL static drop of the top's own instances on VDD: 3.00%" $(CHECKS)/ir_own_bad.log
 	@echo "high static drop refused as expected"
+
+# memory BIST results of every macro, read over the register ring, in the RTL and the routed netlists
+MBIST_DIR = $(CHECKS)/mbist
+mbist_results = $(PYTHON) scripts/check_mbist_results.py --expected tests/cases/mbist_$2.expected $(MBIST_DIR)/$1_$2.log
+
+.PHONY: check-mbist check-mbist-rtl check-mbist-netlist check-mbist-rtl-pass check-mbist-rtl-faults \
+    check-mbist-netlist-pass check-mbist-netlist-faults check-mbist-bad
+
+check-mbist: check-mbist-rtl check-mbist-netlist
+check-mbist-rtl: check-mbist-rtl-pass check-mbist-rtl-faults
+check-mbist-netlist: check-mbist-netlist-pass check-mbist-netlist-faults
+
+check-mbist-rtl-pass: $(MBIST_DIR)/rtl_pass.log
+	$(call mbist_results,rtl,pass)
+
+check-mbist-rtl-faults: $(MBIST_DIR)/rtl_faults.log
+	$(call mbist_results,rtl,faults)
+
+check-mbist-netlist-pass: $(MBIST_DIR)/netlist_pass.log
+	$(call mbist_results,netlist,pass)
+
+check-mbist-netlist-faults: $(MBIST_DIR)/netlist_faults.log
+	$(call mbist_results,netlist,faults)
+
+check-mbist-bad: $(MBIST_DIR)/rtl_faults.log
+	! $(PYTHON) scripts/check_mbist_results.py --expected tests/cases/mbist_faults_wrong_row.expected $< \
+	    > $(MBIST_DIR)/wrong_row.log 2>&1
+	grep -q '^FAIL ring_fault macro 11: read fail at row 173, expected fail at row 174$$' $(MBIST_DIR)/wrong_row.log
+	sed -f tests/cases/mbist_result_dropped.sed $< > $(MBIST_DIR)/dropped.log
+	! cmp -s $< $(MBIST_DIR)/dropped.log
+	! $(PYTHON) scripts/check_mbist_results.py --expected tests/cases/mbist_faults.expected $(MBIST_DIR)/dropped.log \
+	    > $(MBIST_DIR)/dropped_check.log 2>&1
+	grep -q '^FAIL ring_fault macro 4: no result line$$' $(MBIST_DIR)/dropped_check.log
+	@echo "wrong first failing row and missing result line refused as expected"

@@ -1,0 +1,1 @@
+/^mbist ring_fault: macro 4,/d
