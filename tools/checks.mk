@@ -77,6 +77,30 @@ check-scan-shift-bad: $(SCAN_QUAD_NETLIST) $(CELL_MODELS) $(ICG_MODELS)
 	grep -q '^SCAN SHIFT FAIL: 1 of 6' $(CHECKS)/scan_shift_bad.log
 	@echo "broken scan chain refused as expected"
 
+# memory BIST bench, on the RTL and on the routed netlists of both levels with the macros' models
+MBIST_QUAD_NETLIST ?= $(CHECKS)/lpbk_quad_routed.v
+MBIST_TOP_NETLIST ?= $(CHECKS)/lpbk_top_routed.v
+MBIST_BENCH = tb/lpbk_mbist_tb.sv
+mbist_sim = $(SIM) sim --threads 2 --build-threads 1 --seed $(SEED) $1 $(MBIST_BENCH) --top lpbk_mbist_tb +test=$2
+
+# A run that stops early leaves no log behind, so that no check reads a stale one.
+$(MBIST_DIR)/rtl_%.log: $(MBIST_DIR)/rtl.inputs
+	rm -f $@
+	$(call mbist_sim,$(RTL) $(TB_MODELS),$*) > $@.new 2>&1
+	mv $@.new $@
+
+$(MBIST_DIR)/netlist_%.log: $(MBIST_DIR)/netlist.inputs
+	rm -f $@
+	$(call mbist_sim,-nospecify $(SCAN_MODELS) $(MBIST_QUAD_NETLIST) $(MBIST_TOP_NETLIST),$*) > $@.new 2>&1
+	mv $@.new $@
+
+$(MBIST_DIR)/rtl.inputs: INPUTS = $(RTL) $(TB_MODELS) $(MBIST_BENCH) tools/checks.mk
+$(MBIST_DIR)/rtl.inputs: SETTINGS = $(shell $(SIM) --version) seed $(SEED)
+
+$(MBIST_DIR)/netlist.inputs: $(MBIST_QUAD_NETLIST) $(MBIST_TOP_NETLIST) $(CELL_MODELS) $(ICG_MODELS)
+$(MBIST_DIR)/netlist.inputs: INPUTS = $(MBIST_QUAD_NETLIST) $(MBIST_TOP_NETLIST) $(SCAN_MODELS) $(MBIST_BENCH) tools/checks.mk
+$(MBIST_DIR)/netlist.inputs: SETTINGS = $(shell $(SIM) --version) seed $(SEED)
+
 # setup slack at the macro pins in func and mbist, slow corner
 MEMORY_MODES = func mbist
 MEMORY_QUAD_DB ?= $(BUILD)/lpbk_quad/place.odb
