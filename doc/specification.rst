@@ -532,7 +532,8 @@ four backgrounds (solid, checkerboard, row stripe, column stripe) a run takes
 start to done. The testbench measures 10,367 cycles from ``mbist_start`` to ``mbist_done``
 at the ports, which include the start synchronizer, the 16-cycle drain and the reading of
 the ring results. This leaves 14,633 cycles of margin below the specification's limit of
-25,000.
+25,000. Each macro's result on the RTL and on the routed netlists of both levels, with and
+without a planted fault, is given in Linden-LPBK memory BIST results.
 
 
 Scan
@@ -826,6 +827,11 @@ The project's own scripts hold the design to the targets that sign-off does not 
        orientation and routing layers of the placed levels
    * - memory-path slack
      - the SRAM pin slack of section Timing budgets, in func and mbist
+   * - MBIST results
+     - every macro's result read over the register ring after a march from the pin, in
+       the RTL and in the routed netlists of both levels. All macros pass with no fault,
+       a stuck bit planted in a ring or in a log macro reads as a fail at its row while
+       the others pass, and each march ends within the limit of section Memory BIST
    * - record latency
      - the record bound of section Record pipeline, at every log write of the errors run
    * - IR sum

@@ -33,7 +33,7 @@ top, +7.4 ps flat).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 018, testbench `workload` |
-| MBIST, start to done | at most 25,000 cycles | 10,371 cycles | 018, testbench `mbist` |
+| MBIST, start to done | at most 25,000 cycles | 10,371 cycles in mid-traffic; 10,367 from idle, RTL and routed netlists of both levels | 018, testbench `mbist`; 021 |
 | record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | testbench `errors`, `log` |
 | partition size | about 26,000 cells | 27,291 cells at synthesis (`SIG_ENTRIES` = 24) | 015 |
 | top's own size | about 12,000 cells | 15,763 cells at synthesis | 017 |
@@ -69,6 +69,7 @@ a stage is redone when the content of its inputs changes, not their dates.
 | `make quad-place-timing top-place-timing` | placed timing at SS in func and mbist |
 | `make pictures check-floorplan` | layout pictures and the floorplan and scan targets |
 | `make equiv-quad` | equivalence of the partition netlist with its RTL |
+| `make check-mbist check-mbist-bad` | the memory test on the RTL and on the routed netlists of both levels, with and without planted faults, each macro's result read over the register ring ([Linden-LPBK memory BIST results](doc/mbist_results.rst)) |
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF, SDC and pin order of both levels, under `build/handoff` |
 | `make signoff` | both levels rebuilt, signed off and checked by the project's own scripts, one line a step |
 | `signoff run signoff/lpbk_quad.toml`, then `signoff run signoff/lpbk_top.toml` | sign-off of each level |
@@ -78,11 +79,11 @@ a stage is redone when the content of its inputs changes, not their dates.
 | Folder | Holds |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `model/`, `tb/` | the reference model, the testbench and the SRAM and cell models for simulation |
+| `model/`, `tb/` | the reference model, the testbench, the memory test bench and the SRAM and cell models for simulation |
 | `constraints/` | SDC of each level in `func`, `mbist`, `shift` and `capture` |
 | `flow/` | the layout flow, a Tcl library driven by make |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration of both levels, the locked limits and the open items |
-| `scripts/`, `tests/` | the project's own checks, their testbenches and the bad inputs in `tests/cases/` that they must refuse |
-| `doc/` | the specification, the interface, the design review and integration notes |
+| `scripts/`, `tests/` | the project's own checks, their testbenches, and in `tests/cases/` their inputs, among them the bad ones that they must refuse |
+| `doc/` | the specification, the interface, the design review, integration notes and the memory BIST results |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools: make include, synthesis script, equivalence job |
