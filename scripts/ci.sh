@@ -26,5 +26,6 @@ signoff_step top-early "PASS|PARTIAL|OPEN" signoff/lpbk_top.toml --early build/l
 step slvt-share make check-slvt
 step slvt-bad-case make check-slvt-bad
 step own-check-bad-cases make check-ir-sum-bad check-hold-margin-bad check-record-latency-bad
+step mbist-rtl make check-mbist-rtl check-mbist-bad
 
 steps_summary ci
