@@ -32,3 +32,4 @@ run,date,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 017_top_signoff_open,2026-12-22 16:33,both,flat,all,0,0,7.4,,,,,flat timing all modes: setup 27.3 ps SS; hold 20.7 ps SS 7.4 ps FF
 018_make_signoff,2026-12-22 19:26,both,signoff,all,0,0,7.3,0,0,,,make signoff at 6ceddc1: quad SIGNOFF PASS 28; top SIGNOFF OPEN 29 pass ir open (tool); 15 of 16 steps; mutants top 30/30 19/20 quad 29/30 19/20
 021_mbist_results,2026-12-22 20:46,both,sim,mbist,,,,,,,,memory test bench on the RTL and the routed netlists of run 018: 19 of 19 pass; ring of lane 11 row 173 and log macro 2 row 58 read as planted; 10367 cycles
+024_top_grid_landings,2026-12-22 21:23,lpbk_top,signoff,all,0,0,10.2,0,0,15763,96978,M8 and M9 straps every 5.4 um; SIGNOFF OPEN at 52530ce; 29 pass; ir VDD 2.25% pass VSS 2.90% (tool row); landings 1.36/1.83%; sum 2.05%; setup 39.1 ps
