@@ -66,5 +66,5 @@ limit, so neither was checked against one.
 
 Not checked: the bound uses the partition's voltage in the run's voltage file as its worst draw
 node, which holds for the partition that sets the run's worst voltage (the two are equal) and was
-not confirmed for the others. The top's own figures come from a run with 98,219 instances, 406 fewer
-fill cells than run 018.
+not confirmed for the others. The rebuilt top holds 98,219 instances against run 018's 98,625,
+a difference that was not looked into.
