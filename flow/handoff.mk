@@ -3,8 +3,9 @@
 HANDOFF = $(BUILD)/handoff
 TOP_VIEWS = $(BUILD)/lpbk_top/views
 TOP_VIEW_CORNERS = slow typical fast
+HANDOFF_CHECK = $(HANDOFF)/check
 
-.PHONY: handoff top-views
+.PHONY: handoff top-views check-handoff-views-bad
 
 handoff: $(HANDOFF)/lpbk_quad/done $(HANDOFF)/lpbk_top/done
 top-views: $(TOP_VIEWS)/lpbk_top_fast.lib
@@ -24,6 +25,17 @@ $(TOP_VIEWS).inputs: $(TOP)/final.timing.rpt $(PARTITION_FAST_LIB)
 $(TOP_VIEWS).inputs: INPUTS = $(TOP)/route.odb $(TOP)/final.spef $(TOP_SDC_FILES) $(LAYOUT_COMMON) $(PARTITION_SLOW_LIB) \
     $(PARTITION_TYPICAL_LIB) $(PARTITION_FAST_LIB) flow/lpbk_top/setup.tcl flow/lpbk_top/views.tcl
 $(TOP_VIEWS).inputs: SETTINGS = top views
+
+# The views' constraints leave out the driving cells. The bad case adds one on the clock port, and the
+# partition's view script must refuse it. The placed partition serves, so that the case runs before routing.
+check-handoff-views-bad: $(BUILD)/lpbk_quad/place.odb
+	rm -rf $(HANDOFF_CHECK)/views_driven
+	mkdir -p $(HANDOFF_CHECK)/views_driven
+	! RESULTS_DIR=$(HANDOFF_CHECK)/views_driven VIEW_CORNER=fast VIEW_DB=$< VIEW_SPEF= \
+	    SDC_FILE=tests/cases/lpbk_quad_func_driven.sdc $(PNR) flow/lpbk_quad/views.tcl > $(HANDOFF_CHECK)/views_driven.log 2>&1
+	grep -q 'the constraints of the fast view set a driving cell' $(HANDOFF_CHECK)/views_driven.log
+	test ! -e $(HANDOFF_CHECK)/views_driven/lpbk_quad_fast.lib
+	@echo "view constraints with a driving cell refused as expected"
 
 # one folder a level; the constraints source the sign-off helper named in their common file
 define handoff_level

@@ -27,6 +27,15 @@ if {$spef ne ""} {
   estimate_parasitics -placement
 }
 
+# The constraints as the timer holds them are kept beside the view, and must set no driving cell.
+write_sdc -digits 6 $results_dir/${design}_$corner.sdc
+set channel [open $results_dir/${design}_$corner.sdc]
+set held [read $channel]
+close $channel
+if {[string first set_driving_cell $held] >= 0} {
+  error "the constraints of the $corner view set a driving cell"
+}
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $results_dir/${design}_$corner.lib
 report_clock_latency -digits 1 > $results_dir/${design}_$corner.latency.rpt
 report_checks -path_delay max -format end -group_path_count 5 > $results_dir/${design}_$corner.checks.rpt
