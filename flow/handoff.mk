@@ -1,13 +1,24 @@
-# hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode and
-# the pin order, gathered under build/handoff/LEVEL
+# hand-off views of both levels, gathered under build/handoff/LEVEL
 HANDOFF = $(BUILD)/handoff
+HANDOFF_LEVELS = lpbk_quad lpbk_top
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func mbist shift capture
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_CHECK = $(HANDOFF)/check
 TOP_VIEWS = $(BUILD)/lpbk_top/views
 TOP_VIEW_CORNERS = slow typical fast
-HANDOFF_CHECK = $(HANDOFF)/check
+OPENROAD_BATCH = openroad -no_splash -no_init -threads 1 -exit
+
+# The extraction that sign-off timed, one file a corner. The kit has one set of extraction rules, so
+# the three files of a level are the same.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+
+view_corner = $(if $(filter SS,$1),slow,$(if $(filter TT,$1),typical,fast))
+view_folder = $(if $(filter lpbk_quad,$1),$(QUAD_VIEWS),$(TOP_VIEWS))
 
 .PHONY: handoff top-views check-handoff-views-bad
 
-handoff: $(HANDOFF)/lpbk_quad/done $(HANDOFF)/lpbk_top/done
+handoff: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/manifest.csv)
 top-views: $(TOP_VIEWS)/lpbk_top_fast.lib
 
 # top views, one session a corner, each with the partition's view of its corner
@@ -37,22 +48,78 @@ check-handoff-views-bad: $(BUILD)/lpbk_quad/place.odb
 	test ! -e $(HANDOFF_CHECK)/views_driven/lpbk_quad_fast.lib
 	@echo "view constraints with a driving cell refused as expected"
 
-# one folder a level; the constraints source the sign-off helper named in their common file
-define handoff_level
-mkdir -p $(@D)/sdc
-cp $1/final.gds $(@D)/$2.gds
-cp $3/$2.lef $(foreach corner,slow typical fast,$3/$2_$(corner).lib) $(@D)/
-cp $1/final.v $(@D)/$2.v
-cp $1/final.spef $(@D)/$2.spef
-cp constraints/$2_*.sdc $(@D)/sdc/
-$(PYTHON) scripts/pin_order.py --def $1/final.def -o $(@D)/$2_pins.csv
-touch $@
+# Run-time copies of the kit's sequential cells for the constraint sessions. The clock gates lose the
+# condition on their clock arc, as in sign-off, or the timer leaves their registers untimed in shift.
+HANDOFF_LIBERTY = $(HANDOFF)/liberty
+kit_lib = $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$1_$2_$3_nldm_*)))
+gate_lib = $(HANDOFF_LIBERTY)/$2/$(patsubst %.gz,%,$(notdir $(call kit_lib,SEQ,$1,$2)))
+handoff_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(call kit_lib,$(group),$(vt),$1)) \
+    $(call gate_lib,$(vt),$1)) $(MACRO_LIBERTY)
+
+$(HANDOFF_LIBERTY)/%.stamp: scripts/clock_gate_arcs.py
+	rm -rf $(HANDOFF_LIBERTY)/$*
+	$(PYTHON) scripts/clock_gate_arcs.py $(foreach vt,RVT LVT SLVT,$(call kit_lib,SEQ,$(vt),$*)) -o $(HANDOFF_LIBERTY)/$*
+	touch $@
+
+# the views of a level and their manifest
+handoff_files = $1.gds $1.lef $1.v $1_pins.csv $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).lib $1_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$1_$(mode)_$(corner).sdc))
+
+define handoff_copies
+$(HANDOFF)/$1/$1.gds: $(BUILD)/$1/final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$1/$1.v: $(BUILD)/$1/final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$1/$1.lef: $(call view_folder,$1)/$1.lef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$1/$1_pins.csv: $(BUILD)/$1/final.def scripts/pin_order.py
+	mkdir -p $$(@D)
+	$(PYTHON) scripts/pin_order.py --def $$< -o $$@
+
+$(HANDOFF)/$1/manifest.csv: $(addprefix $(HANDOFF)/$1/,$(call handoff_files,$1)) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py $$(@D) $(call handoff_files,$1)
+
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF)/$1/$1_$(corner).lib: $(call view_folder,$1)/$1_$(call view_corner,$(corner)).lib
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$1/$1_$(corner).spef: $(HANDOFF_SIGNOFF)/$1/parasitics/$(corner).spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+)
 endef
 
-$(HANDOFF)/lpbk_quad/done: $(QUAD)/final.gds $(QUAD)/final.timing.rpt $(PARTITION_FAST_LIB) scripts/pin_order.py
-	rm -rf $(@D)
-	$(call handoff_level,$(QUAD),lpbk_quad,$(QUAD_VIEWS))
+$(TOP_VIEWS)/lpbk_top.lef $(TOP_VIEWS)/lpbk_top_slow.lib $(TOP_VIEWS)/lpbk_top_typical.lib: $(TOP_VIEWS)/lpbk_top_fast.lib ;
 
-$(HANDOFF)/lpbk_top/done: $(TOP)/final.gds $(TOP)/final.timing.rpt $(TOP_VIEWS)/lpbk_top_fast.lib scripts/pin_order.py
-	rm -rf $(@D)
-	$(call handoff_level,$(TOP),lpbk_top,$(TOP_VIEWS))
+$(HANDOFF_SIGNOFF)/%.spef:
+	@echo "FAIL $@ is missing: the hand-off takes the extraction that sign-off timed, so sign the level off first"
+	@exit 1
+
+# Constraints of each mode and corner with every value resolved, from a session set up as sign-off
+# times the level, with the slack at each port under the committed constraints.
+define handoff_sdc
+$(HANDOFF)/$1/sdc/$1_$2_$3.sdc: $(BUILD)/$1/final.def $(HANDOFF_SIGNOFF)/$1/parasitics/$3.spef $(HANDOFF_LIBERTY)/$3.stamp \
+    constraints/$1_$2.sdc constraints/$1_common.sdc $(SDC_HELPER_DIR)/sdc.tcl scripts/handoff_sdc.tcl \
+    $(if $(filter lpbk_top,$1),$(PARTITION_LEF) $(QUAD_VIEWS)/lpbk_quad_$(call view_corner,$3).lib)
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	DESIGN=$1 MODE=$2 CORNER=$3 OUTPUT=$$@ SDC_FILE=constraints/$1_$2.sdc HANDOFF_DEF=$(BUILD)/$1/final.def \
+	    HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$1/parasitics/$3.spef PORT_SLACKS=$(HANDOFF_LOGS)/$1_$2_$3.ports \
+	    HANDOFF_LEFS="$(CELL_LEFS) $(if $(filter lpbk_top,$1),$(PARTITION_LEF))" \
+	    HANDOFF_LIBS="$(call handoff_libs,$3) $(if $(filter lpbk_top,$1),$(QUAD_VIEWS)/lpbk_quad_$(call view_corner,$3).lib)" \
+	    $(OPENROAD_BATCH) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$1_$2_$3.log 2>&1 \
+	    || { tail -5 $(HANDOFF_LOGS)/$1_$2_$3.log; exit 1; }
+	test -s $$@
+
+$(HANDOFF_LOGS)/$1_$2_$3.ports: $(HANDOFF)/$1/sdc/$1_$2_$3.sdc ;
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
