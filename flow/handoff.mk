@@ -8,15 +8,18 @@ HANDOFF_CHECK = $(HANDOFF)/check
 TOP_VIEWS = $(BUILD)/lpbk_top/views
 TOP_VIEW_CORNERS = slow typical fast
 OPENROAD_BATCH = openroad -no_splash -no_init -threads 1 -exit
+STA_BATCH = sta -no_splash -no_init -threads 1 -exit
 
-# The extraction that sign-off timed, one file a corner. The kit has one set of extraction rules, so
-# the three files of a level are the same.
+# The extraction that sign-off timed, one file a corner, and its reports. The kit has one set of
+# extraction rules, so the three files of a level are the same.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_QUAD_REPORT ?= $(HANDOFF_SIGNOFF)/lpbk_quad/report.json
+HANDOFF_TOP_REPORT ?= $(HANDOFF_SIGNOFF)/lpbk_top/report.json
 
 view_corner = $(if $(filter SS,$1),slow,$(if $(filter TT,$1),typical,fast))
 view_folder = $(if $(filter lpbk_quad,$1),$(QUAD_VIEWS),$(TOP_VIEWS))
 
-.PHONY: handoff top-views check-handoff-views-bad
+.PHONY: handoff top-views check-handoff-sdc check-handoff-sdc-bad check-handoff-views-bad
 
 handoff: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/manifest.csv)
 top-views: $(TOP_VIEWS)/lpbk_top_fast.lib
@@ -103,7 +106,7 @@ $(HANDOFF_SIGNOFF)/%.spef:
 	@exit 1
 
 # Constraints of each mode and corner with every value resolved, from a session set up as sign-off
-# times the level, with the slack at each port under the committed constraints.
+# times the level. The slack at each port under the committed constraints is kept for the check.
 define handoff_sdc
 $(HANDOFF)/$1/sdc/$1_$2_$3.sdc: $(BUILD)/$1/final.def $(HANDOFF_SIGNOFF)/$1/parasitics/$3.spef $(HANDOFF_LIBERTY)/$3.stamp \
     constraints/$1_$2.sdc constraints/$1_common.sdc $(SDC_HELPER_DIR)/sdc.tcl scripts/handoff_sdc.tcl \
@@ -118,8 +121,47 @@ $(HANDOFF)/$1/sdc/$1_$2_$3.sdc: $(BUILD)/$1/final.def $(HANDOFF_SIGNOFF)/$1/para
 	test -s $$@
 
 $(HANDOFF_LOGS)/$1_$2_$3.ports: $(HANDOFF)/$1/sdc/$1_$2_$3.sdc ;
+
+# read back alone: the hand-off netlist, extraction, constraints and, at the top, the partition's view
+$(HANDOFF_CHECK)/$1_$2_$3.log: $(HANDOFF)/$1/sdc/$1_$2_$3.sdc $(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_$3.spef \
+    $(HANDOFF_LIBERTY)/$3.stamp scripts/handoff_readback.tcl $(if $(filter lpbk_top,$1),$(HANDOFF)/lpbk_quad/lpbk_quad_$3.lib)
+	mkdir -p $$(@D)
+	DESIGN=$1 MODE=$2 CORNER=$3 HANDOFF_NETLIST=$(HANDOFF)/$1/$1.v HANDOFF_SPEF=$(HANDOFF)/$1/$1_$3.spef \
+	    HANDOFF_SDC=$(HANDOFF)/$1/sdc/$1_$2_$3.sdc PORT_SLACKS=$(HANDOFF_CHECK)/$1_$2_$3.ports \
+	    HANDOFF_LIBS="$(call handoff_libs,$3) $(if $(filter lpbk_top,$1),$(HANDOFF)/lpbk_quad/lpbk_quad_$3.lib)" \
+	    $(STA_BATCH) scripts/handoff_readback.tcl > $$@.new 2>&1 || { tail -5 $$@.new; exit 1; }
+	mv $$@.new $$@
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# Every mode and corner read back, against the sign-off figures of each level, within 1 ps.
+HANDOFF_RUNS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(level)_$(mode)_$(corner))))
+HANDOFF_SDC = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(HANDOFF)/$(level)/sdc/$(level)_$(mode)_$(corner).sdc)))
+
+check-handoff-sdc: $(HANDOFF_RUNS:%=$(HANDOFF_CHECK)/%.log) $(HANDOFF_LEVELS:%=$(HANDOFF)/%/manifest.csv)
+	$(PYTHON) scripts/check_handoff_sdc.py --report lpbk_quad=$(HANDOFF_QUAD_REPORT) --report lpbk_top=$(HANDOFF_TOP_REPORT) \
+	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --readback $(HANDOFF_RUNS:%=$(HANDOFF_CHECK)/%.log) \
+	    --sdc $(HANDOFF_SDC) \
+	    $(foreach run,$(HANDOFF_RUNS),--ports $(HANDOFF_LOGS)/$(run).ports $(HANDOFF_CHECK)/$(run).ports) \
+	    | tee $(HANDOFF_CHECK)/sdc.rpt
+
+# The bad cases: a read-back 1.5 ps off sign-off, a read-back without its sign-off figure, and
+# constraints that still source the sign-off helper.
+check-handoff-sdc-bad:
+	mkdir -p $(HANDOFF_CHECK)
+	! $(PYTHON) scripts/check_handoff_sdc.py --report lpbk_quad=tests/cases/handoff_signoff_report.json --modes func \
+	    --corners SS --readback tests/cases/handoff_readback_off.log > $(HANDOFF_CHECK)/sdc_bad_off.log 2>&1
+	grep -q '^FAIL lpbk_quad func SS setup slack differs from sign-off by +1.500 ps' $(HANDOFF_CHECK)/sdc_bad_off.log
+	! $(PYTHON) scripts/check_handoff_sdc.py --report lpbk_quad=tests/cases/handoff_signoff_report.json --modes func \
+	    --corners FF --readback tests/cases/handoff_readback_fast.log > $(HANDOFF_CHECK)/sdc_bad_missing.log 2>&1
+	grep -q '^FAIL no figure setup_slack_func_FF_ns of lpbk_quad' $(HANDOFF_CHECK)/sdc_bad_missing.log
+	! $(PYTHON) scripts/check_handoff_sdc.py --report lpbk_quad=tests/cases/handoff_signoff_report.json --modes func \
+	    --corners SS --readback tests/cases/handoff_readback_on.log --sdc tests/cases/handoff_sourced.sdc \
+	    > $(HANDOFF_CHECK)/sdc_bad_sourced.log 2>&1
+	grep -q '^FAIL tests/cases/handoff_sourced.sdc:[0-9]* sources another file' $(HANDOFF_CHECK)/sdc_bad_sourced.log
+	@echo "read-back off sign-off, missing figure and sourced helper refused as expected"
