@@ -19,7 +19,7 @@ HANDOFF_TOP_REPORT ?= $(HANDOFF_SIGNOFF)/lpbk_top/report.json
 view_corner = $(if $(filter SS,$1),slow,$(if $(filter TT,$1),typical,fast))
 view_folder = $(if $(filter lpbk_quad,$1),$(QUAD_VIEWS),$(TOP_VIEWS))
 
-.PHONY: handoff top-views check-handoff-sdc check-handoff-sdc-bad check-handoff-views-bad
+.PHONY: handoff top-views check-handoff-sdc check-handoff-sdc-bad check-handoff-views-bad handoff-arcs
 
 handoff: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/manifest.csv)
 top-views: $(TOP_VIEWS)/lpbk_top_fast.lib
@@ -165,3 +165,33 @@ check-handoff-sdc-bad:
 	    > $(HANDOFF_CHECK)/sdc_bad_sourced.log 2>&1
 	grep -q '^FAIL tests/cases/handoff_sourced.sdc:[0-9]* sources another file' $(HANDOFF_CHECK)/sdc_bad_sourced.log
 	@echo "read-back off sign-off, missing figure and sourced helper refused as expected"
+
+# One clock-to-output arc of each level's view at each corner against the routed level, timed as the
+# views are written, with the flow's extraction that the views come from and with sign-off's.
+ARC_PORT_lpbk_quad = reg_rsp_data[30]
+ARC_CLOCK_lpbk_quad = core_clk
+ARC_PORT_lpbk_top = ring_out[5]
+ARC_CLOCK_lpbk_top = ring_clk
+ARC_LOAD = 4
+ARC_DERATES = --early 0.95 --late 1.05
+
+define handoff_arc
+$(HANDOFF_CHECK)/arc_$1_$2_$3.log: $(BUILD)/$1/route.odb $4 $(HANDOFF)/$1/manifest.csv scripts/view_arc.tcl \
+    scripts/corner_libraries.tcl
+	mkdir -p $$(@D)
+	DESIGN=$1 CORNER=$2 PORT='$(ARC_PORT_$1)' DATABASE=$(BUILD)/$1/route.odb SPEF=$4 SDC_FILE=constraints/$1_func.sdc \
+	    $(if $(filter lpbk_top,$1),PARTITION_LIB=$(HANDOFF)/lpbk_quad/lpbk_quad_$2.lib) \
+	    $(PNR) scripts/view_arc.tcl > $$@.new 2>&1 || { tail -5 $$@.new; exit 1; }
+	mv $$@.new $$@
+
+handoff-arcs:: $(HANDOFF_CHECK)/arc_$1_$2_$3.log
+	$(PYTHON) scripts/view_arc.py --lib $(HANDOFF)/$1/$1_$2.lib --timing $$< --port '$(ARC_PORT_$1)' --clock $(ARC_CLOCK_$1) \
+	    --load $(ARC_LOAD) $(ARC_DERATES) --label "$1 $2 $3" | tee -a $(HANDOFF_CHECK)/arcs.rpt
+endef
+
+handoff-arcs::
+	@rm -f $(HANDOFF_CHECK)/arcs.rpt
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_arc,$(level),$(corner),flow,$(BUILD)/$(level)/final.spef)) \
+    $(eval $(call handoff_arc,$(level),$(corner),signoff,$(HANDOFF)/$(level)/$(level)_$(corner).spef))))
