@@ -25,5 +25,7 @@ step top-synth make synth-top
 signoff_step top-early "PASS|PARTIAL|OPEN" signoff/lpbk_top.toml --early build/lpbk_top/synth/lpbk_top.v --out build/ci/top-early
 step slvt-share make check-slvt
 step slvt-bad-case make check-slvt-bad
+step views-driver-bad-case make check-handoff-views-bad
+step handoff-sdc-bad-case make check-handoff-sdc-bad
 
 steps_summary ci

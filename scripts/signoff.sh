@@ -15,6 +15,7 @@ signoff_step quad-signoff PASS signoff/lpbk_quad.toml -j 8
 step top-build make top-gds top-route
 signoff_step top-signoff PASS signoff/lpbk_top.toml -j 8
 step handoff make handoff
+step handoff_sdc make check-handoff-sdc
 
 # own checks on the routed levels
 routed="SCAN_QUAD_NETLIST=$CHECKS/lpbk_quad_routed.v SCAN_TOP_NETLIST=$CHECKS/lpbk_top_routed.v"
