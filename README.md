@@ -62,14 +62,15 @@ a stage is redone when the content of its inputs changes, not their dates.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (bench, and at the top coverage and mutants), the partition through placement with equivalence, the floorplan, scan and SLVT checks with their bad cases, and early sign-off of both levels (what `.ci/run` calls) |
+| `make ci` | the test command: function checks of both levels (bench, and at the top coverage and mutants), the partition through placement with equivalence, the floorplan, scan and SLVT checks with their bad cases, the hand-off checks' bad cases, and early sign-off of both levels (what `.ci/run` calls) |
 | `make synth-quad synth-top count` | synthesis of both levels and their cell counts |
 | `make quad-gds` | the partition from synthesis to a routed, merged GDS |
 | `make top-gds` | the top on the partition's views, to a GDS holding the four partitions |
 | `make quad-place-timing top-place-timing` | placed timing at SS in func and mbist |
 | `make pictures check-floorplan` | layout pictures and the floorplan and scan targets |
 | `make equiv-quad` | equivalence of the partition netlist with its RTL |
-| `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF, SDC and pin order of both levels, under `build/handoff` |
+| `make handoff` | GDS, LEF, netlist and pin order of both levels, with the Liberty view, sign-off's extraction and the resolved SDC of each mode at each corner, and a manifest, under `build/handoff` (after sign-off) |
+| `make check-handoff-sdc` | each hand-off SDC read back on the hand-off netlist and SPEF, against the sign-off slack of its mode and corner within 1 ps |
 | `make signoff` | both levels rebuilt, signed off and checked by the project's own scripts, one line a step |
 | `signoff run signoff/lpbk_quad.toml`, then `signoff run signoff/lpbk_top.toml` | sign-off of each level |
 
