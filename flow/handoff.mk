@@ -1,12 +1,27 @@
-# hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode and
-# the pin order, gathered under build/handoff/LEVEL
+# hand-off views of both levels, gathered under build/handoff/LEVEL
 HANDOFF = $(BUILD)/handoff
+HANDOFF_LEVELS = lpbk_quad lpbk_top
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func mbist shift capture
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_CHECK = $(HANDOFF)/check
 TOP_VIEWS = $(BUILD)/lpbk_top/views
 TOP_VIEW_CORNERS = slow typical fast
+OPENROAD_BATCH = openroad -no_splash -no_init -threads 1 -exit
+STA_BATCH = sta -no_splash -no_init -threads 1 -exit
 
-.PHONY: handoff top-views
+# The extraction that sign-off timed, one file a corner, and its reports. The kit has one set of
+# extraction rules, so the three files of a level are the same.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_QUAD_REPORT ?= $(HANDOFF_SIGNOFF)/lpbk_quad/report.json
+HANDOFF_TOP_REPORT ?= $(HANDOFF_SIGNOFF)/lpbk_top/report.json
 
-handoff: $(HANDOFF)/lpbk_quad/done $(HANDOFF)/lpbk_top/done
+view_corner = $(if $(filter SS,$1),slow,$(if $(filter TT,$1),typical,fast))
+view_folder = $(if $(filter lpbk_quad,$1),$(QUAD_VIEWS),$(TOP_VIEWS))
+
+.PHONY: handoff top-views check-handoff-sdc check-handoff-sdc-bad check-handoff-views-bad handoff-arcs
+
+handoff: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/manifest.csv)
 top-views: $(TOP_VIEWS)/lpbk_top_fast.lib
 
 # top views, one session a corner, each with the partition's view of its corner
@@ -25,22 +40,158 @@ $(TOP_VIEWS).inputs: INPUTS = $(TOP)/route.odb $(TOP)/final.spef $(TOP_SDC_FILES
     $(PARTITION_TYPICAL_LIB) $(PARTITION_FAST_LIB) flow/lpbk_top/setup.tcl flow/lpbk_top/views.tcl
 $(TOP_VIEWS).inputs: SETTINGS = top views
 
-# one folder a level; the constraints source the sign-off helper named in their common file
-define handoff_level
-mkdir -p $(@D)/sdc
-cp $1/final.gds $(@D)/$2.gds
-cp $3/$2.lef $(foreach corner,slow typical fast,$3/$2_$(corner).lib) $(@D)/
-cp $1/final.v $(@D)/$2.v
-cp $1/final.spef $(@D)/$2.spef
-cp constraints/$2_*.sdc $(@D)/sdc/
-$(PYTHON) scripts/pin_order.py --def $1/final.def -o $(@D)/$2_pins.csv
-touch $@
+# The views' constraints leave out the driving cells. The bad case adds one on the clock port, and the
+# partition's view script must refuse it. The placed partition serves, so that the case runs before routing.
+check-handoff-views-bad: $(BUILD)/lpbk_quad/place.odb
+	rm -rf $(HANDOFF_CHECK)/views_driven
+	mkdir -p $(HANDOFF_CHECK)/views_driven
+	! RESULTS_DIR=$(HANDOFF_CHECK)/views_driven VIEW_CORNER=fast VIEW_DB=$< VIEW_SPEF= \
+	    SDC_FILE=tests/cases/lpbk_quad_func_driven.sdc $(PNR) flow/lpbk_quad/views.tcl > $(HANDOFF_CHECK)/views_driven.log 2>&1
+	grep -q 'the constraints of the fast view set a driving cell' $(HANDOFF_CHECK)/views_driven.log
+	test ! -e $(HANDOFF_CHECK)/views_driven/lpbk_quad_fast.lib
+	@echo "view constraints with a driving cell refused as expected"
+
+# Run-time copies of the kit's sequential cells for the constraint sessions. The clock gates lose the
+# condition on their clock arc, as in sign-off, or the timer leaves their registers untimed in shift.
+HANDOFF_LIBERTY = $(HANDOFF)/liberty
+kit_lib = $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$1_$2_$3_nldm_*)))
+gate_lib = $(HANDOFF_LIBERTY)/$2/$(patsubst %.gz,%,$(notdir $(call kit_lib,SEQ,$1,$2)))
+handoff_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(call kit_lib,$(group),$(vt),$1)) \
+    $(call gate_lib,$(vt),$1)) $(MACRO_LIBERTY)
+
+$(HANDOFF_LIBERTY)/%.stamp: scripts/clock_gate_arcs.py
+	rm -rf $(HANDOFF_LIBERTY)/$*
+	$(PYTHON) scripts/clock_gate_arcs.py $(foreach vt,RVT LVT SLVT,$(call kit_lib,SEQ,$(vt),$*)) -o $(HANDOFF_LIBERTY)/$*
+	touch $@
+
+# the views of a level and their manifest
+handoff_files = $1.gds $1.lef $1.v $1_pins.csv $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).lib $1_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$1_$(mode)_$(corner).sdc))
+
+define handoff_copies
+$(HANDOFF)/$1/$1.gds: $(BUILD)/$1/final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$1/$1.v: $(BUILD)/$1/final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$1/$1.lef: $(call view_folder,$1)/$1.lef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$1/$1_pins.csv: $(BUILD)/$1/final.def scripts/pin_order.py
+	mkdir -p $$(@D)
+	$(PYTHON) scripts/pin_order.py --def $$< -o $$@
+
+$(HANDOFF)/$1/manifest.csv: $(addprefix $(HANDOFF)/$1/,$(call handoff_files,$1)) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py $$(@D) $(call handoff_files,$1)
+
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF)/$1/$1_$(corner).lib: $(call view_folder,$1)/$1_$(call view_corner,$(corner)).lib
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$1/$1_$(corner).spef: $(HANDOFF_SIGNOFF)/$1/parasitics/$(corner).spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+)
 endef
 
-$(HANDOFF)/lpbk_quad/done: $(QUAD)/final.gds $(QUAD)/final.timing.rpt $(PARTITION_FAST_LIB) scripts/pin_order.py
-	rm -rf $(@D)
-	$(call handoff_level,$(QUAD),lpbk_quad,$(QUAD_VIEWS))
+$(TOP_VIEWS)/lpbk_top.lef $(TOP_VIEWS)/lpbk_top_slow.lib $(TOP_VIEWS)/lpbk_top_typical.lib: $(TOP_VIEWS)/lpbk_top_fast.lib ;
 
-$(HANDOFF)/lpbk_top/done: $(TOP)/final.gds $(TOP)/final.timing.rpt $(TOP_VIEWS)/lpbk_top_fast.lib scripts/pin_order.py
-	rm -rf $(@D)
-	$(call handoff_level,$(TOP),lpbk_top,$(TOP_VIEWS))
+$(HANDOFF_SIGNOFF)/%.spef:
+	@echo "FAIL $@ is missing: the hand-off takes the extraction that sign-off timed, so sign the level off first"
+	@exit 1
+
+# Constraints of each mode and corner with every value resolved, from a session set up as sign-off
+# times the level. The slack at each port under the committed constraints is kept for the check.
+define handoff_sdc
+$(HANDOFF)/$1/sdc/$1_$2_$3.sdc: $(BUILD)/$1/final.def $(HANDOFF_SIGNOFF)/$1/parasitics/$3.spef $(HANDOFF_LIBERTY)/$3.stamp \
+    constraints/$1_$2.sdc constraints/$1_common.sdc $(SDC_HELPER_DIR)/sdc.tcl scripts/handoff_sdc.tcl \
+    $(if $(filter lpbk_top,$1),$(PARTITION_LEF) $(QUAD_VIEWS)/lpbk_quad_$(call view_corner,$3).lib)
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	DESIGN=$1 MODE=$2 CORNER=$3 OUTPUT=$$@ SDC_FILE=constraints/$1_$2.sdc HANDOFF_DEF=$(BUILD)/$1/final.def \
+	    HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$1/parasitics/$3.spef PORT_SLACKS=$(HANDOFF_LOGS)/$1_$2_$3.ports \
+	    HANDOFF_LEFS="$(CELL_LEFS) $(if $(filter lpbk_top,$1),$(PARTITION_LEF))" \
+	    HANDOFF_LIBS="$(call handoff_libs,$3) $(if $(filter lpbk_top,$1),$(QUAD_VIEWS)/lpbk_quad_$(call view_corner,$3).lib)" \
+	    $(OPENROAD_BATCH) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$1_$2_$3.log 2>&1 \
+	    || { tail -5 $(HANDOFF_LOGS)/$1_$2_$3.log; exit 1; }
+	test -s $$@
+
+$(HANDOFF_LOGS)/$1_$2_$3.ports: $(HANDOFF)/$1/sdc/$1_$2_$3.sdc ;
+
+# read back alone: the hand-off netlist, extraction, constraints and, at the top, the partition's view
+$(HANDOFF_CHECK)/$1_$2_$3.log: $(HANDOFF)/$1/sdc/$1_$2_$3.sdc $(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_$3.spef \
+    $(HANDOFF_LIBERTY)/$3.stamp scripts/handoff_readback.tcl $(if $(filter lpbk_top,$1),$(HANDOFF)/lpbk_quad/lpbk_quad_$3.lib)
+	mkdir -p $$(@D)
+	DESIGN=$1 MODE=$2 CORNER=$3 HANDOFF_NETLIST=$(HANDOFF)/$1/$1.v HANDOFF_SPEF=$(HANDOFF)/$1/$1_$3.spef \
+	    HANDOFF_SDC=$(HANDOFF)/$1/sdc/$1_$2_$3.sdc PORT_SLACKS=$(HANDOFF_CHECK)/$1_$2_$3.ports \
+	    HANDOFF_LIBS="$(call handoff_libs,$3) $(if $(filter lpbk_top,$1),$(HANDOFF)/lpbk_quad/lpbk_quad_$3.lib)" \
+	    $(STA_BATCH) scripts/handoff_readback.tcl > $$@.new 2>&1 || { tail -5 $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# Every mode and corner read back, against the sign-off figures of each level, within 1 ps.
+HANDOFF_RUNS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(level)_$(mode)_$(corner))))
+HANDOFF_SDC = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(HANDOFF)/$(level)/sdc/$(level)_$(mode)_$(corner).sdc)))
+
+check-handoff-sdc: $(HANDOFF_RUNS:%=$(HANDOFF_CHECK)/%.log) $(HANDOFF_LEVELS:%=$(HANDOFF)/%/manifest.csv)
+	$(PYTHON) scripts/check_handoff_sdc.py --report lpbk_quad=$(HANDOFF_QUAD_REPORT) --report lpbk_top=$(HANDOFF_TOP_REPORT) \
+	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --readback $(HANDOFF_RUNS:%=$(HANDOFF_CHECK)/%.log) \
+	    --sdc $(HANDOFF_SDC) \
+	    $(foreach run,$(HANDOFF_RUNS),--ports $(HANDOFF_LOGS)/$(run).ports $(HANDOFF_CHECK)/$(run).ports) \
+	    | tee $(HANDOFF_CHECK)/sdc.rpt
+
+# The bad cases: a read-back 1.5 ps off sign-off, a read-back without its sign-off figure, and
+# constraints that still source the sign-off helper.
+check-handoff-sdc-bad:
+	mkdir -p $(HANDOFF_CHECK)
+	! $(PYTHON) scripts/check_handoff_sdc.py --report lpbk_quad=tests/cases/handoff_signoff_report.json --modes func \
+	    --corners SS --readback tests/cases/handoff_readback_off.log > $(HANDOFF_CHECK)/sdc_bad_off.log 2>&1
+	grep -q '^FAIL lpbk_quad func SS setup slack differs from sign-off by +1.500 ps' $(HANDOFF_CHECK)/sdc_bad_off.log
+	! $(PYTHON) scripts/check_handoff_sdc.py --report lpbk_quad=tests/cases/handoff_signoff_report.json --modes func \
+	    --corners FF --readback tests/cases/handoff_readback_fast.log > $(HANDOFF_CHECK)/sdc_bad_missing.log 2>&1
+	grep -q '^FAIL no figure setup_slack_func_FF_ns of lpbk_quad' $(HANDOFF_CHECK)/sdc_bad_missing.log
+	! $(PYTHON) scripts/check_handoff_sdc.py --report lpbk_quad=tests/cases/handoff_signoff_report.json --modes func \
+	    --corners SS --readback tests/cases/handoff_readback_on.log --sdc tests/cases/handoff_sourced.sdc \
+	    > $(HANDOFF_CHECK)/sdc_bad_sourced.log 2>&1
+	grep -q '^FAIL tests/cases/handoff_sourced.sdc:[0-9]* sources another file' $(HANDOFF_CHECK)/sdc_bad_sourced.log
+	@echo "read-back off sign-off, missing figure and sourced helper refused as expected"
+
+# One clock-to-output arc of each level's view at each corner against the routed level, timed as the
+# views are written, with the flow's extraction that the views come from and with sign-off's.
+ARC_PORT_lpbk_quad = reg_rsp_data[30]
+ARC_CLOCK_lpbk_quad = core_clk
+ARC_PORT_lpbk_top = ring_out[5]
+ARC_CLOCK_lpbk_top = ring_clk
+ARC_LOAD = 4
+ARC_DERATES = --early 0.95 --late 1.05
+
+define handoff_arc
+$(HANDOFF_CHECK)/arc_$1_$2_$3.log: $(BUILD)/$1/route.odb $4 $(HANDOFF)/$1/manifest.csv scripts/view_arc.tcl \
+    scripts/corner_libraries.tcl
+	mkdir -p $$(@D)
+	DESIGN=$1 CORNER=$2 PORT='$(ARC_PORT_$1)' DATABASE=$(BUILD)/$1/route.odb SPEF=$4 SDC_FILE=constraints/$1_func.sdc \
+	    $(if $(filter lpbk_top,$1),PARTITION_LIB=$(HANDOFF)/lpbk_quad/lpbk_quad_$2.lib) \
+	    $(PNR) scripts/view_arc.tcl > $$@.new 2>&1 || { tail -5 $$@.new; exit 1; }
+	mv $$@.new $$@
+
+handoff-arcs:: $(HANDOFF_CHECK)/arc_$1_$2_$3.log
+	$(PYTHON) scripts/view_arc.py --lib $(HANDOFF)/$1/$1_$2.lib --timing $$< --port '$(ARC_PORT_$1)' --clock $(ARC_CLOCK_$1) \
+	    --load $(ARC_LOAD) $(ARC_DERATES) --label "$1 $2 $3" | tee -a $(HANDOFF_CHECK)/arcs.rpt
+endef
+
+handoff-arcs::
+	@rm -f $(HANDOFF_CHECK)/arcs.rpt
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_arc,$(level),$(corner),flow,$(BUILD)/$(level)/final.spef)) \
+    $(eval $(call handoff_arc,$(level),$(corner),signoff,$(HANDOFF)/$(level)/$(level)_$(corner).spef))))

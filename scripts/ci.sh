@@ -27,5 +27,7 @@ step slvt-share make check-slvt
 step slvt-bad-case make check-slvt-bad
 step own-check-bad-cases make check-ir-sum-bad check-hold-margin-bad check-record-latency-bad
 step mbist-rtl make check-mbist-rtl check-mbist-bad
+step views-driver-bad-case make check-handoff-views-bad
+step handoff-sdc-bad-case make check-handoff-sdc-bad
 
 steps_summary ci
