@@ -80,7 +80,22 @@ The insertion delay is the mean of the minimum and maximum clock tree path of th
 partition's timing view at the slew on its pin. The layout flow pads early pins with buffers
 at SS and FF and reports the remaining skew, positive where the partition is clocked later.
 
-======  ==============  ==============  =========  ==============  ==============  ======
+======  ==============  ==============  =========  ==============  ==============  =============
+Corner  Partition tree  Insertion       Registers  Partition pins  Lead            Skew
+======  ==============  ==============  =========  ==============  ==============  =============
+SS      197.6 to 256.4  231.7 to 231.9  403.1      152.5 to 178.1  225.0 to 250.6  -18.9 to +6.9
+TT      148.8 to 193.0  175             299.3      not reported    not reported    not reported
+FF      121.3 to 160.1  143.9           240.7      103.1 to 112.5  128.2 to 137.6  +6.3 to +15.7
+======  ==============  ==============  =========  ==============  ==============  =============
+
+Figures are in ps, on the extracted tree. The partition tree is the latency range of its
+registers in its views. The registers column is the mean arrival at the top's registers, and
+the lead is that less the arrival at the partition pins. The flow neither balances nor reports
+TT, so the TT insertion is read from the typical view at a 20 ps pin slew and the TT arrival
+from sign-off. The top's budgets count from the mean arrival at its registers (402.6, 299.3
+and 240.8 ps at SS, TT and FF in sign-off), so the chip's tree must reach the ``core_clk`` pin
+that much earlier than the PHY's PIPE registers.
+
 
 Resets
 ======
@@ -276,21 +291,6 @@ the ports, against a limit of 25,000.
 Hand-off views
 ==============
 
-Corner  Partition tree  Insertion       Registers  Partition pins  Lead            Skew
-======  ==============  ==============  =========  ==============  ==============  =============
-SS      197.6 to 256.4  231.7 to 231.9  403.1      152.5 to 178.1  225.0 to 250.6  -18.9 to +6.9
-TT      148.8 to 193.0  175             299.3      not reported    not reported    not reported
-FF      121.3 to 160.1  143.9           240.7      103.1 to 112.5  128.2 to 137.6  +6.3 to +15.7
-======  ==============  ==============  =========  ==============  ==============  =============
-
-Figures are in ps, on the extracted tree. The partition tree is the latency range of its
-registers in its views. The registers column is the mean arrival at the top's registers, and
-the lead is that less the arrival at the partition pins. The flow neither balances nor reports
-TT, so the TT insertion is read from the typical view at a 20 ps pin slew and the TT arrival
-from sign-off. The top's budgets count from the mean arrival at its registers (402.6, 299.3
-and 240.8 ps at SS, TT and FF in sign-off), so the chip's tree must reach the ``core_clk`` pin
-that much earlier than the PHY's PIPE registers.
-=======
 ``make handoff`` builds the views of each level from a clean checkout and gathers them in
 ``build/handoff/lpbk_quad`` and ``build/handoff/lpbk_top``. It takes the extraction from
 each level's sign-off run, so both levels must have been signed off first (``make
