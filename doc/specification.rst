@@ -772,7 +772,8 @@ netlists of both levels. Its runs are:
      - random bit errors, SKP edits, a 300-cycle loop
      - every record matches the model, age at most 12, counters exact
    * - resync
-     - error burst, lost SKP ordered set, loop delay changes
+     - error burst, lost SKP ordered set, SKP ordered sets longer than six words without
+       an end word in the first six, loop delay changes
      - resync counts exact, the lanes lock again, records and counters exact
    * - skp
      - SKP ordered sets of 2 to 6 words on both sides, gaps in data valid

@@ -128,6 +128,7 @@ package lpbk_model_pkg;
 
     record_t records [$];
     longint record_cycles [$];
+    bit record_unplaced [$];
     longint now;
 
     function new(int lane_number);
@@ -161,6 +162,7 @@ package lpbk_model_pkg;
       quick_hits = 0;
       records.delete();
       record_cycles.delete();
+      record_unplaced.delete();
     endfunction
 
     function void core_reset();
@@ -255,8 +257,13 @@ package lpbk_model_pkg;
         position++;
       end
 
+      // The set ends at its end word or at its sixth word. Words after that and before the
+      // next block start are data words, which have no position in a data block.
       if (in_os) begin
-        if (os_done) return;
+        if (os_done) begin
+          data_word(data, 1'b0, -1);
+          return;
+        end
         os_words++;
         if (data[7:0] == SKP_END_SYMBOL || os_words == SKP_MAX_WORDS) begin
           os_done = 1'b1;
@@ -348,6 +355,7 @@ package lpbk_model_pkg;
             record.flags[FLAG_AFTER_SKP] = was_after_skp;
             records.push_back(record);
             record_cycles.push_back(now);
+            record_unplaced.push_back(word < 0);
             errors_since_lock++;
           end
           expected_index++;

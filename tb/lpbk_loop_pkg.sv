@@ -22,17 +22,22 @@ package lpbk_loop_pkg;
     int skp_spoil;
     int skp_keep;
     int skp_end_lost;
+    int skp_long [$];
+    int skp_unframe;
     bit skp_end_noise;
     bit in_os;
     bit os_dropping;
     bit os_spoiled;
     bit os_end_lost;
+    bit os_unframe;
     int os_target;
     int os_passed;
-    int edits_seen [7];
+    int edits_seen [9];
     int skps_dropped;
     int skps_spoiled;
     int skps_end_lost;
+    int skps_long;
+    int blocks_unframed;
 
     // bit errors
     int error_rate;
@@ -58,9 +63,12 @@ package lpbk_loop_pkg;
       skp_spoil = 0;
       skp_keep = 0;
       skp_end_lost = 0;
+      skp_unframe = 0;
       skp_end_noise = 1'b0;
       skps_spoiled = 0;
       skps_end_lost = 0;
+      skps_long = 0;
+      blocks_unframed = 0;
       error_rate = 0;
       error_burst = 0;
       error_after_skp = 1'b0;
@@ -75,12 +83,13 @@ package lpbk_loop_pkg;
       os_dropping = 1'b0;
       os_spoiled = 1'b0;
       os_end_lost = 1'b0;
+      os_unframe = 1'b0;
       os_target = 3;
       os_passed = 0;
       skp_just_passed = 1'b0;
       errors_planted = 0;
       skps_dropped = 0;
-      for (int n = 0; n < 7; n++) edits_seen[n] = 0;
+      for (int n = 0; n < 9; n++) edits_seen[n] = 0;
     endfunction
 
     function bit [31:0] random32();
@@ -136,6 +145,7 @@ package lpbk_loop_pkg;
           os_dropping = (skp_drop > 0 && skp_keep == 0);
           os_spoiled = (skp_spoil > 0 && skp_keep == 0 && !os_dropping);
           os_end_lost = (skp_end_lost > 0 && skp_keep == 0 && !os_dropping && !os_spoiled);
+          os_unframe = (skp_unframe > 0 && skp_keep == 0 && !os_dropping);
           if (skp_keep > 0) skp_keep--;
           if (os_dropping) begin
             skp_drop--;
@@ -149,10 +159,17 @@ package lpbk_loop_pkg;
             skp_end_lost--;
             skps_end_lost++;
           end
+          if (os_unframe) skp_unframe--;
           os_target = 3;
           if (skp_lengths.size() > 0) begin
             os_target = skp_lengths[skp_next % skp_lengths.size()] - 1;
             skp_next++;
+          end
+
+          // one length each for the next sets
+          if (skp_long.size() > 0 && !os_dropping) begin
+            os_target = skp_long.pop_front() - 1;
+            skps_long++;
           end
           os_passed = 0;
           if (!os_dropping) edits_seen[os_target + 1]++;
@@ -179,7 +196,12 @@ package lpbk_loop_pkg;
         return;
       end
 
-      // data words
+      // data words, the first block after an unframed set loses its block start
+      if (start && os_unframe) begin
+        start = 1'b0;
+        os_unframe = 1'b0;
+        blocks_unframed++;
+      end
       corrupt = 1'b0;
       if (error_burst > 0) begin
         corrupt = 1'b1;

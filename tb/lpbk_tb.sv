@@ -627,6 +627,7 @@ module lpbk_tb;
   // error log
   record_t predicted [bit [43:0]];
   longint predicted_cycle [bit [43:0]];
+  bit predicted_unplaced [bit [43:0]];
   bit logged [bit [43:0]];
   int age_min = 15;
   int age_max = 0;
@@ -634,12 +635,14 @@ module lpbk_tb;
   function automatic void build_prediction();
     predicted.delete();
     predicted_cycle.delete();
+    predicted_unplaced.delete();
     logged.delete();
     for (int g = 0; g < LANES; g++) begin
       foreach (model.lanes[g].records[n]) begin
         bit [43:0] key = {model.lanes[g].records[n].lane, model.lanes[g].records[n].index};
         predicted[key] = model.lanes[g].records[n];
         predicted_cycle[key] = model.lanes[g].record_cycles[n];
+        predicted_unplaced[key] = model.lanes[g].record_unplaced[n];
       end
     end
   endfunction
@@ -661,6 +664,7 @@ module lpbk_tb;
     record_t got;
     record_t expected;
     bit [43:0] key;
+    bit [4:0] flags_checked;
     int age;
     written = -1;
     read_record(number, got);
@@ -675,7 +679,10 @@ module lpbk_tb;
     end
     expected = predicted[key];
     written = predicted_cycle[key] + age;
-    if (got.mask !== expected.mask || got.flags[4:0] !== expected.flags[4:0]) fail($sformatf("log record %0d lane %0d index %0d: mask %08h flags %02h expected mask %08h flags %02h", number, got.lane, got.index, got.mask, got.flags[4:0], expected.mask, expected.flags[4:0]));
+
+    // a word after the end of a SKP ordered set has no position in a data block
+    flags_checked = predicted_unplaced[key] ? 5'b11100 : 5'b11111;
+    if (got.mask !== expected.mask || (got.flags[4:0] & flags_checked) !== (expected.flags[4:0] & flags_checked)) fail($sformatf("log record %0d lane %0d index %0d: mask %08h flags %02h expected mask %08h flags %02h", number, got.lane, got.index, got.mask, got.flags[4:0], expected.mask, expected.flags[4:0]));
     if (logged.exists(key)) fail($sformatf("log record %0d: lane %0d index %0d logged twice", number, got.lane, got.index));
     logged[key] = 1'b1;
   endtask
@@ -944,8 +951,9 @@ module lpbk_tb;
 
   task automatic test_resync();
     int delays [LANES] = delays_default;
-    int stressed [$] = '{2, 4, 6, 9, 11, 13, 0};
+    int stressed [$] = '{2, 4, 6, 9, 11, 13, 0, 7, 10, 15};
     int high [$] = '{9};
+    int long_sets [$] = '{7, 10, 15};
     int waited = 0;
     delays[6] = 60;
     delays[11] = 250;
@@ -954,6 +962,8 @@ module lpbk_tb;
     set_cfg(6, 1'b1, 1'b0, 8'd3, 16'd256);
     set_cfg(11, 1'b1, 1'b1, 8'd3, 16'd256);
     set_cfg(13, 1'b1, 1'b0, 8'd3, 16'd256);
+    set_cfg(7, 1'b1, 1'b0, 8'd3, 16'd256);
+    set_cfg(15, 1'b1, 1'b0, 8'd3, 16'd256);
 
     // six-word skps, the first without its end word
     loops[0].skp_lengths = '{6};
@@ -969,12 +979,22 @@ module lpbk_tb;
     loops[9].skp_drop = 1;
     loops[4].skp_spoil = 1;
     loops[4].skp_keep = 1;
+
+    // sets longer than six words without an end word in the first six: lane 7 pads to eight
+    // words and loses the end word, lane 15 sends the end word seventh, and lane 10 loses the
+    // end word of a six-word set and the block start of the data block after it
+    loops[7].skp_long = '{8};
+    loops[7].skp_end_lost = 1;
+    loops[15].skp_long = '{7};
+    loops[10].skp_long = '{6};
+    loops[10].skp_end_lost = 1;
+    loops[10].skp_unframe = 1;
     wait_cycles(500);
     loops[6].change_delay(220);
     loops[11].change_delay(20);
 
     // lane 9 counts from its lock, lane 4 from the skp before the one with a bad first word
-    while (!(model.lanes[4].resyncs == 1 && model.all_locked()) && waited < 4000) begin
+    while (!(model.lanes[4].resyncs == 1 && model.lanes[10].resyncs == 1 && model.all_locked()) && waited < 4000) begin
       wait_cycles(8);
       waited += 8;
     end
@@ -982,15 +1002,22 @@ module lpbk_tb;
     loops[0].error_after_skp = 1'b0;
     wait_cycles(100);
     if (loops[9].skps_dropped != 1 || loops[4].skps_spoiled != 1 || loops[0].skps_end_lost != 1) fail("scenario not reached: lanes 0, 4 and 9 lost no skp");
+    foreach (long_sets[n]) begin
+      if (loops[long_sets[n]].skps_long != 1) fail($sformatf("scenario not reached: lane %0d sent no long skp", long_sets[n]));
+    end
+    if (loops[10].blocks_unframed != 1) fail("scenario not reached: lane 10 lost no block start");
     check_states(stressed, "after resync");
     stop_run(1'b1);
     drain();
     check_counters("resync", stressed, high);
     check_whole_log("resync");
     check_after_endless_skp(0);
+    check_after_endless_skp(7);
+    check_after_endless_skp(15);
+    if (model.lanes[10].errored != 0) fail($sformatf("lane 10 errored %0d times on the data block after a long skp in the reference model", model.lanes[10].errored));
     check_static("after resync");
     foreach (model.lanes[g]) begin
-      if (g inside {0, 2, 4, 6, 9, 11, 13}) begin
+      if (g inside {0, 2, 4, 6, 7, 9, 10, 11, 13, 15}) begin
         if (model.lanes[g].resyncs != 1) fail($sformatf("scenario gave lane %0d %0d resyncs in the reference model", g, model.lanes[g].resyncs));
       end else if (model.lanes[g].resyncs != 0) begin
         fail($sformatf("lane %0d resynchronized in the reference model", g));
