@@ -3,7 +3,12 @@
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+    set lib [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+    # copies of the sequential cells whose clock gates pass the clock under any held enable
+    if {$group eq "SEQ" && [info exists ::env(SEQ_LIBERTY_DIR)]} {
+      set lib $::env(SEQ_LIBERTY_DIR)/[file tail $lib]
+    }
+    read_liberty $lib
   }
 }
 read_liberty $lib_dir/fakeram_256x64.lib
