@@ -72,3 +72,77 @@ check-ir-sum-bad:
 	    > $(CHECKS)/ir_own_bad.log 2>&1
 	grep -q "^FAIL static drop of the top's own instances on VDD: 3.00%" $(CHECKS)/ir_own_bad.log
 	@echo "high static drop refused as expected"
+
+# worst path of each timing class, each level alone and flat, every mode
+# The levels are timed in openroad, whose layout views give the constraints' helper the macros to leave out of
+# the mean clock arrival, as in sign-off. The flat design is timed in sta, which keeps the partitions' pins.
+OPENROAD = openroad -no_splash -threads 2 -exit
+STA = sta -no_splash -threads 2 -exit
+CLASS_MODES = func mbist shift capture
+CLASS_CORNERS = SS FF
+CLASS_DIR ?= $(CHECKS)/timing_classes
+CLASS_QUAD_NETLIST ?= $(CHECKS)/lpbk_quad_routed.v
+CLASS_TOP_NETLIST ?= $(CHECKS)/lpbk_top_routed.v
+CLASS_SIGNOFF ?= $(BUILD)/signoff
+CLASS_QUAD_LEF ?= $(BUILD)/lpbk_quad/views/lpbk_quad.lef
+CLASS_QUAD_LIB_SS ?= $(BUILD)/lpbk_quad/views/lpbk_quad_slow.lib
+CLASS_QUAD_LIB_FF ?= $(BUILD)/lpbk_quad/views/lpbk_quad_fast.lib
+
+# Sign-off reads the clock gates' clock arcs without their condition, which OpenSTA takes to block the clock
+# where ENA or SE is held at 1. The copies must differ from the kit's, or the condition has moved.
+SEQ_LIBERTY_DIR = $(CHECKS)/liberty
+SEQ_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(SEQ_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(SEQ_LIBERTY_DIR)/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed '/timing_type : combinational/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@.new
+	! cmp -s $< $@.new
+	mv $@.new $@
+
+timing_classes = SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR) LEVEL=$1 MODE=$2 CORNER=$3 OUT=$(CLASS_DIR)/$1.$2.$3 \
+    QUAD_NETLIST=$(CLASS_QUAD_NETLIST) TOP_NETLIST=$(CLASS_TOP_NETLIST) \
+    QUAD_SPEF=$(CLASS_SIGNOFF)/lpbk_quad/parasitics/$3.spef TOP_SPEF=$(CLASS_SIGNOFF)/lpbk_top/parasitics/$3.spef \
+    PARTITION_LEF=$(CLASS_QUAD_LEF) PARTITION_LIB=$(CLASS_QUAD_LIB_$3) SIGNOFF_REPORT=$(CLASS_SIGNOFF)/$1/report.json \
+    $4 $(if $(filter flat,$1),$(STA),$(OPENROAD)) scripts/timing_classes.tcl
+
+# One session a level, mode and corner, all before the verdict.
+define run_timing_classes
+mkdir -p $(CLASS_DIR)
+failed=0; \
+for mode in $(CLASS_MODES); do \
+  $(foreach level,$1,$(foreach corner,$(CLASS_CORNERS),$(call timing_classes,$(level),$$mode,$(corner)) \
+    > $(CLASS_DIR)/$(level).$$mode.$(corner).log 2>&1 || failed=1; \
+    grep -E '^(FAIL|timing classes|lpbk_[a-z]+ [a-z]+ [SF]{2} [a-z]+: )' $(CLASS_DIR)/$(level).$$mode.$(corner).log \
+      || { echo "no result in $(CLASS_DIR)/$(level).$$mode.$(corner).log"; failed=1; };)) \
+done; \
+test $$failed = 0
+endef
+
+.PHONY: timing-classes timing-classes-bad flat-timing-classes flat-timing-classes-bad
+
+timing-classes: $(SEQ_LIBERTY)
+	$(call run_timing_classes,lpbk_quad lpbk_top)
+	$(PYTHON) scripts/timing_classes_tables.py $(CLASS_DIR) > $(CLASS_DIR)/levels.rst
+
+# flat beside each level alone, whose summaries timing-classes writes
+flat-timing-classes: $(SEQ_LIBERTY)
+	$(call run_timing_classes,flat)
+	$(PYTHON) scripts/timing_classes_tables.py --flat $(CLASS_DIR) > $(CLASS_DIR)/flat.rst
+
+# a sign-off figure that the layout does not give, and a class list that misses the worst path
+timing-classes-bad: $(SEQ_LIBERTY)
+	mkdir -p $(CLASS_DIR)/bad
+	! $(call timing_classes,lpbk_quad,func,SS,SIGNOFF_REPORT=tests/cases/timing_classes_report.json \
+	    OUT=$(CLASS_DIR)/bad/report) > $(CLASS_DIR)/bad/report.log 2>&1
+	grep -q '^FAIL setup slack of lpbk_quad in func at SS differs from sign-off' $(CLASS_DIR)/bad/report.log
+	! $(call timing_classes,lpbk_quad,func,SS,CLASSES="pipe_in pipe_out" OUT=$(CLASS_DIR)/bad/classes) \
+	    > $(CLASS_DIR)/bad/classes.log 2>&1
+	grep -q '^FAIL the worst setup path of lpbk_quad in func at SS .* lies outside every class' $(CLASS_DIR)/bad/classes.log
+	@echo "foreign sign-off figure and missing classes refused as expected"
+
+flat-timing-classes-bad: $(SEQ_LIBERTY)
+	mkdir -p $(CLASS_DIR)/bad
+	! $(call timing_classes,flat,func,SS,SDC_FILE=tests/cases/lpbk_top_func_tight.sdc OUT=$(CLASS_DIR)/bad/flat) \
+	    > $(CLASS_DIR)/bad/flat.log 2>&1
+	grep -q '^FAIL .* findings in flat func SS' $(CLASS_DIR)/bad/flat.log
+	@echo "flat classes under a tight clock refused as expected"

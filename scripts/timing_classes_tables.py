@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import sys
+
+MODES = ["func", "mbist", "shift", "capture"]
+CHECKS = [("SS", "setup"), ("SS", "hold"), ("FF", "hold")]
+FLAT_CHECKS = [("SS", "setup"), ("FF", "hold")]
+
+
+def read_summaries(folder, levels):
+    rows = {}
+    for level in levels:
+        for mode in MODES:
+            for corner in ["SS", "FF"]:
+                path = folder / f"{level}.{mode}.{corner}.summary"
+                if not path.exists():
+                    sys.exit(f"FAIL {path} does not exist")
+                for line in path.read_text().splitlines():
+                    fields = line.split("\t")
+                    if len(fields) != 8:
+                        sys.exit(f"FAIL {path}: cannot read '{line}'")
+                    _, _, _, side, name, slack, start, end = fields
+                    rows.setdefault((level, mode, corner, side), []).append((name, slack, start, end))
+    return rows
+
+
+def modes_named(group):
+    return group[0] if len(group) == 1 else ", ".join(group[:-1]) + " and " + group[-1]
+
+
+def literal(text):
+    return f"``{text}``" if text else ""
+
+
+def simple_table(header, body):
+    widths = [max(len(cell) for cell in column) for column in zip(header, *body)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in body]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+HELD = re.compile(r"^held at ([01]) by case analysis$")
+
+
+# modes whose tables agree in every cell but the held value share one table
+def mode_groups(key_rows):
+    def masked(mode):
+        return [[HELD.sub("held", cell) for cell in row] for row in key_rows(mode)]
+
+    groups = []
+    for mode in MODES:
+        for group in groups:
+            if masked(group[0]) == masked(mode):
+                group.append(mode)
+                break
+        else:
+            groups.append([mode])
+    return groups
+
+
+def merged_rows(key_rows, group):
+    rows = [list(row) for row in key_rows(group[0])]
+    for index, row in enumerate(rows):
+        for column, cell in enumerate(row):
+            values = [HELD.match(key_rows(mode)[index][column]) for mode in group]
+            if values[0] and len({value.group(1) for value in values}) > 1:
+                row[column] = "held by case analysis, " + ", ".join(
+                    f"{value.group(1)} in {mode}" for value, mode in zip(values, group))
+    return rows
+
+
+def slack_cell(slack, reason):
+    return f"no path ({reason})" if slack == "no path" else slack
+
+
+def level_tables(rows, level):
+    out = []
+    for corner, side in CHECKS:
+        def key_rows(mode):
+            return [row for row in rows[(level, mode, corner, side)] if not row[0].startswith("edge_")]
+
+        for group in mode_groups(key_rows):
+            body = []
+            for name, slack, start, end in merged_rows(key_rows, group):
+                if slack == "no path":
+                    body.append([name, slack_cell(slack, start), "", ""])
+                else:
+                    body.append([name, slack, literal(start), literal(end)])
+            title = f"{level}, {modes_named(group)}, {side} at {corner}"
+            out += [title, "~" * len(title), "", simple_table(["Class", "Slack (ps)", "Startpoint", "Endpoint"], body), ""]
+    return out
+
+
+def flat_tables(rows):
+    out = []
+    for corner, side in FLAT_CHECKS:
+        def key_rows(mode):
+            joined = []
+            alone = {}
+            for level in ["lpbk_top", "lpbk_quad"]:
+                for name, slack, start, end in rows[(level, mode, corner, side)]:
+                    alone[(level, name)] = slack_cell(slack, start)
+            for name, slack, start, end in rows[("flat", mode, corner, side)]:
+                if not name.startswith("edge_"):
+                    continue
+                for level in ["lpbk_top", "lpbk_quad"]:
+                    if (level, name) not in alone:
+                        sys.exit(f"FAIL no {level} figure of {name} in {mode}, {side} at {corner}")
+                flat = slack_cell(slack, start)
+                joined.append([name[len("edge_"):], flat, alone[("lpbk_top", name)], alone[("lpbk_quad", name)],
+                               "" if slack == "no path" else literal(start), "" if slack == "no path" else literal(end)])
+            return joined
+
+        for group in mode_groups(key_rows):
+            title = f"{modes_named(group)}, {side} at {corner}"
+            header = ["Class", "Flat (ps)", "Top alone", "Partition alone", "Flat startpoint", "Flat endpoint"]
+            out += [title, "~" * len(title), "", simple_table(header, key_rows(group[0])), ""]
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", type=pathlib.Path)
+    parser.add_argument("--flat", action="store_true", help="the flat classes beside each level's own")
+    args = parser.parse_args()
+    if args.flat:
+        rows = read_summaries(args.folder, ["flat", "lpbk_top", "lpbk_quad"])
+        lines = flat_tables(rows)
+    else:
+        rows = read_summaries(args.folder, ["lpbk_quad", "lpbk_top"])
+        lines = level_tables(rows, "lpbk_quad") + level_tables(rows, "lpbk_top")
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()
