@@ -100,9 +100,23 @@ foreach line [lrange $annotation [lindex $counts 0]+1 end] {
   if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" || [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
-      || [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+  set driver [get_pins -quiet $name]
+  set own_ports 0
+  if {$driver eq "" && [get_ports -quiet $name] ne ""} {
+    set driver [sta::get_port_pin_error port [get_ports $name]]
+    set own_ports 1
+  }
+  if {$driver eq ""} {
+    incr bare
+    continue
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} {
+    continue
+  }
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  incr loads [expr {[llength [get_ports -quiet -of_objects $net]] - $own_ports}]
+  if {$loads > 0} {
     incr bare
   }
 }
