@@ -68,13 +68,9 @@ def merged_rows(key_rows, group):
         for column, cell in enumerate(row):
             values = [HELD.match(key_rows(mode)[index][column]) for mode in group]
             if values[0] and len({value.group(1) for value in values}) > 1:
-                row[column] = "held by case analysis, " + ", ".join(
-                    f"{value.group(1)} in {mode}" for value, mode in zip(values, group))
+                row[column] = "held by case analysis (" + ", ".join(
+                    f"{mode} {value.group(1)}" for value, mode in zip(values, group)) + ")"
     return rows
-
-
-def slack_cell(slack, reason):
-    return f"no path ({reason})" if slack == "no path" else slack
 
 
 def level_tables(rows, level):
@@ -87,7 +83,7 @@ def level_tables(rows, level):
             body = []
             for name, slack, start, end in merged_rows(key_rows, group):
                 if slack == "no path":
-                    body.append([name, slack_cell(slack, start), "", ""])
+                    body.append([name, slack, start, ""])
                 else:
                     body.append([name, slack, literal(start), literal(end)])
             title = f"{level}, {modes_named(group)}, {side} at {corner}"
@@ -103,16 +99,15 @@ def flat_tables(rows):
             alone = {}
             for level in ["lpbk_top", "lpbk_quad"]:
                 for name, slack, start, end in rows[(level, mode, corner, side)]:
-                    alone[(level, name)] = slack_cell(slack, start)
+                    alone[(level, name)] = slack
             for name, slack, start, end in rows[("flat", mode, corner, side)]:
                 if not name.startswith("edge_"):
                     continue
                 for level in ["lpbk_top", "lpbk_quad"]:
                     if (level, name) not in alone:
                         sys.exit(f"FAIL no {level} figure of {name} in {mode}, {side} at {corner}")
-                flat = slack_cell(slack, start)
-                joined.append([name[len("edge_"):], flat, alone[("lpbk_top", name)], alone[("lpbk_quad", name)],
-                               "" if slack == "no path" else literal(start), "" if slack == "no path" else literal(end)])
+                joined.append([name[len("edge_"):], slack, alone[("lpbk_top", name)], alone[("lpbk_quad", name)],
+                               start if slack == "no path" else literal(start), "" if slack == "no path" else literal(end)])
             return joined
 
         for group in mode_groups(key_rows):
