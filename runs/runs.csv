@@ -32,3 +32,4 @@ run,date,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 017_top_signoff_open,2026-12-22 16:33,both,flat,all,0,0,7.4,,,,,flat timing all modes: setup 27.3 ps SS; hold 20.7 ps SS 7.4 ps FF
 018_make_signoff,2026-12-22 19:26,both,signoff,all,0,0,7.3,0,0,,,make signoff at 6ceddc1: quad SIGNOFF PASS 28; top SIGNOFF OPEN 29 pass ir open (tool); 15 of 16 steps; mutants top 30/30 19/20 quad 29/30 19/20
 022_timing_classes,2026-12-22 22:20,both,timing,all,0,0,7.3,,,,,timing classes on run 018 layouts at aad51ca: least slack of the classes equals sign-off in all 24 checks; top func setup 27.7 ps is scan_in[24] to a ring-domain SI; worst functional 61.3 ps
+023_flat_timing_classes,2026-12-22 22:38,both,flat,all,0,0,7.3,,,,,flat classes at the partition edge at aad51ca: least 156.8 ps setup SS (schedule_config) and 27.3 ps hold FF (scan_in in shift); top alone within 6.5 ps at SS
