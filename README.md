@@ -69,6 +69,7 @@ a stage is redone when the content of its inputs changes, not their dates.
 | `make quad-place-timing top-place-timing` | placed timing at SS in func and mbist |
 | `make pictures check-floorplan` | layout pictures and the floorplan and scan targets |
 | `make equiv-quad` | equivalence of the partition netlist with its RTL |
+| `make timing-classes flat-timing-classes` | the worst path of each timing class at each level in every mode, held to sign-off's figures, and across the partition's edge in the flat design (runs 022 and 023) |
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF, SDC and pin order of both levels, under `build/handoff` |
 | `make signoff` | both levels rebuilt, signed off and checked by the project's own scripts, one line a step |
 | `signoff run signoff/lpbk_quad.toml`, then `signoff run signoff/lpbk_top.toml` | sign-off of each level |
