@@ -6,7 +6,7 @@ timing-classes`` on commit ``aad51ca``, and the tables were written again from i
 by the table script of commit ``d19ce5a``. Each level was timed alone, as sign-off times it
 (the top on the partition's Liberty views), on the netlist of its routed database and the SS
 and FF extraction of its sign-off run, with setup at SS and hold at SS and FF in all four
-modes. The session reads the kit's and the partition's LEFs, so that the constraints' helper
+modes. The session reads the kit's and the partition's LEFs, so that ``at_mean_arrival``
 leaves the macros out of the mean clock arrival, reads the sequential cells with their clock
 gates' clock arcs unconditioned, and reads the parasitics again after the constraints, all as
 sign-off does. The figures below come from run 018's layouts and extraction. ``make

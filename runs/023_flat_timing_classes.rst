@@ -308,7 +308,7 @@ Not checked
 -----------
 
 The typical corner, setup at FF and hold at SS were not tabulated, though the SS runs report
-hold too. The flat session reads no layout views, so the constraints' helper does not leave
+hold too. The flat session reads no layout views, so ``at_mean_arrival`` does not leave
 the macros out of the mean clock arrival that the port budgets count from, as it does in
 sign-off. The top's constraints cannot name the partition's ring macros, so their
 typical-only derate is added by the script, as the flat timing check adds it. The classes

@@ -74,8 +74,8 @@ check-ir-sum-bad:
 	@echo "high static drop refused as expected"
 
 # worst path of each timing class, each level alone and flat, every mode
-# The levels are timed in openroad, whose layout views give the constraints' helper the macros to leave out of
-# the mean clock arrival, as in sign-off. The flat design is timed in sta, which keeps the partitions' pins.
+# The levels are timed in openroad, whose layout views give at_mean_arrival the macros to leave out of the
+# mean clock arrival, as in sign-off. The flat design is timed in sta, which keeps the partitions' pins.
 OPENROAD = openroad -no_splash -threads 2 -exit
 STA = sta -no_splash -threads 2 -exit
 CLASS_MODES = func mbist shift capture

@@ -28,7 +28,7 @@ set sdc_level [expr {$level eq "flat" ? "lpbk_top" : $level}]
 set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/${sdc_level}_${mode}.sdc"}]
 
 # views
-# The constraints' helper leaves the layout's macros out of the mean clock arrival, and finds them in the
+# at_mean_arrival leaves the layout's macros out of the mean clock arrival, and finds them in the
 # database, so a level is timed with its LEFs read, as sign-off times it.
 if {[info commands read_lef] ne ""} {
   set_thread_count 2

@@ -56,7 +56,7 @@ typical-only views (slack at the macro pins, power, IR drop) are estimates.
 
 The project needs the installed `signoff` command (the project's sign-off), the synthesis,
 place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-OpenROAD, Verilator, KLayout, GNU make and Python 3, with the ASAP7 platform of
+OpenROAD with OpenSTA, Verilator, KLayout, GNU make and Python 3, with the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result and is never committed;
 a stage is redone when the content of its inputs changes, not their dates.
 
