@@ -91,27 +91,27 @@ The top's worst setup path in func and mbist is a test path. Its report, trimmed
 
 Case analysis holds ``scan_en`` and ``test_mode`` at 0 in func and mbist, and both values
 reach their cells. In a session set up the same way, ``scan_en`` reaches the flip-flop's
-``SE`` pin at 0 through ``scan_enable7388``, ``scan_enable7372`` and ``scan_enable6958``, and ``test_mode``
-holds the ring clock mux on ``ring_clk``, so the flip-flop is clocked by ``ring_clk``. The
-timer still checks ``SI`` because the kit's ``SDFHx1`` has three setup arcs from ``CLK`` to
-``SI``: two under the conditions ``D*SE`` and ``!D*SE``, which the constant ``SE`` disables,
-and one without a condition, which stays. The 21.21 ps of setup time is that arc's. The
-same holds for ``D`` and for the hold arcs, so case analysis on ``scan_en`` removes no check
-at an ``SDFHx1``. Shift and capture therefore time the same paths, and their tables differ
-only in the held values and in hold at the scan inputs.
+``SE`` pin at 0 through ``scan_enable7388``, ``scan_enable7372`` and ``scan_enable6958``, and
+``test_mode`` holds the ring clock mux on ``ring_clk``, so the flip-flop is clocked by
+``ring_clk``. The timer still checks ``SI`` because the kit's ``SDFHx1`` has three setup arcs
+from ``CLK`` to ``SI``: two under the conditions ``D*SE`` and ``!D*SE``, which the constant
+``SE`` disables, and one without a condition, which stays. The 21.21 ps of setup time is that
+arc's. The same holds for ``D`` and for the hold arcs, so case analysis on ``scan_en`` removes
+neither the ``D`` nor the ``SI`` checks of an ``SDFHx1``. Shift and capture therefore time the
+same paths, and their tables differ only in the held values and in hold at the scan inputs.
 
 ``scan_in`` has its input delay on ``core_clk``, and ``u_ring.byte_in[7]`` is a ``ring_clk``
 register, so the path falls under the crossing's ``set_max_delay 1000 -ignore_clock_latency``
-from ``core_clk`` to ``ring_clk``. The bound drops the capture clock's latency, but the
-input delay counts from its reference register's clock pin, so the launch side keeps
-432.86 ps of ``core_clk`` insertion. A register crossing starts at 0 ps instead: the worst one,
-``u_ring.core_response[4]`` to ``u_ring.response[12]``, has 747.65 ps of slack. The rest
-of the path is the 350 ps test budget and ``rebuffer30`` with the five hold buffers
-``hold10517`` to ``hold10521`` (166.4 ps). In func ``SE`` at 0 leaves ``SI`` unselected, so
-the path carries no data there, and the top's worst path that does is ``core_registers`` at
-61.30 ps. The other end of a top chain in the ring domain,
-``u_ring.byte_in[1]`` to ``scan_out[25]``, falls under the opposite bound (457.57 ps), and
-the top's sign-off configuration lists only that one as a crossing.
+from ``core_clk`` to ``ring_clk``. The bound drops the capture clock's latency, but the input
+delay counts from its reference register's clock pin, so the launch side keeps 432.86 ps of
+``core_clk`` insertion. A register crossing starts at 0 ps instead: the worst one,
+``u_ring.core_response[4]`` to ``u_ring.response[12]``, has 747.65 ps of slack. The rest of
+the path is the 350 ps test budget and ``rebuffer30`` with the five hold buffers ``hold10517``
+to ``hold10521`` (166.4 ps). In func ``SE`` at 0 leaves ``SI`` unselected, so the path carries
+no data there, and the top's worst path that does is ``core_registers`` at 61.30 ps. The other
+end of a top chain in the ring domain, ``u_ring.byte_in[1]`` to ``scan_out[25]``, falls under
+the opposite bound (457.57 ps), and the top's sign-off configuration lists only that one as a
+crossing.
 
 The comment above the crossing bounds in the top's constraints names only the register
 requests, while the bounds also take these two scan paths in func and mbist.
