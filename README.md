@@ -56,7 +56,7 @@ typical-only views (slack at the macro pins, power, IR drop) are estimates.
 
 The project needs the installed `signoff` command (the project's sign-off), the synthesis,
 place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-OpenROAD, Verilator, KLayout, GNU make and Python 3, with the ASAP7 platform of
+OpenROAD with OpenSTA, Verilator, KLayout, GNU make and Python 3, with the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result and is never committed;
 a stage is redone when the content of its inputs changes, not their dates.
 
@@ -72,6 +72,7 @@ a stage is redone when the content of its inputs changes, not their dates.
 | `make check-mbist check-mbist-bad` | the memory test on the RTL and on the routed netlists of both levels, with and without planted faults, each macro's result read over the register ring ([Linden-LPBK memory BIST results](doc/mbist_results.rst)) |
 | `make handoff` | GDS, LEF, netlist and pin order of both levels, with the Liberty view, sign-off's extraction and the resolved SDC of each mode at each corner, and a manifest, under `build/handoff` (after sign-off) |
 | `make check-handoff-sdc` | each hand-off SDC read back on the hand-off netlist and SPEF, against the sign-off slack of its mode and corner within 1 ps |
+| `make timing-classes flat-timing-classes` | the worst path of each timing class at each level in every mode, held to sign-off's figures, and across the partition's edge in the flat design (runs 022 and 023) |
 | `make signoff` | both levels rebuilt, signed off and checked by the project's own scripts, one line a step |
 | `signoff run signoff/lpbk_quad.toml`, then `signoff run signoff/lpbk_top.toml` | sign-off of each level |
 
