@@ -32,23 +32,27 @@ set outside [at_mean_arrival core_clk]
 # budgets
 # The partition's registers are clocked together with the top's, because the top's trunk reaches the
 # clock pin early by this partition's insertion delay. A top-facing pin gets 600 ps outside each way for the
-# top's register and the trip over a neighbor, so 370 ps remain inside after uncertainty. A PIPE pin gets
-# the top's 350 ps plus about 40 ps for its port buffer and the short wire across the south strip.
+# top's register and the trip over a neighbor, so 370 ps remain inside after uncertainty. A PIPE output gets
+# the top's 350 ps plus 40 ps for the short wire and port buffer across the south strip. A PIPE input gets
+# 460 ps, because the routed top spends up to about 105 ps at SS from its port to the partition pin, its
+# port buffer and the hold buffers that its 0 ps minimum input delay asks for (flat timing, run 023).
 # In shift and capture every pin gets the top's half shift period (5000 ps) plus 200 ps for its buffers and wires.
 if {$timing_mode in {func mbist}} {
-  set pipe_budget 390
+  set pipe_input_budget 460
+  set pipe_output_budget 390
   set edge_budget 600
 } else {
-  set pipe_budget 5200
+  set pipe_input_budget 5200
+  set pipe_output_budget 5200
   set edge_budget 5200
 }
 
 # pipe receive and transmit
 set pipe_inputs [get_ports {pipe_rx_data pipe_rx_data_valid pipe_rx_start_block pipe_rx_sync_header}]
 set pipe_outputs [get_ports {pipe_tx_data pipe_tx_data_valid pipe_tx_start_block pipe_tx_sync_header}]
-set_input_delay {*}$outside -max $pipe_budget $pipe_inputs
+set_input_delay {*}$outside -max $pipe_input_budget $pipe_inputs
 set_input_delay {*}$outside -min 0 $pipe_inputs
-set_output_delay {*}$outside -max $pipe_budget $pipe_outputs
+set_output_delay {*}$outside -max $pipe_output_budget $pipe_outputs
 set_output_delay {*}$outside -min 0 $pipe_outputs
 
 # schedule, configuration, register bus, records and mbist

@@ -787,9 +787,13 @@ arrivals. It is nominally zero and is read from flat timing. The partition's bud
      - ``t_port`` + ``t_clk``, with the least ``t_clk``
 
 Each term is taken at the corner being timed, with ``t_port`` at its greatest in the
-maximum delays and at its least in the minimum delays. The minimum input delay can be
-negative,
-and RX hold is then closed inside the partition. Flat timing across both levels at SS and
+maximum delays and at its least in the minimum delays. The routed top spends up to about
+105 ps at SS from a PIPE input port to the partition pin, in its port buffer and the hold
+buffers that its 0 ns minimum input delay asks for, and under 40 ps on the way out, so the
+partition's maximum delays are 460 ps for inputs and 390 ps for outputs (run record
+"Flat timing by class across the partition's edge"). A first budget of 390 ps for inputs
+left the partition's own RX slack 65 ps above the flat figure. The minimum input delay can
+be negative, and RX hold is then closed inside the partition. Flat timing across both levels at SS and
 FF checks the result.
 
 Hold margin

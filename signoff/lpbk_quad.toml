@@ -34,7 +34,7 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.port]]
 name = ["pipe_tx_*", "pipe_rx_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.39]
+input_ns = [0.0, 0.46]
 output_ns = [0.0, 0.39]
 
 [[timing.port]]
