@@ -155,3 +155,79 @@ odd schedule against the TX rate, the record format and log capacity, the record
 with its ten fixed stages, the MBIST length, the crossings over a neighbor at SS and FF,
 the SRAM pin slack, the pin counts on all edges, and the partition area against its
 utilization.
+
+Closure
+=======
+
+The frozen design's sign-off results were then read against the requirements class by
+class, which found C1 to C8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The layout flow sized the partition's core from the netlist's cell area, so a later
+       netlist or ECO would have moved the frozen outline and the top around it.
+     - medium
+     - The outline is written into both levels' floorplan settings as fixed figures (core
+       in sites and rows, partition origins, log macro places), derived in the
+       specification, section Frozen outline.
+     - floorplan check with the bad case of a taller die (CI), sign-off goals on
+       ``die_area_um2``
+   * - C2
+     - The top's grid was checked only over its own instances. Where its stacks land on the
+       partitions' strap pins, its mesh dropped up to 2.87% (VDD) and 3.35% (VSS), over the
+       top's 2.5%, because it carries four times the top's own current.
+     - high
+     - Each net's M8 and M9 straps stand every 5.4 um in place of 10.8 um. The landings
+       drop at most 1.36% and 1.83%.
+     - IR sum check at the landings, with its bad case; run record "Top grid at the
+       partitions' landings"
+   * - C3
+     - The top's worst func setup path started at ``scan_in[24]``, so the headline slack was
+       that of a test path, and no figure was given for each class of path.
+     - low
+     - CLASS_FIX
+     - CLASS_COVER
+   * - C4
+     - Hold margins at FF were thin (7.3 ps in the partition, 8.8 ps at the top) with no
+       margin stated for the difference between a partition's own timing and flat timing.
+     - medium
+     - The specification keeps 5 ps of hold slack at every corner of each level's own
+       sign-off, the flow repairs to 10 ps, and flat timing must show none negative.
+     - hold margin check with its bad case; flat timing check
+   * - C5
+     - Three mutants survived sign-off's mutant check (partition 6 and 92, top 93), shown
+       without effect by aimed bench runs but not proved.
+     - low
+     - MUTANT_FIX
+     - MUTANT_COVER
+   * - C6
+     - The reference model did not model SKP ordered sets longer than six words without an
+       end word, which the specification defines.
+     - low
+     - SKP_FIX
+     - SKP_COVER
+   * - C7
+     - The hand-off carried one SPEF from the flow's extraction and constraint files that
+       source the sign-off command's helper, so flat timing could not be rebuilt from it.
+     - medium
+     - The hand-off carries sign-off's extraction under each corner's name and constraint
+       files of each mode and corner with every value resolved.
+     - SDC read-back check against sign-off within 1 ps, with its bad cases; run record
+       "Hand-off views of both levels"
+   * - C8
+     - Each macro's pass/fail and first failing address were not shown read over the ring on
+       the routed netlists, nor a planted fault read at its address.
+     - medium
+     - None needed in the design. A memory test bench reads every macro's result over the
+       register ring on the RTL and on the routed netlists of both levels, with one fault
+       planted in a ring and one in a log macro.
+     - MBIST result checks with their bad cases; run record "Memory BIST results on
+       the RTL and the routed netlists"

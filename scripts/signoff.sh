@@ -11,15 +11,17 @@ CHECKS=build/checks
 
 # the partition first, since the top's sign-off reads the partition's run
 step quad-build make quad-gds quad-route quad-views
-signoff_step quad-signoff PASS signoff/lpbk_quad.toml -j 8
+signoff_step quad-signoff PASS signoff/lpbk_quad.toml -j 8 --record
 step top-build make top-gds top-route
-signoff_step top-signoff PASS signoff/lpbk_top.toml -j 8
+signoff_step top-signoff PASS signoff/lpbk_top.toml -j 8 --record
 step handoff make handoff
 step handoff_sdc make check-handoff-sdc
 
 # own checks on the routed levels
 routed="SCAN_QUAD_NETLIST=$CHECKS/lpbk_quad_routed.v SCAN_TOP_NETLIST=$CHECKS/lpbk_top_routed.v"
 step flat_timing make check-flat-timing
+step timing_classes make timing-classes
+step flat_timing_classes make flat-timing-classes
 step ir_sum make check-ir-sum
 step hold_margin make check-hold-margin
 step scan_shift_quad make check-scan-shift-quad $routed
