@@ -160,7 +160,7 @@ Closure
 =======
 
 The frozen design's sign-off results were then read against the requirements class by
-class, which found C1 to C8.
+class, which found C1 to C9.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +193,13 @@ class, which found C1 to C8.
      - The top's worst func setup path started at ``scan_in[24]``, so the headline slack was
        that of a test path, and no figure was given for each class of path.
      - low
-     - CLASS_FIX
-     - CLASS_COVER
+     - None needed in the design. The path is the SI setup check of a ring-domain scan
+       flip-flop under the crossing bound, which keeps an arc without a condition while
+       ``scan_en`` is held at 0. The constraints say so, and each level's worst path of
+       every class is recorded in every mode and corner (the worst func data path at the
+       top has 61.3 ps on run 018).
+     - timing classes of both levels held to sign-off's figures; run record "Worst paths by
+       timing class at each level"
    * - C4
      - Hold margins at FF were thin (7.3 ps in the partition, 8.8 ps at the top) with no
        margin stated for the difference between a partition's own timing and flat timing.
@@ -212,8 +217,10 @@ class, which found C1 to C8.
      - The reference model did not model SKP ordered sets longer than six words without an
        end word, which the specification defines.
      - low
-     - SKP_FIX
-     - SKP_COVER
+     - The reference model follows the interface: a set with no end word in its first six
+       words ends at its sixth word and does not clear the watchdog, and the words after it
+       up to the next block start are compared as data.
+     - bench run "resync", which sends such sets on the looped-back stream
    * - C7
      - The hand-off carried one SPEF from the flow's extraction and constraint files that
        source the sign-off command's helper, so flat timing could not be rebuilt from it.
@@ -231,3 +238,13 @@ class, which found C1 to C8.
        planted in a ring and one in a log macro.
      - MBIST result checks with their bad cases; run record "Memory BIST results on
        the RTL and the routed netlists"
+   * - C9
+     - The partition's PIPE input budget allowed 40 ps for the top's port buffer and wire.
+       The routed top spends up to about 105 ps there at SS, with the hold buffers that its
+       0 ns minimum input delay asks for, so the partition's own RX slack read 65 ps above
+       the flat figure.
+     - low
+     - The partition's PIPE input budget is 460 ps (outputs keep 390 ps), derived in the
+       specification, section PIPE pins of a partition.
+     - flat timing by class beside each level alone; run record "Flat timing by class
+       across the partition's edge"
