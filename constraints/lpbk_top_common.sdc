@@ -100,9 +100,9 @@ if {$timing_mode in {func mbist}} {
 if {$timing_mode in {func mbist}} {
   # Register requests cross by a four-phase handshake whose address and data stay stable while the request is
   # synchronized. Both directions are bounded to one core period, so that held bits settle before use.
-  # The same bounds take the ends of the top's scan chain in the ring domain (scan_in[24] into
-  # u_ring.byte_in[7], u_ring.byte_in[1] to scan_out[25]). They carry no data here, but the scan cell's SI
-  # check has an arc without a condition, so they stay timed with their ports' reference latency.
+  # The same bounds take any end of a top scan chain that lies in the ring domain, such as scan_in[24]
+  # into a ring register's SI. Such paths carry no data here, but the scan cell's SI check has an arc
+  # without a condition, so they stay timed with their ports' reference latency.
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
   # Hold between asynchronous clocks has no meaning, and the synchronizers cover metastability.

@@ -91,12 +91,6 @@ modes = ["shift", "capture"]
 reason = "with test_mode high the reset synchronizers are bypassed and the ring domain runs on core_clk; the tester drives both reset pins on the shift clock, and the constraints time them as test inputs"
 
 [[crossing]]
-scheme = "other"
-from = ["u_ring.byte_in"]
-to = ["scan_out"]
-reason = "a top scan chain that ends on a ring-domain register: scan_out is sampled only in shift, where test_mode hands the ring domain to core_clk; in func and mbist the tester does not read it"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["mbist_start"]
 reason = "asynchronous MBIST start pin, synchronized in core_clk before its edge is taken"
