@@ -6,9 +6,10 @@ Linden-LPBK is handed to chip integration as one hardened block, ``lpbk_top``. I
 four copies of the lane-quad partition ``lpbk_quad`` and the three error-log macros, and is
 placed as a strip between the PHY's lane quads on the south and the host subsystem on the
 north. Its behaviour, ports and registers are given in Linden-LPBK specification and
-Linden-LPBK interface. Every figure below comes from run 018 (commit ``6ceddc1``), which
-signed off the layouts of runs 015 and 017 unchanged. Power, current and IR figures rest on
-the SRAM macros' typical-only views and are estimates.
+Linden-LPBK interface. The figures come from run 025, the clean-checkout ``make signoff``
+of release 1.0 (commit ``315071a``), unless a table names another run. The outline and pins
+did not change between runs 018 and 025. Power, current and IR figures rest on the SRAM
+macros' typical-only views and are estimates.
 
 
 Outline and placement
@@ -83,18 +84,17 @@ at SS and FF and reports the remaining skew, positive where the partition is clo
 ======  ==============  ==============  =========  ==============  ==============  =============
 Corner  Partition tree  Insertion       Registers  Partition pins  Lead            Skew
 ======  ==============  ==============  =========  ==============  ==============  =============
-SS      197.6 to 256.4  231.7 to 231.9  403.1      152.5 to 178.1  225.0 to 250.6  -18.9 to +6.9
-TT      148.8 to 193.0  175             299.3      not reported    not reported    not reported
-FF      121.3 to 160.1  143.9           240.7      103.1 to 112.5  128.2 to 137.6  +6.3 to +15.7
+SS      184.7 to 247.3  216.3 to 216.4  397.3      166.2 to 178.2  219.1 to 231.1  -14.8 to -2.7
+TT      137.5 to 186.5  not reported    293.9      not reported    not reported    not reported
+FF      111.1 to 154.6  133.3 to 133.4  238.7      110.4 to 112.6  126.1 to 128.3  +5.0 to +7.3
 ======  ==============  ==============  =========  ==============  ==============  =============
 
 Figures are in ps, on the extracted tree. The partition tree is the latency range of its
 registers in its views. The registers column is the mean arrival at the top's registers, and
 the lead is that less the arrival at the partition pins. The flow neither balances nor reports
-TT, so the TT insertion is read from the typical view at a 20 ps pin slew and the TT arrival
-from sign-off. The top's budgets count from the mean arrival at its registers (402.6, 299.3
-and 240.8 ps at SS, TT and FF in sign-off), so the chip's tree must reach the ``core_clk`` pin
-that much earlier than the PHY's PIPE registers.
+TT, so the TT arrival at the registers is sign-off's. The top's budgets count from the mean
+arrival at its registers (394.3, 293.9 and 237.5 ps at SS, TT and FF in sign-off), so the
+chip's tree must reach the ``core_clk`` pin that much earlier than the PHY's PIPE registers.
 
 
 Resets
@@ -132,36 +132,37 @@ Power
 =====
 
 The partition's supply pins are its vertical M5 straps, which the top's M8 and M9 mesh
-reaches through stacked vias. The top's supply pins are its M9 straps.
+reaches through stacked vias wherever an M8 strap of the same net crosses them, 504 landings
+a net in each partition. The top's supply pins are its M9 straps.
 
 =========  ===  =====  ==========  ==========  =====  ===============================
 Level      Net  Layer  Width (um)  Pitch (um)  Count  Place (um)
 =========  ===  =====  ==========  ==========  =====  ===============================
 lpbk_quad  VDD  M5     0.12        5.832       24     x from 2.712, y 1.071 to 112.869
 lpbk_quad  VSS  M5     0.12        5.832       24     x from 2.520, y 1.057 to 112.883
-lpbk_top   VDD  M9     1.6         10.8        72     x from 4.94, y 0.531 to 124.749
-lpbk_top   VSS  M9     1.6         10.8        72     x from 1.74, y 0.531 to 124.749
+lpbk_top   VDD  M9     1.6         5.4         143    y 0.531 to 124.749
+lpbk_top   VSS  M9     1.6         5.4         143    y 0.531 to 124.749
 =========  ===  =====  ==========  ==========  =====  ===============================
 
-Currents are the power of the workload bench run at TT over the typical corner's 0.70 V.
-The current of a partition pin is read from the VDD and VSS current files of the top's
-sign-off run, whose model draws each partition's whole current at one point of each strap,
-level with the partition's middle row. A pin's current is the sum of the two M5 segments
-that meet at that point. The 24 pins of each copy sum to 51.6 mA on each net, which matches
-36.11 mW at 0.70 V.
+Currents are the power of the workload bench run at TT over the typical corner's 0.70 V
+(run 025). The current of a partition pin is read by the IR sum check from the top's sign-off
+current files, whose model draws each partition's whole current at one point of each strap,
+level with the partition's middle row.
 
 ================================  ===============  ==================================
 Figure (estimate)                 Value            Source
 ================================  ===============  ==================================
-top power, TT, workload           184.0 mW         top sign-off, power check
-top current, each net             262.9 mA         184.0 mW / 0.70 V
-partition power, TT, workload     36.11 mW         partition sign-off, power check
-partition current, each net       51.6 mA          36.11 mW / 0.70 V
-top's own cells and log macros    56.5 mA          262.9 mA - 4 x 51.6 mA
-partition pin, mean               2.15 mA          51.6 mA / 24
-partition pin, VDD                2.00 to 2.38 mA  top sign-off, VDD current file
-partition pin, VSS                1.85 to 2.45 mA  top sign-off, VSS current file
+top power, TT, workload           183.8 mW         top sign-off, power check
+top current, each net             262.6 mA         183.8 mW / 0.70 V
+partition power, TT, workload     36.08 mW         partition sign-off, power check
+partition current, each net       51.5 mA          36.08 mW / 0.70 V
+partition pin, mean               2.15 mA          51.5 mA / 24
+partition pin, most               2.41 mA          IR sum check, VDD of ``u_quad2``
+stack to a partition pin, most    1.46 mA          IR sum check, VDD of ``u_quad2``
 ================================  ===============  ==================================
+
+The kit's technology LEF states no current density limit, so these currents were not checked
+against one.
 
 Each net's bumps lie on a 50 um grid of 16 um pads, the two grids offset by 25 um each way
 (Linden-LPBK specification, section Power). Sign-off feeds each net at a point on every M9
@@ -171,22 +172,24 @@ bumps was not extracted.
 ===  =================  ==================  =====  ===========
 Net  x (um)             y (um)              Bumps  Feed points
 ===  =================  ==================  =====  ===========
-VDD  12 + 50i, i 0..15  12.6, 62.6, 112.6   48     78
-VSS  37 + 50i, i 0..14  37.6, 87.6          30     48
+VDD  12 + 50i, i 0..15  12.6, 62.6, 112.6   48     156
+VSS  37 + 50i, i 0..14  37.6, 87.6          30     98
 ===  =================  ==================  =====  ===========
 
 =======================================  ===============  ===============  =====
-Static drop (estimate)                   VDD              VSS              Limit
+Static drop (estimate, run 025)          VDD              VSS              Limit
 =======================================  ===============  ===============  =====
-partition, fed over its M5 pins          0.20% (1.41 mV)  0.22% (1.56 mV)  0.5%
-top sign-off, worst instance             5.39% (37.8 mV)  5.80% (40.6 mV)  2.5%
-top's own instances, same run            1.76% (12.3 mV)  2.14% (15.0 mV)  2.5%
-worst partition plus worst top instance                   2.36%            3.0%
+partition, fed over its M5 pins          0.22% (1.51 mV)  0.23% (1.63 mV)  0.5%
+top's grid at the landings, at most      1.36% (9.50 mV)  1.83% (12.8 mV)  2.5%
+top's own instances                      1.01% (7.06 mV)  1.00% (6.99 mV)  2.5%
+top sign-off, at a partition draw point  2.25% (15.7 mV)  2.89% (20.2 mV)  2.5%
+partition plus top's grid                                 2.06%            3.0%
 =======================================  ===============  ===============  =====
 
-The top's sign-off figure falls at the partitions' straps, where the model's point draw sends
-about 1.4 mA along a 0.12 um strap. The partition's rails feed its straps along their whole
-length, so the project's IR sum check reads the top's drop over its own instances.
+The top's sign-off figure falls at the partitions' draw points, where the model sends about
+2 mA along up to 1.5 um of a 0.12 um strap pin, 7.5 to 9 mV of the 20.2 mV. The partition's
+rails feed its straps along their whole length, so the IR sum check reads the top's drop at
+the landings, and the ``ir`` row stays pending with both figures.
 
 
 Timing budgets
@@ -203,7 +206,8 @@ PIPE, func and mbist                  top        0.35 ns  specification
 ring, func and mbist                  top        4.5 ns   against ``ring_clk``
 test and ``mbist_done``, func, mbist  top        0.35 ns  as PIPE
 all, shift and capture                top        5.0 ns   half the test period
-PIPE, func and mbist                  partition  0.39 ns  0.35 ns and 40 ps for port buffer and wire
+PIPE inputs, func and mbist           partition  0.46 ns  0.35 ns and the top's port path (105 ps)
+PIPE outputs, func and mbist          partition  0.39 ns  0.35 ns and 40 ps for port buffer and wire
 top-facing, func and mbist            partition  0.60 ns  leaves 1.0 - 0.03 - 0.60 = 0.37 ns inside
 all, shift and capture                partition  5.2 ns   5.0 ns and 0.2 ns for buffers and wires
 ====================================  =========  =======  ==========================================
@@ -387,16 +391,17 @@ partition.
 Known limits
 ============
 
-- The top is not signed off. Its ``ir`` check stays open on the point-draw model above
-  (pending item ``lpbk_top:ir``), and the partition passes.
-- Hold margins at FF are thin, 7.3 ps in the partition, 9.9 ps at the top in func and 8.8 ps
-  in shift, and 7.4 ps flat.
+- The top is not signed off. Its ``ir`` check stays open on VSS, where sign-off reads 2.89% at
+  a partition draw point and the top's grid drops at most 1.83% at the landings (pending item
+  ``lpbk_top:ir:drop/VSS``). The partition passes, also at the release bars.
 - The SRAM macros have typical views only. Timing derates them by 10%, and power, current,
   IR drop and macro-pin slack are estimates.
 - The drc check samples 10 um windows (36 of the partition's 180 and 203 of the top's 1,014 a
   run). Windows that no draw reached were not checked.
-- Three mutants survive (6 and 92 of the partition, 93 of the top). Bench runs aimed at each
-  left every output unchanged, which shows no effect but proves none.
-- The reference model does not cover SKP ordered sets longer than six words without an end
-  word.
-- Flat timing was run at SS and FF only, and the TT clock balance was not reported.
+- Mutants 6 and 92 of the partition's draw and 93 of the top's survive the testbench. They
+  are proved to change no port of the top, and 6 and 92 change the partition's own ports in
+  cycles where the top does not read them (run record "Surviving mutants proved silent at
+  the top").
+- The hand-off SDC and views carry the limits given in section Hand-off views.
+- Flat timing and the timing classes were run at SS and FF only, and the TT clock balance
+  was not reported.

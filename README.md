@@ -7,50 +7,75 @@ ring and compares it bit for bit. Errored words become records in a 2,304-entry 
 block runs on the PIPE clock at 1.0 GHz in ASAP7, with memory BIST on all 19 SRAM macros and full
 scan, and is built as four hardened lane-quad partitions (`lpbk_quad`) and a top (`lpbk_top`).
 
-![Placed top level: u_quad0 and u_quad1, the central region with the three log macros, u_quad2 and u_quad3 (mirrored)](doc/images/lpbk_top_placed.png)
+![Routed top level: u_quad0 and u_quad1, the central region with the three log macros, u_quad2 and u_quad3 (mirrored), with the top's M7 wires](doc/images/lpbk_top_routed.png)
 
-## Status
+The routed top, 774 x 125 um, west to east: `u_quad0`, `u_quad1`, the central region with the
+three log macros, `u_quad2` and `u_quad3` (mirrored), with 11 um channels between them and the
+top's M7 wires crossing the partitions (`make pictures`).
 
-The design is **not signed off**. `make signoff` (run 018, commit `6ceddc1`) rebuilt nothing, since
-no stage's inputs had changed since runs 015 and 017, and gave **SIGNOFF PASS** for the partition
-`lpbk_quad` and **SIGNOFF OPEN** for the top `lpbk_top`, where 29 checks pass and only `ir` is
-open. Sign-off draws each partition's whole current at one point of each of its pin shapes, which
-reads 5.39% on VDD and 5.80% on VSS at the partitions. That row stands in `signoff/pending` as a
-fault of the command's model, and the project's IR sum check stands in for it: the top's own
-instances drop 1.76% and 2.14%, and 2.36% with the partition's 0.22%. Flat timing across both
-levels, the scan shift of all 28 chains and the other own checks pass on the routed levels. The
-RTL is frozen (specification, section RTL freeze).
+## Targets and results
 
-Known limits of the verification: the drc check samples 10 um windows (36 of the partition's 180
-and 203 of the top's 1,014 a run; five draws of the partition and four of the top passed). Three
-mutants survive, two of the partition's draw (6, RX taken during MBIST; 92, the register
-response held during the partition's reset) and one of the top's (93, `pointer_loaded` during
-reset); bench runs aimed at each left every output unchanged cycle by cycle, which shows no
-effect but proves none. The reference model does not cover SKP ordered sets longer than six
-words without an end word. Hold margins at FF are thin (+7.3 ps in the partition, +8.8 ps at the
-top, +7.4 ps flat).
+Figures come from the clean-checkout `make signoff` of run 025 on commit `315071a`, unless the
+last column names another run. Figures that rest on the SRAM macros' typical-only views (slack
+at the macro pins, power, IR drop) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 018, testbench `workload` |
-| MBIST, start to done | at most 25,000 cycles | 10,371 cycles in mid-traffic; 10,367 from idle, RTL and routed netlists of both levels | 018, testbench `mbist`; 021 |
-| record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | testbench `errors`, `log` |
-| partition size | about 26,000 cells | 27,291 cells at synthesis (`SIG_ENTRIES` = 24) | 015 |
-| top's own size | about 12,000 cells | 15,763 cells at synthesis | 017 |
-| SLVT share | at most 35% of cells | 1.1% at the top, 3.4% over the whole, routed | own check `check-slvt` |
-| partition utilization | 52% | 52.0% at floorplan | 001 |
-| top channels | at most 12 um | 10.75 to 11.26 um | 004, 012 |
-| partition setup and hold, extracted, all modes | no negative slack | +33.7 ps setup (SS), +7.3 ps hold (FF) | 015, 018 |
-| top setup and hold, extracted, all modes | no negative slack | +27.7 ps setup (SS), +8.8 ps hold (FF) | 017, 018 |
-| flat timing across both levels, all modes | no negative slack | +27.3 ps setup (SS), +7.4 ps hold (FF) | 017, 018 |
-| memory paths, func and mbist | 40 ps setup slack | 621.4 ps (partition), 106.6 ps (top) | own check `check-memory-paths` |
-| static IR drop | 0.5% partition, 2.5% top, 3% summed | 0.22%; 2.14% (top's instances); 2.36% | 015, 017 |
-| scan chains | six a partition, four at the top, within 10% | 1,557 to 1,558; 1,302 to 1,303 | own checks on the routed DEFs |
-| DRC, LVS | clean | clean at both levels | 015, 017 |
-| power (TT, workload) | none | 36.1 mW a partition, 184 mW in all | 015, 017 |
+| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 025, testbench `workload` |
+| MBIST, start to done | at most 25,000 cycles | 10,371 cycles in mid-traffic; 10,367 from idle on the RTL and the routed netlists | 025, testbench `mbist`, own check `check-mbist` |
+| MBIST results over the ring | each macro's pass/fail and first failing address | 19 of 19 pass; planted faults read at their rows (ring of lane 11, row 173; log macro 2, row 58) | 025, `check-mbist` |
+| record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | 025, `check-record-latency` |
+| partition size | about 26,000 cells | 27,379 cells at synthesis (`SIG_ENTRIES` = 24) | 025 |
+| top's own size | about 12,000 cells | 15,763 cells at synthesis; 125,217 over all levels | 025 |
+| SLVT share | at most 35% of cells | SLVT_FIGURE | 025, `check-slvt` |
+| partition utilization, outline | 52%; die at most 16,300 um2 | 52% at RTL freeze; 142.18 x 113.94 um, 16,200 um2 | 025 (goals) |
+| top outline, channels | die at most 97,500 um2; channels at most 12 um | 774.09 x 125.28 um, 96,978 um2; 10.75 to 11.26 um | 025 (goals), `check-floorplan` |
+| partition setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +31.1 ps setup (SS), +9.1 ps hold (FF) | 025 |
+| top setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +152.2 ps setup (SS), +11.4 ps hold (FF) | 025 |
+| flat timing across both levels, all modes | no negative slack | FLAT_FIGURE | 025, `check-flat-timing` |
+| memory paths, func and mbist | 40 ps setup slack | MEMORY_FIGURE | 025, `check-memory-paths` |
+| static IR drop | 0.5% partition, 2.5% top, 3% summed | 0.23%; top's grid at the landings 1.36% VDD, 1.83% VSS; 2.06% summed; sign-off reads 2.89% (VSS) at a partition draw point | 025, `check-ir-sum` |
+| scan chains | six a partition, four at the top, within 10% | SCAN_FIGURE | 025, own checks on the routed DEFs and netlists |
+| DRC, LVS | clean | clean at both levels | 025 |
+| power (TT, workload) | none | 36.1 mW a partition, 183.8 mW in all | 025 |
 
-The own checks ran on the routed levels in run 018. Figures that rest on the SRAM macros'
-typical-only views (slack at the macro pins, power, IR drop) are estimates.
+## Status
+
+The design is **not signed off**. In run 025, a `make signoff` from a fresh clone with an
+empty `build/`, the partition `lpbk_quad` gave **SIGNOFF PASS** (29 checks) and the top
+`lpbk_top` **SIGNOFF OPEN**: 28 checks pass and `ir` is open on VSS alone. Sign-off draws
+each partition's whole current at one point of each of its strap pins and reads 2.89% there,
+over the top's 2.5%. Of that, 7.5 to 9 mV lie in the 0.12 um strap pin between the nearest
+landing of the top's stacks and the draw point, where the partition's own rails would feed the
+strap along its length. The top's grid down to the landings drops at most 1.83%, which the
+project's IR sum check reads from the same run's voltage and current files and holds to 2.5%
+and, with the partition's 0.23%, to 3%. The row stands in `signoff/pending` as a fault of the
+command's point model. The RTL is frozen (specification, section RTL freeze), and so is the
+outline (section Frozen outline).
+
+## Release 1.0
+
+Release 1.0 is commit `315071a`, tagged `v1.0`, on which run 025 ran. Its verdicts are
+SIGNOFF PASS for `lpbk_quad` and SIGNOFF OPEN for `lpbk_top` (the `ir` row above), so it is
+released from the routed databases of that run without being signed off. `signoff run
+--release` held RELEASE_FIGURE. The hand-off views (`make handoff`) are GDS, LEF, netlist and
+pin order of each level, with the Liberty view, sign-off's extraction and the resolved SDC of
+each mode at each corner, and a manifest. Later commits on the branch add only records and
+documents.
+
+## Known limits
+
+- The top's `ir` check is open as above.
+- The drc check samples 10 um windows, 36 of the partition's 180 and 203 of the top's 1,014 in
+  a run. Windows that no draw reached were not checked.
+- Mutants 6 and 92 of the partition's draw and 93 of the top's survive the bench. Each is
+  proved by k-induction to change no port of the top (run record "Surviving mutants proved
+  silent at the top"); 6 and 92 do change the partition's own ports, in cycles where the top
+  does not read them.
+- The SRAM macros have typical-only views, so figures that rest on them are estimates.
+- The hand-off SDC reads one port path looser than sign-off (``ring_clk`` to ``scan_out[25]``
+  under the crossing bound at the top), and the partition's Liberty view, written from the
+  flow's extraction, is up to 4.7 ps slow at SS against sign-off's (integration notes).
 
 ## Building
 
