@@ -1,7 +1,7 @@
 # recipes of the project's own checks that run the simulator, the router or synthesis
 include scripts/checks.mk
 
-.PHONY: check-reset-x check-reset-x-bad check-scan-shift-quad check-scan-shift-top check-scan-shift-bad \
+.PHONY: check-mutant-proofs check-mutant-proofs-bad mutant-equiv check-reset-x check-reset-x-bad check-scan-shift-quad check-scan-shift-top check-scan-shift-bad \
     check-memory-paths check-memory-paths-quad check-memory-paths-top check-memory-paths-bad \
     check-flat-timing check-flat-timing-placed check-flat-timing-bad
 
@@ -158,3 +158,49 @@ $(CHECKS)/errors.log: $(BUILD)/sim.inputs
 	mkdir -p $(@D)
 	$(SIM) sim $(RTL) $(BENCH) --top lpbk_tb --seed $(SEED) +test=errors > $@.new 2>&1 || true
 	mv $@.new $@
+
+# proofs that the surviving mutants change no port of the top
+MUTANTS = $(BUILD)/mutants
+
+check-mutant-proofs:
+	$(PYTHON) tools/mutants/prove.py $(MUTANTS)
+
+check-mutant-proofs-bad:
+	rm -rf $(MUTANTS)/bad
+	! $(PYTHON) tools/mutants/prove.py $(MUTANTS)/bad --mutant 93=tests/cases/mutant_read_landing.json --only cmp_93
+	grep -q '^FAIL  cmp_93 .*failed assertion' $(MUTANTS)/bad/proofs.txt
+	@echo "a mutant that the testbench catches refused as expected"
+
+# Equivalence of each survivor with the RTL at the pins of a level, sequentially from a 16-cycle
+# reset. The runs are a record: a difference (exit 1) or no answer (exit 2) is written to
+# equiv.txt, and only a run that cannot start fails the target.
+MUTANT_EQUIV = 6:lpbk_quad 92:lpbk_quad 93q:lpbk_quad 93:lpbk_top 6:lpbk_top 92:lpbk_top
+MUTANT_EQUIV_WALL = 1800
+
+mutant-equiv:
+	$(PYTHON) tools/mutants/prove.py $(MUTANTS) --copies
+	rm -f $(MUTANTS)/equiv.txt
+	for item in $(MUTANT_EQUIV); do \
+	  number=$${item%%:*}; top=$${item##*:}; dir=$(MUTANTS)/equiv/$$number-$$top; \
+	  rtl="$$(ls $(MUTANTS)/$$number/rtl/*_pkg.sv) $$(ls $(MUTANTS)/$$number/rtl/*.sv | grep -v _pkg.sv)"; \
+	  rm -rf $$dir && mkdir -p $$dir/in/synth || exit 1; \
+	  $(SYNTH) ref --top $$top $(addprefix --lib ,$(LIBERTY) $(MACRO_LIBERTY)) --findings $$dir/in/gold.findings \
+	    -o $$dir/in/gold.v $(RTL) > $$dir/ref.log 2>&1 || exit 1; \
+	  SYNTH_TOP=$$top SYNTH_OUT=$$dir/in/synth SYNTH_RTL="$$rtl" SYNTH_SDC=constraints/$${top}_func.sdc \
+	    SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_LIBERTY="$(LIBERTY) $(MACRO_LIBERTY)" SYNTH_BLACKBOXES= \
+	    SYNTH_PARAMETERS= SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl > $$dir/synth.log 2>&1 || exit 1; \
+	  { sed "s/TOP/$$top/" tools/eqcheck/mutant.yaml; \
+	    echo "input_paths: [['in/gold.v', 'in/gold.v.boxes'], ['in/synth/$$top.v', 'in/gold.v.boxes']]"; \
+	    if [ $$top = lpbk_top ]; then \
+	      echo "reset: {core_rst_n: 0, ring_rst_n: 0}"; echo "clock: ['core_clk', 'ring_clk']"; echo "control_rule: off"; \
+	    else \
+	      echo "reset: {rst_n: 0}"; echo "clock: ['core_clk']"; \
+	    fi; \
+	    echo "hints: ['in/synth/stages']"; \
+	    echo "liberty_files: $(call yaml_list,$(LIBERTY) $(MACRO_LIBERTY))"; \
+	    echo "threads: $(THREADS)"; echo "budget_wall_s: $(MUTANT_EQUIV_WALL)"; } > $$dir/job.yaml; \
+	  (cd -P $$dir && $(EQUIV) --config job.yaml > run.log 2>&1); status=$$?; \
+	  echo "$$number $$top exit $$status: $$(grep -h 'Verdict' $$dir/run.log | tail -1 | sed 's/.*Verdict: //')" \
+	    | tee -a $(MUTANTS)/equiv.txt; \
+	  test $$status -le 2 || exit 1; \
+	done
