@@ -3,7 +3,7 @@ module regs_92
 (
   input logic clk,
   input logic rst,
-  input logic quad_rst,
+  input logic [QUADS-1:0] quad_rst,
   input logic bus_valid,
   input logic bus_write,
   input logic [15:0] bus_addr,
@@ -32,14 +32,16 @@ module regs_92
   // the partitions' reset follows the top's by at most one edge, and their answers differ
   // only after an edge in the partitions' reset
   logic rst_before = 1'b0;
-  logic quad_rst_before = 1'b0;
+  logic [QUADS-1:0] quad_rst_before = '0;
   always_ff @(posedge clk) begin
     rst_before <= rst;
     quad_rst_before <= quad_rst;
   end
   always_comb begin
-    if (quad_rst) assume (rst || rst_before);
-    if (quad_rsp_valid[0] != quad_rsp_valid[1]) assume (quad_rst_before);
+    for (int q = 0; q < QUADS; q++) begin
+      if (quad_rst[q]) assume (rst || rst_before);
+      if (quad_rsp_valid[0][q] != quad_rsp_valid[1][q]) assume (quad_rst_before[q]);
+    end
   end
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
