@@ -190,7 +190,7 @@ mutant-equiv:
 	    SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_LIBERTY="$(LIBERTY) $(MACRO_LIBERTY)" SYNTH_BLACKBOXES= \
 	    SYNTH_PARAMETERS= SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl > $$dir/synth.log 2>&1 || exit 1; \
 	  { sed "s/TOP/$$top/" tools/eqcheck/mutant.yaml; \
-	    echo "input_paths: [['in/gold.v', 'in/gold.v.boxes'], ['in/synth/$$top.v', 'in/gold.v.boxes']]"; \
+	    echo "input_paths:"; echo "  - ['in/gold.v', 'in/gold.v.boxes']"; echo "  - ['in/synth/$$top.v', 'in/gold.v.boxes']"; \
 	    if [ $$top = lpbk_top ]; then \
 	      echo "reset: {core_rst_n: 0, ring_rst_n: 0}"; echo "clock: ['core_clk', 'ring_clk']"; echo "control_rule: off"; \
 	    else \
