@@ -8,7 +8,8 @@ one took limits, errors and mode changes, and one took the budgets. Each worked 
 cases through the plan by hand and kept only faults that it could show with a failing
 case. The revised plan was read again in the same way, which found S1 to S5. The plan was
 fixed for each finding, and the specification and the interface describe the fixed
-design.
+design. Rows M1 to M3 are the mutants that survived sign-off's mutant check on the frozen
+RTL, each with the reason that no test of the top can catch it.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +149,36 @@ design.
        ``core_clk`` driving both domains at the test clock. It is timed at SS for setup
        and at SS and FF for hold, without the asynchronous clock exception.
      - sign-off timing in mode capture
+   * - M1
+     - Mutant 6 of the partition's draw (``!mbist_active`` stuck at 1 in ``take`` of
+       ``u_lane0.u_rx``) lets lane 0 take RX words during MBIST. The partition's
+       ``rec_data`` then changes while ``rec_valid`` is low, which no testbench of the top
+       can see.
+     - low
+     - None, since the RTL is frozen. The receive state that differs is rebuilt by the
+       next data block start, before the lane can leave SEARCH, and only valid records
+       reach the log.
+     - proof, run 019: lemmas ``rx_cmp_6``, ``sig_search``, ``quad_merge_data``,
+       ``rec_merge_data`` and ``log_data`` (no difference at the top's ports)
+   * - M2
+     - Mutant 92 of the partition's draw (``rsp_valid`` set in reset in ``u_regs``) raises
+       the partition's ``reg_rsp_valid`` during its reset and in the first cycle after,
+       a response to no request.
+     - low
+     - None, since the RTL is frozen. The top's register block is in reset or idle in
+       those cycles and reads no quad response.
+     - proof, run 019: lemmas ``quad_regs_92``, ``regs_92`` and ``reset_92`` (no difference
+       at the top's ports)
+   * - M3
+     - Mutant 93 of the top's draw (no reset of ``pointer_loaded`` in
+       ``u_quad1.u_lane0.u_cmp``) lets a hit at a reset edge load the expected index
+       during the reset, so ``rec_index`` and ``rec_mask`` of lane 4 change while
+       ``rec_valid`` is low.
+     - low
+     - None, since the RTL is frozen. The index is loaded again one cycle after the next
+       hit, before any word is compared.
+     - proof, run 019: lemmas ``cmp_93``, ``quad_merge_data``, ``rec_merge_data`` and
+       ``log_data`` (no difference at the top's ports)
 
 The cases that were worked through and found sound include the depth of the one-cycle
 match, the SKP strip for each accepted length, the lost-SKP watchdog, the ring's even and

@@ -31,3 +31,4 @@ run,date,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 017_top_signoff_open,2026-12-22 16:50,lpbk_top,signoff,all,0,0,8.8,0,0,15763,96978,SIGNOFF OPEN at 3dec0f6; 28 pass; ir open (tool); setup 27.7 ps; power 184 mW; own drop 1.76/2.14%
 017_top_signoff_open,2026-12-22 16:33,both,flat,all,0,0,7.4,,,,,flat timing all modes: setup 27.3 ps SS; hold 20.7 ps SS 7.4 ps FF
 018_make_signoff,2026-12-22 19:26,both,signoff,all,0,0,7.3,0,0,,,make signoff at 6ceddc1: quad SIGNOFF PASS 28; top SIGNOFF OPEN 29 pass ir open (tool); 15 of 16 steps; mutants top 30/30 19/20 quad 29/30 19/20
+019_mutant_survivors,2026-12-23 00:19,both,mutants,,,,,,,,,survivors 6 and 92 (partition) and 93 (top) proved silent at the top's ports; mutants top 30/30 19/20 quad 29/30 19/20; top coverage 98.5% lines 97.6% branches; resync run adds long SKP ordered sets

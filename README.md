@@ -25,10 +25,11 @@ Known limits of the verification: the drc check samples 10 um windows (36 of the
 and 203 of the top's 1,014 a run; five draws of the partition and four of the top passed). Three
 mutants survive, two of the partition's draw (6, RX taken during MBIST; 92, the register
 response held during the partition's reset) and one of the top's (93, `pointer_loaded` during
-reset); bench runs aimed at each left every output unchanged cycle by cycle, which shows no
-effect but proves none. The reference model does not cover SKP ordered sets longer than six
-words without an end word. Hold margins at FF are thin (+7.3 ps in the partition, +8.8 ps at the
-top, +7.4 ps flat).
+reset). Run 019 proved by induction that none of them changes a port of the top, while 6 and
+92 do show at the partition's own pins, which the partition's mutant check reaches only
+through the top's testbench. Records of words after a SKP ordered set that ended at its sixth
+word have their position bits unchecked, since the interface gives such words none. Hold
+margins at FF are thin (+7.3 ps in the partition, +8.8 ps at the top, +7.4 ps flat).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -69,6 +70,7 @@ a stage is redone when the content of its inputs changes, not their dates.
 | `make quad-place-timing top-place-timing` | placed timing at SS in func and mbist |
 | `make pictures check-floorplan` | layout pictures and the floorplan and scan targets |
 | `make equiv-quad` | equivalence of the partition netlist with its RTL |
+| `make check-mutant-proofs` | proofs that the surviving mutants change no port of the top, and `make mutant-equiv` their equivalence runs at the pins of each level |
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF, SDC and pin order of both levels, under `build/handoff` |
 | `make signoff` | both levels rebuilt, signed off and checked by the project's own scripts, one line a step |
 | `signoff run signoff/lpbk_quad.toml`, then `signoff run signoff/lpbk_top.toml` | sign-off of each level |
