@@ -36,3 +36,4 @@ run,date,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 020_handoff_views,2026-12-22 22:10,both,handoff,all,,,,,,,,make handoff on run 018 with per-corner Liberty; sign-off SPEF and resolved SDC; 24 SDC read back within 0.001 ps of sign-off; quad view arc +4.7 ps on sign-off SPEF at SS
 022_timing_classes,2026-12-22 22:20,both,timing,all,0,0,7.3,,,,,timing classes on run 018 layouts at aad51ca: least slack of the classes equals sign-off in all 24 checks; top func setup 27.7 ps is scan_in[24] to a ring-domain SI; worst functional 61.3 ps
 023_flat_timing_classes,2026-12-22 22:38,both,flat,all,0,0,7.3,,,,,flat classes at the partition edge at aad51ca: least 156.8 ps setup SS (schedule_config) and 27.3 ps hold FF (scan_in in shift); top alone within 6.5 ps at SS
+019_mutant_survivors,2026-12-23 00:19,both,mutants,,,,,,,,,survivors 6 and 92 (partition) and 93 (top) proved silent at the top's ports; mutants top 30/30 19/20 quad 29/30 19/20; top coverage 98.5% lines 97.6% branches; resync run adds long SKP ordered sets

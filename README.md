@@ -72,6 +72,8 @@ documents.
   proved by k-induction to change no port of the top (run record "Surviving mutants proved
   silent at the top"); 6 and 92 do change the partition's own ports, in cycles where the top
   does not read them.
+- Records of words after a SKP ordered set that ended at its sixth word have their position
+  bits unchecked, since the interface gives such words none.
 - The SRAM macros have typical-only views, so figures that rest on them are estimates.
 - The hand-off SDC reads one port path looser than sign-off (``ring_clk`` to ``scan_out[25]``
   under the crossing bound at the top), and the partition's Liberty view, written from the
@@ -98,6 +100,7 @@ a stage is redone when the content of its inputs changes, not their dates.
 | `make handoff` | GDS, LEF, netlist and pin order of both levels, with the Liberty view, sign-off's extraction and the resolved SDC of each mode at each corner, and a manifest, under `build/handoff` (after sign-off) |
 | `make check-handoff-sdc` | each hand-off SDC read back on the hand-off netlist and SPEF, against the sign-off slack of its mode and corner within 1 ps |
 | `make timing-classes flat-timing-classes` | the worst path of each timing class at each level in every mode, held to sign-off's figures, and across the partition's edge in the flat design (runs 022 and 023) |
+| `make check-mutant-proofs` | proofs that the surviving mutants change no port of the top, and `make mutant-equiv` their equivalence runs at the pins of each level |
 | `make signoff` | both levels rebuilt, signed off and checked by the project's own scripts, one line a step |
 | `signoff run signoff/lpbk_quad.toml`, then `signoff run signoff/lpbk_top.toml` | sign-off of each level |
 
