@@ -354,12 +354,12 @@ views of both levels"). Two settings of the timer are needed for that:
   is held at 1, and every register behind it goes untimed in shift mode. The partition's
   shift hold slack at FF then read 9.4 ps in place of 7.3 ps.
 
-The slack at every port equals its slack under the committed constraints within 0.01 ps,
-with one exception. At the top in func and mbist, the path from ``ring_clk`` to
-``scan_out[25]`` runs under the ``set_max_delay -ignore_clock_latency`` bound between the
-clocks. That bound ignores the reference register's latency, which the plain output delay
-holds, so the path reads 890 ps of slack at SS in place of 458 ps, and 817 ps in place of
-560 ps at FF.
+In run 025 the slack at every port equals its slack under the committed constraints within
+0.001 ps. In run 020, on run 018's layout, one path read looser: a top scan chain then ended on
+a ring-domain register, and the path from it to ``scan_out[25]`` ran under the ``set_max_delay
+-ignore_clock_latency`` bound between the clocks, which ignores the reference register's
+latency that the plain output delay holds (890 ps of slack at SS in place of 458 ps). A layout
+whose chains end in the ring domain would read so again.
 
 Any figure that rests on the SRAM macros' typical-only views is an estimate.
 

@@ -562,3 +562,49 @@ into_partitions         20.28       ``pipe_rx_data[328]``                       
 out_of_partitions       40.27       ``u_quad1/reg_rsp_data[25]``                   ``u_regs.rsp_data[57]$_DFF_P_/D``
 all_paths               8.83
 ======================  ==========  =============================================  ======================================================
+
+On release 1.0 (run 025)
+------------------------
+
+The partition's PIPE input budget moved to 460 ps and the top was re-stitched, and no top
+chain now ends in the ring domain. In run 025 the top's worst func setup path at SS is a
+register-to-register path in the log, 152.16 ps, which equals sign-off's figure. The table is
+written by ``make timing-classes`` (``scripts/timing_classes_tables.py``) and copied here; the
+other levels, modes and checks are in ``build/checks/timing_classes/levels.rst`` of that run,
+and every one of them equalled sign-off's figure within 1 ps.
+
+lpbk_top, func and mbist, setup at SS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================  ==========  ==============================================  ===========================================
+Class                   Slack (ps)  Startpoint                                      Endpoint
+======================  ==========  ==============================================  ===========================================
+core_registers          152.16      ``u_log.split_rest[4]$_DFFE_PP_/QN``            ``u_log.read_row[9]$_DFFE_PP_/D``
+ring_registers          9083.36     ``u_ring.packet_write$_DFFE_PP_/QN``            ``u_ring.req_addr[11]$_DFFE_PP_/D``
+core_to_ring            745.10      ``u_ring.core_response[2]$_DFFE_PP_/QN``        ``u_ring.response[10]$_DFFE_PP_/D``
+ring_to_core            758.32      ``u_ring.req_write$_DFFE_PP_/QN``               ``u_ring.bus_write$_DFFE_PP_/D``
+core_to_ring_registers  745.10      ``u_ring.core_response[2]$_DFFE_PP_/QN``        ``u_ring.response[10]$_DFFE_PP_/D``
+ring_to_core_registers  758.32      ``u_ring.req_write$_DFFE_PP_/QN``               ``u_ring.bus_write$_DFFE_PP_/D``
+pipe_in                 281.07      ``pipe_rx_data[11]``                            ``u_quad0/pipe_rx_data[11]``
+pipe_out                209.78      ``u_quad1/pipe_tx_data[32]``                    ``pipe_tx_data[160]``
+into_rings              no path     no fakeram_256x64
+out_of_rings            no path     no fakeram_256x64
+into_logs               201.38      ``u_mbist.mbist_run$_SDFFE_PP0P_/QN``           ``u_log.u_mem2.u_ram/wd_in[110]``
+out_of_logs             676.33      ``u_log.u_mem0.u_ram/rd_out[200]``              ``u_log.u_mem0.rdata[200]$_DFF_P_/D``
+ring_in                 5234.57     ``ring_in[0]``                                  ``u_ring.byte_in[0]$_DFF_P_/D``
+ring_out                5299.12     ``u_ring.ring_out[1]$_DFF_P_/QN``               ``ring_out[1]``
+resets                  678.65      ``core_rst_n``                                  ``core_rst$_DFF_PP1_/SETN``
+schedule_config         no path     no frame_* or cfg_*
+reg_req                 no path     no reg_req_*
+reg_rsp                 no path     no reg_rsp_*
+records                 no path     no rec_*
+mbist_start             804.81      ``mbist_start``                                 ``u_mbist.u_start_sync.stage[0]$_DFF_P_/D``
+mbist_done              351.18      ``u_mbist.done$_SDFFE_PP0P_/QN``                ``mbist_done``
+scan_in                 191.89      ``scan_in[4]``                                  ``u_quad0/scan_in[4]``
+scan_out                223.97      ``u_quad3/scan_out[5]``                         ``scan_out[23]``
+scan_en                 no path     held at 0 by case analysis
+test_mode               no path     held at 0 by case analysis
+into_partitions         183.96      ``u_frame.frame_word_index[16]$_SDFF_PP0_/QN``  ``u_quad0/frame_word_index[16]``
+out_of_partitions       209.78      ``u_quad1/pipe_tx_data[32]``                    ``pipe_tx_data[160]``
+all_paths               152.16
+======================  ==========  ==============================================  ===========================================

@@ -316,3 +316,85 @@ cover the partition's pin groups named in the tables; ``test_mode`` and ``scan_e
 by case analysis in every mode and have no class. The project's flat timing check runs in the
 router's timer and differs from this run by up to 12.1 ps (Tools, section Project checks and
 views).
+
+On release 1.0 (run 025)
+------------------------
+
+With the partition's PIPE input budget at 460 ps, the partition alone now reads its RX paths
+20 ps below the flat figure (267.70 against 287.96 ps at SS), where it read 65 ps above it
+before. The least flat slack at the partition's edge stays positive in every mode. The tables
+are written by ``make flat-timing-classes`` (``scripts/timing_classes_tables.py``) in run 025
+and copied here.
+
+func and mbist, setup at SS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============  =========  =========  ===============  ===================================================  ===============================================
+Class            Flat (ps)  Top alone  Partition alone  Flat startpoint                                      Flat endpoint
+===============  =========  =========  ===============  ===================================================  ===============================================
+pipe_rx          287.96     281.07     267.70           ``pipe_rx_data[11]``                                 ``u_quad0/u_lane0.u_rx.pin_data[11]$_DFF_P_/D``
+pipe_tx          208.22     209.78     210.67           ``u_quad1/u_lane1.u_tx.pipe_tx_data[0]$_DFF_P_/QN``  ``pipe_tx_data[160]``
+records          275.38     273.21     182.74           ``u_quad3/u_merge.rec_age[2]$_SDFF_PP0_/QN``         ``u_merge.in_young[3]$_SDFF_PP0_/D``
+reg_req          210.18     209.63     187.13           ``u_regs.quad_req_addr[5]$_DFFE_PP_/QN``             ``u_quad0/req_addr[5]$_SDFF_PP0_/D``
+reg_rsp          376.94     371.92     162.44           ``u_quad0/u_regs.rsp_data[1]$_SDFF_PP0_/QN``         ``u_regs.rsp_data[1]$_DFF_P_/D``
+schedule_config  182.77     183.96     92.93            ``u_frame.frame_word_index[16]$_SDFF_PP0_/QN``       ``u_quad0/word_index[16]$_SDFF_PP0_/D``
+mbist_run        250.15     248.50     213.13           ``u_mbist.mbist_run$_SDFFE_PP0P_/QN``                ``u_quad0/mbist_active$_SDFF_PP0_/D``
+mbist_done       408.53     403.80     176.66           ``u_quad3/mbist_done$_SDFF_PP0_/QN``                 ``u_mbist.quad_done_q[3]$_SDFF_PP0_/D``
+scan_in          198.62     191.89     162.71           ``scan_in[4]``                                       ``u_quad0/burst_threshold[17]$_SDFF_PP0_/SI``
+scan_out         219.52     223.97     178.13           ``u_quad3/burst_window[35]$_SDFF_PP0_/QN``           ``scan_out[23]``
+===============  =========  =========  ===============  ===================================================  ===============================================
+
+shift and capture, setup at SS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============  =========  =========  ===============  ===================================================  ===============================================
+Class            Flat (ps)  Top alone  Partition alone  Flat startpoint                                      Flat endpoint
+===============  =========  =========  ===============  ===================================================  ===============================================
+pipe_rx          4636.85    4630.69    4527.70          ``pipe_rx_data[11]``                                 ``u_quad0/u_lane0.u_rx.pin_data[11]$_DFF_P_/D``
+pipe_tx          4559.33    4560.16    4400.67          ``u_quad1/u_lane1.u_tx.pipe_tx_data[0]$_DFF_P_/QN``  ``pipe_tx_data[160]``
+records          9275.38    9273.21    4582.74          ``u_quad3/u_merge.rec_age[2]$_SDFF_PP0_/QN``         ``u_merge.in_young[3]$_SDFF_PP0_/D``
+reg_req          9210.18    9209.63    4587.12          ``u_regs.quad_req_addr[5]$_DFFE_PP_/QN``             ``u_quad0/req_addr[5]$_SDFF_PP0_/D``
+reg_rsp          9376.94    9371.92    4562.44          ``u_quad0/u_regs.rsp_data[1]$_SDFF_PP0_/QN``         ``u_regs.rsp_data[1]$_DFF_P_/D``
+schedule_config  9182.77    9183.96    4492.93          ``u_frame.frame_word_index[16]$_SDFF_PP0_/QN``       ``u_quad0/word_index[16]$_SDFF_PP0_/D``
+mbist_run        9250.15    9248.50    4613.13          ``u_mbist.mbist_run$_SDFFE_PP0P_/QN``                ``u_quad0/mbist_active$_SDFF_PP0_/D``
+mbist_done       9408.53    9403.80    4576.66          ``u_quad3/mbist_done$_SDFF_PP0_/QN``                 ``u_mbist.quad_done_q[3]$_SDFF_PP0_/D``
+scan_in          4547.51    4541.50    4562.71          ``scan_in[4]``                                       ``u_quad0/burst_threshold[17]$_SDFF_PP0_/SI``
+scan_out         4570.63    4574.36    4578.13          ``u_quad3/burst_window[35]$_SDFF_PP0_/QN``           ``scan_out[23]``
+===============  =========  =========  ===============  ===================================================  ===============================================
+
+func and mbist, hold at FF
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============  =========  =========  ===============  ====================================================  ===============================================
+Class            Flat (ps)  Top alone  Partition alone  Flat startpoint                                       Flat endpoint
+===============  =========  =========  ===============  ====================================================  ===============================================
+pipe_rx          22.88      22.46      11.31            ``pipe_rx_data[345]``                                 ``u_quad2/u_lane1.u_rx.pin_data[25]$_DFF_P_/D``
+pipe_tx          81.86      84.38      51.87            ``u_quad0/u_lane0.u_tx.pipe_tx_data[25]$_DFF_P_/QN``  ``pipe_tx_data[25]``
+records          44.01      45.22      49.96            ``u_quad1/u_merge.rec_payload[63]$_SDFF_PP0_/QN``     ``u_merge.in_record[152]$_DFF_P_/D``
+reg_req          80.85      80.17      14.37            ``u_regs.quad_req_valid[2]$_SDFF_PP0_/QN``            ``u_quad2/req_valid$_SDFF_PP0_/D``
+reg_rsp          61.45      63.46      49.94            ``u_quad1/u_regs.rsp_data[13]$_SDFF_PP0_/QN``         ``u_regs.rsp_data[45]$_DFF_P_/D``
+schedule_config  42.72      43.06      13.20            ``u_regs.lane_seed[310]$_SDFFE_PP1P_/QN``             ``u_quad2/seed[31]$_SDFF_PP0_/D``
+mbist_run        146.47     146.95     15.33            ``u_mbist.mbist_run$_SDFFE_PP0P_/QN``                 ``u_quad2/mbist_active$_SDFF_PP0_/D``
+mbist_done       60.64      62.57      71.36            ``u_quad2/mbist_done$_SDFF_PP0_/QN``                  ``u_mbist.quad_done_q[2]$_SDFF_PP0_/D``
+scan_in          32.77      32.08      10.32            ``scan_in[11]``                                       ``u_quad1/burst_window[13]$_SDFF_PP0_/SI``
+scan_out         84.32      85.44      53.38            ``u_quad2/burst_window[58]$_SDFF_PP0_/QN``            ``scan_out[16]``
+===============  =========  =========  ===============  ====================================================  ===============================================
+
+shift and capture, hold at FF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============  =========  =========  ===============  ====================================================  ===============================================
+Class            Flat (ps)  Top alone  Partition alone  Flat startpoint                                       Flat endpoint
+===============  =========  =========  ===============  ====================================================  ===============================================
+pipe_rx          22.76      22.44      11.31            ``pipe_rx_data[345]``                                 ``u_quad2/u_lane1.u_rx.pin_data[25]$_DFF_P_/D``
+pipe_tx          81.98      84.39      51.87            ``u_quad0/u_lane0.u_tx.pipe_tx_data[25]$_DFF_P_/QN``  ``pipe_tx_data[25]``
+records          44.01      45.22      49.96            ``u_quad1/u_merge.rec_payload[63]$_SDFF_PP0_/QN``     ``u_merge.in_record[152]$_DFF_P_/D``
+reg_req          80.85      80.17      14.37            ``u_regs.quad_req_valid[2]$_SDFF_PP0_/QN``            ``u_quad2/req_valid$_SDFF_PP0_/D``
+reg_rsp          61.45      63.46      49.94            ``u_quad1/u_regs.rsp_data[13]$_SDFF_PP0_/QN``         ``u_regs.rsp_data[45]$_DFF_P_/D``
+schedule_config  42.72      43.06      13.20            ``u_regs.lane_seed[310]$_SDFFE_PP1P_/QN``             ``u_quad2/seed[31]$_SDFF_PP0_/D``
+mbist_run        146.47     146.95     15.33            ``u_mbist.mbist_run$_SDFFE_PP0P_/QN``                 ``u_quad2/mbist_active$_SDFF_PP0_/D``
+mbist_done       60.64      62.57      71.36            ``u_quad2/mbist_done$_SDFF_PP0_/QN``                  ``u_mbist.quad_done_q[2]$_SDFF_PP0_/D``
+scan_in          32.65      32.06      10.32            ``scan_in[11]``                                       ``u_quad1/burst_window[13]$_SDFF_PP0_/SI``
+scan_out         84.44      85.46      53.38            ``u_quad2/burst_window[58]$_SDFF_PP0_/QN``            ``scan_out[16]``
+===============  =========  =========  ===============  ====================================================  ===============================================
+

@@ -37,3 +37,4 @@ run,date,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 022_timing_classes,2026-12-22 22:20,both,timing,all,0,0,7.3,,,,,timing classes on run 018 layouts at aad51ca: least slack of the classes equals sign-off in all 24 checks; top func setup 27.7 ps is scan_in[24] to a ring-domain SI; worst functional 61.3 ps
 023_flat_timing_classes,2026-12-22 22:38,both,flat,all,0,0,7.3,,,,,flat classes at the partition edge at aad51ca: least 156.8 ps setup SS (schedule_config) and 27.3 ps hold FF (scan_in in shift); top alone within 6.5 ps at SS
 019_mutant_survivors,2026-12-23 00:19,both,mutants,,,,,,,,,survivors 6 and 92 (partition) and 93 (top) proved silent at the top's ports; mutants top 30/30 19/20 quad 29/30 19/20; top coverage 98.5% lines 97.6% branches; resync run adds long SKP ordered sets
+025_make_signoff_release,2026-12-23 01:25,both,signoff,all,0,0,9.1,0,0,,,clean-checkout make signoff at 315071a (94 min): quad SIGNOFF PASS 29 and release PASS; top SIGNOFF OPEN 28 pass ir VSS 2.89% (tool) and release FAIL on ir; 20 of 21 steps; flat setup 30.7 ps hold 9.1 ps

@@ -27,15 +27,15 @@ at the macro pins, power, IR drop) are estimates.
 | record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | 025, `check-record-latency` |
 | partition size | about 26,000 cells | 27,379 cells at synthesis (`SIG_ENTRIES` = 24) | 025 |
 | top's own size | about 12,000 cells | 15,763 cells at synthesis; 125,217 over all levels | 025 |
-| SLVT share | at most 35% of cells | SLVT_FIGURE | 025, `check-slvt` |
+| SLVT share | at most 35% of cells | 5.1% in the partition, 2.1% at the top, 4.7% over the whole, routed | 025, `check-slvt` |
 | partition utilization, outline | 52%; die at most 16,300 um2 | 52% at RTL freeze; 142.18 x 113.94 um, 16,200 um2 | 025 (goals) |
 | top outline, channels | die at most 97,500 um2; channels at most 12 um | 774.09 x 125.28 um, 96,978 um2; 10.75 to 11.26 um | 025 (goals), `check-floorplan` |
 | partition setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +31.1 ps setup (SS), +9.1 ps hold (FF) | 025 |
 | top setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +152.2 ps setup (SS), +11.4 ps hold (FF) | 025 |
-| flat timing across both levels, all modes | no negative slack | FLAT_FIGURE | 025, `check-flat-timing` |
-| memory paths, func and mbist | 40 ps setup slack | MEMORY_FIGURE | 025, `check-memory-paths` |
+| flat timing across both levels, all modes | no negative slack | +30.7 ps setup (SS), +9.1 ps hold (FF); TNS 0 in all four modes | 025, `check-flat-timing` |
+| memory paths, func and mbist | 40 ps setup slack | 633.9 ps into the rings, 187.0 ps into the log macros, at least 677.8 ps out of them | 025, `check-memory-paths` |
 | static IR drop | 0.5% partition, 2.5% top, 3% summed | 0.23%; top's grid at the landings 1.36% VDD, 1.83% VSS; 2.06% summed; sign-off reads 2.89% (VSS) at a partition draw point | 025, `check-ir-sum` |
-| scan chains | six a partition, four at the top, within 10% | SCAN_FIGURE | 025, own checks on the routed DEFs and netlists |
+| scan chains | six a partition, four at the top, within 10% | 6 x 1,557 to 1,558 a partition, 4 x 1,302 to 1,303 at the top; scan shift passes through all 28 chains on the routed netlists | 025, own checks on the routed DEFs and netlists |
 | DRC, LVS | clean | clean at both levels | 025 |
 | power (TT, workload) | none | 36.1 mW a partition, 183.8 mW in all | 025 |
 
@@ -58,7 +58,7 @@ outline (section Frozen outline).
 Release 1.0 is commit `315071a`, tagged `v1.0`, on which run 025 ran. Its verdicts are
 SIGNOFF PASS for `lpbk_quad` and SIGNOFF OPEN for `lpbk_top` (the `ir` row above), so it is
 released from the routed databases of that run without being signed off. `signoff run
---release` held RELEASE_FIGURE. The hand-off views (`make handoff`) are GDS, LEF, netlist and
+--release` held the partition at SIGNOFF PASS (29 checks) and the top at SIGNOFF FAIL on `ir` alone, since a pending row does not count at the release bars (29 checks pass). The hand-off views (`make handoff`) are GDS, LEF, netlist and
 pin order of each level, with the Liberty view, sign-off's extraction and the resolved SDC of
 each mode at each corner, and a manifest. Later commits on the branch add only records and
 documents.
@@ -75,9 +75,8 @@ documents.
 - Records of words after a SKP ordered set that ended at its sixth word have their position
   bits unchecked, since the interface gives such words none.
 - The SRAM macros have typical-only views, so figures that rest on them are estimates.
-- The hand-off SDC reads one port path looser than sign-off (``ring_clk`` to ``scan_out[25]``
-  under the crossing bound at the top), and the partition's Liberty view, written from the
-  flow's extraction, is up to 4.7 ps slow at SS against sign-off's (integration notes).
+- The partition's Liberty view, written from the flow's extraction, was up to 4.7 ps slow at SS
+  against sign-off's extraction in run 020 (integration notes, section Hand-off views).
 
 ## Building
 
