@@ -212,7 +212,10 @@ top-facing, func and mbist            partition  0.60 ns  leaves 1.0 - 0.03 - 0.
 all, shift and capture                partition  5.2 ns   5.0 ns and 0.2 ns for buffers and wires
 ====================================  =========  =======  ==========================================
 
-The partition's PIPE budget takes the skew between the partition's and the top's registers as
+The table below is from run 018, before the partition's PIPE input budget moved from 0.39 to
+0.46 ns. Run 025's worst path of every class, at both levels and flat, is in the run records
+"Worst paths by timing class at each level" and "Flat timing by class across the partition's
+edge". The partition's PIPE budget takes the skew between the partition's and the top's registers as
 zero (Linden-LPBK specification, section Timing budgets), and the skew column in section
 Clock gives that term as built. The margin left is the worst slack of each class of path in
 the levels' own sign-off timing, the same in func and mbist, and in flat timing across both

@@ -57,9 +57,10 @@ outline (section Frozen outline).
 
 Release 1.0 is commit `315071a`, tagged `v1.0`, on which run 025 ran. Its verdicts are
 SIGNOFF PASS for `lpbk_quad` and SIGNOFF OPEN for `lpbk_top` (the `ir` row above), so it is
-released from the routed databases of that run without being signed off. `signoff run
---release` held the partition at SIGNOFF PASS (29 checks) and the top at SIGNOFF FAIL on `ir` alone, since a pending row does not count at the release bars (29 checks pass). The hand-off views (`make handoff`) are GDS, LEF, netlist and
-pin order of each level, with the Liberty view, sign-off's extraction and the resolved SDC of
+released from the routed databases of that run without being signed off. At the release bars
+(`signoff run --release`) the partition gave SIGNOFF PASS (29 checks) and the top SIGNOFF FAIL
+on `ir` alone, since a pending row does not count there (29 checks pass). The hand-off views
+(`make handoff`) are GDS, LEF, netlist and pin order of each level, with the Liberty view, sign-off's extraction and the resolved SDC of
 each mode at each corner, and a manifest. Later commits on the branch add only records and
 documents.
 
@@ -88,7 +89,7 @@ a stage is redone when the content of its inputs changes, not their dates.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (bench, and at the top coverage and mutants), the partition through placement with equivalence, the floorplan, scan and SLVT checks with their bad cases, the hand-off checks' bad cases, and early sign-off of both levels (what `.ci/run` calls) |
+| `make ci` | the test command: function checks of both levels (bench, and at the top coverage and mutants), the partition through placement with equivalence, the floorplan, scan and SLVT checks with their bad cases, the bad cases of the IR, hold-margin, record-latency, MBIST and hand-off checks, the MBIST result checks on the RTL, and early sign-off of both levels (what `.ci/run` calls) |
 | `make synth-quad synth-top count` | synthesis of both levels and their cell counts |
 | `make quad-gds` | the partition from synthesis to a routed, merged GDS |
 | `make top-gds` | the top on the partition's views, to a GDS holding the four partitions |
