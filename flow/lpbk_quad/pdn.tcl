@@ -24,12 +24,15 @@ set ring_x [lsort -integer $ring_x]
 set strap_pitch [expr {double([lindex $ring_x 1] - [lindex $ring_x 0]) / $dbu / 6}]
 set strap_offset [expr {double([lindex $ring_x 0] - [[$block getCoreArea] xMin]) / $dbu + 1.5}]
 # The M5 straps are the partition's supply pins. The top reaches them by stacked vias from its M8 mesh.
+# They are 0.408 um wide, the widest of M5's width table under the rules' 0.48 um limit, because each
+# carries about 2 mA of the partition's current from the top's landings.
+set strap_width 0.408
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 
 # rings take their M4 stripes up to the straps
 define_pdn_grid -name rings -voltage_domains CORE -macro -cells $ring_master -halo $macro_halo
