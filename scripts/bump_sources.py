@@ -2,17 +2,37 @@
 """Prints the [power] feed points of the top for sign-off: a point on every M9 strap of a rail that a
 bump pad of that rail covers, at the bump's height.
 
-Each rail's bumps lie on a 50 um grid, the two grids offset by half a pitch each way and the whole
-pattern centred on the die (VDD at x = 12 + 50i, y = 12.6 + 50j; VSS at x = 37 + 50i, y = 37.6 + 50j),
-with square pads of 16 um.
+The bumps stand in rows 25 um apart, 50 um apart along a row, each row offset by 25 um from the one
+below, the whole pattern centred on the die (x = 12 + 25 (r mod 2) + 50i, y = 12.6 + 25r), with square
+pads of 16 um. The rails alternate along every row, and the alternation moves on by one bump every
+second row, so each rail has as many bumps as the other and the same pattern shifted by 50 um.
 """
 import argparse
 import re
 import sys
 
 PITCH = 50.0
+ROW_PITCH = 25.0
 PAD = 16.0
-ORIGINS = {"VDD": (12.0, 12.6), "VSS": (37.0, 37.6)}
+ORIGIN = (12.0, 12.6)
+
+
+def bumps(x_high, y_high):
+    """Centre and rail of every bump on the die."""
+    found = []
+    row = 0
+    y = ORIGIN[1]
+    while y <= y_high - PAD / 2:
+        column = 0
+        x = ORIGIN[0] + (row % 2) * ROW_PITCH
+        while x <= x_high - PAD / 2:
+            net = "VDD" if (column + (row + 1) // 2) % 2 == 0 else "VSS"
+            found.append((net, x, y))
+            column += 1
+            x += PITCH
+        row += 1
+        y += ROW_PITCH
+    return found
 
 
 def straps(text, net, units):
@@ -49,22 +69,20 @@ def main():
 
     print("# feed points on the M9 straps under each bump pad, written by scripts/bump_sources.py")
     print("[power]")
-    for net, (x_origin, y_origin) in ORIGINS.items():
+    placed = bumps(x_high, y_high)
+    for net in ("VDD", "VSS"):
         net_straps = straps(specials, net, units)
         points = []
-        bumps = 0
-        y = y_origin
-        while y <= y_high - PAD / 2:
-            x = x_origin
-            while x <= x_high - PAD / 2:
-                covered = [s for s in net_straps if s[1] > x - PAD / 2 and s[0] < x + PAD / 2 and s[2] <= y <= s[3]]
-                if not covered:
-                    raise ValueError("the %s bump at (%.1f, %.1f) covers no strap of its net" % (net, x, y))
-                points.extend((round((s[0] + s[1]) / 2, 3), y) for s in covered)
-                bumps += 1
-                x += PITCH
-            y += PITCH
-        print("# %s: %d bumps, %d points" % (net, bumps, len(points)))
+        count = 0
+        for bump_net, x, y in placed:
+            if bump_net != net:
+                continue
+            covered = [s for s in net_straps if s[1] > x - PAD / 2 and s[0] < x + PAD / 2 and s[2] <= y <= s[3]]
+            if not covered:
+                raise ValueError("the %s bump at (%.1f, %.1f) covers no strap of its net" % (net, x, y))
+            points.extend((round((s[0] + s[1]) / 2, 3), y) for s in covered)
+            count += 1
+        print("# %s: %d bumps, %d points" % (net, count, len(points)))
         print("sources.%s = [%s]" % (net, ", ".join('["M9", %.3f, %.1f]' % point for point in points)))
     return 0
 
