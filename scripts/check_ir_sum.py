@@ -119,6 +119,7 @@ def landing_drops(folder, boxes, strap_width, supply):
         links = defaultdict(list)
         landings = set()
         stacks = []
+        segments = []
         with open(os.path.join(folder, "%s.current.csv" % net)) as handle:
             reader = csv.reader(handle)
             if next(reader)[:7] != ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer",
@@ -137,6 +138,7 @@ def landing_drops(folder, boxes, strap_width, supply):
                     drop = current * ohms * abs(node1[1] - node0[1]) / strap_width
                     links[node0].append((node1, drop, current))
                     links[node1].append((node0, drop, current))
+                    segments.append((abs(current), node0))
         for name, box in sorted(boxes.items()):
             straps = defaultdict(list)
             for node in links:
@@ -182,6 +184,8 @@ def landing_drops(folder, boxes, strap_width, supply):
                 "stack_ma": 1000 * max(current for current, node in stacks
                                        if box[0] <= node[0] <= box[2] and box[1] <= node[1] <= box[3]),
                 "at": least[1],
+                "segment_ma": 1000 * max(current for current, node in segments
+                                         if box[0] <= node[0] <= box[2] and box[1] <= node[1] <= box[3]),
             }
     return results
 
@@ -224,8 +228,10 @@ def main():
                       1000 * figures["landing_low"], 1000 * figures["landing_high"], 1000 * figures["strap_low"],
                       1000 * figures["strap_high"], figures["landings"], 1000 * figures["landing_high"], percent,
                       *figures["at"]))
-            print("%-6s %s: at most %.2f mA drawn at one strap pin, %.2f mA through one stack (current density is not "
-                  "judged: the kit's technology LEF states no limit)" % (net, name, figures["pin_ma"], figures["stack_ma"]))
+            print("%-6s %s: at most %.2f mA drawn at one strap pin, %.2f mA in one strap segment between nodes "
+                  "(%.2f mA/um of width), %.2f mA through one stack (current density is not judged: the kit's "
+                  "technology LEF states no limit)" % (net, name, figures["pin_ma"], figures["segment_ma"],
+                                                       figures["segment_ma"] / width, figures["stack_ma"]))
             if percent > TOP_LIMIT_PCT:
                 failed = True
                 print("FAIL static drop of the top's grid at the landings of %s on %s: %.2f%%, above %.1f%%" % (
