@@ -130,17 +130,18 @@ $(BUILD)/lpbk_top/place.%.timing.rpt: $(BUILD)/lpbk_top/place.odb $(PARTITION_SL
 
 # layout pictures
 # The viewer leaves out cells under a pixel, so pictures are drawn three times larger and then
-# shrunk to eight greys.
+# shrunk to eight greys. The script fills partitions and macros with highlight groups, which exist
+# only in a GUI session, so openroad runs with -gui offscreen and without saved viewer settings.
 doc/images/lpbk_quad_placed.png: $(BUILD)/lpbk_quad/place.odb flow/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/lpbk_quad/placed.def PICTURE_PNG=$@ PICTURE_WIDTH=$$(( 3 * $(QUAD_PICTURE_WIDTH) )) \
-	    openroad -exit flow/picture.tcl > $(BUILD)/lpbk_quad/picture.log 2>&1
+	    openroad -gui -no_settings -exit flow/picture.tcl > $(BUILD)/lpbk_quad/picture.log 2>&1
 	convert $@ -resize $(QUAD_PICTURE_WIDTH)x -colorspace Gray -colors 8 -depth 4 $@
 
 doc/images/lpbk_top_placed.png: $(BUILD)/lpbk_top/place.odb flow/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/lpbk_top/placed.def PICTURE_PNG=$@ PICTURE_WIDTH=$$(( 3 * $(TOP_PICTURE_WIDTH) )) \
-	    BLOCK_LEFS=$(PARTITION_LEF) openroad -exit flow/picture.tcl > $(BUILD)/lpbk_top/picture.log 2>&1
+	    BLOCK_LEFS=$(PARTITION_LEF) openroad -gui -no_settings -exit flow/picture.tcl > $(BUILD)/lpbk_top/picture.log 2>&1
 	convert $@ -resize $(TOP_PICTURE_WIDTH)x -colorspace Gray -colors 8 -depth 4 $@
 
 # the routed top for the README with its M7 wires, small enough that only partitions, log macros,
@@ -148,7 +149,7 @@ doc/images/lpbk_top_placed.png: $(BUILD)/lpbk_top/place.odb flow/picture.tcl
 doc/images/lpbk_top_routed.png: $(BUILD)/lpbk_top/route.odb flow/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/lpbk_top/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$$(( 3 * $(README_PICTURE_WIDTH) )) \
-	    BLOCK_LEFS=$(PARTITION_LEF) PICTURE_ROUTES=M7 openroad -exit flow/picture.tcl > $(BUILD)/lpbk_top/picture_routed.log 2>&1
+	    BLOCK_LEFS=$(PARTITION_LEF) PICTURE_ROUTES=M7 openroad -gui -no_settings -exit flow/picture.tcl > $(BUILD)/lpbk_top/picture_routed.log 2>&1
 	convert $@ -resize $(README_PICTURE_WIDTH)x $@
 
 # floorplan and scan targets on the placed levels

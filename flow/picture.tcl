@@ -7,12 +7,22 @@ foreach lef [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
 }
 read_lef $platform_dir/lef/fakeram_256x64.lef
 read_lef $platform_dir/lef/fakeram7_256x256.lef
+set kit_libs [[ord::get_db] getLibs]
 foreach lef [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]] {
   if {$lef ne ""} {
     read_lef $lef
   }
 }
 read_def $::env(PICTURE_DEF)
+
+# partitions and kit macros in two highlight groups
+# Highlight groups exist only in a GUI session, so the script must be run with -gui.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    gui::highlight_inst [$inst getName] [expr {[$master getLib] in $kit_libs ? 7 : 0}]
+  }
+}
 
 # cells, macros and pins; the grid and nets would hide the placement
 set options {}
@@ -29,4 +39,15 @@ if {[info exists ::env(PICTURE_ROUTES)]} {
     lappend options -display_option [list Layers/$layer true]
   }
 }
-save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
+
+# The GUI runs offscreen without a window size, so save_image is given the die area and a margin.
+# Highlight fills alias into stripes unless a pixel is a whole number of database units, so the
+# resolution is rounded up instead of passing the width.
+set die [[ord::get_db_block] getDieArea]
+set margin [expr {[$die dx] / 100}]
+set area {}
+foreach coordinate [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] sign {-1 -1 1 1} {
+  lappend area [ord::dbu_to_microns [expr {$coordinate + $sign * $margin}]]
+}
+set resolution [expr {int(ceil(([$die dx] + 2.0 * $margin) / $::env(PICTURE_WIDTH)))}]
+save_image -area $area -resolution [ord::dbu_to_microns $resolution] {*}$options $::env(PICTURE_PNG)
