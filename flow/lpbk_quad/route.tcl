@@ -61,10 +61,11 @@ report_corners global_route
 
 # scan enable tree
 # The tree is held from repairs since placement, but its top net spans the partition and its routed
-# slew passes the limit at the far buffers. It is freed for one electrical repair and held again.
+# slew passes the limit at the far buffers. Its nets are freed for one electrical repair and held
+# again. The buffers stay held, because the repair otherwise sized the top net's driver down from
+# BUFx12f to BUFx2 behind the buffers that it added, and the routed slew then read 0.35 ns.
 set enable_cells [get_cells scan_enable*]
 set enable_nets [get_nets -of_objects [get_pins -of_objects $enable_cells -filter "direction == output"]]
-unset_dont_touch $enable_cells
 unset_dont_touch $enable_nets
 repair_design -slew_margin 10
 set enable_cells [get_cells scan_enable*]
