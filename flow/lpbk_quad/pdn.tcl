@@ -35,8 +35,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 
 # rings take their M4 stripes up to the straps
+# Two columns of cuts, as onto the rails: across the full strap width the via's M4 pads are 96 nm
+# tall, an even multiple of M4's minimum width, which the rules forbid wherever the ring's own pin
+# does not cover the pad (a top's view of the partition holds no ring layout).
 define_pdn_grid -name rings -voltage_domains CORE -macro -cells $ring_master -halo $macro_halo
-add_pdn_connect -grid rings -layers {M4 M5}
+add_pdn_connect -grid rings -layers {M4 M5} -max_columns 2
 
 pdngen
 
