@@ -12,7 +12,7 @@ step() {
   if "$@" > "build/$STEP_LOGS/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS  $name ($((SECONDS - started)) s)"
-  elif grep -q "^$name " signoff/pending; then
+  elif grep -qs "^$name " signoff/pending; then
     listed=$((listed + 1))
     echo "MISS  $name ($((SECONDS - started)) s), listed in signoff/pending, last lines of build/$STEP_LOGS/$name.log:"
     tail -n 5 "build/$STEP_LOGS/$name.log" | sed 's/^/      /'
