@@ -191,7 +191,8 @@ Closure
 =======
 
 The frozen design's sign-off results were then read against the requirements class by
-class, which found C1 to C9.
+class, which found C1 to C9. Rows C10 to C12 came from the top's static drop and
+from the partition's sign-off after the supply pins were widened.
 
 .. list-table::
    :header-rows: 1
@@ -281,3 +282,28 @@ class, which found C1 to C9.
        specification, section PIPE pins of a partition.
      - flat timing by class beside each level alone; run record "Flat timing by class
        across the partition's edge"
+   * - C10
+     - The bump map gave VDD three rows of bumps and VSS two (48 and 30 bumps, 156 and 98
+       feed points), though both rails carry the same 262.6 mA, so the top's grid dropped
+       1.83% on VSS against 1.36% on VDD at the partitions' landings.
+     - medium
+     - Both rails alternate along every row of bumps, 39 bumps each (specification, section
+       Bumps).
+     - sign-off ``ir`` of the top with this map alone and with the wider pins, and the IR sum
+       check's split at the worst pin; run record "Bump map and partition supply pins"
+   * - C11
+     - The partition's supply pins were 0.12 um M5 straps, each taking about 2.4 mA from the
+       top through stacks of six cuts a layer. Between the nearest landing and the point
+       where sign-off draws the partition's current, the pin dropped 7.5 to 9.0 mV of the
+       top's 20.2 mV, and the top's sign-off read 2.89% on VSS against 2.5%.
+     - high
+     - The pins are 0.408 um wide, the widest of M5's width table, and the top's stacks onto
+       them hold 6 x 5 cuts a layer (specification, section Partition supply pins).
+     - sign-off ``ir`` of both levels; run record "Bump map and partition supply pins"
+   * - C12
+     - With the wider pins, the partition's slew repair at global routing sized the top
+       scan enable net's driver down from BUFx12f to BUFx2 behind the buffers that it added,
+       and the routed slew read 0.350 ns at SS against the 0.32 ns limit on 8 pins.
+     - medium
+     - The repair gets the tree's nets but never its buffers.
+     - partition sign-off ``electrical``; run record "Bump map and partition supply pins"

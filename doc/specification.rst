@@ -692,13 +692,9 @@ Power
 A partition has M1 and M2 rails and vertical M5 straps. The straps are its supply pins
 and cross each ring's M4 supply stripes. The top has the same rails and straps in the
 central region and the channels, and an M8 and M9 mesh over the whole die that reaches
-all M5 straps through stacked vias. Each rail's bumps lie on a 50 um grid with 16 um pads.
-The VDD and VSS grids are offset by 25 um each way and centred on the die, so VDD bumps
-stand at x = 12 + 50i and y = 12.6, 62.6 and 112.6 um, and VSS bumps at x = 37 + 50i and
-y = 37.6 and 87.6 um. Each rail's M8 and M9 straps are 1.6 um wide and repeat every 5.4 um,
-so every pad covers two or three straps of its rail, and sign-off is given a feed point on
-every such strap at the bump's height. The top's stacks land on every partition strap pin
-where an M8 strap of its net crosses it, 504 landings a net in each partition.
+all M5 straps through stacked vias. Each rail's M8 and M9 straps are 1.6 um wide and repeat
+every 5.4 um. The top's stacks land on every partition strap pin where an M8 strap of its
+net crosses it, 504 landings a net in each partition.
 
 The static drop limit of 3% a rail is shared between the levels, since their drops add.
 A partition, fed over its M5 strap pins, gets 0.5%, and the top, which carries all the
@@ -707,18 +703,109 @@ corner's 0.70 V these are 3.5 mV and 17.5 mV. Sign-off takes 4 mW for each 256x6
 and 8 mW for each 256x256, so a partition's rings draw 16 mW and the top carries
 16 x 4 + 3 x 8 = 88 mW of macro power.
 
-The top's share is measured where its stacks land on the partitions' strap pins, which is
-where the partition's own share begins. A partition draws 36 mW, and the four together
-carry four times the top's own current, so the mesh is sized for them. At a strap pitch of
-10.8 um the top's grid dropped 2.6% to 3.4% at the landings (run record "Top grid at the
-partitions' landings"). At 5.4 um it drops at most 1.36% on VDD and 1.83% on VSS there.
+Bumps
+-----
 
-Sign-off draws each partition's current at one point of each strap pin, at the partition's
-middle row, and reads the drop there. That point adds the drop of up to 1.5 um of a 0.12 um
-strap carrying about 2 mA, which the partition's own rails do not ask of it. The IR sum check
-therefore reads the landings from sign-off's voltage and current files. The drop at a draw
-point, less the strap's I R from a landing to it, bounds the drop at every landing, because
-current flows along a strap only toward its draw point.
+The bumps stand on 16 um pads in five rows 25 um apart, 50 um apart along each row, and
+each row is offset by 25 um from the one below. The pattern is centred on the die. Both
+rails alternate along every row, and the alternation moves on by one bump every second row,
+so the two rails have the same number of bumps and the same pattern, shifted by 50 um.
+Every partition then sees both rails at the same distance. Each pad covers two or three M9
+straps of its rail, and sign-off is given a feed point on every such strap at the bump's
+height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 30 12 12 12
+
+   * - Row
+     - y (um)
+     - Bump x (um)
+     - VDD
+     - VSS
+     - Rail of the first bump
+   * - 1
+     - 12.6
+     - 12 + 50i, i = 0 to 15
+     - 8
+     - 8
+     - VDD
+   * - 2
+     - 37.6
+     - 37 + 50i, i = 0 to 14
+     - 7
+     - 8
+     - VSS
+   * - 3
+     - 62.6
+     - 12 + 50i, i = 0 to 15
+     - 8
+     - 8
+     - VSS
+   * - 4
+     - 87.6
+     - 37 + 50i, i = 0 to 14
+     - 8
+     - 7
+     - VDD
+   * - 5
+     - 112.6
+     - 12 + 50i, i = 0 to 15
+     - 8
+     - 8
+     - VDD
+
+Each rail has 39 bumps, and sign-off gets 125 feed points on VDD and 128 on VSS. Both rails
+carry the same current (262.6 mA at the workload), so they get the same share of the bumps.
+An earlier map gave VDD three rows and VSS two (48 and 30 bumps), and the top's grid then
+dropped 1.83% on VSS against 1.36% on VDD at the partitions' landings.
+
+Partition supply pins
+---------------------
+
+A partition's supply pins are its current contract with the top, since the top's analysis
+sees the partition's current only at those pins. Each lane column holds six VDD and six VSS
+straps, so each net has 24 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - width
+     - 0.408 um, the widest of M5's width table under the 0.48 um maximum width
+   * - pins a net
+     - 24, six in each lane column
+   * - pitch
+     - 5.832 um a net (a sixth of the lane column), each VDD strap 0.48 um east of a VSS strap
+   * - M5 tracks taken
+     - about 16% (20 of the 121 tracks of 48 nm in each 5.832 um)
+   * - top's stacks onto a pin
+     - M5 to M8, 6 rows of 5 cuts on each of V5, V6 and V7, 504 a net
+   * - mean current of a pin
+     - 2.15 mA (51.5 mA of a partition over 24 pins)
+   * - most current in sign-off's model
+     - 3.96 mA at one pin, 2.99 mA in one strap segment (7.3 mA a um of width), 2.05 mA
+       through one stack (run record "Bump map and partition supply pins")
+
+The width is set by the current. Sign-off draws a partition's current at one point of each
+pin, and at 0.12 um the strap between the nearest landing and that point dropped 7.5 to
+9.0 mV of the top's 20.2 mV. At 0.408 um the strap has 3.4 times less resistance, and each
+stack holds 30 cuts a layer instead of 6. The stacks keep six rows, since a stack as tall as the
+1.6 um M8 strap would leave M6 pads over M6's 0.64 um maximum width. The partition's own stacks from M2 to M5 keep two
+columns, so M3 keeps its tracks under the straps. M5 is the least used routing layer of the
+partition (15% at global routing), so the wider pins leave it room.
+
+Drop at the landings
+--------------------
+
+The top's share is measured where its stacks land on the partitions' strap pins, which is
+where the partition's own share begins. Sign-off draws each partition's current at one point
+of each strap pin, at the partition's middle row, and reads the drop there. The IR sum check
+therefore also reads the landings from sign-off's voltage and current files. The drop at a
+draw point, less the strap's I R from a landing to it, bounds the drop at every landing,
+because current flows along a strap only toward its draw point.
 
 
 Timing budgets

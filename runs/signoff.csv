@@ -15,16 +15,16 @@ lpbk_quad,timed_endpoints,77492
 lpbk_quad,wire_length_um,196667
 lpbk_top,bench_line_gbps,512
 lpbk_top,bench_mbist_cycles,10371
-lpbk_top,cell_area_um2,4043.91
+lpbk_top,cell_area_um2,3937.84
 lpbk_top,core_area_um2,96007.8
 lpbk_top,die_area_um2,96978
 lpbk_top,excepted_endpoints,716
 lpbk_top,exceptions,9
-lpbk_top,hold_slack_ns,0.011428
+lpbk_top,hold_slack_ns,0.010028
 lpbk_top,max_delays_ns,1
 lpbk_top,period_ns,1
-lpbk_top,power_mw,183.831
-lpbk_top,setup_slack_ns,0.152156
+lpbk_top,power_mw,183.829
+lpbk_top,setup_slack_ns,0.132836
 lpbk_top,synth_cells,15763
 lpbk_top,timed_endpoints,54306
-lpbk_top,wire_length_um,504795
+lpbk_top,wire_length_um,485253
