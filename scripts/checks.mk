@@ -136,19 +136,20 @@ check-mbist-bad: $(MBIST_DIR)/rtl_faults.log
 OPENROAD = openroad -no_splash -threads 2 -exit
 STA = sta -no_splash -threads 2 -exit
 CLASS_MODES = func mbist shift capture
-CLASS_CORNERS = SS FF
+CLASS_CORNERS = SS TT FF
 CLASS_DIR ?= $(CHECKS)/timing_classes
 CLASS_QUAD_NETLIST ?= $(CHECKS)/lpbk_quad_routed.v
 CLASS_TOP_NETLIST ?= $(CHECKS)/lpbk_top_routed.v
 CLASS_SIGNOFF ?= $(BUILD)/signoff
 CLASS_QUAD_LEF ?= $(BUILD)/lpbk_quad/views/lpbk_quad.lef
 CLASS_QUAD_LIB_SS ?= $(BUILD)/lpbk_quad/views/lpbk_quad_slow.lib
+CLASS_QUAD_LIB_TT ?= $(BUILD)/lpbk_quad/views/lpbk_quad_typical.lib
 CLASS_QUAD_LIB_FF ?= $(BUILD)/lpbk_quad/views/lpbk_quad_fast.lib
 
 # Sign-off reads the clock gates' clock arcs without their condition, which OpenSTA takes to block the clock
 # where ENA or SE is held at 1. The copies must differ from the kit's, or the condition has moved.
 SEQ_LIBERTY_DIR = $(CHECKS)/liberty
-SEQ_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(SEQ_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+SEQ_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach corner,$(CLASS_CORNERS),$(SEQ_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 $(SEQ_LIBERTY_DIR)/%.lib: $(LIB_DIR)/%.lib
 	mkdir -p $(@D)
@@ -169,7 +170,7 @@ failed=0; \
 for mode in $(CLASS_MODES); do \
   $(foreach level,$1,$(foreach corner,$(CLASS_CORNERS),$(call timing_classes,$(level),$$mode,$(corner)) \
     > $(CLASS_DIR)/$(level).$$mode.$(corner).log 2>&1 || failed=1; \
-    grep -E '^(FAIL|timing classes|lpbk_[a-z]+ [a-z]+ [SF]{2} [a-z]+: )' $(CLASS_DIR)/$(level).$$mode.$(corner).log \
+    grep -E '^(FAIL|timing classes|lpbk_[a-z]+ [a-z]+ (SS|TT|FF) [a-z]+: )' $(CLASS_DIR)/$(level).$$mode.$(corner).log \
       || { echo "no result in $(CLASS_DIR)/$(level).$$mode.$(corner).log"; failed=1; };)) \
 done; \
 test $$failed = 0
@@ -186,12 +187,15 @@ flat-timing-classes: $(SEQ_LIBERTY)
 	$(call run_timing_classes,flat)
 	$(PYTHON) scripts/timing_classes_tables.py --flat $(CLASS_DIR) > $(CLASS_DIR)/flat.rst
 
-# a sign-off figure that the layout does not give, and a class list that misses the worst path
+# a sign-off figure that the layout does not give, at SS and TT, and a class list that misses the worst path
 timing-classes-bad: $(SEQ_LIBERTY)
 	mkdir -p $(CLASS_DIR)/bad
 	! $(call timing_classes,lpbk_quad,func,SS,SIGNOFF_REPORT=tests/cases/timing_classes_report.json \
 	    OUT=$(CLASS_DIR)/bad/report) > $(CLASS_DIR)/bad/report.log 2>&1
 	grep -q '^FAIL setup slack of lpbk_quad in func at SS differs from sign-off' $(CLASS_DIR)/bad/report.log
+	! $(call timing_classes,lpbk_quad,func,TT,SIGNOFF_REPORT=tests/cases/timing_classes_report.json \
+	    OUT=$(CLASS_DIR)/bad/report_typical) > $(CLASS_DIR)/bad/report_typical.log 2>&1
+	grep -q '^FAIL setup slack of lpbk_quad in func at TT differs from sign-off' $(CLASS_DIR)/bad/report_typical.log
 	! $(call timing_classes,lpbk_quad,func,SS,CLASSES="pipe_in pipe_out" OUT=$(CLASS_DIR)/bad/classes) \
 	    > $(CLASS_DIR)/bad/classes.log 2>&1
 	grep -q '^FAIL the worst setup path of lpbk_quad in func at SS .* lies outside every class' $(CLASS_DIR)/bad/classes.log

@@ -2,7 +2,6 @@ set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(OUT)
-set sides [expr {$corner eq "SS" ? {setup hold} : {hold}}]
 set macro_masters {fakeram_256x64 fakeram7_256x256 lpbk_quad}
 
 proc fail {message} {
@@ -295,7 +294,7 @@ set options {-format full_clock_expanded -fields {slew cap fanout} -digits 2}
 sta::parse_report_path_options report_checks options full 0
 set failures 0
 
-foreach side $sides {
+foreach side {setup hold} {
   set delay [expr {$side eq "setup" ? "max" : "min"}]
   set overall [ps [sta::worst_slack_cmd $delay]]
   set least INF

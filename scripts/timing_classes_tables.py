@@ -5,15 +5,16 @@ import re
 import sys
 
 MODES = ["func", "mbist", "shift", "capture"]
-CHECKS = [("SS", "setup"), ("SS", "hold"), ("FF", "hold")]
-FLAT_CHECKS = [("SS", "setup"), ("FF", "hold")]
+CORNERS = ["SS", "TT", "FF"]
+SIDES = ["setup", "hold"]
+CHECKS = [(corner, side) for corner in CORNERS for side in SIDES]
 
 
 def read_summaries(folder, levels):
     rows = {}
     for level in levels:
         for mode in MODES:
-            for corner in ["SS", "FF"]:
+            for corner in CORNERS:
                 path = folder / f"{level}.{mode}.{corner}.summary"
                 if not path.exists():
                     sys.exit(f"FAIL {path} does not exist")
@@ -23,7 +24,17 @@ def read_summaries(folder, levels):
                         sys.exit(f"FAIL {path}: cannot read '{line}'")
                     _, _, _, side, name, slack, start, end = fields
                     rows.setdefault((level, mode, corner, side), []).append((name, slack, start, end))
+                for side in SIDES:
+                    if (level, mode, corner, side) not in rows:
+                        sys.exit(f"FAIL {path} has no {side} line")
     return rows
+
+
+def slack_of(rows, level, mode, corner, side, name):
+    for row in rows[(level, mode, corner, side)]:
+        if row[0] == name:
+            return row[1]
+    sys.exit(f"FAIL no {level} figure of {name} in {mode}, {side} at {corner}")
 
 
 def modes_named(group):
@@ -73,6 +84,15 @@ def merged_rows(key_rows, group):
     return rows
 
 
+def overview(rows, levels, title):
+    body = []
+    for level in levels:
+        for corner, side in CHECKS:
+            body.append([level, f"{side} at {corner}"] +
+                        [slack_of(rows, level, mode, corner, side, "all_paths") for mode in MODES])
+    return [title, "~" * len(title), "", simple_table(["Level", "Check"] + MODES, body), ""]
+
+
 def level_tables(rows, level):
     out = []
     for corner, side in CHECKS:
@@ -93,20 +113,14 @@ def level_tables(rows, level):
 
 def flat_tables(rows):
     out = []
-    for corner, side in FLAT_CHECKS:
+    for corner, side in CHECKS:
         def key_rows(mode):
             joined = []
-            alone = {}
-            for level in ["lpbk_top", "lpbk_quad"]:
-                for name, slack, start, end in rows[(level, mode, corner, side)]:
-                    alone[(level, name)] = slack
             for name, slack, start, end in rows[("flat", mode, corner, side)]:
                 if not name.startswith("edge_"):
                     continue
-                for level in ["lpbk_top", "lpbk_quad"]:
-                    if (level, name) not in alone:
-                        sys.exit(f"FAIL no {level} figure of {name} in {mode}, {side} at {corner}")
-                joined.append([name[len("edge_"):], slack, alone[("lpbk_top", name)], alone[("lpbk_quad", name)],
+                alone = [slack_of(rows, level, mode, corner, side, name) for level in ["lpbk_top", "lpbk_quad"]]
+                joined.append([name[len("edge_"):], slack, *alone,
                                start if slack == "no path" else literal(start), "" if slack == "no path" else literal(end)])
             return joined
 
@@ -124,10 +138,11 @@ def main():
     args = parser.parse_args()
     if args.flat:
         rows = read_summaries(args.folder, ["flat", "lpbk_top", "lpbk_quad"])
-        lines = flat_tables(rows)
+        lines = overview(rows, ["flat"], "Worst slack of the flat design") + flat_tables(rows)
     else:
         rows = read_summaries(args.folder, ["lpbk_quad", "lpbk_top"])
-        lines = level_tables(rows, "lpbk_quad") + level_tables(rows, "lpbk_top")
+        lines = overview(rows, ["lpbk_quad", "lpbk_top"], "Worst slack of each level")
+        lines += level_tables(rows, "lpbk_quad") + level_tables(rows, "lpbk_top")
     print("\n".join(lines))
 
 
