@@ -186,6 +186,7 @@ timing-classes: $(SEQ_LIBERTY)
 flat-timing-classes: $(SEQ_LIBERTY)
 	$(call run_timing_classes,flat)
 	$(PYTHON) scripts/timing_classes_tables.py --flat $(CLASS_DIR) > $(CLASS_DIR)/flat.rst
+	$(PYTHON) scripts/timing_classes_tables.py --summary $(CLASS_DIR) > $(CLASS_DIR)/summary.rst
 
 # a sign-off figure that the layout does not give, at SS and TT, and a class list that misses the worst path
 timing-classes-bad: $(SEQ_LIBERTY)
@@ -201,9 +202,19 @@ timing-classes-bad: $(SEQ_LIBERTY)
 	grep -q '^FAIL the worst setup path of lpbk_quad in func at SS .* lies outside every class' $(CLASS_DIR)/bad/classes.log
 	@echo "foreign sign-off figure and missing classes refused as expected"
 
+# a clock too tight for the flat design, and a summary row whose class is missing from the summaries that
+# timing-classes and flat-timing-classes wrote
 flat-timing-classes-bad: $(SEQ_LIBERTY)
 	mkdir -p $(CLASS_DIR)/bad
 	! $(call timing_classes,flat,func,SS,SDC_FILE=tests/cases/lpbk_top_func_tight.sdc OUT=$(CLASS_DIR)/bad/flat) \
 	    > $(CLASS_DIR)/bad/flat.log 2>&1
 	grep -q '^FAIL .* findings in flat func SS' $(CLASS_DIR)/bad/flat.log
-	@echo "flat classes under a tight clock refused as expected"
+	rm -rf $(CLASS_DIR)/bad/summaries
+	mkdir -p $(CLASS_DIR)/bad/summaries
+	cp $(CLASS_DIR)/*.summary $(CLASS_DIR)/bad/summaries/
+	sed -f tests/cases/timing_classes_row_dropped.sed $(CLASS_DIR)/lpbk_top.func.TT.summary \
+	    > $(CLASS_DIR)/bad/summaries/lpbk_top.func.TT.summary
+	! cmp -s $(CLASS_DIR)/lpbk_top.func.TT.summary $(CLASS_DIR)/bad/summaries/lpbk_top.func.TT.summary
+	! $(PYTHON) scripts/timing_classes_tables.py --summary $(CLASS_DIR)/bad/summaries > $(CLASS_DIR)/bad/summary.log 2>&1
+	grep -q '^FAIL no lpbk_top figure of registers_to_partitions in func, hold at TT' $(CLASS_DIR)/bad/summary.log
+	@echo "flat classes under a tight clock and a summary without its class refused as expected"

@@ -180,6 +180,18 @@ foreach partition $partitions {
     }
   }
 }
+set other_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match pipe_rx_* [get_full_name $port]]} {
+    lappend other_inputs $port
+  }
+}
+set other_outputs {}
+foreach port [all_outputs] {
+  if {![string match pipe_tx_* [get_full_name $port]]} {
+    lappend other_outputs $port
+  }
+}
 
 set classes {}
 proc class {name needs args} {
@@ -211,8 +223,12 @@ if {$level ne "flat"} {
   class scan_out scan_out -to [ports scan_out*]
   class scan_en scan_en -from [ports scan_en]
   class test_mode test_mode -from [ports test_mode]
+  class other_inputs "input besides PIPE" -from $other_inputs
+  class other_outputs "output besides PIPE" -to $other_outputs
   class into_partitions lpbk_quad -to $partition_inputs
   class out_of_partitions lpbk_quad -from $partitions
+  class registers_to_partitions lpbk_quad -from [concat $core $ring] -to $partition_inputs
+  class partitions_to_registers lpbk_quad -from $partitions -to [concat $core $ring]
 }
 
 # The same crossings of the partition's edge at every level: through the partition's pins at the top and

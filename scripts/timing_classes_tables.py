@@ -9,6 +9,21 @@ CORNERS = ["SS", "TT", "FF"]
 SIDES = ["setup", "hold"]
 CHECKS = [(corner, side) for corner in CORNERS for side in SIDES]
 
+# rows of the budget table in the integration notes, each the worst func path of one class
+SUMMARY = [
+    ("partition, PIPE inputs", "lpbk_quad", "pipe_in"),
+    ("partition, PIPE outputs", "lpbk_quad", "pipe_out"),
+    ("partition, top-facing inputs", "lpbk_quad", "other_inputs"),
+    ("partition, top-facing outputs", "lpbk_quad", "other_outputs"),
+    ("top, registers to partition pins", "lpbk_top", "registers_to_partitions"),
+    ("top, partition pins to registers", "lpbk_top", "partitions_to_registers"),
+    ("top, PIPE inputs to partition pins", "lpbk_top", "edge_pipe_rx"),
+    ("top, partition pins to PIPE outputs", "lpbk_top", "edge_pipe_tx"),
+    ("partition, all paths", "lpbk_quad", "all_paths"),
+    ("top, all paths", "lpbk_top", "all_paths"),
+    ("flat, both levels, all paths", "flat", "all_paths"),
+]
+
 
 def read_summaries(folder, levels):
     rows = {}
@@ -131,14 +146,35 @@ def flat_tables(rows):
     return out
 
 
+def summary_table(rows):
+    body = []
+    for label, level, name in SUMMARY:
+        cells = [label]
+        for corner in CORNERS:
+            figures = []
+            for side in SIDES:
+                slack = slack_of(rows, level, "func", corner, side, name)
+                if slack == "no path":
+                    sys.exit(f"FAIL {level} has no {side} path of {name} in func at {corner}")
+                figures.append(f"{float(slack):.1f}")
+            cells.append(" / ".join(figures))
+        body.append(cells)
+    return [simple_table(["Slack, setup / hold (ps)"] + CORNERS, body)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=pathlib.Path)
-    parser.add_argument("--flat", action="store_true", help="the flat classes beside each level's own")
+    output = parser.add_mutually_exclusive_group()
+    output.add_argument("--flat", action="store_true", help="the flat classes beside each level's own")
+    output.add_argument("--summary", action="store_true", help="the budget rows of the integration notes, func")
     args = parser.parse_args()
-    if args.flat:
+    if args.flat or args.summary:
         rows = read_summaries(args.folder, ["flat", "lpbk_top", "lpbk_quad"])
-        lines = overview(rows, ["flat"], "Worst slack of the flat design") + flat_tables(rows)
+        if args.flat:
+            lines = overview(rows, ["flat"], "Worst slack of the flat design") + flat_tables(rows)
+        else:
+            lines = summary_table(rows)
     else:
         rows = read_summaries(args.folder, ["lpbk_quad", "lpbk_top"])
         lines = overview(rows, ["lpbk_quad", "lpbk_top"], "Worst slack of each level")

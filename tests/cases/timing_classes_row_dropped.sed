@@ -1,0 +1,1 @@
+/^lpbk_top\tfunc\tTT\thold\tregisters_to_partitions\t/d
