@@ -2,7 +2,6 @@ set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(OUT)
-set sides [expr {$corner eq "SS" ? {setup hold} : {hold}}]
 set macro_masters {fakeram_256x64 fakeram7_256x256 lpbk_quad}
 
 proc fail {message} {
@@ -181,6 +180,18 @@ foreach partition $partitions {
     }
   }
 }
+set other_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match pipe_rx_* [get_full_name $port]]} {
+    lappend other_inputs $port
+  }
+}
+set other_outputs {}
+foreach port [all_outputs] {
+  if {![string match pipe_tx_* [get_full_name $port]]} {
+    lappend other_outputs $port
+  }
+}
 
 set classes {}
 proc class {name needs args} {
@@ -212,8 +223,12 @@ if {$level ne "flat"} {
   class scan_out scan_out -to [ports scan_out*]
   class scan_en scan_en -from [ports scan_en]
   class test_mode test_mode -from [ports test_mode]
+  class other_inputs "input besides PIPE" -from $other_inputs
+  class other_outputs "output besides PIPE" -to $other_outputs
   class into_partitions lpbk_quad -to $partition_inputs
   class out_of_partitions lpbk_quad -from $partitions
+  class registers_to_partitions lpbk_quad -from [concat $core $ring] -to $partition_inputs
+  class partitions_to_registers lpbk_quad -from $partitions -to [concat $core $ring]
 }
 
 # The same crossings of the partition's edge at every level: through the partition's pins at the top and
@@ -295,7 +310,7 @@ set options {-format full_clock_expanded -fields {slew cap fanout} -digits 2}
 sta::parse_report_path_options report_checks options full 0
 set failures 0
 
-foreach side $sides {
+foreach side {setup hold} {
   set delay [expr {$side eq "setup" ? "max" : "min"}]
   set overall [ps [sta::worst_slack_cmd $delay]]
   set least INF

@@ -5,15 +5,31 @@ import re
 import sys
 
 MODES = ["func", "mbist", "shift", "capture"]
-CHECKS = [("SS", "setup"), ("SS", "hold"), ("FF", "hold")]
-FLAT_CHECKS = [("SS", "setup"), ("FF", "hold")]
+CORNERS = ["SS", "TT", "FF"]
+SIDES = ["setup", "hold"]
+CHECKS = [(corner, side) for corner in CORNERS for side in SIDES]
+
+# rows of the budget table in the integration notes, each the worst func path of one class
+SUMMARY = [
+    ("partition, PIPE inputs", "lpbk_quad", "pipe_in"),
+    ("partition, PIPE outputs", "lpbk_quad", "pipe_out"),
+    ("partition, top-facing inputs", "lpbk_quad", "other_inputs"),
+    ("partition, top-facing outputs", "lpbk_quad", "other_outputs"),
+    ("top, registers to partition pins", "lpbk_top", "registers_to_partitions"),
+    ("top, partition pins to registers", "lpbk_top", "partitions_to_registers"),
+    ("top, PIPE inputs to partition pins", "lpbk_top", "edge_pipe_rx"),
+    ("top, partition pins to PIPE outputs", "lpbk_top", "edge_pipe_tx"),
+    ("partition, all paths", "lpbk_quad", "all_paths"),
+    ("top, all paths", "lpbk_top", "all_paths"),
+    ("flat, both levels, all paths", "flat", "all_paths"),
+]
 
 
 def read_summaries(folder, levels):
     rows = {}
     for level in levels:
         for mode in MODES:
-            for corner in ["SS", "FF"]:
+            for corner in CORNERS:
                 path = folder / f"{level}.{mode}.{corner}.summary"
                 if not path.exists():
                     sys.exit(f"FAIL {path} does not exist")
@@ -23,7 +39,17 @@ def read_summaries(folder, levels):
                         sys.exit(f"FAIL {path}: cannot read '{line}'")
                     _, _, _, side, name, slack, start, end = fields
                     rows.setdefault((level, mode, corner, side), []).append((name, slack, start, end))
+                for side in SIDES:
+                    if (level, mode, corner, side) not in rows:
+                        sys.exit(f"FAIL {path} has no {side} line")
     return rows
+
+
+def slack_of(rows, level, mode, corner, side, name):
+    for row in rows[(level, mode, corner, side)]:
+        if row[0] == name:
+            return row[1]
+    sys.exit(f"FAIL no {level} figure of {name} in {mode}, {side} at {corner}")
 
 
 def modes_named(group):
@@ -73,6 +99,15 @@ def merged_rows(key_rows, group):
     return rows
 
 
+def overview(rows, levels, title):
+    body = []
+    for level in levels:
+        for corner, side in CHECKS:
+            body.append([level, f"{side} at {corner}"] +
+                        [slack_of(rows, level, mode, corner, side, "all_paths") for mode in MODES])
+    return [title, "~" * len(title), "", simple_table(["Level", "Check"] + MODES, body), ""]
+
+
 def level_tables(rows, level):
     out = []
     for corner, side in CHECKS:
@@ -93,20 +128,14 @@ def level_tables(rows, level):
 
 def flat_tables(rows):
     out = []
-    for corner, side in FLAT_CHECKS:
+    for corner, side in CHECKS:
         def key_rows(mode):
             joined = []
-            alone = {}
-            for level in ["lpbk_top", "lpbk_quad"]:
-                for name, slack, start, end in rows[(level, mode, corner, side)]:
-                    alone[(level, name)] = slack
             for name, slack, start, end in rows[("flat", mode, corner, side)]:
                 if not name.startswith("edge_"):
                     continue
-                for level in ["lpbk_top", "lpbk_quad"]:
-                    if (level, name) not in alone:
-                        sys.exit(f"FAIL no {level} figure of {name} in {mode}, {side} at {corner}")
-                joined.append([name[len("edge_"):], slack, alone[("lpbk_top", name)], alone[("lpbk_quad", name)],
+                alone = [slack_of(rows, level, mode, corner, side, name) for level in ["lpbk_top", "lpbk_quad"]]
+                joined.append([name[len("edge_"):], slack, *alone,
                                start if slack == "no path" else literal(start), "" if slack == "no path" else literal(end)])
             return joined
 
@@ -117,17 +146,39 @@ def flat_tables(rows):
     return out
 
 
+def summary_table(rows):
+    body = []
+    for label, level, name in SUMMARY:
+        cells = [label]
+        for corner in CORNERS:
+            figures = []
+            for side in SIDES:
+                slack = slack_of(rows, level, "func", corner, side, name)
+                if slack == "no path":
+                    sys.exit(f"FAIL {level} has no {side} path of {name} in func at {corner}")
+                figures.append(f"{float(slack):.1f}")
+            cells.append(" / ".join(figures))
+        body.append(cells)
+    return [simple_table(["Slack, setup / hold (ps)"] + CORNERS, body)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=pathlib.Path)
-    parser.add_argument("--flat", action="store_true", help="the flat classes beside each level's own")
+    output = parser.add_mutually_exclusive_group()
+    output.add_argument("--flat", action="store_true", help="the flat classes beside each level's own")
+    output.add_argument("--summary", action="store_true", help="the budget rows of the integration notes, func")
     args = parser.parse_args()
-    if args.flat:
+    if args.flat or args.summary:
         rows = read_summaries(args.folder, ["flat", "lpbk_top", "lpbk_quad"])
-        lines = flat_tables(rows)
+        if args.flat:
+            lines = overview(rows, ["flat"], "Worst slack of the flat design") + flat_tables(rows)
+        else:
+            lines = summary_table(rows)
     else:
         rows = read_summaries(args.folder, ["lpbk_quad", "lpbk_top"])
-        lines = level_tables(rows, "lpbk_quad") + level_tables(rows, "lpbk_top")
+        lines = overview(rows, ["lpbk_quad", "lpbk_top"], "Worst slack of each level")
+        lines += level_tables(rows, "lpbk_quad") + level_tables(rows, "lpbk_top")
     print("\n".join(lines))
 
 
