@@ -178,12 +178,12 @@ endef
 
 .PHONY: timing-classes timing-classes-bad flat-timing-classes flat-timing-classes-bad
 
-timing-classes: $(SEQ_LIBERTY)
+timing-classes: $(SEQ_LIBERTY) $(CLASS_QUAD_NETLIST) $(CLASS_TOP_NETLIST)
 	$(call run_timing_classes,lpbk_quad lpbk_top)
 	$(PYTHON) scripts/timing_classes_tables.py $(CLASS_DIR) > $(CLASS_DIR)/levels.rst
 
 # flat beside each level alone, whose summaries timing-classes writes
-flat-timing-classes: $(SEQ_LIBERTY)
+flat-timing-classes: $(SEQ_LIBERTY) $(CLASS_QUAD_NETLIST) $(CLASS_TOP_NETLIST)
 	$(call run_timing_classes,flat)
 	$(PYTHON) scripts/timing_classes_tables.py --flat $(CLASS_DIR) > $(CLASS_DIR)/flat.rst
 	$(PYTHON) scripts/timing_classes_tables.py --summary $(CLASS_DIR) > $(CLASS_DIR)/summary.rst
