@@ -6,10 +6,10 @@ Linden-LPBK is handed to chip integration as one hardened block, ``lpbk_top``. I
 four copies of the lane-quad partition ``lpbk_quad`` and the three error-log macros, and is
 placed as a strip between the PHY's lane quads on the south and the host subsystem on the
 north. Its behaviour, ports and registers are given in Linden-LPBK specification and
-Linden-LPBK interface. The figures come from run 025, the clean-checkout ``make signoff``
-of release 1.0 (commit ``315071a``), unless a table names another run. The outline and pins
-did not change between runs 018 and 025. Power, current and IR figures rest on the SRAM
-macros' typical-only views and are estimates.
+Linden-LPBK interface. The figures come from run 028, the clean-checkout ``make signoff``
+of release 1.1 (commit ``e177c43``), unless a table names another run. The outline and pins
+did not change since run 018, and the supply pins changed in release 1.1. Power, current and
+IR figures rest on the SRAM macros' typical-only views and are estimates.
 
 
 Outline and placement
@@ -81,19 +81,19 @@ The insertion delay is the mean of the minimum and maximum clock tree path of th
 partition's timing view at the slew on its pin. The layout flow pads early pins with buffers
 at SS and FF and reports the remaining skew, positive where the partition is clocked later.
 
-======  ==============  ==============  =========  ==============  ==============  =============
+======  ==============  ==============  =========  ==============  ==============  ==============
 Corner  Partition tree  Insertion       Registers  Partition pins  Lead            Skew
-======  ==============  ==============  =========  ==============  ==============  =============
-SS      184.7 to 247.3  216.3 to 216.4  397.3      166.2 to 178.2  219.1 to 231.1  -14.8 to -2.7
-TT      137.5 to 186.5  not reported    293.9      not reported    not reported    not reported
-FF      111.1 to 154.6  133.3 to 133.4  238.7      110.4 to 112.6  126.1 to 128.3  +5.0 to +7.3
-======  ==============  ==============  =========  ==============  ==============  =============
+======  ==============  ==============  =========  ==============  ==============  ==============
+SS      184.6 to 249.1  215.9 to 216.2  389.9      170.3 to 180.4  209.4 to 219.6  -3.4 to +6.7
+TT      137.1 to 187.1  not reported    288.5      not reported    not reported    not reported
+FF      110.6 to 155.2  133.2 to 133.3  234.4      111.4 to 114.2  120.1 to 122.9  +10.3 to +13.2
+======  ==============  ==============  =========  ==============  ==============  ==============
 
 Figures are in ps, on the extracted tree. The partition tree is the latency range of its
 registers in its views. The registers column is the mean arrival at the top's registers, and
 the lead is that less the arrival at the partition pins. The flow neither balances nor reports
 TT, so the TT arrival at the registers is sign-off's. The top's budgets count from the mean
-arrival at its registers (394.3, 293.9 and 237.5 ps at SS, TT and FF in sign-off), so the
+arrival at its registers (386.7, 288.5 and 232.9 ps at SS, TT and FF in sign-off), so the
 chip's tree must reach the ``core_clk`` pin that much earlier than the PHY's PIPE registers.
 
 
@@ -132,64 +132,67 @@ Power
 =====
 
 The partition's supply pins are its vertical M5 straps, which the top's M8 and M9 mesh
-reaches through stacked vias wherever an M8 strap of the same net crosses them, 504 landings
-a net in each partition. The top's supply pins are its M9 straps.
+reaches through stacked vias of 6 x 5 cuts a layer wherever an M8 strap of the same net
+crosses them, 504 landings a net in each partition. The top's supply pins are its M9 straps.
 
 =========  ===  =====  ==========  ==========  =====  ===============================
 Level      Net  Layer  Width (um)  Pitch (um)  Count  Place (um)
 =========  ===  =====  ==========  ==========  =====  ===============================
-lpbk_quad  VDD  M5     0.12        5.832       24     x from 2.712, y 1.071 to 112.869
-lpbk_quad  VSS  M5     0.12        5.832       24     x from 2.520, y 1.057 to 112.883
+lpbk_quad  VDD  M5     0.408       5.832       24     x from 2.856, y 1.071 to 112.869
+lpbk_quad  VSS  M5     0.408       5.832       24     x from 2.376, y 1.057 to 112.883
 lpbk_top   VDD  M9     1.6         5.4         143    y 0.531 to 124.749
 lpbk_top   VSS  M9     1.6         5.4         143    y 0.531 to 124.749
 =========  ===  =====  ==========  ==========  =====  ===============================
 
-Currents are the power of the workload bench run at TT over the typical corner's 0.70 V
-(run 025). The current of a partition pin is read by the IR sum check from the top's sign-off
+Currents are the power of the workload bench run at TT over the typical corner's 0.70 V.
+The currents of a partition's pins are read by the IR sum check from the top's sign-off
 current files, whose model draws each partition's whole current at one point of each strap,
 level with the partition's middle row.
 
-================================  ===============  ==================================
-Figure (estimate)                 Value            Source
-================================  ===============  ==================================
-top power, TT, workload           183.8 mW         top sign-off, power check
-top current, each net             262.6 mA         183.8 mW / 0.70 V
-partition power, TT, workload     36.08 mW         partition sign-off, power check
-partition current, each net       51.5 mA          36.08 mW / 0.70 V
-partition pin, mean               2.15 mA          51.5 mA / 24
-partition pin, most               2.41 mA          IR sum check, VDD of ``u_quad2``
-stack to a partition pin, most    1.46 mA          IR sum check, VDD of ``u_quad2``
-================================  ===============  ==================================
+=====================================  ===============  ==================================
+Figure (estimate)                      Value            Source
+=====================================  ===============  ==================================
+top power, TT, workload                183.8 mW         top sign-off, power check
+top current, each net                  262.6 mA         183.8 mW / 0.70 V
+partition power, TT, workload          36.09 mW         partition sign-off, power check
+partition current, each net            51.6 mA          36.09 mW / 0.70 V
+partition pin, mean                    2.15 mA          51.6 mA / 24
+partition pin, most                    3.96 mA          IR sum check, VSS of ``u_quad1``
+strap segment between nodes, most      2.99 mA          IR sum check, VDD of ``u_quad2``
+the same per um of strap width         7.3 mA/um        2.99 mA / 0.408 um
+stack onto a partition pin, most       2.05 mA          IR sum check, VDD of ``u_quad2``
+=====================================  ===============  ==================================
 
 The kit's technology LEF states no current density limit, so these currents were not checked
 against one.
 
-Each net's bumps lie on a 50 um grid of 16 um pads, the two grids offset by 25 um each way
-(Linden-LPBK specification, section Power). Sign-off feeds each net at a point on every M9
-strap of that net under a pad, at the bump's height. The split of the current among the
-bumps was not extracted.
+The bumps stand on 16 um pads in five rows 25 um apart, 50 um apart along a row, with VDD and
+VSS alternating along every row (Linden-LPBK specification, section Bumps). Sign-off feeds each
+net at a point on every M9 strap of that net under a pad, at the bump's height. The split of
+the current among the bumps was not extracted.
 
-===  =================  ==================  =====  ===========
-Net  x (um)             y (um)              Bumps  Feed points
-===  =================  ==================  =====  ===========
-VDD  12 + 50i, i 0..15  12.6, 62.6, 112.6   48     156
-VSS  37 + 50i, i 0..14  37.6, 87.6          30     98
-===  =================  ==================  =====  ===========
+===  =====  =======================  ===========
+Net  Bumps  Bumps in rows 1 to 5     Feed points
+===  =====  =======================  ===========
+VDD  39     8, 7, 8, 8, 8            125
+VSS  39     8, 8, 8, 7, 8            128
+===  =====  =======================  ===========
 
 =======================================  ===============  ===============  =====
-Static drop (estimate, run 025)          VDD              VSS              Limit
+Static drop (estimate)                   VDD              VSS              Limit
 =======================================  ===============  ===============  =====
-partition, fed over its M5 pins          0.22% (1.51 mV)  0.23% (1.63 mV)  0.5%
-top's grid at the landings, at most      1.36% (9.50 mV)  1.83% (12.8 mV)  2.5%
-top's own instances                      1.01% (7.06 mV)  1.00% (6.99 mV)  2.5%
-top sign-off, at a partition draw point  2.25% (15.7 mV)  2.89% (20.2 mV)  2.5%
-partition plus top's grid                                 2.06%            3.0%
+partition, fed over its M5 pins          0.22% (1.53 mV)  0.23% (1.62 mV)  0.5%
+top's grid at the landings, at most      0.91% (6.36 mV)  0.84% (5.89 mV)  2.5%
+top's own instances                      0.80% (5.60 mV)  0.95% (6.68 mV)  2.5%
+top sign-off, at a partition draw point  1.07% (7.47 mV)  1.07% (7.49 mV)  2.5%
+partition plus top's grid                                 1.19%            3.0%
 =======================================  ===============  ===============  =====
 
-The top's sign-off figure falls at the partitions' draw points, where the model sends about
-2 mA along up to 1.5 um of a 0.12 um strap pin, 7.5 to 9 mV of the 20.2 mV. The partition's
-rails feed its straps along their whole length, so the IR sum check reads the top's drop at
-the landings, and the ``ir`` row stays pending with both figures.
+The top's sign-off figure falls at the partitions' draw points. Of its 7.5 mV, the strap pin
+from the nearest landing to the draw point takes 1.1 to 3.2 mV on VDD and 1.6 to 4.3 mV on
+VSS, and the top's grid the rest. Release 1.0 read 2.25% and 2.89% there, with 0.12 um pins
+and a bump map that gave VDD 48 bumps and VSS 30 (run record "Bump map and partition supply
+pins").
 
 
 Timing budgets
@@ -212,35 +215,37 @@ top-facing, func and mbist            partition  0.60 ns  leaves 1.0 - 0.03 - 0.
 all, shift and capture                partition  5.2 ns   5.0 ns and 0.2 ns for buffers and wires
 ====================================  =========  =======  ==========================================
 
-The table below is from run 018, before the partition's PIPE input budget moved from 0.39 to
-0.46 ns. Run 025's worst path of every class, at both levels and flat, is in the run records
-"Worst paths by timing class at each level" and "Flat timing by class across the partition's
-edge". The partition's PIPE budget takes the skew between the partition's and the top's registers as
+The table below gives the worst slack of each class of path in func mode (mbist is the
+same), in the levels' own sign-off timing and in flat timing across both levels, from the
+timing classes of run 029 on the sign-off files of run 027, whose layout is release 1.1's. The
+partition's PIPE budget takes the skew between the partition's and the top's registers as
 zero (Linden-LPBK specification, section Timing budgets), and the skew column in section
-Clock gives that term as built. The margin left is the worst slack of each class of path in
-the levels' own sign-off timing, the same in func and mbist, and in flat timing across both
-levels. The top times the partitions by their views, so its slack at a partition pin includes
-the partition's path to its first register.
+Clock gives that term as built. The top times the partitions by their views, so its slack at
+a partition pin includes the partition's path to its first register. The top-facing rows
+count every partition port other than PIPE and the clock.
 
-====================================  =============  =============  =============
-Slack, setup / hold (ps)              SS             TT             FF
-====================================  =============  =============  =============
-partition, PIPE inputs                357.0 / 37.5   436.3 / 20.4   473.2 / 12.4
-partition, PIPE outputs               290.9 / 104.0  385.8 / 68.5   435.9 / 48.6
-partition, top-facing inputs          50.2 / 13.9    141.7 / 15.8   187.3 / 12.3
-partition, top-facing outputs         150.8 / 83.5   226.9 / 54.9   271.0 / 38.7
-top, registers to partition pins      156.4 / 98.3   429.1 / 67.3   576.4 / 44.6
-top, partition pins to registers      246.5 / 59.6   467.1 / 49.9   588.0 / 40.3
-top, PIPE inputs to partition pins    292.0 / 73.6   413.2 / 40.2   474.6 / 20.5
-top, partition pins to PIPE outputs   278.1 / 147.2  385.2 / 108.0  440.5 / 84.0
-partition, all paths                  33.7 / 13.9    141.7 / 15.8   187.3 / 7.3
-top, all paths                        27.7 / 29.0    204.6 / 20.5   301.9 / 9.9
-flat, both levels, all paths          27.3 / 20.7    not run        291.3 / 7.4
-====================================  =============  =============  =============
+===================================  =============  =============  ============
+Slack, setup / hold (ps)             SS             TT             FF
+===================================  =============  =============  ============
+partition, PIPE inputs               274.5 / 40.2   354.1 / 22.5   394.0 / 13.7
+partition, PIPE outputs              185.4 / 114.1  319.6 / 76.5   381.3 / 51.4
+partition, top-facing inputs         98.0 / 36.2    174.4 / 21.5   211.5 / 12.8
+partition, top-facing outputs        163.9 / 116.1  238.2 / 75.5   272.9 / 49.4
+top, registers to partition pins     223.5 / 103.6  468.7 / 62.2   604.0 / 36.7
+top, partition pins to registers     256.4 / 102.4  483.6 / 72.2   608.6 / 51.1
+top, PIPE inputs to partition pins   303.7 / 67.0   421.1 / 30.4   482.0 / 12.4
+top, partition pins to PIPE outputs  178.3 / 171.3  318.6 / 123.1  383.0 / 91.8
+partition, all paths                 30.2 / 26.2    174.4 / 15.7   211.5 / 8.9
+top, all paths                       132.8 / 29.4   318.6 / 18.5   383.0 / 10.0
+flat, both levels, all paths         30.2 / 26.2    310.3 / 15.7   393.2 / 8.9
+===================================  =============  =============  ============
 
-Flat timing reports only the worst paths of each group, so it gives no separate figure for
-the crossings. In shift and capture the partition's port paths keep at least 4,450 ps of
-setup slack at SS, and the top's least hold slack is 8.8 ps at FF.
+Each level's figure equals sign-off's worst slack of the same mode, corner and side within
+1 ps, which the timing classes check. The flat timing check, in the layout tool's timer, reads
++29.8 ps setup at SS and +9.0 ps hold at FF on the same files. Every class of each level in every mode and corner is in
+the run record "Timing classes at every corner". In shift and capture the partition's port
+paths keep at least 4,375 ps of setup slack at SS, and the least hold slack of both levels is
+8.9 ps at FF.
 
 
 Modes
@@ -394,9 +399,6 @@ partition.
 Known limits
 ============
 
-- The top is not signed off. Its ``ir`` check stays open on VSS, where sign-off reads 2.89% at
-  a partition draw point and the top's grid drops at most 1.83% at the landings (pending item
-  ``lpbk_top:ir:drop/VSS``). The partition passes, also at the release bars.
 - The SRAM macros have typical views only. Timing derates them by 10%, and power, current,
   IR drop and macro-pin slack are estimates.
 - The drc check samples 10 um windows (36 of the partition's 180 and 203 of the top's 1,014 a
@@ -406,5 +408,7 @@ Known limits
   cycles where the top does not read them (run record "Surviving mutants proved silent at
   the top").
 - The hand-off SDC and views carry the limits given in section Hand-off views.
-- Flat timing and the timing classes were run at SS and FF only, and the TT clock balance
-  was not reported.
+- The project's flat timing check runs at SS and FF. The timing classes, flat ones included,
+  run at SS, TT and FF. The layout flow neither balances nor reports the TT clock at the
+  partition pins.
+- Current density was not checked, since the kit's technology LEF states no limit.

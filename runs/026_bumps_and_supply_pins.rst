@@ -40,22 +40,22 @@ Worst pin of each net, in mV, from the IR sum check on each run's files. The gri
 top's grid down to the landing, the pin part the strap from the landing to the draw point, each
 as the check's lower and upper bound. Currents are the worst over the four partitions.
 
-==============================  =============  =============  =============  =============
-Figure                          run 025        bump map only  pins only      both
-==============================  =============  =============  =============  =============
-sign-off ir, VDD                2.25% (15.75)  2.55% (17.82)  0.82% (5.73)   1.07% (7.47)
-VDD grid part                   7.86 to 9.50   9.06 to 12.01  3.10 to 4.49   4.27 to 6.36
-VDD pin part                    6.24 to 7.88   5.81 to 8.76   1.24 to 2.63   1.11 to 3.21
-sign-off ir, VSS                2.89% (20.25)  2.61% (18.28)  1.37% (9.59)   1.07% (7.49)
-VSS grid part                   11.22 to 12.78 7.75 to 10.92  6.80 to 7.83   3.17 to 5.87
-VSS pin part                    7.46 to 9.03   7.36 to 10.53  1.76 to 2.79   1.62 to 4.32
-top's grid at landings, worst   1.83%          1.72%          1.12%          0.91%
-sum with the partition          2.06%          1.95%          1.36%          1.15%
-current at one pin (mA)         2.41           2.72           3.06           3.96
-in one strap segment (mA)       1.72           1.91           2.32           2.99
-per um of strap width (mA/um)   14.3           15.9           5.7            7.3
-through one stack (mA)          1.46           1.62           1.58           2.05
-==============================  =============  =============  =============  =============
+==============================  ===============  ===============  ===============  ===============
+Figure                          run 025          bump map only    pins only        both
+==============================  ===============  ===============  ===============  ===============
+sign-off ir, VDD                2.25% (15.75)    2.55% (17.82)    0.82% (5.73)     1.07% (7.47)
+VDD grid part                   7.86 to 9.50     9.06 to 12.01    3.10 to 4.49     4.27 to 6.36
+VDD pin part                    6.24 to 7.88     5.81 to 8.76     1.24 to 2.63     1.11 to 3.21
+sign-off ir, VSS                2.89% (20.25)    2.61% (18.28)    1.37% (9.59)     1.07% (7.49)
+VSS grid part                   11.22 to 12.78   7.75 to 10.92    6.80 to 7.83     3.17 to 5.87
+VSS pin part                    7.46 to 9.03     7.36 to 10.53    1.76 to 2.79     1.62 to 4.32
+top's grid at landings, worst   1.83%            1.72%            1.12%            0.91%
+sum with the partition          2.06%            1.95%            1.36%            1.15%
+current at one pin (mA)         2.41             2.72             3.06             3.96
+in one strap segment (mA)       1.72             1.91             2.32             2.99
+per um of strap width (mA/um)   14.3             15.9             5.7              7.3
+through one stack (mA)          1.46             1.62             1.58             2.05
+==============================  ===============  ===============  ===============  ===============
 
 The bump map alone moved the drop from VSS to VDD, as expected of taking nine bumps from VDD,
 and left both over 2.5%. The wider pins alone took most of the drop away, in the pin and in

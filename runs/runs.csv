@@ -38,3 +38,7 @@ run,date,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 023_flat_timing_classes,2026-12-22 22:38,both,flat,all,0,0,7.3,,,,,flat classes at the partition edge at aad51ca: least 156.8 ps setup SS (schedule_config) and 27.3 ps hold FF (scan_in in shift); top alone within 6.5 ps at SS
 019_mutant_survivors,2026-12-23 00:19,both,mutants,,,,,,,,,survivors 6 and 92 (partition) and 93 (top) proved silent at the top's ports; mutants top 30/30 19/20 quad 29/30 19/20; top coverage 98.5% lines 97.6% branches; resync run adds long SKP ordered sets
 025_make_signoff_release,2026-12-23 01:25,both,signoff,all,0,0,9.1,0,0,,,clean-checkout make signoff at 315071a (94 min): quad SIGNOFF PASS 29 and release PASS; top SIGNOFF OPEN 28 pass ir VSS 2.89% (tool) and release FAIL on ir; 20 of 21 steps; flat setup 30.7 ps hold 9.1 ps
+026_bumps_and_supply_pins,2026-12-23 04:39,both,signoff,ir,,,,0,842,,,bump map alone 2.55%/2.61% (VDD/VSS); 0.408 um pins alone 0.82%/1.37%; both 1.07%/1.07%; partition electrical failed (scan enable driver sized down) and top drc M4.W.3 842 (ring via pads); both fixed
+027_levels_signed_off,2026-12-23 05:17,both,signoff,all,0,0,8.9,0,0,,,working tree on 45718a6: quad SIGNOFF PASS 29 setup 30.2 ps; top SIGNOFF PASS 29 setup 132.8 ps hold 10.0 ps ir 1.07%/1.07%; pending row removed
+028_make_signoff_release,2026-12-23 07:09,both,signoff,all,0,0,8.9,0,0,,,clean-checkout make signoff at e177c43 (111 min): 21 of 21 steps; quad and top SIGNOFF PASS and release PASS; flat setup 29.8 ps hold 9.0 ps; release 1.1
+029_timing_classes_corners,2026-12-23 07:12,both,classes,all,0,0,8.9,,,,,timing classes at SS TT FF setup and hold on run 027's files (layout of release 1.1): 48 level checks within 0.01 ps of sign-off; flat TT setup 310.3 ps hold 15.7 ps

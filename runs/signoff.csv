@@ -1,18 +1,18 @@
 name,figure,value
 lpbk_quad,bench_line_gbps,512
 lpbk_quad,bench_mbist_cycles,10371
-lpbk_quad,cell_area_um2,5946
+lpbk_quad,cell_area_um2,5947.97
 lpbk_quad,core_area_um2,15651.7
 lpbk_quad,die_area_um2,16200.2
 lpbk_quad,excepted_endpoints,0
 lpbk_quad,exceptions,2
-lpbk_quad,hold_slack_ns,0.009056
+lpbk_quad,hold_slack_ns,0.008916
 lpbk_quad,period_ns,1
-lpbk_quad,power_mw,36.0773
-lpbk_quad,setup_slack_ns,0.031127
+lpbk_quad,power_mw,36.0935
+lpbk_quad,setup_slack_ns,0.030217
 lpbk_quad,synth_cells,27379
 lpbk_quad,timed_endpoints,77492
-lpbk_quad,wire_length_um,196667
+lpbk_quad,wire_length_um,196866
 lpbk_top,bench_line_gbps,512
 lpbk_top,bench_mbist_cycles,10371
 lpbk_top,cell_area_um2,3937.84

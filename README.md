@@ -7,66 +7,85 @@ ring and compares it bit for bit. Errored words become records in a 2,304-entry 
 block runs on the PIPE clock at 1.0 GHz in ASAP7, with memory BIST on all 19 SRAM macros and full
 scan, and is built as four hardened lane-quad partitions (`lpbk_quad`) and a top (`lpbk_top`).
 
-![Routed top level: u_quad0 and u_quad1, the central region with the three log macros, u_quad2 and u_quad3 (mirrored), with the top's M7 wires](doc/images/lpbk_top_routed.png)
+![Routed top level: u_quad0 and u_quad1 (green), the central region with the three log macros (blue), u_quad2 and u_quad3 (mirrored), with the top's M7 wires](doc/images/lpbk_top_routed.png)
 
 The routed top, 774 x 125 um, west to east: `u_quad0`, `u_quad1`, the central region with the
 three log macros, `u_quad2` and `u_quad3` (mirrored), with 11 um channels between them and the
-top's M7 wires crossing the partitions (`make pictures`).
+top's M7 wires crossing the partitions (`make pictures`; partitions green, log macros blue).
 
 ## Targets and results
 
-Figures come from the clean-checkout `make signoff` of run 025 on commit `315071a`, unless the
-last column names another run. Figures that rest on the SRAM macros' typical-only views (slack
-at the macro pins, power, IR drop) are estimates.
+Figures come from run 028, the clean-checkout `make signoff` of release 1.1 on commit
+`e177c43`, unless the last column names another run. Figures that rest on the SRAM macros'
+typical-only views (slack at the macro pins, power, IR drop) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 025, testbench `workload` |
-| MBIST, start to done | at most 25,000 cycles | 10,371 cycles in mid-traffic; 10,367 from idle on the RTL and the routed netlists | 025, testbench `mbist`, own check `check-mbist` |
-| MBIST results over the ring | each macro's pass/fail and first failing address | 19 of 19 pass; planted faults read at their rows (ring of lane 11, row 173; log macro 2, row 58) | 025, `check-mbist` |
-| record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | 025, `check-record-latency` |
-| partition size | about 26,000 cells | 27,379 cells at synthesis (`SIG_ENTRIES` = 24) | 025 |
-| top's own size | about 12,000 cells | 15,763 cells at synthesis; 125,217 over all levels | 025 |
-| SLVT share | at most 35% of cells | 5.1% in the partition, 2.1% at the top, 4.7% over the whole, routed | 025, `check-slvt` |
-| partition utilization, outline | 52%; die at most 16,300 um2 | 52% at RTL freeze; 142.18 x 113.94 um, 16,200 um2 | 025 (goals) |
-| top outline, channels | die at most 97,500 um2; channels at most 12 um | 774.09 x 125.28 um, 96,978 um2; 10.75 to 11.26 um | 025 (goals), `check-floorplan` |
-| partition setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +31.1 ps setup (SS), +9.1 ps hold (FF) | 025 |
-| top setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +152.2 ps setup (SS), +11.4 ps hold (FF) | 025 |
-| flat timing across both levels, all modes | no negative slack | +30.7 ps setup (SS), +9.1 ps hold (FF); TNS 0 in all four modes | 025, `check-flat-timing` |
-| memory paths, func and mbist | 40 ps setup slack | 633.9 ps into the rings, 187.0 ps into the log macros, at least 677.8 ps out of them | 025, `check-memory-paths` |
-| static IR drop | 0.5% partition, 2.5% top, 3% summed | 0.23%; top's grid at the landings 1.36% VDD, 1.83% VSS; 2.06% summed; sign-off reads 2.89% (VSS) at a partition draw point | 025, `check-ir-sum` |
-| scan chains | six a partition, four at the top, within 10% | 6 x 1,557 to 1,558 a partition, 4 x 1,302 to 1,303 at the top; scan shift passes through all 28 chains on the routed netlists | 025, own checks on the routed DEFs and netlists |
-| DRC, LVS | clean | clean at both levels | 025 |
-| power (TT, workload) | none | 36.1 mW a partition, 183.8 mW in all | 025 |
+| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 028, testbench `workload` |
+| MBIST, start to done | at most 25,000 cycles | 10,371 cycles in mid-traffic; 10,367 from idle on the RTL and the routed netlists | 028, testbench `mbist`, own check `check-mbist` |
+| MBIST results over the ring | each macro's pass/fail and first failing address | 19 of 19 pass; planted faults read at their rows (ring of lane 11, row 173; log macro 2, row 58) | 028, `check-mbist` |
+| record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | 028, `check-record-latency` |
+| partition size | about 26,000 cells | 27,379 cells at synthesis (`SIG_ENTRIES` = 24) | 028 |
+| top's own size | about 12,000 cells | 15,763 cells at synthesis; 125,217 over all levels | 028 |
+| SLVT share | at most 35% of cells | 5.1% in the partition, 1.3% at the top, 4.5% over the whole, routed | 028, `check-slvt` |
+| partition utilization, outline | 52%; die at most 16,300 um2 | 52% at RTL freeze; 142.18 x 113.94 um, 16,200 um2 | 028 (goals) |
+| top outline, channels | die at most 97,500 um2; channels at most 12 um | 774.09 x 125.28 um, 96,978 um2; 10.75 to 11.26 um | 028 (goals), `check-floorplan` |
+| partition setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +30.2 ps setup (SS), +8.9 ps hold (FF) | 028 |
+| top setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +132.8 ps setup (SS), +10.0 ps hold (FF) | 028 |
+| flat timing across both levels, all modes | no negative slack | +29.8 ps setup (SS), +9.0 ps hold (FF); TNS 0 in all four modes | 028, `check-flat-timing` |
+| memory paths, func and mbist | 40 ps setup slack | 631.9 ps into the rings, 207.3 ps into the log macros, at least 678.7 ps out of them | 028, `check-memory-paths` |
+| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.23%; top 1.07% on VDD and on VSS; 1.19% summed | 028, sign-off and `check-ir-sum` |
+| scan chains | six a partition, four at the top, within 10% | 6 x 1,557 to 1,558 a partition, 4 x 1,302 to 1,303 at the top; scan shift passes through all 28 chains on the routed netlists | 028, own checks on the routed DEFs and netlists |
+| DRC, LVS | clean | clean at both levels | 028 |
+| power (TT, workload) | none | 36.1 mW a partition, 183.8 mW in all | 028 |
 
 ## Status
 
-The design is **not signed off**. In run 025, a `make signoff` from a fresh clone with an
-empty `build/`, the partition `lpbk_quad` gave **SIGNOFF PASS** (29 checks) and the top
-`lpbk_top` **SIGNOFF OPEN**: 28 checks pass and `ir` is open on VSS alone. Sign-off draws
-each partition's whole current at one point of each of its strap pins and reads 2.89% there,
-over the top's 2.5%. Of that, 7.5 to 9 mV lie in the 0.12 um strap pin between the nearest
-landing of the top's stacks and the draw point, where the partition's own rails would feed the
-strap along its length. The top's grid down to the landings drops at most 1.83%, which the
-project's IR sum check reads from the same run's voltage and current files and holds to 2.5%
-and, with the partition's 0.23%, to 3%. The row stands in `signoff/pending` as a fault of the
-command's point model. The RTL is frozen (specification, section RTL freeze), and so is the
-outline (section Frozen outline).
+The design is **signed off**. In run 028, a `make signoff` from a fresh clone with an empty
+`build/`, both levels gave **SIGNOFF PASS** and every step of the project's own checks passed.
+At the release bars (`signoff run --release`) both levels pass as well. There is no pending
+item. The RTL is frozen (specification, section RTL freeze), and so is the outline (section
+Frozen outline).
+
+## Release 1.1
+
+Release 1.1 is commit `e177c43`, on which run 028 ran.
+
+| Level | Sign-off | Release bars |
+|---|---|---|
+| `lpbk_quad` | SIGNOFF PASS, 28 checks (`record` writes the figures) | SIGNOFF PASS, 29 checks |
+| `lpbk_top` | SIGNOFF PASS, 29 checks (`record` writes the figures) | SIGNOFF PASS, 30 checks |
+
+Changes since release 1.0:
+
+- The bumps alternate between VDD and VSS along every row, 39 a rail (were 48 and 30), so both
+  rails drop alike (specification, section Bumps).
+- The partition's supply pins are 0.408 um M5 straps instead of 0.12 um, and the top's stacks
+  onto them hold 6 x 5 cuts a layer instead of 6 x 1 (section Partition supply pins). The top's
+  sign-off `ir` went from 2.25% / 2.89% (VDD / VSS) to 1.07% / 1.07%, and its pending row was
+  removed (run records "Bump map and partition supply pins" and "Both levels signed off on the
+  wider supply pins").
+- The partition's scan enable tree keeps its buffers through the slew repair at global routing,
+  and the rings' M4-to-M5 vias keep two columns of cuts, which the wider pins needed.
+- The IR sum check also gives the worst current in one strap segment and per um of its width.
+- Layout pictures fill the partitions and the log macros.
+
+The layout of both levels changed; the RTL, the constraints and the outline did not. The
+hand-off views (`make handoff`, under `build/handoff`) are GDS, LEF, netlist and pin order of each
+level, with the Liberty view, sign-off's extraction and the resolved SDC of each mode at each
+corner, and a manifest. Later commits on the branch add the timing classes at TT with setup
+and hold at every corner and their summary table (project scripts only, run 029 on run 027's
+files), records and documents. They change no input of the layout or of sign-off.
 
 ## Release 1.0
 
-Release 1.0 is commit `315071a`, tagged `v1.0`, on which run 025 ran. Its verdicts are
-SIGNOFF PASS for `lpbk_quad` and SIGNOFF OPEN for `lpbk_top` (the `ir` row above), so it is
-released from the routed databases of that run without being signed off. At the release bars
-(`signoff run --release`) the partition gave SIGNOFF PASS (29 checks) and the top SIGNOFF FAIL
-on `ir` alone, since a pending row does not count there (29 checks pass). The hand-off views
-(`make handoff`) are GDS, LEF, netlist and pin order of each level, with the Liberty view, sign-off's extraction and the resolved SDC of
-each mode at each corner, and a manifest. Later commits on the branch add only records and
-documents.
+Release 1.0 is commit `315071a`, on which run 025 ran. The repository carries no tag for it.
+The partition gave SIGNOFF PASS and the top SIGNOFF OPEN on `ir` (VSS 2.89% at a partition draw
+point, against 2.5%), so 1.0 was released from run 025's routed databases without being signed
+off, and the top failed the release bars on `ir` alone.
 
 ## Known limits
 
-- The top's `ir` check is open as above.
 - The drc check samples 10 um windows, 36 of the partition's 180 and 203 of the top's 1,014 in
   a run. Windows that no draw reached were not checked.
 - Mutants 6 and 92 of the partition's draw and 93 of the top's survive the bench. Each is
@@ -78,6 +97,12 @@ documents.
 - The SRAM macros have typical-only views, so figures that rest on them are estimates.
 - The partition's Liberty view, written from the flow's extraction, was up to 4.7 ps slow at SS
   against sign-off's extraction in run 020 (integration notes, section Hand-off views).
+- Current density is not judged, because the kit's technology LEF states no limit. The worst
+  currents in sign-off's model are given in the specification, section Partition supply pins.
+- Run alone at the top (`--only ir`), sign-off's `ir` check counted no current in the
+  partitions. With `levels` in the same run (`--only levels,ir`) it counts each partition's own
+  run's power, as the full run does, so the top's drop is judged that way (run record "Bump
+  map and partition supply pins").
 
 ## Building
 
