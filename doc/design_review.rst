@@ -191,8 +191,8 @@ Closure
 =======
 
 The frozen design's sign-off results were then read against the requirements class by
-class, which found C1 to C9. Rows C10 to C12 came from the top's static drop and
-from the partition's sign-off after the supply pins were widened.
+class, which found C1 to C9. Rows C10 to C13 came from the top's static drop and
+from the levels' sign-off after the partition's supply pins were widened.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +290,8 @@ from the partition's sign-off after the supply pins were widened.
      - Both rails alternate along every row of bumps, 39 bumps each (specification, section
        Bumps).
      - sign-off ``ir`` of the top with this map alone and with the wider pins, and the IR sum
-       check's split at the worst pin; run record "Bump map and partition supply pins"
+       check's split at the worst pin; run records "Bump map and partition supply pins" and
+       "Clean-checkout make signoff and the release bars (release 1.1)"
    * - C11
      - The partition's supply pins were 0.12 um M5 straps, each taking about 2.4 mA from the
        top through stacks of six cuts a layer. Between the nearest landing and the point
@@ -299,7 +300,8 @@ from the partition's sign-off after the supply pins were widened.
      - high
      - The pins are 0.408 um wide, the widest of M5's width table, and the top's stacks onto
        them hold 6 x 5 cuts a layer (specification, section Partition supply pins).
-     - sign-off ``ir`` of both levels; run record "Bump map and partition supply pins"
+     - sign-off ``ir`` of both levels; run records "Bump map and partition supply pins" and
+       "Clean-checkout make signoff and the release bars (release 1.1)"
    * - C12
      - With the wider pins, the partition's slew repair at global routing sized the top
        scan enable net's driver down from BUFx12f to BUFx2 behind the buffers that it added,
@@ -307,3 +309,12 @@ from the partition's sign-off after the supply pins were widened.
      - medium
      - The repair gets the tree's nets but never its buffers.
      - partition sign-off ``electrical``; run record "Bump map and partition supply pins"
+   * - C13
+     - With the wider pins, the rings' M4-to-M5 vias took the full strap width with M4 pads
+       96 nm tall, an even multiple of M4's minimum width. The partition's own run covers them
+       with the rings' LEF pins, but the top's view of the partition holds no ring layout, and
+       the top's drc failed on 842 M4.W.3 markers.
+     - medium
+     - The rings' vias keep two columns of cuts, which gives 24 nm pads.
+     - top sign-off ``drc``; run records "Bump map and partition supply pins" and
+       "Clean-checkout make signoff and the release bars (release 1.1)"

@@ -57,6 +57,9 @@ per um of strap width (mA/um)   14.3             15.9             5.7           
 through one stack (mA)          1.46             1.62             1.58             2.05
 ==============================  ===============  ===============  ===============  ===============
 
+Run 024, on the same design as run 025, read VSS 20.26 mV at the same pin, split into 11.23
+to 12.80 mV of grid and 7.47 to 9.04 mV of pin, within 0.02 mV of the first column.
+
 The bump map alone moved the drop from VSS to VDD, as expected of taking nine bumps from VDD,
 and left both over 2.5%. The wider pins alone took most of the drop away, in the pin and in
 the stacks, and left the imbalance of the old map (VSS 1.37%, VDD 0.82%). Both together give
