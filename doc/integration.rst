@@ -362,7 +362,7 @@ views of both levels"). Two settings of the timer are needed for that:
   is held at 1, and every register behind it goes untimed in shift mode. The partition's
   shift hold slack at FF then read 9.4 ps in place of 7.3 ps.
 
-In run 025 the slack at every port equals its slack under the committed constraints within
+In runs 025 and 028 the slack at every port equals its slack under the committed constraints within
 0.001 ps. In run 020, on run 018's layout, one path read looser: a top scan chain then ended on
 a ring-domain register, and the path from it to ``scan_out[25]`` ran under the ``set_max_delay
 -ignore_clock_latency`` bound between the clocks, which ignores the reference register's
