@@ -30,7 +30,8 @@ top-floorplan: $(BUILD)/lpbk_top/floorplan.odb
 top-pdn: $(BUILD)/lpbk_top/pdn.odb
 top-place: $(BUILD)/lpbk_top/place.odb
 top-place-timing: $(TIMING_MODES:%=$(BUILD)/lpbk_top/place.%.timing.rpt)
-pictures: doc/images/lpbk_quad_placed.png doc/images/lpbk_top_placed.png doc/images/lpbk_top_routed.png
+pictures: doc/images/lpbk_quad_placed.png doc/images/lpbk_top_placed.png doc/images/lpbk_top_routed.png \
+    doc/images/lpbk_quad_spares.png
 
 # One session a stage. The database is removed first and must exist afterwards, because it is the
 # last thing a stage script writes.
@@ -69,7 +70,7 @@ $(BUILD)/lpbk_quad/%.inputs: SETTINGS = threads $(THREADS)
 # top's clock stage refuses them.
 QUAD_VIEWS_FROM ?= route
 ifeq ($(QUAD_VIEWS_FROM),route)
-QUAD_VIEWS_DB = $(BUILD)/lpbk_quad/route.odb
+QUAD_VIEWS_DB = $(BUILD)/lpbk_quad/eco.odb
 QUAD_VIEWS_SPEF = $(BUILD)/lpbk_quad/final.spef
 else ifeq ($(QUAD_VIEWS_FROM),place)
 QUAD_VIEWS_DB = $(BUILD)/lpbk_quad/place.odb
@@ -146,11 +147,18 @@ doc/images/lpbk_top_placed.png: $(BUILD)/lpbk_top/place.odb flow/picture.tcl
 
 # the routed top for the README with its M7 wires, small enough that only partitions, log macros,
 # channels and the crossings read
-doc/images/lpbk_top_routed.png: $(BUILD)/lpbk_top/route.odb flow/picture.tcl
+doc/images/lpbk_top_routed.png: $(BUILD)/lpbk_top/eco.odb flow/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/lpbk_top/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$$(( 3 * $(README_PICTURE_WIDTH) )) \
 	    BLOCK_LEFS=$(PARTITION_LEF) PICTURE_ROUTES=M7 openroad -gui -no_settings -exit flow/picture.tcl > $(BUILD)/lpbk_top/picture_routed.log 2>&1
 	convert $@ -resize $(README_PICTURE_WIDTH)x $@
+
+# the routed partition with its spare clusters, in colour
+doc/images/lpbk_quad_spares.png: $(BUILD)/lpbk_quad/eco.odb flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/lpbk_quad/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$$(( 3 * $(QUAD_PICTURE_WIDTH) )) \
+	    PICTURE_SPARES='eco_spare_*' openroad -gui -no_settings -exit flow/picture.tcl > $(BUILD)/lpbk_quad/picture_spares.log 2>&1
+	convert $@ -resize $(QUAD_PICTURE_WIDTH)x -colors 16 $@
 
 # floorplan and scan targets on the placed levels
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py

@@ -29,14 +29,14 @@ $(TOP_VIEWS)/lpbk_top_fast.lib: $(TOP_VIEWS).inputs
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	for corner in $(TOP_VIEW_CORNERS); do \
-	  RESULTS_DIR=$(@D) VIEW_CORNER=$$corner VIEW_DB=$(TOP)/route.odb VIEW_SPEF=$(TOP)/final.spef SDC_FILE=$(TOP_SDC) \
+	  RESULTS_DIR=$(@D) VIEW_CORNER=$$corner VIEW_DB=$(TOP)/eco.odb VIEW_SPEF=$(TOP)/final.spef SDC_FILE=$(TOP_SDC) \
 	    VIEW_PARTITION_LIB=$(QUAD_VIEWS)/lpbk_quad_$$corner.lib $(PNR) flow/lpbk_top/views.tcl 2>&1 | tee $(@D)/$$corner.log \
 	    || exit 1; \
 	done
 	test -s $(@D)/lpbk_top.lef && test -s $(@D)/lpbk_top_slow.lib && test -s $(@D)/lpbk_top_typical.lib && test -s $@
 
 $(TOP_VIEWS).inputs: $(TOP)/final.timing.rpt $(PARTITION_FAST_LIB)
-$(TOP_VIEWS).inputs: INPUTS = $(TOP)/route.odb $(TOP)/final.spef $(TOP_SDC_FILES) $(LAYOUT_COMMON) $(PARTITION_SLOW_LIB) \
+$(TOP_VIEWS).inputs: INPUTS = $(TOP)/eco.odb $(TOP)/final.spef $(TOP_SDC_FILES) $(LAYOUT_COMMON) $(PARTITION_SLOW_LIB) \
     $(PARTITION_TYPICAL_LIB) $(PARTITION_FAST_LIB) flow/lpbk_top/setup.tcl flow/lpbk_top/views.tcl
 $(TOP_VIEWS).inputs: SETTINGS = top views
 
@@ -176,10 +176,10 @@ ARC_LOAD = 4
 ARC_DERATES = --early 0.95 --late 1.05
 
 define handoff_arc
-$(HANDOFF_CHECK)/arc_$1_$2_$3.log: $(BUILD)/$1/route.odb $4 $(HANDOFF)/$1/manifest.csv scripts/view_arc.tcl \
+$(HANDOFF_CHECK)/arc_$1_$2_$3.log: $(BUILD)/$1/eco.odb $4 $(HANDOFF)/$1/manifest.csv scripts/view_arc.tcl \
     scripts/corner_libraries.tcl
 	mkdir -p $$(@D)
-	DESIGN=$1 CORNER=$2 PORT='$(ARC_PORT_$1)' DATABASE=$(BUILD)/$1/route.odb SPEF=$4 SDC_FILE=constraints/$1_func.sdc \
+	DESIGN=$1 CORNER=$2 PORT='$(ARC_PORT_$1)' DATABASE=$(BUILD)/$1/eco.odb SPEF=$4 SDC_FILE=constraints/$1_func.sdc \
 	    $(if $(filter lpbk_top,$1),PARTITION_LIB=$(HANDOFF)/lpbk_quad/lpbk_quad_$2.lib) \
 	    $(PNR) scripts/view_arc.tcl > $$@.new 2>&1 || { tail -5 $$@.new; exit 1; }
 	mv $$@.new $$@

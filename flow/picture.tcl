@@ -24,6 +24,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# spare cells of the ECO stage in a third group
+if {[info exists ::env(PICTURE_SPARES)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::env(PICTURE_SPARES) [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 1
+    }
+  }
+}
+
 # cells, macros and pins; the grid and nets would hide the placement
 set options {}
 foreach {control value} {Nets/* false Layers/* false Instances/* true Instances/Physical/* false Misc/Instances/Pins false Misc/Instances/Blockages false Misc/Instances/Names false} {

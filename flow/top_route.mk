@@ -6,9 +6,10 @@ TOP_TEST_SDC = constraints/lpbk_top_shift.sdc constraints/lpbk_top_capture.sdc
 TOP_STAGE_INPUTS = $(TOP_SDC_FILES) $(TOP_TEST_SDC) $(SDC_HELPER_DIR)/sdc.tcl $(LAYOUT_COMMON) flow/lpbk_top/setup.tcl \
     flow/lpbk_top/balance.tcl flow/lpbk_top/modes.tcl $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB)
 
-.PHONY: top-clock top-route top-gds
+.PHONY: top-clock top-eco top-route top-gds
 
 top-clock: $(TOP)/clock.odb
+top-eco: $(TOP)/eco.timing.rpt
 top-route: $(TOP)/final.timing.rpt
 top-gds: $(TOP)/final.gds
 
@@ -29,8 +30,8 @@ $(TOP)/clock.inputs: $(TOP)/place.odb
 $(TOP)/clock.inputs: INPUTS = $(TOP)/place.odb $(TOP_STAGE_INPUTS) flow/lpbk_top/clock.tcl
 $(TOP)/clock.inputs: SETTINGS = $(TOP_LAYOUT_SETTINGS)
 
-# The route stage also writes final.def and final.v beside its database.
-$(TOP)/final.def $(TOP)/final.v: $(TOP)/route.odb ;
+# The route stage also writes route.def, the start that sign-off's frozen check compares with.
+$(TOP)/route.def: $(TOP)/route.odb ;
 
 $(TOP)/route.odb: $(TOP)/route.inputs
 	$(call top_stage,route,$@)
@@ -39,11 +40,35 @@ $(TOP)/route.inputs: $(TOP)/clock.odb
 $(TOP)/route.inputs: INPUTS = $(TOP)/clock.odb $(TOP_STAGE_INPUTS) flow/lpbk_top/route.tcl
 $(TOP)/route.inputs: SETTINGS = $(TOP_LAYOUT_SETTINGS)
 
-$(TOP)/final.timing.rpt: $(TOP)/finish.inputs
+# ECO stage on the routed top, as in the partition
+TOP_ECO_CHANGES = eco/lpbk_top/spares.tcl
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/eco.spef: $(TOP)/eco.odb ;
+
+$(TOP)/eco.odb: export ECO_CHANGES = $(TOP_ECO_CHANGES)
+$(TOP)/eco.odb: $(TOP)/eco.inputs
+	$(call top_stage,eco,$@)
+
+$(TOP)/eco.inputs: $(TOP)/route.odb
+$(TOP)/eco.inputs: INPUTS = $(TOP)/route.odb $(TOP_ECO_CHANGES) $(ECO_COMMON) $(TOP_STAGE_INPUTS) flow/lpbk_top/eco.tcl \
+    $(PLATFORM_DIR)/rcx_patterns.rules
+$(TOP)/eco.inputs: SETTINGS = $(TOP_LAYOUT_SETTINGS) changes $(TOP_ECO_CHANGES)
+
+$(TOP)/eco.timing.rpt: $(TOP)/eco.odb flow/eco_timing.tcl $(wildcard constraints/lpbk_top_*.sdc) $(PARTITION_FAST_LIB)
+	rm -f $@
+	for mode in $(ECO_MODES); do \
+	  RESULTS_DIR=$(@D) DESIGN=lpbk_top MODE=$$mode PARTITION_SLOW_LIB=$(PARTITION_SLOW_LIB) PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) \
+	    $(PNR) flow/eco_timing.tcl 2>&1 | tee $(@D)/eco.$$mode.timing.log || exit 1; \
+	done
+	grep -h '^eco ' $(foreach mode,$(ECO_MODES),$(@D)/eco.$(mode).timing.rpt) > $@.new
+	test $$(wc -l < $@.new) -eq $(words $(ECO_MODES))
+	mv $@.new $@
+
+$(TOP)/final.timing.rpt: $(TOP)/finish.inputs $(TOP)/eco.timing.rpt
 	$(call top_stage,finish,$@)
 
-$(TOP)/finish.inputs: $(TOP)/route.odb
-$(TOP)/finish.inputs: INPUTS = $(TOP)/route.odb $(TOP_STAGE_INPUTS) flow/lpbk_top/finish.tcl \
+$(TOP)/finish.inputs: $(TOP)/eco.odb
+$(TOP)/finish.inputs: INPUTS = $(TOP)/eco.odb $(TOP_STAGE_INPUTS) flow/lpbk_top/finish.tcl \
     $(PLATFORM_DIR)/rcx_patterns.rules
 $(TOP)/finish.inputs: SETTINGS = $(TOP_LAYOUT_SETTINGS)
 

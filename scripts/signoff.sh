@@ -31,8 +31,8 @@ step scan_chains_top make check-scan-chains-top SCAN_TOP_DEF=build/lpbk_top/fina
 step reset_x make check-reset-x
 step slvt make check-slvt SLVT_QUAD_NETLIST=$CHECKS/lpbk_quad_routed.v SLVT_TOP_NETLIST=$CHECKS/lpbk_top_routed.v
 step floorplan make check-floorplan
-step memory_paths make check-memory-paths MEMORY_QUAD_DB=build/lpbk_quad/route.odb \
-  MEMORY_QUAD_SPEF=build/lpbk_quad/final.spef MEMORY_TOP_DB=build/lpbk_top/route.odb MEMORY_TOP_SPEF=build/lpbk_top/final.spef
+step memory_paths make check-memory-paths MEMORY_QUAD_DB=build/lpbk_quad/eco.odb \
+  MEMORY_QUAD_SPEF=build/lpbk_quad/final.spef MEMORY_TOP_DB=build/lpbk_top/eco.odb MEMORY_TOP_SPEF=build/lpbk_top/final.spef
 step record_latency make check-record-latency
 step mbist_results make check-mbist MBIST_QUAD_NETLIST=$CHECKS/lpbk_quad_routed.v MBIST_TOP_NETLIST=$CHECKS/lpbk_top_routed.v
 

@@ -7,7 +7,7 @@ foreach {corner tag} {slow SS fast FF} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $results_dir/route.odb
+read_db $results_dir/eco.odb
 set_wire_values
 
 # extraction, one file read into each corner

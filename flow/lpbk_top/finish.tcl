@@ -12,7 +12,7 @@ set partition_views [dict create slow $::env(PARTITION_SLOW_LIB) fast $::env(PAR
 dict for {corner view} $partition_views {
   read_liberty -corner $corner $view
 }
-read_db $results_dir/route.odb
+read_db $results_dir/eco.odb
 set_wire_values
 
 # extraction, one file read into each corner

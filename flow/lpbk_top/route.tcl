@@ -109,17 +109,22 @@ global_connect
 check_placement
 
 # detailed route
+# Any violation that it leaves stops the stage.
 detailed_route -output_drc $results_dir/route.drc.rpt -verbose 1
-puts "detailed route: [detailed_route_num_drvs] violations"
-check_wiring
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations"
+set faults [check_wiring]
 drt::check_drc -output_file $results_dir/route.check.rpt
 set channel [open $results_dir/route.check.rpt]
 set markers [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 puts "drc check: $markers markers"
 report_design_area
+if {$violations > 0 || $faults > 0 || $markers > 0} {
+  error "routing left $violations violations, $faults wiring faults and $markers drc markers"
+}
 
-# The DEF and database are written before any extraction, which drops the router's patches.
-write_def $results_dir/final.def
-write_verilog $results_dir/final.v
+# The DEF and database are written before any extraction, which drops the router's patches. The ECO
+# stage starts from them.
+write_def $results_dir/route.def
 save_stage route
