@@ -35,7 +35,7 @@ $(CHECKS)/%_placed.v: $(BUILD)/%/place.odb scripts/write_netlist.tcl
 $(CHECKS)/%_placed.spef: $(CHECKS)/%_placed.v ;
 
 # netlists of the routed levels without their physical-only cells
-$(CHECKS)/%_routed.v: $(BUILD)/%/route.odb scripts/write_netlist.tcl
+$(CHECKS)/%_routed.v: $(BUILD)/%/eco.odb scripts/write_netlist.tcl
 	mkdir -p $(@D)
 	DATABASE=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(@:.v=.log) 2>&1
 	test -s $@
