@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--through", help="chains that pass through the partitions, such as 0-23")
     parser.add_argument("--ports-per-partition", type=int, default=6)
     parser.add_argument("--edge", required=True, choices=["left", "right", "top", "bottom"])
+    parser.add_argument("--spare-prefix", help="spare flops, which stay off the chains, such as eco_spare_")
     arguments = parser.parse_args()
 
     die, masters, pins, connections = read_def(arguments.def_file)
@@ -141,10 +142,16 @@ def main():
         if spread > SPREAD_LIMIT:
             failures.append("chain lengths differ by %.1f%%, more than %.0f%%" % (100 * spread, 100 * SPREAD_LIMIT))
 
-    # every scan flop on a chain
+    # every scan flop on a chain but the spares, which are on none
     scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
-    if scan_flops - on_chains:
-        missing = sorted(scan_flops - on_chains)
+    spares = {name for name in scan_flops if arguments.spare_prefix and name.startswith(arguments.spare_prefix)}
+    if spares & on_chains:
+        stitched = sorted(spares & on_chains)
+        failures.append("%d spare flops on a chain, such as %s" % (len(stitched), stitched[0]))
+    if spares:
+        print("spare flops off the chains: %d" % len(spares - on_chains))
+    if scan_flops - on_chains - spares:
+        missing = sorted(scan_flops - on_chains - spares)
         failures.append("%d scan flops on no chain, such as %s" % (len(missing), missing[0]))
 
     # chains through the partitions

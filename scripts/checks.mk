@@ -26,18 +26,30 @@ check-scan-chains: check-scan-chains-quad check-scan-chains-top
 SCAN_QUAD_DEF ?= $(BUILD)/lpbk_quad/placed.def
 SCAN_TOP_DEF ?= $(BUILD)/lpbk_top/placed.def
 
+# Spare flops of the ECO stage stay off the chains.
+SPARE_PREFIX = eco_spare_
+
 check-scan-chains-quad: $(BUILD)/lpbk_quad/place.odb
-	$(PYTHON) scripts/check_scan_chains.py --def $(SCAN_QUAD_DEF) --chains 0-5 --edge right
+	$(PYTHON) scripts/check_scan_chains.py --def $(SCAN_QUAD_DEF) --chains 0-5 --edge right --spare-prefix $(SPARE_PREFIX)
 
 check-scan-chains-top: $(BUILD)/lpbk_top/place.odb
-	$(PYTHON) scripts/check_scan_chains.py --def $(SCAN_TOP_DEF) --chains 24-27 --through 0-23 --edge top
+	$(PYTHON) scripts/check_scan_chains.py --def $(SCAN_TOP_DEF) --chains 24-27 --through 0-23 --edge top \
+	    --spare-prefix $(SPARE_PREFIX)
 
-check-scan-chains-bad:
+# The second bad case adds a spare flop and a loose one to the placed partition, and only the loose
+# one must be refused.
+check-scan-chains-bad: $(BUILD)/lpbk_quad/place.odb
 	mkdir -p $(CHECKS)
 	! $(PYTHON) scripts/check_scan_chains.py --def tests/cases/scan_short_chain.def --chains 0-5 --edge right \
 	    > $(CHECKS)/scan_chains_bad.log 2>&1
 	grep -q '^FAIL chain lengths differ' $(CHECKS)/scan_chains_bad.log
 	@echo "short scan chain refused as expected"
+	sed -f tests/cases/scan_loose_flop.sed $(BUILD)/lpbk_quad/placed.def > $(CHECKS)/scan_loose_flop.def
+	! $(PYTHON) scripts/check_scan_chains.py --def $(CHECKS)/scan_loose_flop.def --chains 0-5 --edge right \
+	    --spare-prefix $(SPARE_PREFIX) > $(CHECKS)/scan_loose_flop.log 2>&1
+	grep -q '^spare flops off the chains: 1$$' $(CHECKS)/scan_loose_flop.log
+	grep -q '^FAIL 1 scan flops on no chain, such as u_lane0.loose_flop$$' $(CHECKS)/scan_loose_flop.log
+	@echo "loose scan flop refused as expected"
 
 # record age at the log write, from the errors run of the testbench
 RECORD_LOG ?= $(CHECKS)/errors.log
