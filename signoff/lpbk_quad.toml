@@ -72,3 +72,10 @@ reason = "a partition's record carries its local lane in bits 82 and 81 and no a
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer or clock mux for test_mode to bypass; the pin is kept so that both levels carry the same test controls"
+
+# the ECO stage against the routed partition before it
+[frozen]
+start = "build/lpbk_quad/route.def"
+keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["eco_spare*"]
+reason = "the ECO stage's first change list adds the spare clusters, whose cells and tie nets are all named eco_spare*, and nothing else may change; base_layers is not kept, because the spares take sites that fill cells held"
