@@ -130,16 +130,18 @@ check-memory-paths-bad: $(MEMORY_QUAD_DB)
 	grep -q 'macro pins below the margin' $(CHECKS)/memory_paths_bad.log
 	@echo "macro paths under a tight clock refused as expected"
 
-# flat timing of both levels, every mode at both corners
+# flat timing of both levels, every mode at every corner
 FLAT_MODES = func mbist shift capture
-FLAT_CORNERS = SS FF
+FLAT_CORNERS = SS TT FF
 FLAT_DIR ?= $(CHECKS)/flat
 # the routed netlists with the sign-off runs' extraction of each corner
 FLAT_QUAD_NETLIST ?= $(CHECKS)/lpbk_quad_routed.v
 FLAT_TOP_NETLIST ?= $(CHECKS)/lpbk_top_routed.v
 FLAT_QUAD_SPEF_SS ?= $(BUILD)/signoff/lpbk_quad/parasitics/SS.spef
+FLAT_QUAD_SPEF_TT ?= $(BUILD)/signoff/lpbk_quad/parasitics/TT.spef
 FLAT_QUAD_SPEF_FF ?= $(BUILD)/signoff/lpbk_quad/parasitics/FF.spef
 FLAT_TOP_SPEF_SS ?= $(BUILD)/signoff/lpbk_top/parasitics/SS.spef
+FLAT_TOP_SPEF_TT ?= $(BUILD)/signoff/lpbk_top/parasitics/TT.spef
 FLAT_TOP_SPEF_FF ?= $(BUILD)/signoff/lpbk_top/parasitics/FF.spef
 flat_timing = $(FLAT_CLOCKS) MODE=$1 CORNER=$2 QUAD_NETLIST=$(FLAT_QUAD_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
     QUAD_SPEF=$(FLAT_QUAD_SPEF_$2) TOP_SPEF=$(FLAT_TOP_SPEF_$2) $(PNR) scripts/flat_timing.tcl
