@@ -31,7 +31,7 @@ top-pdn: $(BUILD)/lpbk_top/pdn.odb
 top-place: $(BUILD)/lpbk_top/place.odb
 top-place-timing: $(TIMING_MODES:%=$(BUILD)/lpbk_top/place.%.timing.rpt)
 pictures: doc/images/lpbk_quad_placed.png doc/images/lpbk_top_placed.png doc/images/lpbk_top_routed.png \
-    doc/images/lpbk_quad_spares.png
+    doc/images/lpbk_quad_spares.png doc/spare_clusters.rst
 
 # One session a stage. The database is removed first and must exist afterwards, because it is the
 # last thing a stage script writes.
@@ -159,6 +159,19 @@ doc/images/lpbk_quad_spares.png: $(BUILD)/lpbk_quad/eco.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/lpbk_quad/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$$(( 3 * $(QUAD_PICTURE_WIDTH) )) \
 	    PICTURE_SPARES='eco_spare_*' openroad -gui -no_settings -exit flow/picture.tcl > $(BUILD)/lpbk_quad/picture_spares.log 2>&1
 	convert $@ -resize $(QUAD_PICTURE_WIDTH)x -colors 16 $@
+
+# spare cluster tables of the integration notes, from the ECO stage's DEFs
+SPARE_TABLES = python3 scripts/spare_clusters.py $(addprefix --lef ,$(CELL_LEFS) $(PARTITION_LEF))
+QUAD_UNITS = --unit 'lane 0=^u_lane0\.' --unit 'lane 1=^u_lane1\.' --unit 'lane 2=^u_lane2\.' --unit 'lane 3=^u_lane3\.' \
+    --unit 'merge=^u_merge\.' --unit 'registers=^u_regs\.' --unit 'MBIST controller=^u_march\.'
+TOP_UNITS = --unit 'log=^u_log\.' --unit 'log MBIST controller=^u_log_march\.' --unit 'merge=^u_merge\.' \
+    --unit 'registers=^u_regs\.' --unit 'MBIST sequencer=^u_mbist' --unit 'ring endpoint=^u_ring\.' \
+    --unit 'frame sequencer=^u_frame' --unit 'PIPE buffer strip=^(input|output)[0-9]+$$@6.48'
+
+doc/spare_clusters.rst: $(BUILD)/lpbk_quad/eco.odb $(BUILD)/lpbk_top/eco.odb scripts/spare_clusters.py
+	{ $(SPARE_TABLES) --def $(BUILD)/lpbk_quad/final.def --title lpbk_quad $(QUAD_UNITS) && echo && \
+	  $(SPARE_TABLES) --def $(BUILD)/lpbk_top/final.def --title lpbk_top $(TOP_UNITS); } > $@.new
+	mv $@.new $@
 
 # floorplan and scan targets on the placed levels
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py
