@@ -192,7 +192,8 @@ Closure
 
 The frozen design's sign-off results were then read against the requirements class by
 class, which found C1 to C9. Rows C10 to C13 came from the top's static drop and
-from the levels' sign-off after the partition's supply pins were widened.
+from the levels' sign-off after the partition's supply pins were widened. Rows C14 and C15
+came from reading release 1.1 as a block that later changes start from.
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +319,24 @@ from the levels' sign-off after the partition's supply pins were widened.
      - The rings' vias keep two columns of cuts, which gives 24 nm pads.
      - top sign-off ``drc``; run records "Bump map and partition supply pins" and
        "Clean-checkout make signoff and the release bars (release 1.1)"
+   * - C14
+     - Neither level's flow had an ECO stage, although the requirements ask for ECO files per
+       block. Every change so far rebuilt the level from a stage, and nothing applied a
+       change to a routed database while holding the rest of its layout.
+     - medium
+     - Each level's flow has an ECO stage after detailed routing. It applies the level's
+       change lists in order, routes what they touched incrementally, stops on any routing
+       violation, and reports the changes and its own timing in every mode at SS and FF.
+       Sign-off's ``[frozen]`` check compares its output with the routed database before it.
+     - sign-off ``frozen`` at both levels; run record "Clean-checkout make signoff and the
+       release bars (release 1.2)"
+   * - C15
+     - Neither level carried spare cells, so any logic fix after the base layers were fixed
+       meant placing the level again.
+     - medium
+     - Clusters of spare cells are the ECO stage's first change list, 20 in the partition
+       and 22 at the top (specification, section Spare cells), off the scan chains and held
+       in place.
+     - sign-off of both levels with the spares, the scan chain check with its bad case of a
+       loose flop, the cluster tables of the integration notes; run record "Clean-checkout
+       make signoff and the release bars (release 1.2)"

@@ -323,8 +323,9 @@ signoff`` does both in that order). ``LEVEL`` below stands for the level's name 
    * - ``LEVEL_CORNER.lib``
      - the timing view of one corner, written in a session that holds only that corner
    * - ``LEVEL.v``
-     - the final Verilog netlist, scan included, with macros and the partition as
-       instances, and with the fill, decap and tap cells, which have no timing view
+     - the final Verilog netlist, scan and spare cells included, with macros and the
+       partition as instances, and with the fill, decap and tap cells, which have no
+       timing view
    * - ``LEVEL_CORNER.spef``
      - the extraction that sign-off timed at that corner
    * - ``sdc/LEVEL_MODE_CORNER.sdc``
@@ -396,6 +397,38 @@ together. The top is timed with the partition's views and does not see paths ins
 partition.
 
 
+Metal-only changes
+==================
+
+Each level carries clusters of spare cells, placed by the first change list of its ECO
+stage (Linden-LPBK specification, section Spare cells). A logic fix after the base layers
+are fixed rewires spare cells and touches no cell. It may change the signal wires and vias
+from V1 to M5 in the partition and from V1 to M7 at the top. M1 and the layers below it
+hold the cells and the rails, and the M5 straps and the M8 and M9 mesh carry the supplies,
+so those stay as they are.
+
+A fix is one more change list, a Tcl file in ``eco/LEVEL/`` that is appended to
+``QUAD_ECO_CHANGES`` or ``TOP_ECO_CHANGES`` in the layout makefiles. It names the spare
+pins that it takes off their tie nets and the nets that it connects them to, and it adds
+no cell. ``make`` then redoes the ECO stage and what follows it from the routed database,
+which stays as it was because its inputs are unchanged. The stage applies the change lists
+in order, routes the touched nets incrementally, stops on any routing violation, and
+writes a change report (``eco.changes.rpt``) and its own timing in every mode at SS and FF
+(``eco.timing.rpt``). The change is judged on those reports before the sign-off run.
+
+For such a change the level's ``[frozen]`` section must hold the cells where they are. Its
+start is then the layout of the release that the fix applies to, its keep list adds
+``base_layers`` (the same cells in the same places, fill included), and ``netlist`` and
+``logic`` leave it, with each rewired net and register named under ``except`` and the
+reason given. ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and
+``clock_tree`` are kept as for the spare clusters themselves.
+
+The clusters of release 1.2 are listed below, with each unit's farthest named cell from
+its nearest and second nearest cluster.
+
+.. include:: spare_clusters.rst
+
+
 Known limits
 ============
 
@@ -408,7 +441,5 @@ Known limits
   cycles where the top does not read them (run record "Surviving mutants proved silent at
   the top").
 - The hand-off SDC and views carry the limits given in section Hand-off views.
-- The project's flat timing check runs at SS and FF. The timing classes, flat ones included,
-  run at SS, TT and FF. The layout flow neither balances nor reports the TT clock at the
-  partition pins.
+- The layout flow neither balances nor reports the TT clock at the partition pins.
 - Current density was not checked, since the kit's technology LEF states no limit.

@@ -686,6 +686,144 @@ south edge holds the 1,152 PIPE ports in lane order and ``core_clk``. The north 
 the resets, the register ring, the MBIST pins and the test ports, 79 in all.
 
 
+Spare cells
+===========
+
+Each level carries clusters of spare cells, so that a small logic fix after its base layers
+are fixed is a metal-only change. The clusters are the first change list of each level's ECO
+stage. They are placed on the routed database on sites that only fill cells held, and no other
+cell moves. The fill under a cluster is removed and the gaps that are left are filled again.
+
+Contents
+--------
+
+A cluster holds what a small fix needs. Two neighbouring clusters hold an 8-bit counter with
+an enable and a compare against a register: 8 flip-flops, 8 XOR gates for the increment with
+the enable as the carry input, 8 XNOR gates for the compare, and the two-input gates, AOI and
+OAI gates and inverters of the carry chain and the compare's AND tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 4
+     - scan flip-flop, on no chain
+   * - ``INVx2``, ``INVx4``
+     - 2 each
+     - inverters of two drives
+   * - ``BUFx2``, ``BUFx4``
+     - 2 each
+     - buffers of two drives
+   * - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     -
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     -
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     -
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 4 each
+     -
+   * - ``AO22x1``
+     - 2
+     - 2:1 mux with a spare inverter on its select, since the kit has no mux cell
+   * - ``TIEHIx1``
+     - 1
+     - constant 1 for a fix, output open
+   * - ``TIELOx1``
+     - 11
+     - one for every 8 spare inputs
+   * - ``ICGx1``
+     - 1
+     - clock gate, in every second cluster
+
+A cluster has 48 cells and 5.63 um2, or 49 cells and 5.89 um2 with its clock gate. Each
+cluster takes the threshold flavour that most cells within 10 um of its point have.
+
+Every spare input is tied low through the cluster's own tie cells, and every output is
+open. A spare flip-flop's clock, scan enable and scan input are tied low, so it stays off
+the scan chains and the chain lengths are unchanged. Instances are named
+``eco_spare_cNN_CELL_K`` and their tie nets ``eco_spare_cNN_low_K``. No other instance or net
+has a name that starts with ``eco_spare``, so the prefix names the spares and nothing else.
+The spares are placed locked (FIXED in DEF), so that later legalization cannot move them,
+and they and their tie nets are held from repairs.
+
+Placement
+---------
+
+Each cluster has a point, and its cells take the free sites nearest that point, the widest
+cell first. In the partition, each lane column holds one column of clusters, centred on the
+free part of the column beside the ring, with five rows over the core's height. The cluster
+pitch is 35 um across, the lane pitch, and 22.4 um up. The column along the top-facing edge,
+which holds the merge and the quad registers, falls in lane 3's column.
+
+At the top the clusters follow the top's own logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Place
+     - Clusters
+     - Units near it
+   * - band north of the log macros, pitch 31.6 um
+     - 5
+     - ring endpoint, MBIST sequencer, registers, merge
+   * - gap between the second and third log macro, pitch 28 um
+     - 3
+     - merge, frame sequencer, log row register
+   * - gap between the first two log macros
+     - 1
+     - first macro's read registers and collar
+   * - band south of the log macros, one under each
+     - 3
+     - log write and read registers
+   * - channels on either side of the central region
+     - 2
+     - registers that feed the inner partitions
+   * - PIPE buffer strip, two under each partition, pitch 71 um
+     - 8
+     - PIPE port buffers
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 24 30
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Share of cells
+     - Share of standard-cell area
+   * - ``lpbk_quad``
+     - 20
+     - 970
+     - 2.81% of 34,472
+     - 1.90% (115.2 of 6,063 um2)
+   * - ``lpbk_top``
+     - 22
+     - 1,067
+     - 4.00% of 26,661
+     - 3.03% (126.7 of 4,182 um2)
+
+The partition's spares take the usual 2% of its standard-cell area, and its measured
+utilization rises from 56.4% to 57.1% within the frozen outline. The top takes 3%, because
+its own logic lies in narrow strips (the PIPE strip along the whole die, the channels and the
+bands beside the log macros), each of which needs clusters of its own. With them the farthest
+named cell of every unit is within 35.3 um of a cluster in the partition and within 39.2 um
+at the top. The second nearest cluster is within 47.3 um in the partition, and at the top
+within 70 um of the registers in the channels and 106 um along the PIPE strip. These figures
+come from the cluster tables of the integration notes.
+
+
 Power
 =====
 
