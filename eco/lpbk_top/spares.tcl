@@ -38,7 +38,7 @@ set points {}
 
 # central region: a row along the band north of the log macros (ring endpoint, MBIST sequencer,
 # registers), a column in the gap between the second and third macro (merge, frame sequencer, log row
-# register) and one in the gap between the first two (the first macro's read registers and collar)
+# register) and one cluster in the gap between the first two (the first macro's read registers)
 set log_top [tcl::mathfunc::max {*}[lmap log $logs {lindex $log 3}]]
 set log_bottom [tcl::mathfunc::min {*}[lmap log $logs {lindex $log 1}]]
 set band_y [expr {($log_top + $macro_halo + $core_top) / 2}]
@@ -50,6 +50,15 @@ for {set index 0} {$index < $spare_gap_rows} {incr index} {
   lappend points $gap_x [expr {$log_bottom + ($index + 0.5) * ($log_top - $log_bottom) / $spare_gap_rows}]
 }
 lappend points [expr {([lindex $logs 0 2] + [lindex $logs 1 0]) / 2}] [expr {($log_bottom + $log_top) / 2}]
+
+# the band south of the log macros, one under each macro, and the channels on either side of the
+# central region, whose registers feed the inner partitions
+foreach log $logs {
+  lappend points [expr {([lindex $log 0] + [lindex $log 2]) / 2}] [expr {([lindex $quads 0 1] + $log_bottom - $macro_halo) / 2}]
+}
+set channel_y [expr {([lindex $quads 1 1] + [lindex $quads 1 3]) / 2}]
+lappend points [expr {([lindex $quads 1 2] + $centre_x) / 2}] $channel_y
+lappend points [expr {($centre_end + [lindex $quads 2 0]) / 2}] $channel_y
 
 # PIPE buffer strip, south of each partition
 foreach quad $quads {
