@@ -6,9 +6,10 @@ Linden-LPBK is handed to chip integration as one hardened block, ``lpbk_top``. I
 four copies of the lane-quad partition ``lpbk_quad`` and the three error-log macros, and is
 placed as a strip between the PHY's lane quads on the south and the host subsystem on the
 north. Its behaviour, ports and registers are given in Linden-LPBK specification and
-Linden-LPBK interface. The figures come from run 028, the clean-checkout ``make signoff``
-of release 1.1 (commit ``e177c43``), unless a table names another run. The outline and pins
-did not change since run 018, and the supply pins changed in release 1.1. Power, current and
+Linden-LPBK interface. The figures come from run 031, the clean-checkout ``make signoff``
+of release 1.2 (commit ``5b275d8``), unless a table names another run. The outline and pins
+did not change since run 018, the supply pins changed in release 1.1, and release 1.2 added
+the ECO stage and the spare cells. Power, current and
 IR figures rest on the SRAM macros' typical-only views and are estimates.
 
 
@@ -84,16 +85,16 @@ at SS and FF and reports the remaining skew, positive where the partition is clo
 ======  ==============  ==============  =========  ==============  ==============  ==============
 Corner  Partition tree  Insertion       Registers  Partition pins  Lead            Skew
 ======  ==============  ==============  =========  ==============  ==============  ==============
-SS      184.6 to 249.1  215.9 to 216.2  389.9      170.3 to 180.4  209.4 to 219.6  -3.4 to +6.7
-TT      137.1 to 187.1  not reported    288.5      not reported    not reported    not reported
-FF      110.6 to 155.2  133.2 to 133.3  234.4      111.4 to 114.2  120.1 to 122.9  +10.3 to +13.2
+SS      184.6 to 249.1  216.1 to 216.3  398.2      167.5 to 179.6  218.6 to 230.7  -14.6 to -2.4
+TT      137.1 to 187.2  not reported    296.6      not reported    not reported    not reported
+FF      110.6 to 155.3  133.2 to 133.3  240.9      112.1 to 113.3  127.6 to 128.8  +4.4 to +5.7
 ======  ==============  ==============  =========  ==============  ==============  ==============
 
 Figures are in ps, on the extracted tree. The partition tree is the latency range of its
 registers in its views. The registers column is the mean arrival at the top's registers, and
 the lead is that less the arrival at the partition pins. The flow neither balances nor reports
 TT, so the TT arrival at the registers is sign-off's. The top's budgets count from the mean
-arrival at its registers (386.7, 288.5 and 232.9 ps at SS, TT and FF in sign-off), so the
+arrival at its registers (396.6, 296.6 and 240.4 ps at SS, TT and FF in sign-off), so the
 chip's tree must reach the ``core_clk`` pin that much earlier than the PHY's PIPE registers.
 
 
@@ -152,9 +153,9 @@ level with the partition's middle row.
 =====================================  ===============  ==================================
 Figure (estimate)                      Value            Source
 =====================================  ===============  ==================================
-top power, TT, workload                183.8 mW         top sign-off, power check
-top current, each net                  262.6 mA         183.8 mW / 0.70 V
-partition power, TT, workload          36.09 mW         partition sign-off, power check
+top power, TT, workload                183.9 mW         top sign-off, power check
+top current, each net                  262.7 mA         183.9 mW / 0.70 V
+partition power, TT, workload          36.10 mW         partition sign-off, power check
 partition current, each net            51.6 mA          36.09 mW / 0.70 V
 partition pin, mean                    2.15 mA          51.6 mA / 24
 partition pin, most                    3.96 mA          IR sum check, VSS of ``u_quad1``
@@ -181,11 +182,11 @@ VSS  39     8, 8, 8, 7, 8            128
 =======================================  ===============  ===============  =====
 Static drop (estimate)                   VDD              VSS              Limit
 =======================================  ===============  ===============  =====
-partition, fed over its M5 pins          0.22% (1.53 mV)  0.23% (1.62 mV)  0.5%
+partition, fed over its M5 pins          0.22% (1.53 mV)  0.25% (1.78 mV)  0.5%
 top's grid at the landings, at most      0.91% (6.36 mV)  0.84% (5.89 mV)  2.5%
-top's own instances                      0.80% (5.60 mV)  0.95% (6.68 mV)  2.5%
+top's own instances                      0.90% (6.30 mV)  0.86% (5.99 mV)  2.5%
 top sign-off, at a partition draw point  1.07% (7.47 mV)  1.07% (7.49 mV)  2.5%
-partition plus top's grid                                 1.19%            3.0%
+partition plus top's grid                                 1.16%            3.0%
 =======================================  ===============  ===============  =====
 
 The top's sign-off figure falls at the partitions' draw points. Of its 7.5 mV, the strap pin
@@ -217,7 +218,7 @@ all, shift and capture                partition  5.2 ns   5.0 ns and 0.2 ns for 
 
 The table below gives the worst slack of each class of path in func mode (mbist is the
 same), in the levels' own sign-off timing and in flat timing across both levels, from the
-timing classes of run 029 on the sign-off files of run 027, whose layout is release 1.1's. The
+timing classes of run 031. The
 partition's PIPE budget takes the skew between the partition's and the top's registers as
 zero (Linden-LPBK specification, section Timing budgets), and the skew column in section
 Clock gives that term as built. The top times the partitions by their views, so its slack at
@@ -227,25 +228,24 @@ count every partition port other than PIPE and the clock.
 ===================================  =============  =============  ============
 Slack, setup / hold (ps)             SS             TT             FF
 ===================================  =============  =============  ============
-partition, PIPE inputs               274.5 / 40.2   354.1 / 22.5   394.0 / 13.7
-partition, PIPE outputs              185.4 / 114.1  319.6 / 76.5   381.3 / 51.4
-partition, top-facing inputs         98.0 / 36.2    174.4 / 21.5   211.5 / 12.8
-partition, top-facing outputs        163.9 / 116.1  238.2 / 75.5   272.9 / 49.4
-top, registers to partition pins     223.5 / 103.6  468.7 / 62.2   604.0 / 36.7
-top, partition pins to registers     256.4 / 102.4  483.6 / 72.2   608.6 / 51.1
-top, PIPE inputs to partition pins   303.7 / 67.0   421.1 / 30.4   482.0 / 12.4
-top, partition pins to PIPE outputs  178.3 / 171.3  318.6 / 123.1  383.0 / 91.8
-partition, all paths                 30.2 / 26.2    174.4 / 15.7   211.5 / 8.9
-top, all paths                       132.8 / 29.4   318.6 / 18.5   383.0 / 10.0
-flat, both levels, all paths         30.2 / 26.2    310.3 / 15.7   393.2 / 8.9
+partition, PIPE inputs               270.4 / 36.1   354.1 / 22.5   392.9 / 12.6
+partition, PIPE outputs              189.2 / 118.1  319.7 / 76.5   382.4 / 52.5
+partition, top-facing inputs         93.9 / 32.2    174.4 / 21.4   210.4 / 11.7
+partition, top-facing outputs        168.0 / 120.2  238.2 / 75.5   274.1 / 50.5
+top, registers to partition pins     166.7 / 111.0  409.0 / 68.3   536.1 / 42.7
+top, partition pins to registers     276.9 / 95.1   492.6 / 62.8   612.4 / 42.9
+top, PIPE inputs to partition pins   282.3 / 79.4   406.2 / 43.0   469.3 / 21.6
+top, partition pins to PIPE outputs  197.3 / 162.5  326.5 / 115.1  394.6 / 85.8
+partition, all paths                 30.2 / 26.1    174.4 / 15.6   210.4 / 8.9
+top, all paths                       118.3 / 28.8   317.7 / 18.3   391.9 / 6.6
+flat, both levels, all paths         30.2 / 26.1    310.3 / 15.6   387.9 / 6.6
 ===================================  =============  =============  ============
 
 Each level's figure equals sign-off's worst slack of the same mode, corner and side within
 1 ps, which the timing classes check. The flat timing check, in the layout tool's timer, reads
-+29.8 ps setup at SS and +9.0 ps hold at FF on the same files. Every class of each level in every mode and corner is in
-the run record "Timing classes at every corner". In shift and capture the partition's port
-paths keep at least 4,375 ps of setup slack at SS, and the least hold slack of both levels is
-8.9 ps at FF.
++29.8 ps setup at SS, +289.2 ps at TT and +6.6 ps hold at FF on the same files. In shift and
+capture the partition's port paths keep at least 4,379 ps of setup slack at SS, and the least
+hold slack of both levels is 6.6 ps at FF, at the top.
 
 
 Modes

@@ -821,7 +821,8 @@ bands beside the log macros), each of which needs clusters of its own. With them
 named cell of every unit is within 35.3 um of a cluster in the partition and within 39.2 um
 at the top. The second nearest cluster is within 47.3 um in the partition, and at the top
 within 70 um of the registers in the channels and 106 um along the PIPE strip. These figures
-come from the cluster tables of the integration notes.
+come from the cluster tables of the integration notes, written from run 031, the clean-checkout
+``make signoff`` of release 1.2.
 
 
 Power

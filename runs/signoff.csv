@@ -1,30 +1,30 @@
 name,figure,value
 lpbk_quad,bench_line_gbps,512
 lpbk_quad,bench_mbist_cycles,10371
-lpbk_quad,cell_area_um2,5947.97
+lpbk_quad,cell_area_um2,6063.15
 lpbk_quad,core_area_um2,15651.7
 lpbk_quad,die_area_um2,16200.2
 lpbk_quad,excepted_endpoints,0
 lpbk_quad,exceptions,2
-lpbk_quad,hold_slack_ns,0.008916
+lpbk_quad,hold_slack_ns,0.008918
 lpbk_quad,period_ns,1
-lpbk_quad,power_mw,36.0935
+lpbk_quad,power_mw,36.0955
 lpbk_quad,setup_slack_ns,0.030217
 lpbk_quad,synth_cells,27379
 lpbk_quad,timed_endpoints,77492
-lpbk_quad,wire_length_um,196866
+lpbk_quad,wire_length_um,198295
 lpbk_top,bench_line_gbps,512
 lpbk_top,bench_mbist_cycles,10371
-lpbk_top,cell_area_um2,3937.84
+lpbk_top,cell_area_um2,4182.4
 lpbk_top,core_area_um2,96007.8
 lpbk_top,die_area_um2,96978
 lpbk_top,excepted_endpoints,716
 lpbk_top,exceptions,9
-lpbk_top,hold_slack_ns,0.010028
+lpbk_top,hold_slack_ns,0.006641
 lpbk_top,max_delays_ns,1
 lpbk_top,period_ns,1
-lpbk_top,power_mw,183.829
-lpbk_top,setup_slack_ns,0.132836
+lpbk_top,power_mw,183.922
+lpbk_top,setup_slack_ns,0.118325
 lpbk_top,synth_cells,15763
 lpbk_top,timed_endpoints,54306
-lpbk_top,wire_length_um,485253
+lpbk_top,wire_length_um,502659

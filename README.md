@@ -15,41 +15,75 @@ top's M7 wires crossing the partitions (`make pictures`; partitions green, log m
 
 ## Targets and results
 
-Figures come from run 028, the clean-checkout `make signoff` of release 1.1 on commit
-`e177c43`, unless the last column names another run. Figures that rest on the SRAM macros'
+Figures come from run 031, the clean-checkout `make signoff` of release 1.2 on commit
+`5b275d8`, unless the last column names another run. Figures that rest on the SRAM macros'
 typical-only views (slack at the macro pins, power, IR drop) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 028, testbench `workload` |
-| MBIST, start to done | at most 25,000 cycles | 10,371 cycles in mid-traffic; 10,367 from idle on the RTL and the routed netlists | 028, testbench `mbist`, own check `check-mbist` |
-| MBIST results over the ring | each macro's pass/fail and first failing address | 19 of 19 pass; planted faults read at their rows (ring of lane 11, row 173; log macro 2, row 58) | 028, `check-mbist` |
-| record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | 028, `check-record-latency` |
-| partition size | about 26,000 cells | 27,379 cells at synthesis (`SIG_ENTRIES` = 24) | 028 |
-| top's own size | about 12,000 cells | 15,763 cells at synthesis; 125,217 over all levels | 028 |
-| SLVT share | at most 35% of cells | 5.1% in the partition, 1.3% at the top, 4.5% over the whole, routed | 028, `check-slvt` |
-| partition utilization, outline | 52%; die at most 16,300 um2 | 52% at RTL freeze; 142.18 x 113.94 um, 16,200 um2 | 028 (goals) |
-| top outline, channels | die at most 97,500 um2; channels at most 12 um | 774.09 x 125.28 um, 96,978 um2; 10.75 to 11.26 um | 028 (goals), `check-floorplan` |
-| partition setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +30.2 ps setup (SS), +8.9 ps hold (FF) | 028 |
-| top setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +132.8 ps setup (SS), +10.0 ps hold (FF) | 028 |
-| flat timing across both levels, all modes | no negative slack | +29.8 ps setup (SS), +9.0 ps hold (FF); TNS 0 in all four modes | 028, `check-flat-timing` |
-| memory paths, func and mbist | 40 ps setup slack | 631.9 ps into the rings, 207.3 ps into the log macros, at least 678.7 ps out of them | 028, `check-memory-paths` |
-| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.23%; top 1.07% on VDD and on VSS; 1.19% summed | 028, sign-off and `check-ir-sum` |
-| scan chains | six a partition, four at the top, within 10% | 6 x 1,557 to 1,558 a partition, 4 x 1,302 to 1,303 at the top; scan shift passes through all 28 chains on the routed netlists | 028, own checks on the routed DEFs and netlists |
-| DRC, LVS | clean | clean at both levels | 028 |
-| power (TT, workload) | none | 36.1 mW a partition, 183.8 mW in all | 028 |
+| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 031, testbench `workload` |
+| MBIST, start to done | at most 25,000 cycles | 10,371 cycles in mid-traffic; 10,367 from idle on the RTL and the routed netlists | 031, testbench `mbist`, own check `check-mbist` |
+| MBIST results over the ring | each macro's pass/fail and first failing address | 19 of 19 pass; planted faults read at their rows (ring of lane 11, row 173; log macro 2, row 58) | 031, `check-mbist` |
+| record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | 031, `check-record-latency` |
+| partition size | about 26,000 cells | 27,379 cells at synthesis (`SIG_ENTRIES` = 24) | 031 |
+| top's own size | about 12,000 cells | 15,763 cells at synthesis; 125,217 over all levels | 031 |
+| SLVT share | at most 35% of cells | 5.0% in the partition, 2.0% at the top, 4.5% over the whole, routed | 031, `check-slvt` |
+| partition utilization, outline | 52%; die at most 16,300 um2 | 52% at RTL freeze, 57.1% routed with the spares; 142.18 x 113.94 um, 16,200 um2 | 031 (goals) |
+| top outline, channels | die at most 97,500 um2; channels at most 12 um | 774.09 x 125.28 um, 96,978 um2; 10.75 to 11.26 um | 031 (goals), `check-floorplan` |
+| partition setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +30.2 ps setup (SS), +8.9 ps hold (FF) | 031 |
+| top setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +118.3 ps setup (SS), +6.6 ps hold (FF) | 031 |
+| flat timing across both levels, all modes | no negative slack | +29.8 ps setup (SS), +6.6 ps hold (FF); TNS 0 in all four modes at SS, TT and FF | 031, `check-flat-timing` |
+| memory paths, func and mbist | 40 ps setup slack | 632.0 ps into the rings, 136.9 ps into the log macros, at least 673.5 ps out of them | 031, `check-memory-paths` |
+| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.25%; top 1.07% on VDD and on VSS; 1.16% summed | 031, sign-off and `check-ir-sum` |
+| scan chains | six a partition, four at the top, within 10% | 6 x 1,557 to 1,558 a partition, 4 x 1,302 to 1,303 at the top, spare flops on none; scan shift passes through all 28 chains on the routed netlists | 031, own checks on the routed DEFs and netlists |
+| spare cells | none | 20 clusters, 970 cells, 1.90% of the partition's standard-cell area; 22 clusters, 1,067 cells, 3.03% at the top | 031, `make doc/spare_clusters.rst` |
+| ECO stage against its start (`frozen`) | placement, logic, clock tree, pins, outline kept | partition 950 cells added, 289 nets rerouted; top 1,045 and 272; 0 cells moved, removed or resized at either level | 031, sign-off `frozen` |
+| DRC, LVS | clean | clean at both levels | 031 |
+| power (TT, workload) | none | 36.1 mW a partition, 183.9 mW in all | 031 |
 
 ## Status
 
-The design is **signed off**. In run 028, a `make signoff` from a fresh clone with an empty
-`build/`, both levels gave **SIGNOFF PASS** and every step of the project's own checks passed.
-At the release bars (`signoff run --release`) both levels pass as well. There is no pending
-item. The RTL is frozen (specification, section RTL freeze), and so is the outline (section
-Frozen outline).
+The design is **signed off**. In run 031, a `make signoff` from a fresh clone with an empty
+`build/`, both levels gave **SIGNOFF PASS** with the ECO stage in the flow and the spare cells
+in the layout, and every step of the project's own checks passed. At the release bars
+(`signoff run --release`) both levels pass as well. There is no pending item. The RTL is frozen
+(specification, section RTL freeze), and so is the outline (section Frozen outline).
+
+## Release 1.2
+
+Release 1.2 is commit `5b275d8`, on which run 031 ran.
+
+| Level | Sign-off | Release bars |
+|---|---|---|
+| `lpbk_quad` | SIGNOFF PASS, 29 checks (`record` writes the figures) | SIGNOFF PASS, 30 checks |
+| `lpbk_top` | SIGNOFF PASS, 30 checks (`record` writes the figures) | SIGNOFF PASS, 31 checks |
+
+![Routed partition with its 20 spare clusters (yellow) and the four ring macros (blue)](doc/images/lpbk_quad_spares.png)
+
+Changes since release 1.1:
+
+- Each level's flow has an ECO stage after detailed routing (`flow/LEVEL/eco.tcl`). It applies
+  the level's change lists from `eco/LEVEL/` in order, routes what they touched incrementally,
+  stops on any routing violation, and reports the changes and its own timing in every mode at
+  SS and FF. Its database, DEF and netlist are what the later stages, the hand-off views and
+  sign-off read. Each level's sign-off configuration has a `[frozen]` section against the
+  routed database before the stage.
+- The stage's first change list places clusters of spare cells, off the scan chains and held in
+  place (specification, section Spare cells). The integration notes, section Metal-only
+  changes, list the clusters and say how a later fix uses them.
+- The top was rebuilt on the partition's views from the ECO stage. Its setup slack went from
+  +132.8 to +118.3 ps and its FF hold slack from +10.0 to +6.6 ps, on a scan input path between
+  the gated configuration clock and the merge (run record "ECO stage and spare clusters on the
+  working build").
+- Flat timing also runs at TT, and the scan chain check keeps the spare flops off the chains.
+
+The RTL, the constraints, the outline, the pin order, the rings and the supply grid are as in
+release 1.1.
 
 ## Release 1.1
 
-Release 1.1 is commit `e177c43`, on which run 028 ran.
+Release 1.1 is commit `e177c43`, on which run 028 ran (the table of figures as it stood is in
+run record "Clean-checkout make signoff and the release bars (release 1.1)").
 
 | Level | Sign-off | Release bars |
 |---|---|---|
@@ -99,6 +133,12 @@ off, and the top failed the release bars on `ir` alone.
   against sign-off's extraction in run 020 (integration notes, section Hand-off views).
 - Current density is not judged, because the kit's technology LEF states no limit. The worst
   currents in sign-off's model are given in the specification, section Partition supply pins.
+- No metal-only change has been made on the spares yet, so the way that the integration notes
+  give for one (a change list that rewires spares, with `base_layers` in `[frozen]`) has not been
+  run. The spare change itself cannot keep `base_layers`, since the spares take sites that fill
+  held.
+- The top's FF hold slack is +6.6 ps since it was rebuilt on the ECO stage's partition views,
+  1.6 ps over the 5 ps margin.
 - Run alone at the top (`--only ir`), sign-off's `ir` check counted no current in the
   partitions. With `levels` in the same run (`--only levels,ir`) it counts each partition's own
   run's power, as the full run does, so the top's drop is judged that way (run record "Bump
@@ -117,6 +157,8 @@ a stage is redone when the content of its inputs changes, not their dates.
 | `make ci` | the test command: function checks of both levels (bench, and at the top coverage and mutants), the partition through placement with equivalence, the floorplan, scan and SLVT checks with their bad cases, the bad cases of the IR, hold-margin, record-latency, MBIST and hand-off checks, the MBIST result checks on the RTL, and early sign-off of both levels (what `.ci/run` calls) |
 | `make synth-quad synth-top count` | synthesis of both levels and their cell counts |
 | `make quad-gds` | the partition from synthesis to a routed, merged GDS |
+| `make quad-eco top-eco` | each level's ECO stage, with its change report and its own timing in every mode at SS and FF |
+| `make doc/spare_clusters.rst` | the spare cluster tables of the integration notes, from the ECO stages' DEFs |
 | `make top-gds` | the top on the partition's views, to a GDS holding the four partitions |
 | `make quad-place-timing top-place-timing` | placed timing at SS in func and mbist |
 | `make pictures check-floorplan` | layout pictures and the floorplan and scan targets |
@@ -137,6 +179,7 @@ a stage is redone when the content of its inputs changes, not their dates.
 | `model/`, `tb/` | the reference model, the testbench, the memory test bench and the SRAM and cell models for simulation |
 | `constraints/` | SDC of each level in `func`, `mbist`, `shift` and `capture` |
 | `flow/` | the layout flow, a Tcl library driven by make |
+| `eco/` | each level's ECO change lists, in the order that the ECO stage applies them |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration of both levels, the locked limits and the open items |
 | `scripts/`, `tests/` | the project's own checks, their testbenches, and in `tests/cases/` their inputs, among them the bad ones that they must refuse |
 | `doc/` | the specification, the interface, the design review, integration notes and the memory BIST results |
