@@ -518,7 +518,7 @@ Register map
      - RO
      - 0
      - ``[0]`` run, ``[1]`` capture, ``[2]`` mbist_busy, ``[3]`` mbist_done,
-       ``[4]`` mbist_fail, ``[5]`` log_full
+       ``[4]`` mbist_fail, ``[5]`` log_full, ``[6]`` dropped (ECO 1 layout)
    * - ``16'h0003``
      - ``WORD_INDEX_LO``
      - RO
@@ -632,6 +632,28 @@ Register map
 ``LOG_COUNT`` are cleared at run start. The drop counters are 32 bits wide and wrap. The
 reset value of ``LANE_CFG`` gives enable 1, pattern 0, threshold 16 and window 256. A
 burst window of 0 is not a valid setting.
+
+``STATUS.dropped`` reads 1 exactly when at least one record has been counted in
+``DROP_QUAD``, ``DROP_TOP`` or ``DROP_LOG`` since the last run start or core reset. It is
+set at the ``core_clk`` edge at which one of the three counters first counts a record, so in
+every cycle it agrees with the counters, and it stays set while the counters go on counting
+or wrap to zero. A record dropped by a quad merge (``rec_drop_count`` in cycle ``t``) or by
+the top merge in cycle ``t`` is counted at the end of cycle ``t + 2``, and a record that
+reaches the log in cycle ``t`` and is refused is counted at the end of cycle ``t + 1``. The
+bit is first readable in the next cycle, ``t + 3`` or ``t + 2``, since a read takes every
+``STATUS`` bit and every counter from the same cycle, the first core cycle after the core
+half has taken the access.
+
+A run start clears ``dropped`` at the edge at which it clears the counters. Records whose
+count reaches the counters at that edge belong to the new run (section Where requests
+meet), so the counters restart from them and the bit is set at the same edge. Drops from
+several sources in one cycle set it once. A core reset clears it, and it reads 0 from the
+first access after the reset. A ring reset, a read of ``STATUS`` or of a counter, and
+``run`` cleared without a new start leave it as it is.
+
+``dropped`` is carried by the layout of ECO 1, from release 1.3 on. The RTL of release 1.2,
+which built the base layout, reads bit 6 as 0, and the change is made as a patch to a copy
+of it (specification, section ECO 1).
 
 ``CONTROL`` bits 4 and 5 are write-one pulses and read 0:
 
