@@ -31,6 +31,7 @@ include tools/tools.mk
 include tools/checks.mk
 -include flow/route.mk
 -include flow/top_route.mk
+-include flow/eco1.mk
 -include flow/handoff.mk
 
 synth-quad: $(BUILD)/lpbk_quad/synth/lpbk_quad.v
