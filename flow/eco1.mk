@@ -74,7 +74,7 @@ $(ECO1)/eco.inputs: INPUTS = $(TOP)/eco.odb $(ECO1_CHANGES) $(ECO_COMMON) $(TOP_
     $(PLATFORM_DIR)/rcx_patterns.rules
 $(ECO1)/eco.inputs: SETTINGS = $(TOP_LAYOUT_SETTINGS) changes $(ECO1_CHANGES)
 
-$(ECO1)/eco.timing.rpt: $(ECO1)/eco.odb flow/eco_timing.tcl $(wildcard constraints/lpbk_top_*.sdc) $(PARTITION_FAST_LIB)
+$(ECO1)/eco.timing.rpt: $(ECO1)/eco-timing.inputs
 	rm -f $@
 	for mode in $(ECO_MODES); do \
 	  RESULTS_DIR=$(@D) DESIGN=lpbk_top MODE=$$mode PARTITION_SLOW_LIB=$(PARTITION_SLOW_LIB) PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) \
@@ -83,6 +83,10 @@ $(ECO1)/eco.timing.rpt: $(ECO1)/eco.odb flow/eco_timing.tcl $(wildcard constrain
 	grep -h '^eco ' $(foreach mode,$(ECO_MODES),$(@D)/eco.$(mode).timing.rpt) > $@.new
 	test $$(wc -l < $@.new) -eq $(words $(ECO_MODES))
 	mv $@.new $@
+
+$(ECO1)/eco-timing.inputs: $(ECO1)/eco.odb
+$(ECO1)/eco-timing.inputs: INPUTS = $(ECO1)/eco.odb flow/eco_timing.tcl $(wildcard constraints/lpbk_top_*.sdc) $(PARTITION_FAST_LIB)
+$(ECO1)/eco-timing.inputs: SETTINGS = $(ECO_MODES)
 
 # extraction and timing of the routed ECO top, with the top's own finishing script
 $(ECO1)/final.spef: $(ECO1)/final.timing.rpt ;

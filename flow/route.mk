@@ -45,7 +45,7 @@ $(QUAD)/eco.inputs: INPUTS = $(QUAD)/route.odb $(QUAD_ECO_CHANGES) $(ECO_COMMON)
 $(QUAD)/eco.inputs: SETTINGS = $(QUAD_LAYOUT_SETTINGS) changes $(QUAD_ECO_CHANGES)
 
 # the ECO stage's own timing, every mode at both corners, one session a mode
-$(QUAD)/eco.timing.rpt: $(QUAD)/eco.odb flow/eco_timing.tcl $(wildcard constraints/lpbk_quad_*.sdc)
+$(QUAD)/eco.timing.rpt: $(QUAD)/eco-timing.inputs
 	rm -f $@
 	for mode in $(ECO_MODES); do \
 	  RESULTS_DIR=$(@D) DESIGN=lpbk_quad MODE=$$mode $(PNR) flow/eco_timing.tcl 2>&1 | tee $(@D)/eco.$$mode.timing.log || exit 1; \
@@ -53,6 +53,10 @@ $(QUAD)/eco.timing.rpt: $(QUAD)/eco.odb flow/eco_timing.tcl $(wildcard constrain
 	grep -h '^eco ' $(foreach mode,$(ECO_MODES),$(@D)/eco.$(mode).timing.rpt) > $@.new
 	test $$(wc -l < $@.new) -eq $(words $(ECO_MODES))
 	mv $@.new $@
+
+$(QUAD)/eco-timing.inputs: $(QUAD)/eco.odb
+$(QUAD)/eco-timing.inputs: INPUTS = $(QUAD)/eco.odb flow/eco_timing.tcl $(wildcard constraints/lpbk_quad_*.sdc)
+$(QUAD)/eco-timing.inputs: SETTINGS = $(ECO_MODES)
 
 # extracted timing of the routed partition at both corners
 # The extraction that it writes also gives the partition's views.

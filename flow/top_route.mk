@@ -54,7 +54,7 @@ $(TOP)/eco.inputs: INPUTS = $(TOP)/route.odb $(TOP_ECO_CHANGES) $(ECO_COMMON) $(
     $(PLATFORM_DIR)/rcx_patterns.rules
 $(TOP)/eco.inputs: SETTINGS = $(TOP_LAYOUT_SETTINGS) changes $(TOP_ECO_CHANGES)
 
-$(TOP)/eco.timing.rpt: $(TOP)/eco.odb flow/eco_timing.tcl $(wildcard constraints/lpbk_top_*.sdc) $(PARTITION_FAST_LIB)
+$(TOP)/eco.timing.rpt: $(TOP)/eco-timing.inputs
 	rm -f $@
 	for mode in $(ECO_MODES); do \
 	  RESULTS_DIR=$(@D) DESIGN=lpbk_top MODE=$$mode PARTITION_SLOW_LIB=$(PARTITION_SLOW_LIB) PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) \
@@ -63,6 +63,10 @@ $(TOP)/eco.timing.rpt: $(TOP)/eco.odb flow/eco_timing.tcl $(wildcard constraints
 	grep -h '^eco ' $(foreach mode,$(ECO_MODES),$(@D)/eco.$(mode).timing.rpt) > $@.new
 	test $$(wc -l < $@.new) -eq $(words $(ECO_MODES))
 	mv $@.new $@
+
+$(TOP)/eco-timing.inputs: $(TOP)/eco.odb
+$(TOP)/eco-timing.inputs: INPUTS = $(TOP)/eco.odb flow/eco_timing.tcl $(wildcard constraints/lpbk_top_*.sdc) $(PARTITION_FAST_LIB)
+$(TOP)/eco-timing.inputs: SETTINGS = $(ECO_MODES)
 
 $(TOP)/final.timing.rpt: $(TOP)/finish.inputs $(TOP)/eco.timing.rpt
 	$(call top_stage,finish,$@)
