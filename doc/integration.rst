@@ -407,21 +407,52 @@ from V1 to M5 in the partition and from V1 to M7 at the top. M1 and the layers b
 hold the cells and the rails, and the M5 straps and the M8 and M9 mesh carry the supplies,
 so those stay as they are.
 
-A fix is one more change list, a Tcl file in ``eco/LEVEL/`` that is appended to
-``QUAD_ECO_CHANGES`` or ``TOP_ECO_CHANGES`` in the layout makefiles. It names the spare
-pins that it takes off their tie nets and the nets that it connects them to, and it adds
-no cell. ``make`` then redoes the ECO stage and what follows it from the routed database,
-which stays as it was because its inputs are unchanged. The stage applies the change lists
-in order, routes the touched nets incrementally, stops on any routing violation, and
-writes a change report (``eco.changes.rpt``) and its own timing in every mode at SS and FF
-(``eco.timing.rpt``). The change is judged on those reports before the sign-off run.
+A fix after a release is made as its own level, so that the released level stays as it was.
+Its RTL and testbench changes are patches in ``eco/LEVEL_ecoN/`` that ``make`` applies to a
+copy of the sources under ``build/``. Its change list, a Tcl file in the same folder, is applied
+by a stage of its own to the released level's ECO output as ``make`` rebuilds it. The change
+list finds the nets to tap by register name, takes the nearest unused spare of each kind,
+releases the taken pins from their tie nets and connects them, and adds no cell. The stage
+routes the touched nets incrementally, stops on any routing violation, wiring fault or drc
+marker, and writes a change report (``eco.changes.rpt``), the list of taps and taken spares
+(``eco1.taken.rpt``) and its own timing in every mode at SS and FF (``eco.timing.rpt``). The
+change is judged on those reports before the sign-off run.
 
-For such a change the level's ``[frozen]`` section must hold the cells where they are. Its
-start is then the layout of the release that the fix applies to, its keep list adds
-``base_layers`` (the same cells in the same places, fill included), and ``netlist`` and
-``logic`` leave it, with each rewired net and register named under ``except`` and the
-reason given. ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and
-``clock_tree`` are kept as for the spare clusters themselves.
+The fix has a sign-off configuration of its own with the released level's limits. Its design
+is the patched copy, ``files.synth`` is the patched RTL synthesized again, so that ``equiv``
+proves the changed function, and its ``[frozen]`` section starts from the released level's
+``final.def``. It keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
+``base_layers`` (the same cells in the same places, fill included), ``clock_tree`` and the layer
+M1 with its vias, and names under ``except`` the new clock sink and each rewired net that one
+of them sees, with the reason. Goals hold the cells added, removed, moved and resized at 0.
+
+ECO 1
+-----
+
+ECO 1 adds ``STATUS.dropped`` to the top (Linden-LPBK specification, section ECO 1). It is
+``eco/lpbk_top_eco1/`` with ``rtl.patch``, ``bench.patch`` and the change list
+``status_dropped.tcl``, the stage ``flow/lpbk_top_eco1/eco.tcl`` and the configuration
+``signoff/lpbk_top_eco1.toml``. ``make eco1-route eco1-gds`` builds it in
+``build/lpbk_top_eco1/``. The top's hand-off views come from this build from release 1.3 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - As run
+   * - spares taken
+     - c06: 3 ``NAND2x1``. c07: 4 ``NAND2x1``, 3 ``NOR2x1``, 2 ``AOI21x1``, 1 ``OAI21x1``,
+       1 ``INVx2``, 1 ``SDFHx1`` (15 cells)
+   * - registers tapped at ``QN``
+     - ``u_merge.quad_drop_step[4:0]``, ``u_merge.top_drop_step[4:0]``, ``u_log.refused``,
+       ``u_regs.run_start``, ``core_rst``, ``u_regs.in_decode``, ``u_regs.read_status``
+   * - data input moved
+     - ``u_regs.dec_read_value[6]``, now behind the flag's ``AOI21x1`` and ``INVx2``
+   * - clock leaf
+     - ``clknet_leaf_40_core_clk``, the leaf of ``u_merge.quad_drop_step[0]``
+   * - nets
+     - 15 new (``eco1_*``), 17 tapped, 8 tie nets that lost pins
 
 The clusters of release 1.2 are listed below, with each unit's farthest named cell from
 its nearest and second nearest cluster.

@@ -825,6 +825,119 @@ come from the cluster tables of the integration notes, written from run 031, the
 ``make signoff`` of release 1.2.
 
 
+ECO 1
+=====
+
+ECO 1 adds ``STATUS.dropped`` (bit 6), a flag that reads 1 once any of the three drop
+counters has counted a record since the last run start or core reset (section Register map of
+the interface notes). A host then learns from one read whether a run lost records, and the
+three counters are only read when it did. The change is made on the layout of release 1.2 as
+a metal-only change on its spare cells, so the base layers of the top stay as released. The
+partitions are unchanged.
+
+The RTL in ``rtl/`` stays that of release 1.2, which builds the base layout. The change is a
+patch to a copy of it, with a second patch to the testbench and the reference model, and the
+layout change is a change list on the top's released database. The flag is carried by the ECO 1
+layout of the top, from release 1.3 on.
+
+Why metal-only
+--------------
+
+The flag is a small cone on registers that exist, close to two clusters in the gap between
+the second and third log macro, so the spares there can carry it. Respinning the base layers
+would rebuild and sign off the whole top again for one register bit. A metal-only change keeps
+every cell, fill cell and M1 shape where it is and changes only signal wires and vias from V1
+to M7.
+
+Logic cone
+----------
+
+The flag follows the counters' own count events. A drop counter of the merge adds its step
+register (``quad_drop_step``, ``top_drop_step``, five bits each) at every edge, and ``DROP_LOG``
+adds the log's ``refused`` register, so the flag is set at the edge at which a counter first
+counts. A run start restarts the counters from the same step registers, so it clears the flag
+unless a record is counted at that edge::
+
+    dropped <= ~core_rst & ((dropped & ~run_start) | step registers not zero | refused)
+
+The read adds the flag to bit 6 of the value that ``u_regs.dec_read_value`` takes in the
+decode cycle of a ``STATUS`` read, in front of that register's data input. Every register of
+the kit gives its complement on ``QN``, so the cone takes the complements as they are and the new
+flip-flop holds the complement of the flag on ``Q``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Gate
+     - Count
+     - Function
+   * - ``NAND2x1``
+     - 5
+     - any count in a pair of step bits
+   * - ``NOR2x1``, ``NAND2x1``
+     - 2, 1
+     - any count in the first eight step bits
+   * - ``AOI21x1``
+     - 1
+     - flag held, or any count in the last two step bits
+   * - ``NAND2x1``
+     - 1
+     - the above, or a refusal
+   * - ``OAI21x1``
+     - 1
+     - next state, cleared by ``core_rst``
+   * - ``SDFHx1``
+     - 1
+     - the flag
+   * - ``NOR2x1``, ``AOI21x1``, ``INVx2``
+     - 1 each
+     - decode cycle of a ``STATUS`` read, flag onto bit 6
+
+The taps are found by register name (``u_merge.quad_drop_step``, ``u_merge.top_drop_step``,
+``u_log.refused``, ``u_regs.run_start``, ``core_rst``, ``u_regs.in_decode``,
+``u_regs.read_status`` and the data input of ``u_regs.dec_read_value[6]``), and each gate takes
+the nearest unused spare of its kind.
+
+Spares taken
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Cluster
+     - Taken
+     - Left of those kinds
+   * - c06
+     - 3 ``NAND2x1``
+     - 1 ``NAND2x1``
+   * - c07
+     - 4 ``NAND2x1``, 3 ``NOR2x1``, 2 ``AOI21x1``, 1 ``OAI21x1``, 1 ``INVx2``, 1 ``SDFHx1``
+     - 0, 1, 0, 1, 1 and 3
+
+The other 20 clusters of the top are untouched. The integration notes list every cluster
+after the change.
+
+Clock
+-----
+
+The flag's flip-flop is clocked from the leaf of the core clock tree that clocks the drop
+counters' step registers, which is the ungated ``core_clk`` and runs in every cycle in which a
+record can be counted. The gated configuration clock of the register block would not serve,
+because it runs only on configuration writes and during reset. The new sink adds one flip-flop
+load to that leaf.
+
+Cost in test
+------------
+
+The flag's flip-flop keeps its scan enable and scan input tied low, so it is on no scan chain
+and the 28 chains keep their release 1.2 lengths. Scan capture still loads it from its cone, but
+a fault in the cone is observed only through ``STATUS`` reads in functional patterns, not
+by shift. The flag adds 15 cells and 15 nets to a top of about 27,000 cells, so the loss of
+coverage is small, and its function is tested by the testbench and proved by equivalence.
+
+
 Power
 =====
 
