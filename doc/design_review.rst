@@ -340,3 +340,33 @@ came from reading release 1.1 as a block that later changes start from.
      - sign-off of both levels with the spares, the scan chain check with its bad case of a
        loose flop, the cluster tables of the integration notes; run record "Clean-checkout
        make signoff and the release bars (release 1.2)"
+   * - C16
+     - ECO 1's flip-flop is a spare with its scan enable and scan input tied low, so it is on
+       no chain and a fault in its cone is not observed by shift. Were it stitched in, the
+       chain lengths and the tester's patterns of release 1.2 would change.
+     - low
+     - The flop stays off the chains, the chains keep their lengths, and the flag's function
+       is tested by the testbench and proved by equivalence (specification, section ECO 1).
+     - scan chain check and scan shift through all 28 chains on the ECO netlist, sign-off
+       ``equiv`` and ``bench`` of ``lpbk_top_eco1``; run records "ECO 1 on the spares of
+       release 1.2" and "Clean-checkout make signoff and the release bars (release 1.3)"
+   * - C17
+     - The register block's other flags are clocked by the gated configuration clock, which
+       runs only on configuration writes and during reset. A flag on that clock would miss
+       every drop between writes, and the flag would read 0 after a lossy run.
+     - high
+     - The flop is clocked from the leaf that clocks the drop counters' step registers, the
+       ungated ``core_clk``, so it sees every cycle in which a record is counted.
+     - sign-off ``clocks``, ``equiv`` (clock source and edge) and ``frozen`` (the one new sink
+       named), the testbench's drop tests on the patched RTL; run records "ECO 1 on the spares
+       of release 1.2" and "Clean-checkout make signoff and the release bars (release 1.3)"
+   * - C18
+     - ECO 1 adds short paths at the fast corner: ``core_rst`` into the flag through one gate,
+       and the flag into ``u_regs.dec_read_value[6]`` through two. The top's worst hold at
+       FF was +6.6 ps in release 1.2, 1.6 ps above the 5 ps margin.
+     - medium
+     - None needed: the new paths read +26.3 ps and +47.2 ps of hold at FF on the ECO
+       stage's extraction, and the top's worst hold path is unchanged.
+     - ECO stage timing, sign-off ``slack`` of ``lpbk_top_eco1``, flat timing and the hold
+       margin check on the ECO top; run records "ECO 1 on the spares of release 1.2" and
+       "Clean-checkout make signoff and the release bars (release 1.3)"
