@@ -351,9 +351,9 @@ came from reading release 1.1 as a block that later changes start from.
        ``equiv`` and ``bench`` of ``lpbk_top_eco1``; run records "ECO 1 on the spares of
        release 1.2" and "Clean-checkout make signoff and the release bars (release 1.3)"
    * - C17
-     - The register block's other flags are clocked by the gated configuration clock, which
-       runs only on configuration writes and during reset. A flag on that clock would miss
-       every drop between writes, and the flag would read 0 after a lossy run.
+     - The register block's lane configuration is clocked by a gated clock that runs only on
+       configuration writes and during reset. A flag tapped onto a leaf of that clock would
+       miss every drop between writes, and would read 0 after a lossy run.
      - high
      - The flop is clocked from the leaf that clocks the drop counters' step registers, the
        ungated ``core_clk``, so it sees every cycle in which a record is counted.
