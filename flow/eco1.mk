@@ -110,3 +110,23 @@ $(ECO1)/gds.inputs: $(ECO1)/final.def $(QUAD)/final.gds
 $(ECO1)/gds.inputs: INPUTS = $(ECO1)/final.def $(QUAD)/final.gds $(PARTITION_LEF) flow/lpbk_top/stream.py \
     $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS) $(CELL_LEFS)
 $(ECO1)/gds.inputs: SETTINGS = $(shell klayout -v)
+
+# The base stages' input files as released: ECO 1 changes none of them, so make rebuilds the base exactly.
+# The bad case compares with release 1.1, before the ECO stage and the spares.
+RELEASE_BASE = 5b275d8
+BASE_STAMPS = $(wildcard $(BUILD)/lpbk_quad/*.inputs $(BUILD)/lpbk_top/*.inputs)
+
+.PHONY: check-base-unchanged check-base-unchanged-bad
+
+$(BUILD)/checks/base_sources.inputs: FORCE
+	mkdir -p $(@D)
+	sha256sum $(ECO1_BASE_SOURCES) > $@
+
+check-base-unchanged: $(BUILD)/checks/base_sources.inputs
+	test -n "$(BASE_STAMPS)"
+	scripts/check_base_unchanged.sh $(RELEASE_BASE) $(BASE_STAMPS) $<
+
+check-base-unchanged-bad: $(BUILD)/checks/base_sources.inputs
+	! scripts/check_base_unchanged.sh e177c43 $(BASE_STAMPS) $< > $(BUILD)/checks/base_unchanged_bad.log 2>&1
+	grep -q 'flow/spares.tcl' $(BUILD)/checks/base_unchanged_bad.log
+	@echo "inputs changed since release 1.1 refused as expected"
