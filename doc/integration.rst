@@ -309,6 +309,20 @@ each level's sign-off run, so both levels must have been signed off first (``mak
 signoff`` does both in that order). ``LEVEL`` below stands for the level's name and
 ``CORNER`` for SS, TT or FF.
 
+From release 1.3 the top's views come from ECO 1 (section Metal-only changes). They keep
+the design name ``lpbk_top`` and the top's pins, and are taken from the ECO 1 build and its
+sign-off run instead of the top's.
+
+=========  ========================  ======================================================
+Level      Layout, netlist, views    Extraction and sign-off figures
+=========  ========================  ======================================================
+partition  ``build/lpbk_quad``       run of ``signoff/lpbk_quad.toml``, ``build/signoff/lpbk_quad``
+top        ``build/lpbk_top_eco1``   run of ``signoff/lpbk_top_eco1.toml``, ``build/signoff/lpbk_top_eco1``
+=========  ========================  ======================================================
+
+The top's Liberty views and LEF (``make top-views``) are written in
+``build/lpbk_top_eco1/views`` from the ECO 1 database and the flow's extraction of it.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -334,12 +348,21 @@ signoff`` does both in that order). ``LEVEL`` below stands for the level's name 
    * - ``LEVEL_pins.csv``
      - one row a pin with its edge, place along the edge, direction, layer and position
    * - ``manifest.csv``
-     - each file above with its size in bytes and its sha256
+     - each file above with its size in bytes, its sha256, the file that it was copied or
+       written from (``source``), and the sign-off run that read or wrote that source as it
+       is (``signoff``), empty for a source that sign-off does not read
 
 The kit has one set of extraction rules, so sign-off's three extractions of a level are
 the same file, and the manifest shows the same sha256 for all three. Each stands for the
 corner in its name, and the corners differ by their libraries alone. The flow's own
 extraction, from which the Liberty views are written, is not handed off.
+
+The manifest is written only when the sign-off run is a run of the level's configuration
+(``lpbk_quad`` or ``lpbk_top_eco1``), its record of inputs holds the level's DEF with the
+sha256 that the DEF has now, and every other source that the run read is unchanged since. An
+extraction is therefore never handed off with a layout that its run did not judge. ``make
+check-handoff-manifest-bad`` gives a run of another configuration and a run that read an
+earlier DEF, and both must be refused.
 
 Constraints
 -----------

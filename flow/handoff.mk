@@ -5,21 +5,31 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func mbist shift capture
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_CHECK = $(HANDOFF)/check
-TOP_VIEWS = $(BUILD)/lpbk_top/views
 TOP_VIEW_CORNERS = slow typical fast
 OPENROAD_BATCH = openroad -no_splash -no_init -threads 1 -exit
 STA_BATCH = sta -no_splash -no_init -threads 1 -exit
 
+# From release 1.3 the top is handed off from ECO 1, still as lpbk_top: its layout from the ECO 1
+# build and its extraction from the run of that build's sign-off configuration.
+HANDOFF_TOP_BUILD ?= $(ECO1)
+HANDOFF_TOP_CONFIG ?= lpbk_top_eco1
+TOP_VIEWS = $(HANDOFF_TOP_BUILD)/views
+
 # The extraction that sign-off timed, one file a corner, and its reports. The kit has one set of
 # extraction rules, so the three files of a level are the same.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
-HANDOFF_QUAD_REPORT ?= $(HANDOFF_SIGNOFF)/lpbk_quad/report.json
-HANDOFF_TOP_REPORT ?= $(HANDOFF_SIGNOFF)/lpbk_top/report.json
+HANDOFF_QUAD_RUN ?= $(HANDOFF_SIGNOFF)/lpbk_quad
+HANDOFF_TOP_RUN ?= $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_CONFIG)
+HANDOFF_QUAD_REPORT ?= $(HANDOFF_QUAD_RUN)/report.json
+HANDOFF_TOP_REPORT ?= $(HANDOFF_TOP_RUN)/report.json
 
 view_corner = $(if $(filter SS,$1),slow,$(if $(filter TT,$1),typical,fast))
 view_folder = $(if $(filter lpbk_quad,$1),$(QUAD_VIEWS),$(TOP_VIEWS))
+handoff_build = $(if $(filter lpbk_top,$1),$(HANDOFF_TOP_BUILD),$(BUILD)/$1)
+handoff_run = $(if $(filter lpbk_top,$1),$(HANDOFF_TOP_RUN),$(HANDOFF_QUAD_RUN))
+handoff_config = $(if $(filter lpbk_top,$1),$(HANDOFF_TOP_CONFIG),lpbk_quad)
 
-.PHONY: handoff top-views check-handoff-sdc check-handoff-sdc-bad check-handoff-views-bad handoff-arcs
+.PHONY: handoff top-views check-handoff-sdc check-handoff-sdc-bad check-handoff-views-bad check-handoff-manifest-bad handoff-arcs
 
 handoff: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/manifest.csv)
 top-views: $(TOP_VIEWS)/lpbk_top_fast.lib
@@ -29,21 +39,21 @@ $(TOP_VIEWS)/lpbk_top_fast.lib: $(TOP_VIEWS).inputs
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	for corner in $(TOP_VIEW_CORNERS); do \
-	  RESULTS_DIR=$(@D) VIEW_CORNER=$$corner VIEW_DB=$(TOP)/eco.odb VIEW_SPEF=$(TOP)/final.spef SDC_FILE=$(TOP_SDC) \
-	    VIEW_PARTITION_LIB=$(QUAD_VIEWS)/lpbk_quad_$$corner.lib $(PNR) flow/lpbk_top/views.tcl 2>&1 | tee $(@D)/$$corner.log \
-	    || exit 1; \
+	  RESULTS_DIR=$(@D) VIEW_CORNER=$$corner VIEW_DB=$(HANDOFF_TOP_BUILD)/eco.odb VIEW_SPEF=$(HANDOFF_TOP_BUILD)/final.spef \
+	    SDC_FILE=$(TOP_SDC) VIEW_PARTITION_LIB=$(QUAD_VIEWS)/lpbk_quad_$$corner.lib $(PNR) flow/lpbk_top/views.tcl 2>&1 \
+	    | tee $(@D)/$$corner.log || exit 1; \
 	done
 	test -s $(@D)/lpbk_top.lef && test -s $(@D)/lpbk_top_slow.lib && test -s $(@D)/lpbk_top_typical.lib && test -s $@
 
-$(TOP_VIEWS).inputs: $(TOP)/final.timing.rpt $(PARTITION_FAST_LIB)
-$(TOP_VIEWS).inputs: INPUTS = $(TOP)/eco.odb $(TOP)/final.spef $(TOP_SDC_FILES) $(LAYOUT_COMMON) $(PARTITION_SLOW_LIB) \
-    $(PARTITION_TYPICAL_LIB) $(PARTITION_FAST_LIB) flow/lpbk_top/setup.tcl flow/lpbk_top/views.tcl
+$(TOP_VIEWS).inputs: $(HANDOFF_TOP_BUILD)/final.timing.rpt $(PARTITION_FAST_LIB)
+$(TOP_VIEWS).inputs: INPUTS = $(HANDOFF_TOP_BUILD)/eco.odb $(HANDOFF_TOP_BUILD)/final.spef $(TOP_SDC_FILES) $(LAYOUT_COMMON) \
+    $(PARTITION_SLOW_LIB) $(PARTITION_TYPICAL_LIB) $(PARTITION_FAST_LIB) flow/lpbk_top/setup.tcl flow/lpbk_top/views.tcl
 $(TOP_VIEWS).inputs: SETTINGS = top views
 
 # The views' constraints leave out the driving cells. The bad case adds one on the clock port, and the
 # partition's view script must refuse it. The placed partition serves, so that the case runs before routing.
 check-handoff-views-bad: $(BUILD)/lpbk_quad/place.odb
-	rm -rf $(HANDOFF_CHECK)/views_driven
+	rm -rf $(HANDOFF_CHECK)/views_driven $(HANDOFF_CHECK)/views_driven.log
 	mkdir -p $(HANDOFF_CHECK)/views_driven
 	! RESULTS_DIR=$(HANDOFF_CHECK)/views_driven VIEW_CORNER=fast VIEW_DB=$< VIEW_SPEF= \
 	    SDC_FILE=tests/cases/lpbk_quad_func_driven.sdc $(PNR) flow/lpbk_quad/views.tcl > $(HANDOFF_CHECK)/views_driven.log 2>&1
@@ -60,60 +70,80 @@ handoff_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(c
     $(call gate_lib,$(vt),$1)) $(MACRO_LIBERTY)
 
 $(HANDOFF_LIBERTY)/%.stamp: scripts/clock_gate_arcs.py
-	rm -rf $(HANDOFF_LIBERTY)/$*
+	rm -rf $@ $(HANDOFF_LIBERTY)/$*
 	$(PYTHON) scripts/clock_gate_arcs.py $(foreach vt,RVT LVT SLVT,$(call kit_lib,SEQ,$(vt),$*)) -o $(HANDOFF_LIBERTY)/$*
 	touch $@
 
-# the views of a level and their manifest
+# The views of a level, each with the file that it is copied or written from, and their manifest. The
+# manifest names the sign-off run whose extraction is handed off, and is refused unless that run judged
+# this layout.
 handoff_files = $1.gds $1.lef $1.v $1_pins.csv $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).lib $1_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$1_$(mode)_$(corner).sdc))
+handoff_sources = $1.gds=$(call handoff_build,$1)/final.gds $1.lef=$(call view_folder,$1)/$1.lef \
+    $1.v=$(call handoff_build,$1)/final.v $1_pins.csv=$(call handoff_build,$1)/final.def \
+    $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).lib=$(call view_folder,$1)/$1_$(call view_corner,$(corner)).lib \
+      $1_$(corner).spef=$(call handoff_run,$1)/parasitics/$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$1_$(mode)_$(corner).sdc=constraints/$1_$(mode).sdc))
 
+# Every output is removed before it is written, so that nothing is written through an earlier file.
 define handoff_copies
-$(HANDOFF)/$1/$1.gds: $(BUILD)/$1/final.gds
+$(HANDOFF)/$1/$1.gds: $(call handoff_build,$1)/final.gds
 	mkdir -p $$(@D)
+	rm -f $$@
 	cp $$< $$@
 
-$(HANDOFF)/$1/$1.v: $(BUILD)/$1/final.v
+$(HANDOFF)/$1/$1.v: $(call handoff_build,$1)/final.v
 	mkdir -p $$(@D)
+	rm -f $$@
 	cp $$< $$@
 
 $(HANDOFF)/$1/$1.lef: $(call view_folder,$1)/$1.lef
 	mkdir -p $$(@D)
+	rm -f $$@
 	cp $$< $$@
 
-$(HANDOFF)/$1/$1_pins.csv: $(BUILD)/$1/final.def scripts/pin_order.py
+$(HANDOFF)/$1/$1_pins.csv: $(call handoff_build,$1)/final.def scripts/pin_order.py
 	mkdir -p $$(@D)
+	rm -f $$@
 	$(PYTHON) scripts/pin_order.py --def $$< -o $$@
 
-$(HANDOFF)/$1/manifest.csv: $(addprefix $(HANDOFF)/$1/,$(call handoff_files,$1)) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py $$(@D) $(call handoff_files,$1)
+$(HANDOFF)/$1/manifest.csv: $(addprefix $(HANDOFF)/$1/,$(call handoff_files,$1)) $(call handoff_run,$1)/report.json \
+    scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py $$(@D) $(call handoff_sources,$1) --report $(call handoff_run,$1)/report.json \
+	    --config $(call handoff_config,$1) --judged $(call handoff_build,$1)/final.def
 
 $(foreach corner,$(HANDOFF_CORNERS),
 $(HANDOFF)/$1/$1_$(corner).lib: $(call view_folder,$1)/$1_$(call view_corner,$(corner)).lib
 	mkdir -p $$(@D)
+	rm -f $$@
 	cp $$< $$@
 
-$(HANDOFF)/$1/$1_$(corner).spef: $(HANDOFF_SIGNOFF)/$1/parasitics/$(corner).spef
+$(HANDOFF)/$1/$1_$(corner).spef: $(call handoff_run,$1)/parasitics/$(corner).spef
 	mkdir -p $$(@D)
+	rm -f $$@
 	cp $$< $$@
 )
 endef
 
 $(TOP_VIEWS)/lpbk_top.lef $(TOP_VIEWS)/lpbk_top_slow.lib $(TOP_VIEWS)/lpbk_top_typical.lib: $(TOP_VIEWS)/lpbk_top_fast.lib ;
 
-$(HANDOFF_SIGNOFF)/%.spef:
+HANDOFF_RUN_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_run,$(level))/report.json \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_run,$(level))/parasitics/$(corner).spef))
+
+$(HANDOFF_RUN_FILES):
 	@echo "FAIL $@ is missing: the hand-off takes the extraction that sign-off timed, so sign the level off first"
 	@exit 1
 
 # Constraints of each mode and corner with every value resolved, from a session set up as sign-off
 # times the level. The slack at each port under the committed constraints is kept for the check.
 define handoff_sdc
-$(HANDOFF)/$1/sdc/$1_$2_$3.sdc: $(BUILD)/$1/final.def $(HANDOFF_SIGNOFF)/$1/parasitics/$3.spef $(HANDOFF_LIBERTY)/$3.stamp \
-    constraints/$1_$2.sdc constraints/$1_common.sdc $(SDC_HELPER_DIR)/sdc.tcl scripts/handoff_sdc.tcl \
+$(HANDOFF)/$1/sdc/$1_$2_$3.sdc: $(call handoff_build,$1)/final.def $(call handoff_run,$1)/parasitics/$3.spef \
+    $(HANDOFF_LIBERTY)/$3.stamp constraints/$1_$2.sdc constraints/$1_common.sdc $(SDC_HELPER_DIR)/sdc.tcl scripts/handoff_sdc.tcl \
     $(if $(filter lpbk_top,$1),$(PARTITION_LEF) $(QUAD_VIEWS)/lpbk_quad_$(call view_corner,$3).lib)
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
-	DESIGN=$1 MODE=$2 CORNER=$3 OUTPUT=$$@ SDC_FILE=constraints/$1_$2.sdc HANDOFF_DEF=$(BUILD)/$1/final.def \
-	    HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$1/parasitics/$3.spef PORT_SLACKS=$(HANDOFF_LOGS)/$1_$2_$3.ports \
+	rm -f $$@ $$@.timer $(HANDOFF_LOGS)/$1_$2_$3.ports $(HANDOFF_LOGS)/$1_$2_$3.log
+	DESIGN=$1 MODE=$2 CORNER=$3 OUTPUT=$$@ SDC_FILE=constraints/$1_$2.sdc HANDOFF_DEF=$(call handoff_build,$1)/final.def \
+	    HANDOFF_SPEF=$(call handoff_run,$1)/parasitics/$3.spef PORT_SLACKS=$(HANDOFF_LOGS)/$1_$2_$3.ports \
 	    HANDOFF_LEFS="$(CELL_LEFS) $(if $(filter lpbk_top,$1),$(PARTITION_LEF))" \
 	    HANDOFF_LIBS="$(call handoff_libs,$3) $(if $(filter lpbk_top,$1),$(QUAD_VIEWS)/lpbk_quad_$(call view_corner,$3).lib)" \
 	    $(OPENROAD_BATCH) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$1_$2_$3.log 2>&1 \
@@ -126,6 +156,7 @@ $(HANDOFF_LOGS)/$1_$2_$3.ports: $(HANDOFF)/$1/sdc/$1_$2_$3.sdc ;
 $(HANDOFF_CHECK)/$1_$2_$3.log: $(HANDOFF)/$1/sdc/$1_$2_$3.sdc $(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_$3.spef \
     $(HANDOFF_LIBERTY)/$3.stamp scripts/handoff_readback.tcl $(if $(filter lpbk_top,$1),$(HANDOFF)/lpbk_quad/lpbk_quad_$3.lib)
 	mkdir -p $$(@D)
+	rm -f $$@.new $(HANDOFF_CHECK)/$1_$2_$3.ports
 	DESIGN=$1 MODE=$2 CORNER=$3 HANDOFF_NETLIST=$(HANDOFF)/$1/$1.v HANDOFF_SPEF=$(HANDOFF)/$1/$1_$3.spef \
 	    HANDOFF_SDC=$(HANDOFF)/$1/sdc/$1_$2_$3.sdc PORT_SLACKS=$(HANDOFF_CHECK)/$1_$2_$3.ports \
 	    HANDOFF_LIBS="$(call handoff_libs,$3) $(if $(filter lpbk_top,$1),$(HANDOFF)/lpbk_quad/lpbk_quad_$3.lib)" \
@@ -144,6 +175,7 @@ HANDOFF_SDC = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),
     $(HANDOFF)/$(level)/sdc/$(level)_$(mode)_$(corner).sdc)))
 
 check-handoff-sdc: $(HANDOFF_RUNS:%=$(HANDOFF_CHECK)/%.log) $(HANDOFF_LEVELS:%=$(HANDOFF)/%/manifest.csv)
+	rm -f $(HANDOFF_CHECK)/sdc.rpt
 	$(PYTHON) scripts/check_handoff_sdc.py --report lpbk_quad=$(HANDOFF_QUAD_REPORT) --report lpbk_top=$(HANDOFF_TOP_REPORT) \
 	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --readback $(HANDOFF_RUNS:%=$(HANDOFF_CHECK)/%.log) \
 	    --sdc $(HANDOFF_SDC) \
@@ -154,6 +186,7 @@ check-handoff-sdc: $(HANDOFF_RUNS:%=$(HANDOFF_CHECK)/%.log) $(HANDOFF_LEVELS:%=$
 # constraints that still source the sign-off helper.
 check-handoff-sdc-bad:
 	mkdir -p $(HANDOFF_CHECK)
+	rm -f $(HANDOFF_CHECK)/sdc_bad_*.log
 	! $(PYTHON) scripts/check_handoff_sdc.py --report lpbk_quad=tests/cases/handoff_signoff_report.json --modes func \
 	    --corners SS --readback tests/cases/handoff_readback_off.log > $(HANDOFF_CHECK)/sdc_bad_off.log 2>&1
 	grep -q '^FAIL lpbk_quad func SS setup slack differs from sign-off by +1.500 ps' $(HANDOFF_CHECK)/sdc_bad_off.log
@@ -166,6 +199,25 @@ check-handoff-sdc-bad:
 	grep -q '^FAIL tests/cases/handoff_sourced.sdc:[0-9]* sources another file' $(HANDOFF_CHECK)/sdc_bad_sourced.log
 	@echo "read-back off sign-off, missing figure and sourced helper refused as expected"
 
+# The bad cases: a manifest against the run of another configuration, which never read the layout
+# handed off, and against a run that read an earlier version of it. Neither may write a manifest.
+MANIFEST_BAD = $(HANDOFF_CHECK)/manifest_bad
+MANIFEST_CASE = $(PYTHON) scripts/handoff_manifest.py $(MANIFEST_BAD) lpbk_top_pins.csv=tests/cases/scan_short_chain.def \
+    --config lpbk_top_eco1 --judged tests/cases/scan_short_chain.def
+
+check-handoff-manifest-bad:
+	rm -rf $(MANIFEST_BAD) $(MANIFEST_BAD)_*.log
+	mkdir -p $(MANIFEST_BAD)
+	cp tests/cases/scan_short_chain.def $(MANIFEST_BAD)/lpbk_top_pins.csv
+	! $(MANIFEST_CASE) --report tests/cases/handoff_run_other.json > $(MANIFEST_BAD)_other.log 2>&1
+	grep -q '^FAIL tests/cases/handoff_run_other.json is a run of lpbk_top, not of lpbk_top_eco1' $(MANIFEST_BAD)_other.log
+	grep -q '^FAIL the sign-off run lpbk_top did not read tests/cases/scan_short_chain.def' $(MANIFEST_BAD)_other.log
+	! $(MANIFEST_CASE) --report tests/cases/handoff_run_stale.json > $(MANIFEST_BAD)_stale.log 2>&1
+	grep -q '^FAIL tests/cases/scan_short_chain.def has changed since the sign-off run lpbk_top_eco1 read it' \
+	    $(MANIFEST_BAD)_stale.log
+	test ! -e $(MANIFEST_BAD)/manifest.csv
+	@echo "manifests against another configuration's run and against a stale run refused as expected"
+
 # One clock-to-output arc of each level's view at each corner against the routed level, timed as the
 # views are written, with the flow's extraction that the views come from and with sign-off's.
 ARC_PORT_lpbk_quad = reg_rsp_data[30]
@@ -176,10 +228,11 @@ ARC_LOAD = 4
 ARC_DERATES = --early 0.95 --late 1.05
 
 define handoff_arc
-$(HANDOFF_CHECK)/arc_$1_$2_$3.log: $(BUILD)/$1/eco.odb $4 $(HANDOFF)/$1/manifest.csv scripts/view_arc.tcl \
+$(HANDOFF_CHECK)/arc_$1_$2_$3.log: $(call handoff_build,$1)/eco.odb $4 $(HANDOFF)/$1/manifest.csv scripts/view_arc.tcl \
     scripts/corner_libraries.tcl
 	mkdir -p $$(@D)
-	DESIGN=$1 CORNER=$2 PORT='$(ARC_PORT_$1)' DATABASE=$(BUILD)/$1/eco.odb SPEF=$4 SDC_FILE=constraints/$1_func.sdc \
+	rm -f $$@.new
+	DESIGN=$1 CORNER=$2 PORT='$(ARC_PORT_$1)' DATABASE=$(call handoff_build,$1)/eco.odb SPEF=$4 SDC_FILE=constraints/$1_func.sdc \
 	    $(if $(filter lpbk_top,$1),PARTITION_LIB=$(HANDOFF)/lpbk_quad/lpbk_quad_$2.lib) \
 	    $(PNR) scripts/view_arc.tcl > $$@.new 2>&1 || { tail -5 $$@.new; exit 1; }
 	mv $$@.new $$@
@@ -193,5 +246,5 @@ handoff-arcs::
 	@rm -f $(HANDOFF_CHECK)/arcs.rpt
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call handoff_arc,$(level),$(corner),flow,$(BUILD)/$(level)/final.spef)) \
+    $(eval $(call handoff_arc,$(level),$(corner),flow,$(call handoff_build,$(level))/final.spef)) \
     $(eval $(call handoff_arc,$(level),$(corner),signoff,$(HANDOFF)/$(level)/$(level)_$(corner).spef))))

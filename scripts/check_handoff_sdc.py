@@ -90,6 +90,7 @@ def main():
             failures.append(f"no figures in {path}")
             continue
         figures[level] = report["figures"]
+        print(f"{level}: sign-off run {report.get('name', 'unnamed')} in {os.path.dirname(path) or '.'}")
     if not args.report:
         failures.append("no sign-off report given")
 

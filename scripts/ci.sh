@@ -29,5 +29,6 @@ step own-check-bad-cases make check-ir-sum-bad check-hold-margin-bad check-recor
 step mbist-rtl make check-mbist-rtl check-mbist-bad
 step views-driver-bad-case make check-handoff-views-bad
 step handoff-sdc-bad-case make check-handoff-sdc-bad
+step handoff-manifest-bad-case make check-handoff-manifest-bad
 
 steps_summary ci

@@ -14,6 +14,9 @@ step quad-build make quad-gds quad-route quad-views
 signoff_step quad-signoff PASS signoff/lpbk_quad.toml -j 8 --record
 step top-build make top-gds top-route
 signoff_step top-signoff PASS signoff/lpbk_top.toml -j 8 --record
+# ECO 1 on the released top, whose layout and extraction the top's hand-off takes
+step eco1-build make eco1-gds eco1-route
+signoff_step eco1-signoff PASS signoff/lpbk_top_eco1.toml -j 8 --record
 step handoff make handoff
 step handoff_sdc make check-handoff-sdc
 

@@ -164,7 +164,7 @@ a stage is redone when the content of its inputs changes, not their dates.
 | `make pictures check-floorplan` | layout pictures and the floorplan and scan targets |
 | `make equiv-quad` | equivalence of the partition netlist with its RTL |
 | `make check-mbist check-mbist-bad` | the memory test on the RTL and on the routed netlists of both levels, with and without planted faults, each macro's result read over the register ring ([Linden-LPBK memory BIST results](doc/mbist_results.rst)) |
-| `make handoff` | GDS, LEF, netlist and pin order of both levels, with the Liberty view, sign-off's extraction and the resolved SDC of each mode at each corner, and a manifest, under `build/handoff` (after sign-off) |
+| `make handoff` | GDS, LEF, netlist and pin order of both levels, with the Liberty view, sign-off's extraction and the resolved SDC of each mode at each corner, and a manifest, under `build/handoff` (after sign-off); from release 1.3 the top's come from ECO 1 (`build/lpbk_top_eco1` and the run of `signoff/lpbk_top_eco1.toml`) |
 | `make check-handoff-sdc` | each hand-off SDC read back on the hand-off netlist and SPEF, against the sign-off slack of its mode and corner within 1 ps |
 | `make timing-classes flat-timing-classes` | the worst path of each timing class at each level in every mode, setup and hold at SS, TT and FF, held to sign-off's figures, and across the partition's edge in the flat design (runs 022 and 023), and the func slack of each row of the slack table in Linden-LPBK integration notes, section Timing budgets, in `build/checks/timing_classes/summary.rst` |
 | `make check-mutant-proofs` | proofs that the surviving mutants change no port of the top, and `make mutant-equiv` their equivalence runs at the pins of each level |
