@@ -451,6 +451,18 @@ its nearest and second nearest cluster.
 
 .. include:: spare_clusters.rst
 
+ECO 1 is the first such change (Linden-LPBK specification, section ECO 1). It rewires 15
+spares of clusters c06 and c07, in the gap between the second and third log macro, into the
+sticky drop flag of ``STATUS`` bit 6 and its read path, and adds no cell. Its build is
+``build/lpbk_top_eco1`` and its sign-off configuration ``signoff/lpbk_top_eco1.toml``. The
+tables below give the top's clusters after the change. A spare counts as taken when an output
+drives a net in the ECO 1 DEF (a tie-low cell only when its net reaches a cell other than a
+spare). The table is not written unless every taken spare is fixed, no other spare has an
+input off its tie net, and the change's own report (``eco1.taken.rpt``) names the same
+spares. ``make check-spare-clusters-bad`` plants each of these faults and must be refused.
+
+.. include:: spare_clusters_eco1.rst
+
 
 Known limits
 ============

@@ -17,8 +17,8 @@ TOP_PICTURE_WIDTH = 1400
 README_PICTURE_WIDTH = 900
 
 .PHONY: quad-floorplan quad-pdn quad-place quad-early-def quad-views quad-views-placed quad-place-timing top-floorplan top-pdn \
-    top-place top-place-timing pictures check-floorplan check-floorplan-quad check-floorplan-top check-floorplan-bad \
-    check-floorplan-bad-channel
+    top-place top-place-timing pictures check-spare-clusters-bad check-floorplan check-floorplan-quad check-floorplan-top \
+    check-floorplan-bad check-floorplan-bad-channel
 
 quad-floorplan: $(BUILD)/lpbk_quad/floorplan.odb
 quad-pdn: $(BUILD)/lpbk_quad/pdn.odb
@@ -31,7 +31,7 @@ top-pdn: $(BUILD)/lpbk_top/pdn.odb
 top-place: $(BUILD)/lpbk_top/place.odb
 top-place-timing: $(TIMING_MODES:%=$(BUILD)/lpbk_top/place.%.timing.rpt)
 pictures: doc/images/lpbk_quad_placed.png doc/images/lpbk_top_placed.png doc/images/lpbk_top_routed.png \
-    doc/images/lpbk_quad_spares.png doc/spare_clusters.rst
+    doc/images/lpbk_quad_spares.png doc/spare_clusters.rst doc/spare_clusters_eco1.rst
 
 # One session a stage. The database is removed first and must exist afterwards, because it is the
 # last thing a stage script writes.
@@ -172,6 +172,32 @@ doc/spare_clusters.rst: $(BUILD)/lpbk_quad/eco.odb $(BUILD)/lpbk_top/eco.odb scr
 	{ $(SPARE_TABLES) --def $(BUILD)/lpbk_quad/final.def --title lpbk_quad $(QUAD_UNITS) && echo && \
 	  $(SPARE_TABLES) --def $(BUILD)/lpbk_top/final.def --title lpbk_top $(TOP_UNITS); } > $@.new
 	mv $@.new $@
+
+# the top's clusters after ECO 1, whose taken spares are read from the netlist and held to the change's report
+ECO1_TAKEN = $(BUILD)/lpbk_top_eco1/eco1.taken.rpt
+
+doc/spare_clusters_eco1.rst: $(BUILD)/lpbk_top_eco1/eco.odb scripts/spare_clusters.py
+	$(SPARE_TABLES) --def $(BUILD)/lpbk_top_eco1/final.def --title 'lpbk_top after ECO 1' --change 'ECO 1' \
+	    --taken $(ECO1_TAKEN) > $@.new
+	mv $@.new $@
+
+# The bad case plants a taken spare that is not fixed and a spare whose input is off its tie net while its
+# output is open, and then a change report that names another spare than the netlist takes. Both must be refused.
+SPARE_BAD = $(BUILD)/check/spare_clusters_bad
+SPARE_CASE = python3 scripts/spare_clusters.py $(addprefix --lef ,$(CELL_LEFS)) --def tests/cases/spare_taken_placed.def \
+    --title bad --change 'ECO 1'
+
+check-spare-clusters-bad:
+	mkdir -p $(BUILD)/check
+	rm -f $(SPARE_BAD)_*.log
+	! $(SPARE_CASE) --taken tests/cases/spare_taken.rpt > $(SPARE_BAD)_netlist.log 2>&1
+	grep -q '^FAIL eco_spare_c00_nand2x1_0 is taken by ECO 1 but not fixed' $(SPARE_BAD)_netlist.log
+	grep -q '^FAIL eco_spare_c00_nor2x1_0/A is on flag_n, which no spare tie drives' $(SPARE_BAD)_netlist.log
+	! $(SPARE_CASE) --taken tests/cases/spare_taken_other.rpt > $(SPARE_BAD)_report.log 2>&1
+	grep -q '^FAIL tests/cases/spare_taken_other.rpt names eco_spare_c00_nand2x1_1 taken, but it drives no net' \
+	    $(SPARE_BAD)_report.log
+	grep -q '^FAIL eco_spare_c00_nand2x1_0 drives a net, but tests/cases/spare_taken_other.rpt' $(SPARE_BAD)_report.log
+	@echo "spare tables with a loose taken spare, a half-wired spare and a wrong change report refused as expected"
 
 # floorplan and scan targets on the placed levels
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py

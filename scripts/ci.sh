@@ -30,5 +30,6 @@ step mbist-rtl make check-mbist-rtl check-mbist-bad
 step views-driver-bad-case make check-handoff-views-bad
 step handoff-sdc-bad-case make check-handoff-sdc-bad
 step handoff-manifest-bad-case make check-handoff-manifest-bad
+step spare-clusters-bad-case make check-spare-clusters-bad
 
 steps_summary ci

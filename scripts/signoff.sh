@@ -31,7 +31,8 @@ step scan_shift_quad make check-scan-shift-quad $routed
 step scan_shift_top make check-scan-shift-top $routed
 step scan_chains_quad make check-scan-chains-quad SCAN_QUAD_DEF=build/lpbk_quad/final.def
 step scan_chains_top make check-scan-chains-top SCAN_TOP_DEF=build/lpbk_top/final.def
-step spare_clusters bash -c 'make doc/spare_clusters.rst && git diff --exit-code -- doc/spare_clusters.rst'
+step spare_clusters bash -c 'make doc/spare_clusters.rst doc/spare_clusters_eco1.rst &&
+  git diff --exit-code -- doc/spare_clusters.rst doc/spare_clusters_eco1.rst'
 step reset_x make check-reset-x
 step slvt make check-slvt SLVT_QUAD_NETLIST=$CHECKS/lpbk_quad_routed.v SLVT_TOP_NETLIST=$CHECKS/lpbk_top_routed.v
 step floorplan make check-floorplan

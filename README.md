@@ -158,7 +158,7 @@ a stage is redone when the content of its inputs changes, not their dates.
 | `make synth-quad synth-top count` | synthesis of both levels and their cell counts |
 | `make quad-gds` | the partition from synthesis to a routed, merged GDS |
 | `make quad-eco top-eco` | each level's ECO stage, with its change report and its own timing in every mode at SS and FF |
-| `make doc/spare_clusters.rst` | the spare cluster tables of the integration notes, from the ECO stages' DEFs |
+| `make doc/spare_clusters.rst doc/spare_clusters_eco1.rst` | the spare cluster tables of the integration notes, from the ECO stages' DEFs, and the top's clusters after ECO 1 with the spares that it took |
 | `make top-gds` | the top on the partition's views, to a GDS holding the four partitions |
 | `make quad-place-timing top-place-timing` | placed timing at SS in func and mbist |
 | `make pictures check-floorplan` | layout pictures and the floorplan and scan targets |
