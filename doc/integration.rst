@@ -463,6 +463,16 @@ spares. ``make check-spare-clusters-bad`` plants each of these faults and must b
 
 .. include:: spare_clusters_eco1.rst
 
+.. figure:: images/lpbk_top_eco1_registers.png
+   :width: 60%
+
+   The register region of the top after ECO 1, x 395 to 425 um and y 45 to 100 um, from the
+   ECO 1 build (``make doc/images/lpbk_top_eco1_registers.png``). Clusters c06 (south) and
+   c07 are yellow. The 15 spares that ECO 1 took and its nets ``eco1_*`` are magenta. The
+   nets that it taps, with the cells that drive them, are cyan: the merge's step registers
+   west of the middle, the registers of the register block on the east side, and the drop
+   counters' clock leaf.
+
 
 Known limits
 ============

@@ -31,7 +31,7 @@ top-pdn: $(BUILD)/lpbk_top/pdn.odb
 top-place: $(BUILD)/lpbk_top/place.odb
 top-place-timing: $(TIMING_MODES:%=$(BUILD)/lpbk_top/place.%.timing.rpt)
 pictures: doc/images/lpbk_quad_placed.png doc/images/lpbk_top_placed.png doc/images/lpbk_top_routed.png \
-    doc/images/lpbk_quad_spares.png doc/spare_clusters.rst doc/spare_clusters_eco1.rst
+    doc/images/lpbk_quad_spares.png doc/images/lpbk_top_eco1_registers.png doc/spare_clusters.rst doc/spare_clusters_eco1.rst
 
 # One session a stage. The database is removed first and must exist afterwards, because it is the
 # last thing a stage script writes.
@@ -159,6 +159,23 @@ doc/images/lpbk_quad_spares.png: $(BUILD)/lpbk_quad/eco.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/lpbk_quad/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$$(( 3 * $(QUAD_PICTURE_WIDTH) )) \
 	    PICTURE_SPARES='eco_spare_*' openroad -gui -no_settings -exit flow/picture.tcl > $(BUILD)/lpbk_quad/picture_spares.log 2>&1
 	convert $@ -resize $(QUAD_PICTURE_WIDTH)x -colors 16 $@
+
+# The register region of the top after ECO 1, between the second and third log macro: the spares that
+# the change took and its own nets in magenta, the nets that it taps and their drivers in cyan. The
+# window is drawn at its final size, 25 pixels a um. Cells in no group are grey and would hide the
+# wires, so grey is darkened after the picture is taken.
+ECO1_PICTURE_AREA = 395 45 425 100
+ECO1_PICTURE_WIDTH = 750
+
+doc/images/lpbk_top_eco1_registers.png: $(BUILD)/lpbk_top_eco1/eco.odb flow/picture.tcl
+	mkdir -p $(@D)
+	cells=$$(awk '$$1 == "take" {print $$2}' $(ECO1_TAKEN)) && test -n "$$cells" && \
+	taps=$$(awk '$$1 == "tap" {print $$NF} $$1 == "clock" {print $$2}' $(ECO1_TAKEN)) && test -n "$$taps" && \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/lpbk_top_eco1/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(ECO1_PICTURE_WIDTH) \
+	    BLOCK_LEFS=$(PARTITION_LEF) PICTURE_AREA='$(ECO1_PICTURE_AREA)' PICTURE_SPARES='eco_spare_*' PICTURE_CELLS="$$cells" \
+	    PICTURE_NETS='eco1_*' PICTURE_TAPS="$$taps" openroad -gui -no_settings -exit flow/picture.tcl \
+	    > $(BUILD)/lpbk_top_eco1/picture_registers.log 2>&1
+	convert $@ -alpha off -fx '(max(r,max(g,b)) - min(r,min(g,b))) < 0.2 ? 0.3 * u : u' -colors 32 -strip $@
 
 # spare cluster tables of the integration notes, from the ECO stage's DEFs
 SPARE_TABLES = python3 scripts/spare_clusters.py $(addprefix --lef ,$(CELL_LEFS) $(PARTITION_LEF))
