@@ -200,7 +200,7 @@ check-handoff-sdc-bad:
 	@echo "read-back off sign-off, missing figure and sourced helper refused as expected"
 
 # The bad cases: a manifest against the run of another configuration, which never read the layout
-# handed off, and against a run that read an earlier version of it. Neither may write a manifest.
+# handed off, and against a run that read an earlier version of it. Neither may leave a manifest.
 MANIFEST_BAD = $(HANDOFF_CHECK)/manifest_bad
 MANIFEST_CASE = $(PYTHON) scripts/handoff_manifest.py $(MANIFEST_BAD) lpbk_top_pins.csv=tests/cases/scan_short_chain.def \
     --config lpbk_top_eco1 --judged tests/cases/scan_short_chain.def
@@ -209,6 +209,7 @@ check-handoff-manifest-bad:
 	rm -rf $(MANIFEST_BAD) $(MANIFEST_BAD)_*.log
 	mkdir -p $(MANIFEST_BAD)
 	cp tests/cases/scan_short_chain.def $(MANIFEST_BAD)/lpbk_top_pins.csv
+	echo "file,bytes,sha256" > $(MANIFEST_BAD)/manifest.csv
 	! $(MANIFEST_CASE) --report tests/cases/handoff_run_other.json > $(MANIFEST_BAD)_other.log 2>&1
 	grep -q '^FAIL tests/cases/handoff_run_other.json is a run of lpbk_top, not of lpbk_top_eco1' $(MANIFEST_BAD)_other.log
 	grep -q '^FAIL the sign-off run lpbk_top did not read tests/cases/scan_short_chain.def' $(MANIFEST_BAD)_other.log

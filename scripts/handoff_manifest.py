@@ -76,9 +76,14 @@ def main():
         elif not os.path.isfile(source) or run_inputs[source] != sha256(source):
             failures.append(f"{source} has changed since the sign-off run {run} read it")
 
+    # An earlier manifest would pass for these views, so it goes as well.
+    output = os.path.join(args.folder, args.output)
     if failures:
         for failure in dict.fromkeys(failures):
             print(f"FAIL {failure}")
+        if os.path.exists(output):
+            os.remove(output)
+            print(f"removed {output}, which lists earlier views")
         return 1
 
     # Files of an earlier layout of the folder would pass for views, so they are removed.
@@ -90,7 +95,6 @@ def main():
                 print(f"removed {relative}, which is no view of this hand-off")
 
     # written aside and moved over the old manifest, so that an earlier file is never written through
-    output = os.path.join(args.folder, args.output)
     with open(output + ".new", "w") as manifest:
         manifest.write("file,bytes,sha256,source,signoff\n")
         manifest.write("\n".join(rows) + "\n")
