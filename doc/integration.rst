@@ -309,6 +309,20 @@ each level's sign-off run, so both levels must have been signed off first (``mak
 signoff`` does both in that order). ``LEVEL`` below stands for the level's name and
 ``CORNER`` for SS, TT or FF.
 
+From release 1.3 the top's views come from ECO 1 (section Metal-only changes). They keep
+the design name ``lpbk_top`` and the top's pins, and are taken from the ECO 1 build and its
+sign-off run instead of the top's.
+
+=========  ========================  ======================================================
+Level      Layout, netlist, views    Extraction and sign-off figures
+=========  ========================  ======================================================
+partition  ``build/lpbk_quad``       run of ``signoff/lpbk_quad.toml``, ``build/signoff/lpbk_quad``
+top        ``build/lpbk_top_eco1``   run of ``signoff/lpbk_top_eco1.toml``, ``build/signoff/lpbk_top_eco1``
+=========  ========================  ======================================================
+
+The top's Liberty views and LEF (``make top-views``) are written in
+``build/lpbk_top_eco1/views`` from the ECO 1 database and the flow's extraction of it.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -334,12 +348,21 @@ signoff`` does both in that order). ``LEVEL`` below stands for the level's name 
    * - ``LEVEL_pins.csv``
      - one row a pin with its edge, place along the edge, direction, layer and position
    * - ``manifest.csv``
-     - each file above with its size in bytes and its sha256
+     - each file above with its size in bytes, its sha256, the file that it was copied or
+       written from (``source``), and the sign-off run that read or wrote that source as it
+       is (``signoff``), empty for a source that sign-off does not read
 
 The kit has one set of extraction rules, so sign-off's three extractions of a level are
 the same file, and the manifest shows the same sha256 for all three. Each stands for the
 corner in its name, and the corners differ by their libraries alone. The flow's own
 extraction, from which the Liberty views are written, is not handed off.
+
+The manifest is written only when the sign-off run is a run of the level's configuration
+(``lpbk_quad`` or ``lpbk_top_eco1``), its record of inputs holds the level's DEF with the
+sha256 that the DEF has now, and every other source that the run read is unchanged since. An
+extraction is therefore never handed off with a layout that its run did not judge. ``make
+check-handoff-manifest-bad`` gives a run of another configuration and a run that read an
+earlier DEF, and both must be refused.
 
 Constraints
 -----------
@@ -458,6 +481,28 @@ The clusters of release 1.2 are listed below, with each unit's farthest named ce
 its nearest and second nearest cluster.
 
 .. include:: spare_clusters.rst
+
+ECO 1 is the first such change (Linden-LPBK specification, section ECO 1). It rewires 15
+spares of clusters c06 and c07, in the gap between the second and third log macro, into the
+sticky drop flag of ``STATUS`` bit 6 and its read path, and adds no cell. Its build is
+``build/lpbk_top_eco1`` and its sign-off configuration ``signoff/lpbk_top_eco1.toml``. The
+tables below give the top's clusters after the change. A spare counts as taken when an output
+drives a net in the ECO 1 DEF (a tie-low cell only when its net reaches a cell other than a
+spare). The table is not written unless every taken spare is fixed, no other spare has an
+input off its tie net, and the change's own report (``eco1.taken.rpt``) names the same
+spares. ``make check-spare-clusters-bad`` plants each of these faults and must be refused.
+
+.. include:: spare_clusters_eco1.rst
+
+.. figure:: images/lpbk_top_eco1_registers.png
+   :width: 60%
+
+   The register region of the top after ECO 1, x 395 to 425 um and y 45 to 100 um, from the
+   ECO 1 build (``make doc/images/lpbk_top_eco1_registers.png``). Clusters c06 (south) and
+   c07 are yellow. The 15 spares that ECO 1 took and its nets ``eco1_*`` are magenta. The
+   nets that it taps, with the cells that drive them, are cyan: the merge's step registers
+   west of the middle, the registers of the register block on the east side, and the drop
+   counters' clock leaf.
 
 
 Known limits
