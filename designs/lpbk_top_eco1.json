@@ -73,7 +73,8 @@
    "+test=reset_ring",
    "+test=mbist",
    "+test=mbist_fault",
-   "+test=restart"
+   "+test=restart",
+   "+test=dropped"
   ],
   "timescale": "1ns/1ps"
  },
