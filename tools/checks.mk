@@ -1,7 +1,7 @@
 # recipes of the project's own checks that run the simulator, the router or synthesis
 include scripts/checks.mk
 
-.PHONY: check-mutant-proofs check-mutant-proofs-bad mutant-equiv check-reset-x check-reset-x-bad check-scan-shift-quad check-scan-shift-top check-scan-shift-bad \
+.PHONY: check-mutant-proofs check-mutant-proofs-bad mutant-equiv check-reset-x check-reset-x-bad check-reset-x-eco1 check-reset-x-eco1-bad eco1-sim-bad check-scan-shift-quad check-scan-shift-top check-scan-shift-bad \
     check-memory-paths check-memory-paths-quad check-memory-paths-top check-memory-paths-bad \
     check-flat-timing check-flat-timing-placed check-flat-timing-bad
 
@@ -25,6 +25,33 @@ check-reset-x-bad:
 	    --seed $(SEED) > $(RESET_X_BAD).log 2>&1
 	grep -q 'unknown after reset .*mbist_done' $(RESET_X_BAD).log
 	@echo "mbist_done without reset refused as expected"
+
+# the ECO 1 copy: four-state reset, and the flag's own test on copies with a planted fault
+# ECO1_* come from flow/eco1.mk, included later, so they are named in recipes only
+ECO1_BAD = $(BUILD)/lpbk_top_eco1/bad
+eco1_bad_rtl = rm -rf $(ECO1_BAD)/$1 && mkdir -p $(ECO1_BAD)/$1 && cp $(ECO1_RTL) $(ECO1_BAD)/$1 && \
+    sed -i -f tests/cases/$2 $(ECO1_BAD)/$1/lpbk_regs.sv && ! cmp -s $(ECO1_SRC)/rtl/lpbk_regs.sv $(ECO1_BAD)/$1/lpbk_regs.sv
+
+check-reset-x-eco1: eco1-src
+	mkdir -p $(CHECKS)
+	$(SIM) sim $(ECO1_RTL) $(TB_MODELS:%=$(ECO1_SRC)/%) $(ECO1_SRC)/tests/reset_x_tb.sv --top reset_x_tb --seed $(SEED) 2>&1 | \
+	    tee $(CHECKS)/reset_x_eco1.log
+	grep -q '^RESET X PASS' $(CHECKS)/reset_x_eco1.log
+
+check-reset-x-eco1-bad: eco1-src
+	$(call eco1_bad_rtl,reset_x,eco1_dropped_no_reset.sed)
+	! $(SIM) sim $(addprefix $(ECO1_BAD)/reset_x/,$(notdir $(ECO1_RTL))) $(TB_MODELS:%=$(ECO1_SRC)/%) $(ECO1_SRC)/tests/reset_x_tb.sv \
+	    --top reset_x_tb --seed $(SEED) > $(ECO1_BAD)/reset_x.log 2>&1
+	grep -q 'unknown after reset .*STATUS read answer' $(ECO1_BAD)/reset_x.log
+	@echo "STATUS.dropped without reset refused as expected"
+
+eco1-sim-bad: eco1-src
+	$(call eco1_bad_rtl,run_start,eco1_dropped_kept_at_run_start.sed)
+	$(SIM) sim $(addprefix $(ECO1_BAD)/run_start/,$(notdir $(ECO1_RTL))) $(ECO1_BENCH) --top lpbk_tb --seed $(SEED) +test=dropped \
+	    > $(ECO1_BAD)/run_start.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(ECO1_BAD)/run_start.log
+	grep -q 'STATUS after a run start with the pipeline empty: read 0x00000043 expected 0x00000003' $(ECO1_BAD)/run_start.log
+	@echo "STATUS.dropped kept across a run start refused as expected"
 
 # netlists and estimated parasitics of the placed levels
 $(CHECKS)/%_placed.v: $(BUILD)/%/place.odb scripts/write_netlist.tcl
