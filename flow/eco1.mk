@@ -8,6 +8,8 @@ ECO1_PATCHES = $(ECO1_DIR)/rtl.patch $(ECO1_DIR)/bench.patch
 ECO1_RTL := $(RTL:%=$(ECO1_SRC)/%)
 ECO1_BENCH := $(BENCH:%=$(ECO1_SRC)/%)
 ECO1_CHANGES = $(ECO1_DIR)/status_dropped.tcl
+# the release 1.2 tests and the flag's own
+ECO1_TESTS = $(TESTS) dropped
 # the base's sources, expanded here, since the patched synthesis passes its own RTL down to its prerequisites
 ECO1_BASE_SOURCES := $(RTL) $(BENCH) $(wildcard tests/*.sv)
 
@@ -18,7 +20,7 @@ eco1-synth: $(ECO1)/synth/lpbk_top.v
 eco1-eco: $(ECO1)/eco.timing.rpt
 eco1-route: $(ECO1)/final.timing.rpt
 eco1-gds: $(ECO1)/final.gds
-eco1-sim: $(TESTS:%=$(ECO1)/sim/%.passed)
+eco1-sim: $(ECO1_TESTS:%=$(ECO1)/sim/%.passed)
 
 # the patched copy of the sources
 $(ECO1_SRC)/patched: $(ECO1)/src.inputs
