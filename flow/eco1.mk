@@ -18,7 +18,7 @@ ECO1_BASE_SOURCES := $(RTL) $(BENCH) $(wildcard tests/*.sv)
 eco1-src: $(ECO1_SRC)/patched
 eco1-synth: $(ECO1)/synth/lpbk_top.v
 eco1-eco: $(ECO1)/eco.timing.rpt
-eco1-route: $(ECO1)/final.timing.rpt
+eco1-route: $(ECO1)/final.timing.rpt $(ECO1)/eco1.paths.rpt
 eco1-gds: $(ECO1)/final.gds
 eco1-sim: $(ECO1_TESTS:%=$(ECO1)/sim/%.passed)
 
@@ -132,3 +132,7 @@ check-base-unchanged-bad: $(BUILD)/checks/base_sources.inputs
 	! scripts/check_base_unchanged.sh e177c43 $(BASE_STAMPS) $< > $(BUILD)/checks/base_unchanged_bad.log 2>&1
 	grep -q 'flow/spares.tcl' $(BUILD)/checks/base_unchanged_bad.log
 	@echo "inputs changed since release 1.1 refused as expected"
+
+# the new paths into the flag and through its read, on the extracted ECO top
+$(ECO1)/eco1.paths.rpt: $(ECO1)/final.timing.rpt flow/lpbk_top_eco1/paths.tcl
+	$(call eco1_stage,flow/lpbk_top_eco1/paths.tcl,$@)
