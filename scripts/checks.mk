@@ -150,9 +150,14 @@ STA = sta -no_splash -threads 2 -exit
 CLASS_MODES = func mbist shift capture
 CLASS_CORNERS = SS TT FF
 CLASS_DIR ?= $(CHECKS)/timing_classes
+CLASS_LEVELS ?= lpbk_quad lpbk_top
+# the partition's own summaries, where CLASS_LEVELS leaves it out
+CLASS_PARTITION_DIR ?= $(CLASS_DIR)
 CLASS_QUAD_NETLIST ?= $(CHECKS)/lpbk_quad_routed.v
 CLASS_TOP_NETLIST ?= $(CHECKS)/lpbk_top_routed.v
 CLASS_SIGNOFF ?= $(BUILD)/signoff
+CLASS_RUN_lpbk_quad ?= $(CLASS_SIGNOFF)/lpbk_quad
+CLASS_RUN_lpbk_top ?= $(CLASS_SIGNOFF)/lpbk_top
 CLASS_QUAD_LEF ?= $(BUILD)/lpbk_quad/views/lpbk_quad.lef
 CLASS_QUAD_LIB_SS ?= $(BUILD)/lpbk_quad/views/lpbk_quad_slow.lib
 CLASS_QUAD_LIB_TT ?= $(BUILD)/lpbk_quad/views/lpbk_quad_typical.lib
@@ -171,8 +176,8 @@ $(SEQ_LIBERTY_DIR)/%.lib: $(LIB_DIR)/%.lib
 
 timing_classes = SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR) LEVEL=$1 MODE=$2 CORNER=$3 OUT=$(CLASS_DIR)/$1.$2.$3 \
     QUAD_NETLIST=$(CLASS_QUAD_NETLIST) TOP_NETLIST=$(CLASS_TOP_NETLIST) \
-    QUAD_SPEF=$(CLASS_SIGNOFF)/lpbk_quad/parasitics/$3.spef TOP_SPEF=$(CLASS_SIGNOFF)/lpbk_top/parasitics/$3.spef \
-    PARTITION_LEF=$(CLASS_QUAD_LEF) PARTITION_LIB=$(CLASS_QUAD_LIB_$3) SIGNOFF_REPORT=$(CLASS_SIGNOFF)/$1/report.json \
+    QUAD_SPEF=$(CLASS_RUN_lpbk_quad)/parasitics/$3.spef TOP_SPEF=$(CLASS_RUN_lpbk_top)/parasitics/$3.spef \
+    PARTITION_LEF=$(CLASS_QUAD_LEF) PARTITION_LIB=$(CLASS_QUAD_LIB_$3) SIGNOFF_REPORT=$(CLASS_RUN_$1)/report.json \
     $4 $(if $(filter flat,$1),$(STA),$(OPENROAD)) scripts/timing_classes.tcl
 
 # One session a level, mode and corner, all before the verdict.
@@ -191,14 +196,15 @@ endef
 .PHONY: timing-classes timing-classes-bad flat-timing-classes flat-timing-classes-bad
 
 timing-classes: $(SEQ_LIBERTY) $(CLASS_QUAD_NETLIST) $(CLASS_TOP_NETLIST)
-	$(call run_timing_classes,lpbk_quad lpbk_top)
-	$(PYTHON) scripts/timing_classes_tables.py $(CLASS_DIR) > $(CLASS_DIR)/levels.rst
+	$(call run_timing_classes,$(CLASS_LEVELS))
+	$(PYTHON) scripts/timing_classes_tables.py $(CLASS_DIR) --partition $(CLASS_PARTITION_DIR) > $(CLASS_DIR)/levels.rst
 
 # flat beside each level alone, whose summaries timing-classes writes
 flat-timing-classes: $(SEQ_LIBERTY) $(CLASS_QUAD_NETLIST) $(CLASS_TOP_NETLIST)
 	$(call run_timing_classes,flat)
-	$(PYTHON) scripts/timing_classes_tables.py --flat $(CLASS_DIR) > $(CLASS_DIR)/flat.rst
-	$(PYTHON) scripts/timing_classes_tables.py --summary $(CLASS_DIR) > $(CLASS_DIR)/summary.rst
+	$(PYTHON) scripts/timing_classes_tables.py --flat $(CLASS_DIR) --partition $(CLASS_PARTITION_DIR) > $(CLASS_DIR)/flat.rst
+	$(PYTHON) scripts/timing_classes_tables.py --summary $(CLASS_DIR) --partition $(CLASS_PARTITION_DIR) \
+	    > $(CLASS_DIR)/summary.rst
 
 # a sign-off figure that the layout does not give, at SS and TT, and a class list that misses the worst path
 timing-classes-bad: $(SEQ_LIBERTY)
@@ -230,3 +236,14 @@ flat-timing-classes-bad: $(SEQ_LIBERTY)
 	! $(PYTHON) scripts/timing_classes_tables.py --summary $(CLASS_DIR)/bad/summaries > $(CLASS_DIR)/bad/summary.log 2>&1
 	grep -q '^FAIL no lpbk_top figure of registers_to_partitions in func, hold at TT' $(CLASS_DIR)/bad/summary.log
 	@echo "flat classes under a tight clock and a summary without its class refused as expected"
+
+# own checks on the ECO 1 top
+# Each runs a check of the base levels again with the ECO's routed netlist, layout, patched sources and
+# sign-off run, beside the partition's routed netlist and views, and writes into a folder of its own.
+ECO1_CHECKS = $(BUILD)/checks/lpbk_top_eco1
+ECO1_NETLIST = $(BUILD)/checks/lpbk_top_eco1_routed.v
+ECO1_SIGNOFF ?= $(BUILD)/signoff/lpbk_top_eco1
+QUAD_ROUTED = $(BUILD)/checks/lpbk_quad_routed.v
+eco1_make = $(MAKE) --no-print-directory CHECKS=$(ECO1_CHECKS) CELL_MODELS=$(CELL_MODELS) ICG_MODELS=$(ICG_MODELS) \
+    SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR)
+

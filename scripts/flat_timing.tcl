@@ -46,7 +46,36 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 puts [format "flat %s %s%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
   $mode $corner [expr {[info exists ::env(IDEAL_CLOCKS)] ? " (ideal clocks)" : ""}] $setup $setup_tns $hold $hold_tns]
-if {$setup < 0 || $hold < 0} {
+set failed [expr {$setup < 0 || $hold < 0}]
+
+# Paths through the nets that an ECO added keep the hold margin of the level's own sign-off.
+if {[info exists ::env(NEW_NETS)]} {
+  set new_nets [get_nets -quiet $::env(NEW_NETS)]
+  if {![llength $new_nets]} {
+    puts "FAIL no net $::env(NEW_NETS) in the top"
+    exit 1
+  }
+  set margin $::env(HOLD_MARGIN_PS)
+  foreach {side delay} {setup max hold min} {
+    set ends [find_timing_paths -through $new_nets -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      puts "FAIL no $side path through the [llength $new_nets] new nets in $mode at $corner"
+      set failed 1
+      continue
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    set start [get_full_name [get_property [lindex $ends 0] startpoint]]
+    set end [get_full_name [get_property [lindex $ends 0] endpoint]]
+    puts [format "flat %s %s new paths: %s %.1f ps, %s to %s" $mode $corner $side $slack $start $end]
+    report_checks -through $new_nets -path_delay $delay -format full_clock_expanded -digits 1
+    if {$slack < ($side eq "hold" ? $margin : 0)} {
+      puts [format "FAIL %s slack of the new paths %.1f ps in %s at %s" $side $slack $mode $corner]
+      set failed 1
+    }
+  }
+}
+
+if {$failed} {
   puts "FAIL flat timing of $mode at $corner"
   exit 1
 }

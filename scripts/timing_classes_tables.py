@@ -25,12 +25,13 @@ SUMMARY = [
 ]
 
 
-def read_summaries(folder, levels):
+def read_summaries(folder, levels, partition_folder=None):
     rows = {}
     for level in levels:
         for mode in MODES:
             for corner in CORNERS:
-                path = folder / f"{level}.{mode}.{corner}.summary"
+                level_folder = partition_folder if level == "lpbk_quad" and partition_folder else folder
+                path = level_folder / f"{level}.{mode}.{corner}.summary"
                 if not path.exists():
                     sys.exit(f"FAIL {path} does not exist")
                 for line in path.read_text().splitlines():
@@ -165,18 +166,19 @@ def summary_table(rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=pathlib.Path)
+    parser.add_argument("--partition", type=pathlib.Path, help="the partition's summaries, if not in the folder")
     output = parser.add_mutually_exclusive_group()
     output.add_argument("--flat", action="store_true", help="the flat classes beside each level's own")
     output.add_argument("--summary", action="store_true", help="the budget rows of the integration notes, func")
     args = parser.parse_args()
     if args.flat or args.summary:
-        rows = read_summaries(args.folder, ["flat", "lpbk_top", "lpbk_quad"])
+        rows = read_summaries(args.folder, ["flat", "lpbk_top", "lpbk_quad"], args.partition)
         if args.flat:
             lines = overview(rows, ["flat"], "Worst slack of the flat design") + flat_tables(rows)
         else:
             lines = summary_table(rows)
     else:
-        rows = read_summaries(args.folder, ["lpbk_quad", "lpbk_top"])
+        rows = read_summaries(args.folder, ["lpbk_quad", "lpbk_top"], args.partition)
         lines = overview(rows, ["lpbk_quad", "lpbk_top"], "Worst slack of each level")
         lines += level_tables(rows, "lpbk_quad") + level_tables(rows, "lpbk_top")
     print("\n".join(lines))

@@ -1,0 +1,1 @@
+s/dropped <= 1'b0;/dropped <= dropped;/
