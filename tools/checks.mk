@@ -3,7 +3,8 @@ include scripts/checks.mk
 
 .PHONY: check-mutant-proofs check-mutant-proofs-bad mutant-equiv check-reset-x check-reset-x-bad check-scan-shift-quad check-scan-shift-top check-scan-shift-bad \
     check-memory-paths check-memory-paths-quad check-memory-paths-top check-memory-paths-bad \
-    check-flat-timing check-flat-timing-placed check-flat-timing-bad
+    check-flat-timing check-flat-timing-placed check-flat-timing-bad \
+    eco1-check-reset-x eco1-check-reset-x-netlist eco1-check-reset-x-bad eco1-check-flat-timing-bad
 
 TB_MODELS = $(call packages_first,$(wildcard tb/models/*.sv))
 
@@ -25,6 +26,53 @@ check-reset-x-bad:
 	    --seed $(SEED) > $(RESET_X_BAD).log 2>&1
 	grep -q 'unknown after reset .*mbist_done' $(RESET_X_BAD).log
 	@echo "mbist_done without reset refused as expected"
+
+# four-state reset of the ECO 1 top, with the new flag read from a dump, since the bench samples only
+# outputs and the flag reaches none while STATUS is not read
+# The bench samples from 103.2 ns on, after both resets and 60 ns of release.
+RESET_X_FROM_NS = 103.2
+reset_x_known = $(PYTHON) scripts/check_known_after_reset.py --vcd $1 --from-ns $(RESET_X_FROM_NS) $2
+ECO1_TB_MODELS = $(TB_MODELS:%=$(BUILD)/lpbk_top_eco1/src/%)
+reset_x_eco1 = $(SIM) sim --threads 2 --build-threads 1 $1 $(ECO1_TB_MODELS) $(BUILD)/lpbk_top_eco1/src/tests/reset_x_tb.sv \
+    --top reset_x_tb --seed $(SEED) -vcd $2
+
+# the patched bench on the patched RTL
+eco1-check-reset-x: $(BUILD)/lpbk_top_eco1/src/patched
+	mkdir -p $(ECO1_CHECKS)
+	rm -f $(ECO1_CHECKS)/reset_x.vcd
+	$(call reset_x_eco1,$(ECO1_RTL),$(ECO1_CHECKS)/reset_x.vcd) > $(ECO1_CHECKS)/reset_x.log 2>&1
+	grep -q '^RESET X PASS' $(ECO1_CHECKS)/reset_x.log
+	$(call reset_x_known,$(ECO1_CHECKS)/reset_x.vcd,reset_x_tb.dut.u_regs.dropped=0)
+
+# The routed netlists with the cell models. The bench's own verdict is not taken, because scan_out
+# comes from the last flop of each chain, which no reset reaches. Every other output it samples is read
+# from the dump instead, with the new flop's QN net.
+RESET_X_NETLIST_KNOWN = $(addprefix reset_x_tb.,ring_out mbist_done pipe_tx_data_valid pipe_tx_start_block \
+    pipe_tx_sync_header) $(foreach quad,0 1 2 3,$(addprefix reset_x_tb.dut.u_quad$(quad).,rec_valid rec_age \
+    rec_drop_count reg_rsp_valid mbist_done))
+
+eco1-check-reset-x-netlist: $(QUAD_ROUTED) $(ECO1_NETLIST) $(CELL_MODELS) $(ICG_MODELS)
+	mkdir -p $(ECO1_CHECKS)
+	rm -f $(ECO1_CHECKS)/reset_x_netlist.vcd
+	$(SIM) sim --threads 2 --build-threads 1 -nospecify $(SCAN_MODELS) $(QUAD_ROUTED) $(ECO1_NETLIST) \
+	    tests/reset_x_tb.sv --top reset_x_tb --seed $(SEED) -vcd $(ECO1_CHECKS)/reset_x_netlist.vcd \
+	    > $(ECO1_CHECKS)/reset_x_netlist.log 2>&1 || true
+	grep -Eq '^RESET X (PASS|FAIL: [0-9]+ samples)' $(ECO1_CHECKS)/reset_x_netlist.log
+	$(call reset_x_known,$(ECO1_CHECKS)/reset_x_netlist.vcd,$(RESET_X_NETLIST_KNOWN) reset_x_tb.dut.eco1_dropped=0)
+
+# the patched RTL with the flag's reset taken out
+eco1-check-reset-x-bad: $(BUILD)/lpbk_top_eco1/src/patched
+	rm -rf $(ECO1_CHECKS)/reset_x_bad
+	mkdir -p $(ECO1_CHECKS)/reset_x_bad
+	cp $(ECO1_RTL) $(ECO1_CHECKS)/reset_x_bad
+	sed -i -f tests/cases/dropped_no_reset.sed $(ECO1_CHECKS)/reset_x_bad/lpbk_regs.sv
+	! cmp -s $(BUILD)/lpbk_top_eco1/src/rtl/lpbk_regs.sv $(ECO1_CHECKS)/reset_x_bad/lpbk_regs.sv
+	$(call reset_x_eco1,$(addprefix $(ECO1_CHECKS)/reset_x_bad/,$(notdir $(ECO1_RTL))),$(ECO1_CHECKS)/reset_x_bad.vcd) \
+	    > $(ECO1_CHECKS)/reset_x_bad.log 2>&1 || true
+	grep -Eq '^RESET X (PASS|FAIL: [0-9]+ samples)' $(ECO1_CHECKS)/reset_x_bad.log
+	! $(call reset_x_known,$(ECO1_CHECKS)/reset_x_bad.vcd,reset_x_tb.dut.u_regs.dropped=0) > $(ECO1_CHECKS)/reset_x_bad_check.log 2>&1
+	grep -q '^FAIL reset_x_tb.dut.u_regs.dropped unknown after reset: x at 103.2 ns$$' $(ECO1_CHECKS)/reset_x_bad_check.log
+	@echo "flag without reset refused as expected"
 
 # netlists and estimated parasitics of the placed levels
 $(CHECKS)/%_placed.v: $(BUILD)/%/place.odb scripts/write_netlist.tcl
@@ -80,13 +128,14 @@ check-scan-shift-bad: $(SCAN_QUAD_NETLIST) $(CELL_MODELS) $(ICG_MODELS)
 # memory BIST bench, on the RTL and on the routed netlists of both levels with the macros' models
 MBIST_QUAD_NETLIST ?= $(CHECKS)/lpbk_quad_routed.v
 MBIST_TOP_NETLIST ?= $(CHECKS)/lpbk_top_routed.v
+MBIST_RTL = $(RTL)
 MBIST_BENCH = tb/lpbk_mbist_tb.sv
 mbist_sim = $(SIM) sim --threads 2 --build-threads 1 --seed $(SEED) $1 $(MBIST_BENCH) --top lpbk_mbist_tb +test=$2
 
 # A run that stops early leaves no log behind, so that no check reads a stale one.
 $(MBIST_DIR)/rtl_%.log: $(MBIST_DIR)/rtl.inputs
 	rm -f $@
-	$(call mbist_sim,$(RTL) $(TB_MODELS),$*) > $@.new 2>&1
+	$(call mbist_sim,$(MBIST_RTL) $(TB_MODELS),$*) > $@.new 2>&1
 	mv $@.new $@
 
 $(MBIST_DIR)/netlist_%.log: $(MBIST_DIR)/netlist.inputs
@@ -94,7 +143,7 @@ $(MBIST_DIR)/netlist_%.log: $(MBIST_DIR)/netlist.inputs
 	$(call mbist_sim,-nospecify $(SCAN_MODELS) $(MBIST_QUAD_NETLIST) $(MBIST_TOP_NETLIST),$*) > $@.new 2>&1
 	mv $@.new $@
 
-$(MBIST_DIR)/rtl.inputs: INPUTS = $(RTL) $(TB_MODELS) $(MBIST_BENCH) tools/checks.mk
+$(MBIST_DIR)/rtl.inputs: INPUTS = $(MBIST_RTL) $(TB_MODELS) $(MBIST_BENCH) tools/checks.mk
 $(MBIST_DIR)/rtl.inputs: SETTINGS = $(shell $(SIM) --version) seed $(SEED)
 
 $(MBIST_DIR)/netlist.inputs: $(MBIST_QUAD_NETLIST) $(MBIST_TOP_NETLIST) $(CELL_MODELS) $(ICG_MODELS)
@@ -143,8 +192,11 @@ FLAT_QUAD_SPEF_FF ?= $(BUILD)/signoff/lpbk_quad/parasitics/FF.spef
 FLAT_TOP_SPEF_SS ?= $(BUILD)/signoff/lpbk_top/parasitics/SS.spef
 FLAT_TOP_SPEF_TT ?= $(BUILD)/signoff/lpbk_top/parasitics/TT.spef
 FLAT_TOP_SPEF_FF ?= $(BUILD)/signoff/lpbk_top/parasitics/FF.spef
+# nets that an ECO added, whose paths must keep the hold margin of a level's own sign-off
+FLAT_NEW_NETS ?=
 flat_timing = $(FLAT_CLOCKS) MODE=$1 CORNER=$2 QUAD_NETLIST=$(FLAT_QUAD_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-    QUAD_SPEF=$(FLAT_QUAD_SPEF_$2) TOP_SPEF=$(FLAT_TOP_SPEF_$2) $(PNR) scripts/flat_timing.tcl
+    QUAD_SPEF=$(FLAT_QUAD_SPEF_$2) TOP_SPEF=$(FLAT_TOP_SPEF_$2) $(if $(FLAT_NEW_NETS),NEW_NETS='$(FLAT_NEW_NETS)' \
+    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)) $(PNR) scripts/flat_timing.tcl
 
 # One session a mode and corner. All runs are made before the verdict, so one report shows every miss.
 define run_flat_timing
@@ -157,7 +209,7 @@ done; \
 test $$failed = 0
 endef
 
-check-flat-timing: $(CHECKS)/lpbk_quad_routed.v $(CHECKS)/lpbk_top_routed.v
+check-flat-timing: $(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST)
 	$(run_flat_timing)
 
 # before routing: the placed netlists with parasitics estimated from placement
@@ -177,12 +229,27 @@ check-flat-timing-bad: $(CHECKS)/lpbk_quad_placed.v $(CHECKS)/lpbk_top_placed.v
 	grep -q '^FAIL flat timing of func at SS' $(CHECKS)/flat_timing_bad.log
 	@echo "flat timing under a tight clock refused as expected"
 
+# hold uncertainty at the ECO 1 top's new flop, on its sign-off run's FF extraction
+eco1-check-flat-timing-bad: $(QUAD_ROUTED) $(ECO1_NETLIST)
+	mkdir -p $(ECO1_CHECKS)
+	! SDC_FILE=tests/cases/lpbk_top_func_eco1_hold.sdc MODE=func CORNER=FF QUAD_NETLIST=$(QUAD_ROUTED) TOP_NETLIST=$(ECO1_NETLIST) \
+	    QUAD_SPEF=$(FLAT_QUAD_SPEF_FF) TOP_SPEF=$(ECO1_SIGNOFF)/parasitics/FF.spef NEW_NETS='eco1_*' \
+	    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) $(PNR) scripts/flat_timing.tcl > $(ECO1_CHECKS)/flat_timing_bad.log 2>&1
+	grep -q '^FAIL hold slack of the new paths .* in func at FF' $(ECO1_CHECKS)/flat_timing_bad.log
+	@echo "new paths below the hold margin refused as expected"
+
 # errors run of the testbench for the record latency check
 # The run's own verdict is left to the testbench targets. The check reads the ages of any finished run
 # and fails on a log without a verdict line.
 $(CHECKS)/errors.log: $(BUILD)/sim.inputs
 	mkdir -p $(@D)
 	$(SIM) sim $(RTL) $(BENCH) --top lpbk_tb --seed $(SEED) +test=errors > $@.new 2>&1 || true
+	mv $@.new $@
+
+# the same run of the patched bench on the patched RTL, for the ECO 1 top
+$(ECO1_CHECKS)/sim_errors.log: $(BUILD)/lpbk_top_eco1/sim.inputs
+	mkdir -p $(@D)
+	$(SIM) sim $(ECO1_RTL) $(ECO1_BENCH) --top lpbk_tb --seed $(SEED) +test=errors > $@.new 2>&1 || true
 	mv $@.new $@
 
 # proofs that the surviving mutants change no port of the top
