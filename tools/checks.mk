@@ -74,6 +74,55 @@ eco1-check-reset-x-bad: $(BUILD)/lpbk_top_eco1/src/patched
 	grep -q '^FAIL reset_x_tb.dut.u_regs.dropped unknown after reset: x at 103.2 ns$$' $(ECO1_CHECKS)/reset_x_bad_check.log
 	@echo "flag without reset refused as expected"
 
+# equivalence of the ECO 1 top's routed netlist with the patched RTL
+# As for the partition, with the partitions and macros compared at their pins. Both clocks are listed,
+# so control_rule is off and glitches and crossings go unchecked, and test_mode is held at 0 as well.
+# The recipe stays out of tools.mk, which every layout stage takes as an input.
+EQUIV_THREADS = $(THREADS)
+
+define eco1_equiv
+rm -rf $1
+mkdir -p $1
+$(SYNTH) ref --top lpbk_top $(addprefix --lib ,$(LIBERTY) $(MACRO_LIBERTY)) --blackbox lpbk_quad --remove-port scan_out \
+    --findings $1/findings.txt -o $1/reference.v $(ECO1_RTL) > $1/reference.log 2>&1
+python3 scripts/netlist_without_port.py scan_out $2 $1/lpbk_top.v
+{ cat tools/eqcheck/lpbk_top_eco1.yaml; \
+  echo "input_paths:"; \
+  echo "  - ['$(notdir $1)/reference.v', '$(notdir $1)/reference.v.boxes']"; \
+  echo "  - ['$(notdir $1)/lpbk_top.v', '$(notdir $1)/reference.v.boxes']"; \
+  echo "report_json: $(notdir $1)/report.json"; \
+  echo "log_file: $(notdir $1)/eqcheck.log"; \
+  echo "liberty_files: $(call yaml_list,$(LIBERTY) $(MACRO_LIBERTY))"; \
+  echo "threads: $(EQUIV_THREADS)"; } > $1/job.yaml
+endef
+
+.PHONY: eco1-equiv eco1-equiv-bad
+
+eco1-equiv: $(BUILD)/lpbk_top_eco1/equiv/passed
+
+$(BUILD)/lpbk_top_eco1/equiv/passed: $(BUILD)/lpbk_top_eco1/equiv.inputs
+	$(call eco1_equiv,$(@D),$(ECO1_NETLIST))
+	cd -P $(BUILD)/lpbk_top_eco1 && time $(EQUIV) --config equiv/job.yaml 2>&1 | tee equiv/run.log
+	touch $@
+
+$(BUILD)/lpbk_top_eco1/equiv.inputs: $(ECO1_NETLIST) $(BUILD)/lpbk_top_eco1/src/patched
+$(BUILD)/lpbk_top_eco1/equiv.inputs: INPUTS = $(ECO1_NETLIST) $(ECO1_RTL) tools/eqcheck/lpbk_top_eco1.yaml tools/checks.mk \
+    scripts/netlist_without_port.py $(LIBERTY) $(MACRO_LIBERTY)
+$(BUILD)/lpbk_top_eco1/equiv.inputs: SETTINGS = $(shell $(SYNTH) --version) $(shell $(EQUIV) --version)
+
+# The ECO netlist with the data input of STATUS bit 6's register moved back to its release 1.2 net must
+# differ at ring_out, over which STATUS is read, and must not end without an answer.
+ECO1_EQUIV_BAD = $(BUILD)/lpbk_top_eco1/equiv_bad
+
+eco1-equiv-bad: $(ECO1_NETLIST) $(BUILD)/lpbk_top_eco1/src/patched
+	sed -f tests/cases/eco1_status_unwired.sed $(ECO1_NETLIST) > $(BUILD)/lpbk_top_eco1/status_unwired.v
+	! cmp -s $(ECO1_NETLIST) $(BUILD)/lpbk_top_eco1/status_unwired.v
+	$(call eco1_equiv,$(ECO1_EQUIV_BAD),$(BUILD)/lpbk_top_eco1/status_unwired.v)
+	cd -P $(BUILD)/lpbk_top_eco1 && { $(EQUIV) --config equiv_bad/job.yaml > equiv_bad/run.log 2>&1; test $$? -eq 1; }
+	grep -q 'Found difference for PO: ring_out' $(ECO1_EQUIV_BAD)/run.log
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO1_EQUIV_BAD)/run.log
+	@echo "STATUS bit 6 unwired refused as expected"
+
 # netlists and estimated parasitics of the placed levels
 $(CHECKS)/%_placed.v: $(BUILD)/%/place.odb scripts/write_netlist.tcl
 	mkdir -p $(@D)
