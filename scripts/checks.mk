@@ -247,3 +247,67 @@ QUAD_ROUTED = $(BUILD)/checks/lpbk_quad_routed.v
 eco1_make = $(MAKE) --no-print-directory CHECKS=$(ECO1_CHECKS) CELL_MODELS=$(CELL_MODELS) ICG_MODELS=$(ICG_MODELS) \
     SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR)
 
+.PHONY: eco1-checks eco1-check-scan-shift-top eco1-check-scan-shift-top-bad eco1-check-scan-chains-top eco1-check-mbist \
+    eco1-check-record-latency eco1-check-slvt eco1-check-flat-timing eco1-timing-classes eco1-flat-timing-classes \
+    eco1-check-ir-sum eco1-check-hold-margin eco1-check-memory-paths
+
+eco1-checks: eco1-check-scan-shift-top eco1-check-scan-chains-top eco1-check-reset-x eco1-check-reset-x-netlist \
+    eco1-check-mbist eco1-check-record-latency eco1-check-slvt eco1-equiv eco1-check-flat-timing eco1-timing-classes \
+    eco1-flat-timing-classes eco1-check-ir-sum eco1-check-hold-margin eco1-check-memory-paths
+
+# Every chain keeps the length that it has on the released top, whose scan shift log the base levels'
+# check wrote.
+chain_lengths = grep -o '^chain [0-9]*: [0-9]* flops' $1
+same_chain_lengths = { test $$($(call chain_lengths,$1) | wc -l) -eq 28 || { echo "FAIL $1 holds no 28 chain lengths"; exit 1; }; } \
+    && { diff <($(call chain_lengths,$1)) <($(call chain_lengths,$2)) || { echo "FAIL chain lengths in $2 differ from $1"; exit 1; }; }
+
+eco1-check-scan-shift-top: $(QUAD_ROUTED) $(ECO1_NETLIST)
+	$(eco1_make) check-scan-shift-top SCAN_QUAD_NETLIST=$(QUAD_ROUTED) SCAN_TOP_NETLIST=$(ECO1_NETLIST)
+	$(call same_chain_lengths,$(CHECKS)/scan_shift_top.log,$(ECO1_CHECKS)/scan_shift_top.log)
+
+eco1-check-scan-shift-top-bad:
+	sed -f tests/cases/scan_chain_longer.sed $(ECO1_CHECKS)/scan_shift_top.log > $(ECO1_CHECKS)/scan_chain_longer.log
+	! ( $(call same_chain_lengths,$(CHECKS)/scan_shift_top.log,$(ECO1_CHECKS)/scan_chain_longer.log) ) \
+	    > $(ECO1_CHECKS)/scan_chain_longer_check.log 2>&1
+	grep -q '^FAIL chain lengths in .*scan_chain_longer.log differ' $(ECO1_CHECKS)/scan_chain_longer_check.log
+	@echo "longer chain refused as expected"
+
+eco1-check-scan-chains-top:
+	$(MAKE) --no-print-directory check-scan-chains-top SCAN_TOP_DEF=$(BUILD)/lpbk_top_eco1/final.def
+
+# the bench of the patched sources on the patched RTL and on the routed netlists
+eco1-check-mbist: $(QUAD_ROUTED) $(ECO1_NETLIST) $(BUILD)/lpbk_top_eco1/src/patched
+	$(eco1_make) check-mbist MBIST_QUAD_NETLIST=$(QUAD_ROUTED) MBIST_TOP_NETLIST=$(ECO1_NETLIST) \
+	    MBIST_RTL="$(ECO1_RTL)" MBIST_BENCH=$(BUILD)/lpbk_top_eco1/src/$(MBIST_BENCH)
+
+eco1-check-record-latency:
+	$(MAKE) --no-print-directory check-record-latency RECORD_LOG=$(ECO1_CHECKS)/sim_errors.log
+
+eco1-check-slvt: $(QUAD_ROUTED) $(ECO1_NETLIST)
+	$(MAKE) --no-print-directory check-slvt SLVT_QUAD_NETLIST=$(QUAD_ROUTED) SLVT_TOP_NETLIST=$(ECO1_NETLIST)
+
+# timing on the ECO's sign-off run, with the paths through the new nets held to the hold margin
+eco1-check-flat-timing: $(QUAD_ROUTED) $(ECO1_NETLIST)
+	$(eco1_make) check-flat-timing FLAT_QUAD_NETLIST=$(QUAD_ROUTED) FLAT_TOP_NETLIST=$(ECO1_NETLIST) FLAT_NEW_NETS='eco1_*' \
+	    $(foreach corner,SS TT FF,FLAT_TOP_SPEF_$(corner)=$(ECO1_SIGNOFF)/parasitics/$(corner).spef)
+
+# the top alone and flat, beside the partition's own summaries from the base levels' check
+eco1_classes = $(eco1_make) $1 CLASS_LEVELS=lpbk_top CLASS_PARTITION_DIR=$(CLASS_DIR) CLASS_QUAD_NETLIST=$(QUAD_ROUTED) \
+    CLASS_TOP_NETLIST=$(ECO1_NETLIST) CLASS_RUN_lpbk_top=$(ECO1_SIGNOFF)
+
+eco1-timing-classes: $(QUAD_ROUTED) $(ECO1_NETLIST)
+	$(call eco1_classes,timing-classes)
+
+eco1-flat-timing-classes: $(QUAD_ROUTED) $(ECO1_NETLIST)
+	$(call eco1_classes,flat-timing-classes)
+
+eco1-check-ir-sum:
+	$(MAKE) --no-print-directory check-ir-sum IR_TOP_REPORT=$(ECO1_SIGNOFF)/report.json IR_TOP_VOLTAGES=$(ECO1_SIGNOFF)/ir \
+	    IR_TOP_DEF=$(ECO1_SIGNOFF)/layout/final.def
+
+eco1-check-hold-margin:
+	$(MAKE) --no-print-directory check-hold-margin HOLD_TOP_REPORT=$(ECO1_SIGNOFF)/report.json
+
+eco1-check-memory-paths:
+	$(eco1_make) check-memory-paths-top MEMORY_TOP_DB=$(BUILD)/lpbk_top_eco1/eco.odb \
+	    MEMORY_TOP_SPEF=$(BUILD)/lpbk_top_eco1/final.spef
