@@ -10,6 +10,11 @@ source scripts/steps.sh
 signoff_step quad-function "PASS|PARTIAL|OPEN" signoff/lpbk_quad.toml --only lock,design,bench --out build/ci/quad-function
 signoff_step top-function "PASS|PARTIAL|OPEN" signoff/lpbk_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top-function
 
+# the ECO 1 top's patched copy of the sources, its function with mutants, and its reset check
+step eco1-src make eco1-src
+signoff_step eco1-function "PASS|PARTIAL|OPEN" signoff/lpbk_top_eco1.toml --only lock,design,bench,mutants --out build/ci/eco1-function
+step eco1-reset-x make eco1-check-reset-x eco1-check-reset-x-bad
+
 # the partition through placement, its equivalence, and the floorplan targets
 step quad-place make quad-place
 step quad-equiv make equiv-quad EQUIV_NETLIST=build/checks/lpbk_quad_placed.v

@@ -154,7 +154,7 @@ a stage is redone when the content of its inputs changes, not their dates.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (bench, and at the top coverage and mutants), the partition through placement with equivalence, the floorplan, scan and SLVT checks with their bad cases, the bad cases of the IR, hold-margin, record-latency, MBIST and hand-off checks, the MBIST result checks on the RTL, and early sign-off of both levels (what `.ci/run` calls) |
+| `make ci` | the test command: function checks of both levels (bench, and at the top coverage and mutants) and of the ECO 1 top on its patched sources (bench and mutants, and its four-state reset check with the bad case), the partition through placement with equivalence, the floorplan, scan and SLVT checks with their bad cases, the bad cases of the IR, hold-margin, record-latency, MBIST and hand-off checks, the MBIST result checks on the RTL, and early sign-off of both levels (what `.ci/run` calls) |
 | `make synth-quad synth-top count` | synthesis of both levels and their cell counts |
 | `make quad-gds` | the partition from synthesis to a routed, merged GDS |
 | `make quad-eco top-eco` | each level's ECO stage, with its change report and its own timing in every mode at SS and FF |
@@ -168,7 +168,8 @@ a stage is redone when the content of its inputs changes, not their dates.
 | `make check-handoff-sdc` | each hand-off SDC read back on the hand-off netlist and SPEF, against the sign-off slack of its mode and corner within 1 ps |
 | `make timing-classes flat-timing-classes` | the worst path of each timing class at each level in every mode, setup and hold at SS, TT and FF, held to sign-off's figures, and across the partition's edge in the flat design (runs 022 and 023), and the func slack of each row of the slack table in Linden-LPBK integration notes, section Timing budgets, in `build/checks/timing_classes/summary.rst` |
 | `make check-mutant-proofs` | proofs that the surviving mutants change no port of the top, and `make mutant-equiv` their equivalence runs at the pins of each level |
-| `make signoff` | both levels rebuilt, signed off and checked by the project's own scripts, one line a step |
+| `make eco1-checks` | the project's own checks on the ECO 1 top, run again on its routed netlist, layout, patched sources and sign-off run beside the partition's: scan shift and chains, four-state reset on the patched RTL and on the routed netlists, MBIST, record latency, SLVT share, equivalence with the patched RTL, flat timing with the new paths held to the 5 ps hold margin, timing classes, IR sum, hold margin and memory paths, into `build/checks/lpbk_top_eco1`, one target each (`eco1-check-...`, `eco1-equiv`, `eco1-timing-classes`, `eco1-flat-timing-classes`), with the bad cases `eco1-check-reset-x-bad`, `eco1-check-scan-shift-top-bad`, `eco1-check-flat-timing-bad` and `eco1-equiv-bad` |
+| `make signoff` | both levels and the ECO 1 top rebuilt, signed off and checked by the project's own scripts, one line a step |
 | `signoff run signoff/lpbk_quad.toml`, then `signoff run signoff/lpbk_top.toml` | sign-off of each level |
 
 ## Contents
