@@ -150,9 +150,14 @@ STA = sta -no_splash -threads 2 -exit
 CLASS_MODES = func mbist shift capture
 CLASS_CORNERS = SS TT FF
 CLASS_DIR ?= $(CHECKS)/timing_classes
+CLASS_LEVELS ?= lpbk_quad lpbk_top
+# the partition's own summaries, where CLASS_LEVELS leaves it out
+CLASS_PARTITION_DIR ?= $(CLASS_DIR)
 CLASS_QUAD_NETLIST ?= $(CHECKS)/lpbk_quad_routed.v
 CLASS_TOP_NETLIST ?= $(CHECKS)/lpbk_top_routed.v
 CLASS_SIGNOFF ?= $(BUILD)/signoff
+CLASS_RUN_lpbk_quad ?= $(CLASS_SIGNOFF)/lpbk_quad
+CLASS_RUN_lpbk_top ?= $(CLASS_SIGNOFF)/lpbk_top
 CLASS_QUAD_LEF ?= $(BUILD)/lpbk_quad/views/lpbk_quad.lef
 CLASS_QUAD_LIB_SS ?= $(BUILD)/lpbk_quad/views/lpbk_quad_slow.lib
 CLASS_QUAD_LIB_TT ?= $(BUILD)/lpbk_quad/views/lpbk_quad_typical.lib
@@ -171,8 +176,8 @@ $(SEQ_LIBERTY_DIR)/%.lib: $(LIB_DIR)/%.lib
 
 timing_classes = SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR) LEVEL=$1 MODE=$2 CORNER=$3 OUT=$(CLASS_DIR)/$1.$2.$3 \
     QUAD_NETLIST=$(CLASS_QUAD_NETLIST) TOP_NETLIST=$(CLASS_TOP_NETLIST) \
-    QUAD_SPEF=$(CLASS_SIGNOFF)/lpbk_quad/parasitics/$3.spef TOP_SPEF=$(CLASS_SIGNOFF)/lpbk_top/parasitics/$3.spef \
-    PARTITION_LEF=$(CLASS_QUAD_LEF) PARTITION_LIB=$(CLASS_QUAD_LIB_$3) SIGNOFF_REPORT=$(CLASS_SIGNOFF)/$1/report.json \
+    QUAD_SPEF=$(CLASS_RUN_lpbk_quad)/parasitics/$3.spef TOP_SPEF=$(CLASS_RUN_lpbk_top)/parasitics/$3.spef \
+    PARTITION_LEF=$(CLASS_QUAD_LEF) PARTITION_LIB=$(CLASS_QUAD_LIB_$3) SIGNOFF_REPORT=$(CLASS_RUN_$1)/report.json \
     $4 $(if $(filter flat,$1),$(STA),$(OPENROAD)) scripts/timing_classes.tcl
 
 # One session a level, mode and corner, all before the verdict.
@@ -191,14 +196,15 @@ endef
 .PHONY: timing-classes timing-classes-bad flat-timing-classes flat-timing-classes-bad
 
 timing-classes: $(SEQ_LIBERTY) $(CLASS_QUAD_NETLIST) $(CLASS_TOP_NETLIST)
-	$(call run_timing_classes,lpbk_quad lpbk_top)
-	$(PYTHON) scripts/timing_classes_tables.py $(CLASS_DIR) > $(CLASS_DIR)/levels.rst
+	$(call run_timing_classes,$(CLASS_LEVELS))
+	$(PYTHON) scripts/timing_classes_tables.py $(CLASS_DIR) --partition $(CLASS_PARTITION_DIR) > $(CLASS_DIR)/levels.rst
 
 # flat beside each level alone, whose summaries timing-classes writes
 flat-timing-classes: $(SEQ_LIBERTY) $(CLASS_QUAD_NETLIST) $(CLASS_TOP_NETLIST)
 	$(call run_timing_classes,flat)
-	$(PYTHON) scripts/timing_classes_tables.py --flat $(CLASS_DIR) > $(CLASS_DIR)/flat.rst
-	$(PYTHON) scripts/timing_classes_tables.py --summary $(CLASS_DIR) > $(CLASS_DIR)/summary.rst
+	$(PYTHON) scripts/timing_classes_tables.py --flat $(CLASS_DIR) --partition $(CLASS_PARTITION_DIR) > $(CLASS_DIR)/flat.rst
+	$(PYTHON) scripts/timing_classes_tables.py --summary $(CLASS_DIR) --partition $(CLASS_PARTITION_DIR) \
+	    > $(CLASS_DIR)/summary.rst
 
 # a sign-off figure that the layout does not give, at SS and TT, and a class list that misses the worst path
 timing-classes-bad: $(SEQ_LIBERTY)
@@ -230,3 +236,78 @@ flat-timing-classes-bad: $(SEQ_LIBERTY)
 	! $(PYTHON) scripts/timing_classes_tables.py --summary $(CLASS_DIR)/bad/summaries > $(CLASS_DIR)/bad/summary.log 2>&1
 	grep -q '^FAIL no lpbk_top figure of registers_to_partitions in func, hold at TT' $(CLASS_DIR)/bad/summary.log
 	@echo "flat classes under a tight clock and a summary without its class refused as expected"
+
+# own checks on the ECO 1 top
+# Each runs a check of the base levels again with the ECO's routed netlist, layout, patched sources and
+# sign-off run, beside the partition's routed netlist and views, and writes into a folder of its own.
+ECO1_CHECKS = $(BUILD)/checks/lpbk_top_eco1
+ECO1_NETLIST = $(BUILD)/checks/lpbk_top_eco1_routed.v
+ECO1_SIGNOFF ?= $(BUILD)/signoff/lpbk_top_eco1
+QUAD_ROUTED = $(BUILD)/checks/lpbk_quad_routed.v
+eco1_make = $(MAKE) --no-print-directory CHECKS=$(ECO1_CHECKS) CELL_MODELS=$(CELL_MODELS) ICG_MODELS=$(ICG_MODELS) \
+    SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR)
+
+.PHONY: eco1-checks eco1-check-scan-shift-top eco1-check-scan-shift-top-bad eco1-check-scan-chains-top eco1-check-mbist \
+    eco1-check-record-latency eco1-check-slvt eco1-check-flat-timing eco1-timing-classes eco1-flat-timing-classes \
+    eco1-check-ir-sum eco1-check-hold-margin eco1-check-memory-paths
+
+eco1-checks: eco1-check-scan-shift-top eco1-check-scan-chains-top eco1-check-reset-x eco1-check-reset-x-netlist \
+    eco1-check-mbist eco1-check-record-latency eco1-check-slvt eco1-equiv eco1-check-flat-timing eco1-timing-classes \
+    eco1-flat-timing-classes eco1-check-ir-sum eco1-check-hold-margin eco1-check-memory-paths
+
+# Every chain keeps the length that it has on the released top, whose scan shift log the base levels'
+# check wrote.
+chain_lengths = grep -o '^chain [0-9]*: [0-9]* flops' $1
+same_chain_lengths = { test $$($(call chain_lengths,$1) | wc -l) -eq 28 || { echo "FAIL $1 holds no 28 chain lengths"; exit 1; }; } \
+    && { diff <($(call chain_lengths,$1)) <($(call chain_lengths,$2)) || { echo "FAIL chain lengths in $2 differ from $1"; exit 1; }; }
+
+eco1-check-scan-shift-top: $(QUAD_ROUTED) $(ECO1_NETLIST)
+	$(eco1_make) check-scan-shift-top SCAN_QUAD_NETLIST=$(QUAD_ROUTED) SCAN_TOP_NETLIST=$(ECO1_NETLIST)
+	$(call same_chain_lengths,$(CHECKS)/scan_shift_top.log,$(ECO1_CHECKS)/scan_shift_top.log)
+
+eco1-check-scan-shift-top-bad:
+	sed -f tests/cases/scan_chain_longer.sed $(ECO1_CHECKS)/scan_shift_top.log > $(ECO1_CHECKS)/scan_chain_longer.log
+	! ( $(call same_chain_lengths,$(CHECKS)/scan_shift_top.log,$(ECO1_CHECKS)/scan_chain_longer.log) ) \
+	    > $(ECO1_CHECKS)/scan_chain_longer_check.log 2>&1
+	grep -q '^FAIL chain lengths in .*scan_chain_longer.log differ' $(ECO1_CHECKS)/scan_chain_longer_check.log
+	@echo "longer chain refused as expected"
+
+eco1-check-scan-chains-top:
+	$(MAKE) --no-print-directory check-scan-chains-top SCAN_TOP_DEF=$(BUILD)/lpbk_top_eco1/final.def
+
+# the bench of the patched sources on the patched RTL and on the routed netlists
+eco1-check-mbist: $(QUAD_ROUTED) $(ECO1_NETLIST) $(BUILD)/lpbk_top_eco1/src/patched
+	$(eco1_make) check-mbist MBIST_QUAD_NETLIST=$(QUAD_ROUTED) MBIST_TOP_NETLIST=$(ECO1_NETLIST) \
+	    MBIST_RTL="$(ECO1_RTL)" MBIST_BENCH=$(BUILD)/lpbk_top_eco1/src/$(MBIST_BENCH)
+
+eco1-check-record-latency:
+	$(MAKE) --no-print-directory check-record-latency RECORD_LOG=$(ECO1_CHECKS)/sim_errors.log
+
+eco1-check-slvt: $(QUAD_ROUTED) $(ECO1_NETLIST)
+	$(MAKE) --no-print-directory check-slvt SLVT_QUAD_NETLIST=$(QUAD_ROUTED) SLVT_TOP_NETLIST=$(ECO1_NETLIST)
+
+# timing on the ECO's sign-off run, with the paths through the new nets held to the hold margin
+eco1-check-flat-timing: $(QUAD_ROUTED) $(ECO1_NETLIST)
+	$(eco1_make) check-flat-timing FLAT_QUAD_NETLIST=$(QUAD_ROUTED) FLAT_TOP_NETLIST=$(ECO1_NETLIST) FLAT_NEW_NETS='eco1_*' \
+	    $(foreach corner,SS TT FF,FLAT_TOP_SPEF_$(corner)=$(ECO1_SIGNOFF)/parasitics/$(corner).spef)
+
+# the top alone and flat, beside the partition's own summaries from the base levels' check
+eco1_classes = $(eco1_make) $1 CLASS_LEVELS=lpbk_top CLASS_PARTITION_DIR=$(CLASS_DIR) CLASS_QUAD_NETLIST=$(QUAD_ROUTED) \
+    CLASS_TOP_NETLIST=$(ECO1_NETLIST) CLASS_RUN_lpbk_top=$(ECO1_SIGNOFF)
+
+eco1-timing-classes: $(QUAD_ROUTED) $(ECO1_NETLIST)
+	$(call eco1_classes,timing-classes)
+
+eco1-flat-timing-classes: $(QUAD_ROUTED) $(ECO1_NETLIST)
+	$(call eco1_classes,flat-timing-classes)
+
+eco1-check-ir-sum:
+	$(MAKE) --no-print-directory check-ir-sum IR_TOP_REPORT=$(ECO1_SIGNOFF)/report.json IR_TOP_VOLTAGES=$(ECO1_SIGNOFF)/ir \
+	    IR_TOP_DEF=$(ECO1_SIGNOFF)/layout/final.def
+
+eco1-check-hold-margin:
+	$(MAKE) --no-print-directory check-hold-margin HOLD_TOP_REPORT=$(ECO1_SIGNOFF)/report.json
+
+eco1-check-memory-paths:
+	$(eco1_make) check-memory-paths-top MEMORY_TOP_DB=$(BUILD)/lpbk_top_eco1/eco.odb \
+	    MEMORY_TOP_SPEF=$(BUILD)/lpbk_top_eco1/final.spef

@@ -3,7 +3,8 @@ include scripts/checks.mk
 
 .PHONY: check-mutant-proofs check-mutant-proofs-bad mutant-equiv check-reset-x check-reset-x-bad check-reset-x-eco1 check-reset-x-eco1-bad eco1-sim-bad check-scan-shift-quad check-scan-shift-top check-scan-shift-bad \
     check-memory-paths check-memory-paths-quad check-memory-paths-top check-memory-paths-bad \
-    check-flat-timing check-flat-timing-placed check-flat-timing-bad
+    check-flat-timing check-flat-timing-placed check-flat-timing-bad \
+    eco1-check-reset-x eco1-check-reset-x-netlist eco1-check-reset-x-bad eco1-check-flat-timing-bad
 
 TB_MODELS = $(call packages_first,$(wildcard tb/models/*.sv))
 
@@ -52,6 +53,101 @@ eco1-sim-bad: eco1-src
 	grep -q '^BENCH FAIL' $(ECO1_BAD)/run_start.log
 	grep -q 'STATUS after a run start with the pipeline empty: read 0x00000043 expected 0x00000003' $(ECO1_BAD)/run_start.log
 	@echo "STATUS.dropped kept across a run start refused as expected"
+# four-state reset of the ECO 1 top, with the new flag read from a dump, since the bench samples only
+# outputs and the flag reaches none while STATUS is not read
+# The bench samples from 103.2 ns on, after both resets and 60 ns of release.
+RESET_X_FROM_NS = 103.2
+reset_x_known = $(PYTHON) scripts/check_known_after_reset.py --vcd $1 --from-ns $(RESET_X_FROM_NS) $2
+ECO1_TB_MODELS = $(TB_MODELS:%=$(BUILD)/lpbk_top_eco1/src/%)
+reset_x_eco1 = $(SIM) sim --threads 2 --build-threads 1 $1 $(ECO1_TB_MODELS) $(BUILD)/lpbk_top_eco1/src/tests/reset_x_tb.sv \
+    --top reset_x_tb --seed $(SEED) -vcd $2
+
+# the patched bench on the patched RTL
+eco1-check-reset-x: $(BUILD)/lpbk_top_eco1/src/patched
+	mkdir -p $(ECO1_CHECKS)
+	rm -f $(ECO1_CHECKS)/reset_x.vcd
+	$(call reset_x_eco1,$(ECO1_RTL),$(ECO1_CHECKS)/reset_x.vcd) > $(ECO1_CHECKS)/reset_x.log 2>&1
+	grep -q '^RESET X PASS' $(ECO1_CHECKS)/reset_x.log
+	$(call reset_x_known,$(ECO1_CHECKS)/reset_x.vcd,reset_x_tb.dut.u_regs.dropped=0)
+
+# The routed netlists with the cell models. The bench's own verdict is not taken, because scan_out
+# comes from the last flop of each chain, which no reset reaches. Every other output it samples is read
+# from the dump instead, with the new flop's QN net.
+RESET_X_NETLIST_KNOWN = $(addprefix reset_x_tb.,ring_out mbist_done pipe_tx_data_valid pipe_tx_start_block \
+    pipe_tx_sync_header) $(foreach quad,0 1 2 3,$(addprefix reset_x_tb.dut.u_quad$(quad).,rec_valid rec_age \
+    rec_drop_count reg_rsp_valid mbist_done))
+
+eco1-check-reset-x-netlist: $(QUAD_ROUTED) $(ECO1_NETLIST) $(CELL_MODELS) $(ICG_MODELS)
+	mkdir -p $(ECO1_CHECKS)
+	rm -f $(ECO1_CHECKS)/reset_x_netlist.vcd
+	$(SIM) sim --threads 2 --build-threads 1 -nospecify $(SCAN_MODELS) $(QUAD_ROUTED) $(ECO1_NETLIST) \
+	    tests/reset_x_tb.sv --top reset_x_tb --seed $(SEED) -vcd $(ECO1_CHECKS)/reset_x_netlist.vcd \
+	    > $(ECO1_CHECKS)/reset_x_netlist.log 2>&1 || true
+	grep -Eq '^RESET X (PASS|FAIL: [0-9]+ samples)' $(ECO1_CHECKS)/reset_x_netlist.log
+	$(call reset_x_known,$(ECO1_CHECKS)/reset_x_netlist.vcd,$(RESET_X_NETLIST_KNOWN) reset_x_tb.dut.eco1_dropped=0)
+
+# the patched RTL with the flag's reset taken out
+eco1-check-reset-x-bad: $(BUILD)/lpbk_top_eco1/src/patched
+	rm -rf $(ECO1_CHECKS)/reset_x_bad
+	mkdir -p $(ECO1_CHECKS)/reset_x_bad
+	cp $(ECO1_RTL) $(ECO1_CHECKS)/reset_x_bad
+	sed -i -f tests/cases/dropped_no_reset.sed $(ECO1_CHECKS)/reset_x_bad/lpbk_regs.sv
+	! cmp -s $(BUILD)/lpbk_top_eco1/src/rtl/lpbk_regs.sv $(ECO1_CHECKS)/reset_x_bad/lpbk_regs.sv
+	$(call reset_x_eco1,$(addprefix $(ECO1_CHECKS)/reset_x_bad/,$(notdir $(ECO1_RTL))),$(ECO1_CHECKS)/reset_x_bad.vcd) \
+	    > $(ECO1_CHECKS)/reset_x_bad.log 2>&1 || true
+	grep -Eq '^RESET X (PASS|FAIL: [0-9]+ samples)' $(ECO1_CHECKS)/reset_x_bad.log
+	! $(call reset_x_known,$(ECO1_CHECKS)/reset_x_bad.vcd,reset_x_tb.dut.u_regs.dropped=0) > $(ECO1_CHECKS)/reset_x_bad_check.log 2>&1
+	grep -q '^FAIL reset_x_tb.dut.u_regs.dropped unknown after reset: x at 103.2 ns$$' $(ECO1_CHECKS)/reset_x_bad_check.log
+	@echo "flag without reset refused as expected"
+
+# equivalence of the ECO 1 top's routed netlist with the patched RTL
+# As for the partition, with the partitions and macros compared at their pins. Both clocks are listed,
+# so control_rule is off and glitches and crossings go unchecked, and test_mode is held at 0 as well.
+# The recipe stays out of tools.mk, which every layout stage takes as an input.
+EQUIV_THREADS = $(THREADS)
+
+define eco1_equiv
+rm -rf $1
+mkdir -p $1
+$(SYNTH) ref --top lpbk_top $(addprefix --lib ,$(LIBERTY) $(MACRO_LIBERTY)) --blackbox lpbk_quad --remove-port scan_out \
+    --findings $1/findings.txt -o $1/reference.v $(ECO1_RTL) > $1/reference.log 2>&1
+python3 scripts/netlist_without_port.py scan_out $2 $1/lpbk_top.v
+{ cat tools/eqcheck/lpbk_top_eco1.yaml; \
+  echo "input_paths:"; \
+  echo "  - ['$(notdir $1)/reference.v', '$(notdir $1)/reference.v.boxes']"; \
+  echo "  - ['$(notdir $1)/lpbk_top.v', '$(notdir $1)/reference.v.boxes']"; \
+  echo "report_json: $(notdir $1)/report.json"; \
+  echo "log_file: $(notdir $1)/eqcheck.log"; \
+  echo "liberty_files: $(call yaml_list,$(LIBERTY) $(MACRO_LIBERTY))"; \
+  echo "threads: $(EQUIV_THREADS)"; } > $1/job.yaml
+endef
+
+.PHONY: eco1-equiv eco1-equiv-bad
+
+eco1-equiv: $(BUILD)/lpbk_top_eco1/equiv/passed
+
+$(BUILD)/lpbk_top_eco1/equiv/passed: $(BUILD)/lpbk_top_eco1/equiv.inputs
+	$(call eco1_equiv,$(@D),$(ECO1_NETLIST))
+	cd -P $(BUILD)/lpbk_top_eco1 && time $(EQUIV) --config equiv/job.yaml 2>&1 | tee equiv/run.log
+	touch $@
+
+$(BUILD)/lpbk_top_eco1/equiv.inputs: $(ECO1_NETLIST) $(BUILD)/lpbk_top_eco1/src/patched
+$(BUILD)/lpbk_top_eco1/equiv.inputs: INPUTS = $(ECO1_NETLIST) $(ECO1_RTL) tools/eqcheck/lpbk_top_eco1.yaml tools/checks.mk \
+    scripts/netlist_without_port.py $(LIBERTY) $(MACRO_LIBERTY)
+$(BUILD)/lpbk_top_eco1/equiv.inputs: SETTINGS = $(shell $(SYNTH) --version) $(shell $(EQUIV) --version)
+
+# The ECO netlist with the data input of STATUS bit 6's register moved back to its release 1.2 net must
+# differ at ring_out, over which STATUS is read, and must not end without an answer.
+ECO1_EQUIV_BAD = $(BUILD)/lpbk_top_eco1/equiv_bad
+
+eco1-equiv-bad: $(ECO1_NETLIST) $(BUILD)/lpbk_top_eco1/src/patched
+	sed -f tests/cases/eco1_status_unwired.sed $(ECO1_NETLIST) > $(BUILD)/lpbk_top_eco1/status_unwired.v
+	! cmp -s $(ECO1_NETLIST) $(BUILD)/lpbk_top_eco1/status_unwired.v
+	$(call eco1_equiv,$(ECO1_EQUIV_BAD),$(BUILD)/lpbk_top_eco1/status_unwired.v)
+	cd -P $(BUILD)/lpbk_top_eco1 && { $(EQUIV) --config equiv_bad/job.yaml > equiv_bad/run.log 2>&1; test $$? -eq 1; }
+	grep -q 'Found difference for PO: ring_out' $(ECO1_EQUIV_BAD)/run.log
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO1_EQUIV_BAD)/run.log
+	@echo "STATUS bit 6 unwired refused as expected"
 
 # netlists and estimated parasitics of the placed levels
 $(CHECKS)/%_placed.v: $(BUILD)/%/place.odb scripts/write_netlist.tcl
@@ -107,13 +203,14 @@ check-scan-shift-bad: $(SCAN_QUAD_NETLIST) $(CELL_MODELS) $(ICG_MODELS)
 # memory BIST bench, on the RTL and on the routed netlists of both levels with the macros' models
 MBIST_QUAD_NETLIST ?= $(CHECKS)/lpbk_quad_routed.v
 MBIST_TOP_NETLIST ?= $(CHECKS)/lpbk_top_routed.v
+MBIST_RTL = $(RTL)
 MBIST_BENCH = tb/lpbk_mbist_tb.sv
 mbist_sim = $(SIM) sim --threads 2 --build-threads 1 --seed $(SEED) $1 $(MBIST_BENCH) --top lpbk_mbist_tb +test=$2
 
 # A run that stops early leaves no log behind, so that no check reads a stale one.
 $(MBIST_DIR)/rtl_%.log: $(MBIST_DIR)/rtl.inputs
 	rm -f $@
-	$(call mbist_sim,$(RTL) $(TB_MODELS),$*) > $@.new 2>&1
+	$(call mbist_sim,$(MBIST_RTL) $(TB_MODELS),$*) > $@.new 2>&1
 	mv $@.new $@
 
 $(MBIST_DIR)/netlist_%.log: $(MBIST_DIR)/netlist.inputs
@@ -121,7 +218,7 @@ $(MBIST_DIR)/netlist_%.log: $(MBIST_DIR)/netlist.inputs
 	$(call mbist_sim,-nospecify $(SCAN_MODELS) $(MBIST_QUAD_NETLIST) $(MBIST_TOP_NETLIST),$*) > $@.new 2>&1
 	mv $@.new $@
 
-$(MBIST_DIR)/rtl.inputs: INPUTS = $(RTL) $(TB_MODELS) $(MBIST_BENCH) tools/checks.mk
+$(MBIST_DIR)/rtl.inputs: INPUTS = $(MBIST_RTL) $(TB_MODELS) $(MBIST_BENCH) tools/checks.mk
 $(MBIST_DIR)/rtl.inputs: SETTINGS = $(shell $(SIM) --version) seed $(SEED)
 
 $(MBIST_DIR)/netlist.inputs: $(MBIST_QUAD_NETLIST) $(MBIST_TOP_NETLIST) $(CELL_MODELS) $(ICG_MODELS)
@@ -170,8 +267,11 @@ FLAT_QUAD_SPEF_FF ?= $(BUILD)/signoff/lpbk_quad/parasitics/FF.spef
 FLAT_TOP_SPEF_SS ?= $(BUILD)/signoff/lpbk_top/parasitics/SS.spef
 FLAT_TOP_SPEF_TT ?= $(BUILD)/signoff/lpbk_top/parasitics/TT.spef
 FLAT_TOP_SPEF_FF ?= $(BUILD)/signoff/lpbk_top/parasitics/FF.spef
+# nets that an ECO added, whose paths must keep the hold margin of a level's own sign-off
+FLAT_NEW_NETS ?=
 flat_timing = $(FLAT_CLOCKS) MODE=$1 CORNER=$2 QUAD_NETLIST=$(FLAT_QUAD_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-    QUAD_SPEF=$(FLAT_QUAD_SPEF_$2) TOP_SPEF=$(FLAT_TOP_SPEF_$2) $(PNR) scripts/flat_timing.tcl
+    QUAD_SPEF=$(FLAT_QUAD_SPEF_$2) TOP_SPEF=$(FLAT_TOP_SPEF_$2) $(if $(FLAT_NEW_NETS),NEW_NETS='$(FLAT_NEW_NETS)' \
+    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)) $(PNR) scripts/flat_timing.tcl
 
 # One session a mode and corner. All runs are made before the verdict, so one report shows every miss.
 define run_flat_timing
@@ -184,7 +284,7 @@ done; \
 test $$failed = 0
 endef
 
-check-flat-timing: $(CHECKS)/lpbk_quad_routed.v $(CHECKS)/lpbk_top_routed.v
+check-flat-timing: $(FLAT_QUAD_NETLIST) $(FLAT_TOP_NETLIST)
 	$(run_flat_timing)
 
 # before routing: the placed netlists with parasitics estimated from placement
@@ -204,12 +304,27 @@ check-flat-timing-bad: $(CHECKS)/lpbk_quad_placed.v $(CHECKS)/lpbk_top_placed.v
 	grep -q '^FAIL flat timing of func at SS' $(CHECKS)/flat_timing_bad.log
 	@echo "flat timing under a tight clock refused as expected"
 
+# hold uncertainty at the ECO 1 top's new flop, on its sign-off run's FF extraction
+eco1-check-flat-timing-bad: $(QUAD_ROUTED) $(ECO1_NETLIST)
+	mkdir -p $(ECO1_CHECKS)
+	! SDC_FILE=tests/cases/lpbk_top_func_eco1_hold.sdc MODE=func CORNER=FF QUAD_NETLIST=$(QUAD_ROUTED) TOP_NETLIST=$(ECO1_NETLIST) \
+	    QUAD_SPEF=$(FLAT_QUAD_SPEF_FF) TOP_SPEF=$(ECO1_SIGNOFF)/parasitics/FF.spef NEW_NETS='eco1_*' \
+	    HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) $(PNR) scripts/flat_timing.tcl > $(ECO1_CHECKS)/flat_timing_bad.log 2>&1
+	grep -q '^FAIL hold slack of the new paths .* in func at FF' $(ECO1_CHECKS)/flat_timing_bad.log
+	@echo "new paths below the hold margin refused as expected"
+
 # errors run of the testbench for the record latency check
 # The run's own verdict is left to the testbench targets. The check reads the ages of any finished run
 # and fails on a log without a verdict line.
 $(CHECKS)/errors.log: $(BUILD)/sim.inputs
 	mkdir -p $(@D)
 	$(SIM) sim $(RTL) $(BENCH) --top lpbk_tb --seed $(SEED) +test=errors > $@.new 2>&1 || true
+	mv $@.new $@
+
+# the same run of the patched bench on the patched RTL, for the ECO 1 top
+$(ECO1_CHECKS)/sim_errors.log: $(BUILD)/lpbk_top_eco1/sim.inputs
+	mkdir -p $(@D)
+	$(SIM) sim $(ECO1_RTL) $(ECO1_BENCH) --top lpbk_tb --seed $(SEED) +test=errors > $@.new 2>&1 || true
 	mv $@.new $@
 
 # proofs that the surviving mutants change no port of the top
