@@ -262,6 +262,7 @@ same_chain_lengths = { test $$($(call chain_lengths,$1) | wc -l) -eq 28 || { ech
     && { diff <($(call chain_lengths,$1)) <($(call chain_lengths,$2)) || { echo "FAIL chain lengths in $2 differ from $1"; exit 1; }; }
 
 eco1-check-scan-shift-top: $(QUAD_ROUTED) $(ECO1_NETLIST)
+	mkdir -p $(ECO1_CHECKS)
 	$(eco1_make) check-scan-shift-top SCAN_QUAD_NETLIST=$(QUAD_ROUTED) SCAN_TOP_NETLIST=$(ECO1_NETLIST)
 	$(call same_chain_lengths,$(CHECKS)/scan_shift_top.log,$(ECO1_CHECKS)/scan_shift_top.log)
 
