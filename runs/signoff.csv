@@ -28,3 +28,18 @@ lpbk_top,setup_slack_ns,0.118325
 lpbk_top,synth_cells,15763
 lpbk_top,timed_endpoints,54306
 lpbk_top,wire_length_um,502659
+lpbk_top_eco1,bench_line_gbps,512
+lpbk_top_eco1,bench_mbist_cycles,10371
+lpbk_top_eco1,cell_area_um2,4182.4
+lpbk_top_eco1,core_area_um2,96007.8
+lpbk_top_eco1,die_area_um2,96978
+lpbk_top_eco1,excepted_endpoints,716
+lpbk_top_eco1,exceptions,9
+lpbk_top_eco1,hold_slack_ns,0.006676
+lpbk_top_eco1,max_delays_ns,1
+lpbk_top_eco1,period_ns,1
+lpbk_top_eco1,power_mw,183.923
+lpbk_top_eco1,setup_slack_ns,0.118363
+lpbk_top_eco1,synth_cells,15725
+lpbk_top_eco1,timed_endpoints,54310
+lpbk_top_eco1,wire_length_um,503056
