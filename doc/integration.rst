@@ -6,11 +6,15 @@ Linden-LPBK is handed to chip integration as one hardened block, ``lpbk_top``. I
 four copies of the lane-quad partition ``lpbk_quad`` and the three error-log macros, and is
 placed as a strip between the PHY's lane quads on the south and the host subsystem on the
 north. Its behaviour, ports and registers are given in Linden-LPBK specification and
-Linden-LPBK interface. The figures come from run 031, the clean-checkout ``make signoff``
-of release 1.2 (commit ``5b275d8``), unless a table names another run. The outline and pins
-did not change since run 018, the supply pins changed in release 1.1, and release 1.2 added
-the ECO stage and the spare cells. Power, current and
-IR figures rest on the SRAM macros' typical-only views and are estimates.
+Linden-LPBK interface. From release 1.3 the block is the ECO 1 layout of the top
+(section Metal-only changes), which adds ``STATUS.dropped``. The figures come from run 031, the
+clean-checkout ``make signoff`` of release 1.2 (commit ``5b275d8``), unless a table names
+another run. Run 033, that of release 1.3, rebuilt both levels with the same checksums, and
+ECO 1 moved the top's sign-off slack by 0.1 ps at most and its power by less than 0.01 mW,
+and the setup slack into the log macros from 136.9 to 135.1 ps. The outline and pins did
+not change since run 018, the supply pins changed in release 1.1, and release 1.2 added the ECO
+stage and the spare cells. Power, current and IR figures rest on the SRAM macros' typical-only
+views and are estimates.
 
 
 Outline and placement

@@ -15,39 +15,84 @@ top's M7 wires crossing the partitions (`make pictures`; partitions green, log m
 
 ## Targets and results
 
-Figures come from run 031, the clean-checkout `make signoff` of release 1.2 on commit
-`5b275d8`, unless the last column names another run. Figures that rest on the SRAM macros'
-typical-only views (slack at the macro pins, power, IR drop) are estimates.
+Figures come from run 033, the clean-checkout `make signoff` of release 1.3 on commit
+`e09d423`, unless the last column names another run. The partition and the top are rebuilt
+there exactly as in run 031 (release 1.2), and `lpbk_top_eco1` is the top with ECO 1. Figures
+that rest on the SRAM macros' typical-only views (slack at the macro pins, power, IR drop) are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 031, testbench `workload` |
-| MBIST, start to done | at most 25,000 cycles | 10,371 cycles in mid-traffic; 10,367 from idle on the RTL and the routed netlists | 031, testbench `mbist`, own check `check-mbist` |
-| MBIST results over the ring | each macro's pass/fail and first failing address | 19 of 19 pass; planted faults read at their rows (ring of lane 11, row 173; log macro 2, row 58) | 031, `check-mbist` |
-| record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | 031, `check-record-latency` |
-| partition size | about 26,000 cells | 27,379 cells at synthesis (`SIG_ENTRIES` = 24) | 031 |
-| top's own size | about 12,000 cells | 15,763 cells at synthesis; 125,217 over all levels | 031 |
-| SLVT share | at most 35% of cells | 5.0% in the partition, 2.0% at the top, 4.5% over the whole, routed | 031, `check-slvt` |
-| partition utilization, outline | 52%; die at most 16,300 um2 | 52% at RTL freeze, 57.1% routed with the spares; 142.18 x 113.94 um, 16,200 um2 | 031 (goals) |
-| top outline, channels | die at most 97,500 um2; channels at most 12 um | 774.09 x 125.28 um, 96,978 um2; 10.75 to 11.26 um | 031 (goals), `check-floorplan` |
-| partition setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +30.2 ps setup (SS), +8.9 ps hold (FF) | 031 |
-| top setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +118.3 ps setup (SS), +6.6 ps hold (FF) | 031 |
-| flat timing across both levels, all modes | no negative slack | +29.8 ps setup (SS), +6.6 ps hold (FF); TNS 0 in all four modes at SS, TT and FF | 031, `check-flat-timing` |
-| memory paths, func and mbist | 40 ps setup slack | 632.0 ps into the rings, 136.9 ps into the log macros, at least 673.5 ps out of them | 031, `check-memory-paths` |
-| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.25%; top 1.07% on VDD and on VSS; 1.16% summed | 031, sign-off and `check-ir-sum` |
-| scan chains | six a partition, four at the top, within 10% | 6 x 1,557 to 1,558 a partition, 4 x 1,302 to 1,303 at the top, spare flops on none; scan shift passes through all 28 chains on the routed netlists | 031, own checks on the routed DEFs and netlists |
-| spare cells | none | 20 clusters, 970 cells, 1.90% of the partition's standard-cell area; 22 clusters, 1,067 cells, 3.03% at the top | 031, `make doc/spare_clusters.rst` |
-| ECO stage against its start (`frozen`) | placement, logic, clock tree, pins, outline kept | partition 950 cells added, 289 nets rerouted; top 1,045 and 272; 0 cells moved, removed or resized at either level | 031, sign-off `frozen` |
-| DRC, LVS | clean | clean at both levels | 031 |
-| power (TT, workload) | none | 36.1 mW a partition, 183.9 mW in all | 031 |
+| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 033, testbench `workload` |
+| MBIST, start to done | at most 25,000 cycles | 10,371 cycles in mid-traffic; 10,367 from idle on the RTL and the routed netlists | 033, testbench `mbist`, own check `check-mbist` |
+| MBIST results over the ring | each macro's pass/fail and first failing address | 19 of 19 pass; planted faults read at their rows (ring of lane 11, row 173; log macro 2, row 58) | 033, `check-mbist` |
+| record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | 033, `check-record-latency` |
+| partition size | about 26,000 cells | 27,379 cells at synthesis (`SIG_ENTRIES` = 24) | 033 |
+| top's own size | about 12,000 cells | 15,763 cells at synthesis; 125,217 over all levels | 033 |
+| SLVT share | at most 35% of cells | 5.0% in the partition, 2.0% at the top, 4.5% over the whole, routed | 033, `check-slvt` |
+| partition utilization, outline | 52%; die at most 16,300 um2 | 52% at RTL freeze, 57.1% routed with the spares; 142.18 x 113.94 um, 16,200 um2 | 033 (goals) |
+| top outline, channels | die at most 97,500 um2; channels at most 12 um | 774.09 x 125.28 um, 96,978 um2; 10.75 to 11.26 um | 033 (goals), `check-floorplan` |
+| partition setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +30.2 ps setup (SS), +8.9 ps hold (FF) | 033 |
+| top setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +118.3 ps setup (SS), +6.6 ps hold (FF); with ECO 1 +118.4 and +6.7 ps, its new paths +26.3 ps hold (FF) | 033, `eco1.paths.rpt` |
+| flat timing across both levels, all modes | no negative slack | +29.8 ps setup (SS), +6.6 ps hold (FF); TNS 0 in all four modes at SS, TT and FF | 033, `check-flat-timing` |
+| memory paths, func and mbist | 40 ps setup slack | 632.0 ps into the rings, 136.9 ps into the log macros, at least 673.5 ps out of them | 033, `check-memory-paths` |
+| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.25%; top 1.07% on VDD and on VSS; 1.16% summed | 033, sign-off and `check-ir-sum` |
+| scan chains | six a partition, four at the top, within 10% | 6 x 1,557 to 1,558 a partition, 4 x 1,302 to 1,303 at the top, spare flops on none; scan shift passes through all 28 chains on the routed netlists | 033, own checks on the routed DEFs and netlists |
+| spare cells | none | 20 clusters, 970 cells, 1.90% of the partition's standard-cell area; 22 clusters, 1,067 cells, 3.03% at the top, of which ECO 1 took 15 (1,052 left) | 033, `make doc/spare_clusters.rst doc/spare_clusters_eco1.rst` |
+| ECO stage against its start (`frozen`) | placement, logic, clock tree, pins, outline kept | partition 950 cells added, 289 nets rerouted; top 1,045 and 272; 0 cells moved, removed or resized at either level | 033, sign-off `frozen` |
+| DRC, LVS | clean | clean at both levels and on the ECO 1 top | 033 |
+| power (TT, workload) | none | 36.1 mW a partition, 183.9 mW in all | 033 |
+| `STATUS.dropped` (ECO 1) | set by any counted drop, cleared by run start and core reset | the patched testbench passes its 11 tests, `dropped` among them; the ECO netlist is equivalent to the patched RTL | 033, sign-off `bench` and `equiv` of `lpbk_top_eco1`, `eco1-equiv` |
+| ECO 1 metal-only | no cell added, removed, moved or resized; base layers kept | 0, 0, 0 and 0; `base_layers`, M1 and placement unchanged; 15 spares rewired, 41 nets rerouted | 033, sign-off `frozen` and goals of `lpbk_top_eco1` |
 
 ## Status
 
-The design is **signed off**. In run 031, a `make signoff` from a fresh clone with an empty
-`build/`, both levels gave **SIGNOFF PASS** with the ECO stage in the flow and the spare cells
-in the layout, and every step of the project's own checks passed. At the release bars
-(`signoff run --release`) both levels pass as well. There is no pending item. The RTL is frozen
-(specification, section RTL freeze), and so is the outline (section Frozen outline).
+The design is **signed off** as release 1.3 (section Release 1.3): `lpbk_quad`, `lpbk_top` and
+the ECO 1 top `lpbk_top_eco1` gave **SIGNOFF PASS** in run 033, a `make signoff` from a fresh clone
+with an empty `build/`, and every step of the project's own checks passed. There is no pending
+item. The RTL in `rtl/` is frozen at release 1.2 (specification, section RTL freeze), and so is
+the outline (section Frozen outline). ECO 1 is a patch to a copy of it and a metal-only change
+on the top's layout.
+
+## Release 1.3
+
+Release 1.3 is commit `e09d423`, on which run 033 ran. It adds `STATUS.dropped` (bit 6),
+which reads 1 once any drop counter has counted a record since the last run start or core
+reset (Linden-LPBK interface, section Register map), as ECO 1: a metal-only change on the
+spares of release 1.2's top (specification, section ECO 1). The bit is carried by the ECO 1
+layout only. The RTL in `rtl/` is release 1.2's, and the patched copy that describes the new
+function is built from `eco/lpbk_top_eco1/` under `build/lpbk_top_eco1/src`.
+
+| Level | Sign-off | Release bars |
+|---|---|---|
+| `lpbk_quad` | SIGNOFF PASS, 29 checks (`record` writes the figures) | release 1.2's stand (run 031), layout unchanged |
+| `lpbk_top` | SIGNOFF PASS, 30 checks (`record` writes the figures) | release 1.2's stand (run 031), layout unchanged |
+| `lpbk_top_eco1` | SIGNOFF PASS, 30 checks (`record` writes the figures) | SIGNOFF PASS, 31 checks |
+
+![Register region of the top after ECO 1: the 15 rewired spares and their new nets (magenta), the tapped registers and nets (cyan), and clusters c06 and c07 (yellow)](doc/images/lpbk_top_eco1_registers.png)
+
+Changes since release 1.2:
+
+- ECO 1 rewires 15 spares of clusters c06 and c07, in the gap between the second and third log
+  macro: 12 gates of the flag's cone, the flag's flip-flop, and two gates and an inverter that
+  put it onto bit 6 of the `STATUS` read. No cell is added, removed, moved or resized, fill
+  stays, and M1 and the supply layers are unchanged. The flop is clocked from the drop
+  counters' own leaf of the ungated core clock and is on no scan chain (integration notes,
+  section Metal-only changes).
+- `signoff/lpbk_top_eco1.toml` signs off the ECO top against the patched RTL and bench, with a
+  `[frozen]` section against the released top that keeps ports, pins, pin order, outline,
+  placement, base layers, the clock tree and M1, and goals of 0 cells added, removed, moved and
+  resized.
+- The patched testbench checks the flag in every test that reads the drop counters and in a
+  test of its own, and its model predicts the counters and the flag.
+- The top's hand-off views come from the ECO 1 build, and the manifest names it.
+- `make signoff` also checks that every file that the base stages read is as in release 1.2
+  (`check-base-unchanged`).
+
+ECO 1 against release 1.2 (run 031) and its own sign-off figures are in the run record
+"Clean-checkout make signoff and the release bars (release 1.3)". Still open: the flag's rule
+that it stays set when a counter wraps is not tested (2^32 drops), and the cone's faults are
+observed only through `STATUS` reads, since the flop is off the chains.
 
 ## Release 1.2
 
@@ -133,10 +178,14 @@ off, and the top failed the release bars on `ir` alone.
   against sign-off's extraction in run 020 (integration notes, section Hand-off views).
 - Current density is not judged, because the kit's technology LEF states no limit. The worst
   currents in sign-off's model are given in the specification, section Partition supply pins.
-- No metal-only change has been made on the spares yet, so the way that the integration notes
-  give for one (a change list that rewires spares, with `base_layers` in `[frozen]`) has not been
-  run. The spare change itself cannot keep `base_layers`, since the spares take sites that fill
-  held.
+- The spare change of release 1.2 itself cannot keep `base_layers`, since the spares take sites
+  that fill held. ECO 1, the first metal-only change on them, keeps it.
+- ECO 1's flag is tested only where the bench can reach it: its rule that it stays set when a
+  counter wraps needs 2^32 drops and is held by the equivalence proof alone.
+- The interface notes disagree on a register access whose last byte arrives in the first ring
+  cycle after a core reset ends: section Where requests meet answers it `8'hC0`, while section
+  Resets lets the core-ready flag be set from the third ring cycle, and the RTL performs it.
+  The testbench accepts either answer there, as it did in release 1.2.
 - The top's FF hold slack is +6.6 ps since it was rebuilt on the ECO stage's partition views,
   1.6 ps over the 5 ps margin.
 - Run alone at the top (`--only ir`), sign-off's `ir` check counted no current in the
