@@ -45,3 +45,4 @@ run,date,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 030_eco_stage_spares,2026-12-23 10:23,both,eco,all,29.8,0,6.6,0,0,,,working build with the ECO stage: spares 970 (partition) and 1067 (top) cells added 0 moved; quad SIGNOFF PASS 30 (frozen pass); top all checks pass but record (figures moved); top FF hold 6.6 ps (top rebuilt on the ECO views); own checks pass
 031_make_signoff_release,2026-12-23 12:53,both,signoff,all,29.8,0,6.6,0,0,,,clean-checkout make signoff at 5b275d8 (103 min): 22 of 22 steps; quad SIGNOFF PASS 29 and release PASS 30; top SIGNOFF PASS 30 and release PASS 31; frozen 950/1045 cells added 0 moved; flat TT setup 289.2 ps; release 1.2
 032_eco1_status_dropped,2026-12-23 19:46,lpbk_top_eco1,signoff,all,118.4,0,6.7,0,0,26661,4182,working build: ECO 1 on release 1.2's top: 15 spares rewired, 0 cells added/moved/resized, 41 nets rerouted; all 30 checks pass but record (no row yet); new paths +26.3 ps hold FF
+033_make_signoff_release,2026-12-24 00:10,all,signoff,all,29.8,0,6.6,0,0,,,clean-checkout make signoff at e09d423 (207 min): 39 of 39 steps; quad PASS 29, top PASS 30, lpbk_top_eco1 PASS 30 and release PASS 31; frozen eco1 0 cells added/removed/moved/resized 41 nets; base inputs unchanged since 5b275d8; release 1.3
