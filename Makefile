@@ -33,6 +33,8 @@ include tools/checks.mk
 -include flow/top_route.mk
 -include flow/eco1.mk
 -include flow/handoff.mk
+include tools/g11.mk
+-include flow/g11.mk
 
 synth-quad: $(BUILD)/lpbk_quad/synth/lpbk_quad.v
 synth-top: $(BUILD)/lpbk_top/synth/lpbk_top.v

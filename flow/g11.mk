@@ -1,0 +1,163 @@
+# Speed grade at 1.1 GHz: lpbk_quad_g11 and lpbk_top_g11 (specification, section Speed grades)
+# The released levels' scripts, settings and databases stay as they are. A grade stage runs the grade's
+# own script where flow/LEVEL_g11/ has one, and the released level's script otherwise, always on the
+# grade's netlist, constraints and build folder.
+G11_QUAD = $(BUILD)/lpbk_quad_g11
+G11_TOP = $(BUILD)/lpbk_top_g11
+G11_QUAD_SDC = constraints/lpbk_quad_g11_func.sdc
+G11_TOP_SDC = constraints/lpbk_top_g11_func.sdc
+G11_QUAD_SDC_FILES = $(wildcard constraints/lpbk_quad_g11_*.sdc)
+G11_TOP_SDC_FILES = $(wildcard constraints/lpbk_top_g11_*.sdc)
+G11_TOP_TEST_SDC = constraints/lpbk_top_g11_shift.sdc constraints/lpbk_top_g11_capture.sdc
+G11_QUAD_VIEWS = $(G11_QUAD)/views
+G11_PARTITION_LEF = $(G11_QUAD_VIEWS)/lpbk_quad.lef
+G11_PARTITION_SLOW_LIB = $(G11_QUAD_VIEWS)/lpbk_quad_slow.lib
+G11_PARTITION_TYPICAL_LIB = $(G11_QUAD_VIEWS)/lpbk_quad_typical.lib
+G11_PARTITION_FAST_LIB = $(G11_QUAD_VIEWS)/lpbk_quad_fast.lib
+G11_SETTINGS = threads $(THREADS) $(shell $(PNR) --version) $(shell $(SYNTH) --version)
+
+# the grade's script of a stage, or the released level's
+g11_script = $(firstword $(wildcard flow/$1_g11/$2.tcl) flow/$1/$2.tcl)
+g11_scripts = $(foreach stage,$2,$(call g11_script,$1,$(stage))) $(wildcard flow/$1_g11/*.tcl)
+
+.PHONY: g11-quad g11-quad-route g11-quad-views g11-top g11-top-route g11-synth
+
+g11-synth: $(G11_QUAD)/synth/lpbk_quad.v $(G11_TOP)/synth/lpbk_top.v
+g11-quad: $(G11_QUAD)/final.gds $(G11_QUAD)/final.timing.rpt $(G11_PARTITION_FAST_LIB)
+g11-quad-route: $(G11_QUAD)/final.timing.rpt
+g11-quad-views: $(G11_PARTITION_FAST_LIB)
+g11-top: $(G11_TOP)/final.gds $(G11_TOP)/final.timing.rpt
+g11-top-route: $(G11_TOP)/final.timing.rpt
+
+# synthesis
+# The partition is the released RTL. The top is the RTL with ECO 1's patch, as make builds it for
+# lpbk_top_eco1, so the grade carries release 1.3's function.
+$(G11_QUAD)/synth/lpbk_quad.v: SDC = $(G11_QUAD_SDC)
+$(G11_QUAD)/synth/lpbk_quad.v: $(G11_QUAD)/synth.inputs
+	$(synthesize_g11)
+
+$(G11_QUAD)/synth.inputs: INPUTS = $(RTL) $(G11_SYNTH_INPUTS) $(G11_QUAD_SDC_FILES)
+$(G11_QUAD)/synth.inputs: SETTINGS = $(G11_SETTINGS)
+
+$(G11_TOP)/synth/lpbk_top.v: SDC = $(G11_TOP_SDC)
+$(G11_TOP)/synth/lpbk_top.v: BOXES = lpbk_quad
+$(G11_TOP)/synth/lpbk_top.v: RTL = $(ECO1_RTL)
+$(G11_TOP)/synth/lpbk_top.v: $(G11_TOP)/synth.inputs
+	$(synthesize_g11)
+
+$(G11_TOP)/synth.inputs: $(ECO1_SRC)/patched
+$(G11_TOP)/synth.inputs: INPUTS = $(ECO1_RTL) $(G11_SYNTH_INPUTS) $(G11_TOP_SDC_FILES)
+$(G11_TOP)/synth.inputs: SETTINGS = $(G11_SETTINGS)
+
+# One session a stage, as for the released levels. The database is removed first and must exist
+# afterwards, because it is the last thing a stage script writes.
+define g11_stage
+rm -f $@
+mkdir -p $(@D)
+RESULTS_DIR=$(@D) NETLIST=$(@D)/synth/$1.v SDC_FILE=$2 TEST_SDC_FILES="$(G11_TOP_TEST_SDC)" ECO_CHANGES="$4" \
+    PARTITION_LEF=$(G11_PARTITION_LEF) PARTITION_LIBS="$3" PARTITION_SLOW_LIB=$(G11_PARTITION_SLOW_LIB) \
+    PARTITION_FAST_LIB=$(G11_PARTITION_FAST_LIB) $(PNR) $(call g11_script,$1,$(basename $(notdir $@))) 2>&1 \
+    | tee $(@D)/$(basename $(notdir $@)).log
+test -s $@
+endef
+
+G11_QUAD_COMMON = $(G11_QUAD_SDC_FILES) $(SDC_HELPER_DIR)/sdc.tcl $(LAYOUT_COMMON) flow/lpbk_quad/setup.tcl
+G11_TOP_COMMON = $(G11_TOP_SDC_FILES) $(SDC_HELPER_DIR)/sdc.tcl $(LAYOUT_COMMON) flow/lpbk_top/setup.tcl \
+    flow/lpbk_top/balance.tcl flow/lpbk_top/modes.tcl $(G11_PARTITION_SLOW_LIB) $(G11_PARTITION_FAST_LIB) $(G11_PARTITION_LEF)
+
+# partition: floorplan, grid, placement, tree, routing, then the spare clusters of the released partition
+
+$(G11_QUAD)/%.odb: $(G11_QUAD)/%.inputs
+	$(call g11_stage,lpbk_quad,$(G11_QUAD_SDC),,$(if $(filter eco,$*),$(QUAD_ECO_CHANGES)))
+
+$(G11_QUAD)/floorplan.inputs: $(G11_QUAD)/synth/lpbk_quad.v
+$(G11_QUAD)/pdn.inputs: $(G11_QUAD)/floorplan.odb
+$(G11_QUAD)/place.inputs: $(G11_QUAD)/pdn.odb
+$(G11_QUAD)/clock.inputs: $(G11_QUAD)/place.odb
+$(G11_QUAD)/route.inputs: $(G11_QUAD)/clock.odb
+$(G11_QUAD)/eco.inputs: $(G11_QUAD)/route.odb
+$(G11_QUAD)/%.inputs: INPUTS = $(filter-out FORCE,$^) $(G11_QUAD_COMMON) $(call g11_scripts,lpbk_quad,$(basename $(notdir $@))) \
+    flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_enable.tcl $(ECO_COMMON) $(QUAD_ECO_CHANGES) $(PLATFORM_DIR)/rcx_patterns.rules
+$(G11_QUAD)/%.inputs: SETTINGS = $(G11_SETTINGS)
+
+$(G11_QUAD)/route.def: $(G11_QUAD)/route.odb ;
+$(G11_QUAD)/final.def $(G11_QUAD)/final.v $(G11_QUAD)/eco.spef: $(G11_QUAD)/eco.odb ;
+$(G11_QUAD)/final.spef: $(G11_QUAD)/final.timing.rpt ;
+
+# extracted timing of the routed partition, whose extraction also gives its views
+$(G11_QUAD)/final.timing.rpt: $(G11_QUAD)/finish.inputs
+	rm -f $@
+	RESULTS_DIR=$(@D) SDC_FILE=$(G11_QUAD_SDC) $(PNR) $(call g11_script,lpbk_quad,finish) 2>&1 | tee $(@D)/finish.log
+	test -s $@
+
+$(G11_QUAD)/finish.inputs: $(G11_QUAD)/eco.odb
+$(G11_QUAD)/finish.inputs: INPUTS = $(G11_QUAD)/eco.odb $(G11_QUAD_COMMON) $(call g11_scripts,lpbk_quad,finish) \
+    $(PLATFORM_DIR)/rcx_patterns.rules
+$(G11_QUAD)/finish.inputs: SETTINGS = $(G11_SETTINGS)
+
+# the partition's views, one session a corner, from the routed partition and its extraction
+$(G11_PARTITION_LEF) $(G11_PARTITION_SLOW_LIB) $(G11_PARTITION_TYPICAL_LIB): $(G11_PARTITION_FAST_LIB) ;
+
+$(G11_PARTITION_FAST_LIB): $(G11_QUAD)/views.inputs
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for corner in slow typical fast; do \
+	  RESULTS_DIR=$(@D) VIEW_CORNER=$$corner VIEW_DB=$(G11_QUAD)/eco.odb VIEW_SPEF=$(G11_QUAD)/final.spef SDC_FILE=$(G11_QUAD_SDC) \
+	    $(PNR) $(call g11_script,lpbk_quad,views) 2>&1 | tee $(@D)/$$corner.log || exit 1; \
+	done
+	test -s $(G11_PARTITION_LEF) && test -s $(G11_PARTITION_SLOW_LIB) && test -s $(G11_PARTITION_TYPICAL_LIB) && test -s $@
+
+$(G11_QUAD)/views.inputs: $(G11_QUAD)/final.timing.rpt
+$(G11_QUAD)/views.inputs: INPUTS = $(G11_QUAD)/eco.odb $(G11_QUAD)/final.spef $(G11_QUAD_COMMON) $(call g11_scripts,lpbk_quad,views)
+$(G11_QUAD)/views.inputs: SETTINGS = views from route
+
+$(G11_QUAD)/final.gds: $(G11_QUAD)/gds.inputs
+	rm -f $@
+	klayout -zz -r flow/lpbk_quad/stream.py -rd platform_dir=$(PLATFORM_DIR) -rd design=lpbk_quad \
+	    -rd def_file=$(G11_QUAD)/final.def -rd gds_file=$@ 2>&1 | tee $(@D)/gds.log
+	test -s $@
+
+$(G11_QUAD)/gds.inputs: $(G11_QUAD)/final.def
+$(G11_QUAD)/gds.inputs: INPUTS = $(G11_QUAD)/final.def flow/lpbk_quad/stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS) $(CELL_LEFS)
+$(G11_QUAD)/gds.inputs: SETTINGS = $(shell klayout -v)
+
+# top, on the grade partition's views
+$(G11_TOP)/%.odb: $(G11_TOP)/%.inputs
+	$(call g11_stage,lpbk_top,$(G11_TOP_SDC),$(G11_PARTITION_SLOW_LIB),$(if $(filter eco,$*),$(TOP_ECO_CHANGES)))
+
+$(G11_TOP)/floorplan.inputs: $(G11_TOP)/synth/lpbk_top.v $(G11_PARTITION_FAST_LIB)
+$(G11_TOP)/pdn.inputs: $(G11_TOP)/floorplan.odb
+$(G11_TOP)/place.inputs: $(G11_TOP)/pdn.odb
+$(G11_TOP)/clock.inputs: $(G11_TOP)/place.odb
+$(G11_TOP)/route.inputs: $(G11_TOP)/clock.odb
+$(G11_TOP)/eco.inputs: $(G11_TOP)/route.odb
+$(G11_TOP)/%.inputs: INPUTS = $(filter-out FORCE,$^) $(G11_TOP_COMMON) $(call g11_scripts,lpbk_top,$(basename $(notdir $@))) \
+    flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_enable.tcl $(ECO_COMMON) $(TOP_ECO_CHANGES) $(PLATFORM_DIR)/rcx_patterns.rules
+$(G11_TOP)/%.inputs: SETTINGS = $(G11_SETTINGS)
+
+$(G11_TOP)/route.def: $(G11_TOP)/route.odb ;
+$(G11_TOP)/final.def $(G11_TOP)/final.v $(G11_TOP)/eco.spef: $(G11_TOP)/eco.odb ;
+$(G11_TOP)/final.spef: $(G11_TOP)/final.timing.rpt ;
+
+$(G11_TOP)/final.timing.rpt: $(G11_TOP)/finish.inputs
+	rm -f $@
+	RESULTS_DIR=$(@D) SDC_FILE=$(G11_TOP_SDC) TEST_SDC_FILES="$(G11_TOP_TEST_SDC)" PARTITION_SLOW_LIB=$(G11_PARTITION_SLOW_LIB) \
+	    PARTITION_FAST_LIB=$(G11_PARTITION_FAST_LIB) $(PNR) $(call g11_script,lpbk_top,finish) 2>&1 | tee $(@D)/finish.log
+	test -s $@
+
+$(G11_TOP)/finish.inputs: $(G11_TOP)/eco.odb
+$(G11_TOP)/finish.inputs: INPUTS = $(G11_TOP)/eco.odb $(G11_TOP_COMMON) $(call g11_scripts,lpbk_top,finish) \
+    $(PLATFORM_DIR)/rcx_patterns.rules
+$(G11_TOP)/finish.inputs: SETTINGS = $(G11_SETTINGS)
+
+$(G11_TOP)/final.gds: $(G11_TOP)/gds.inputs
+	rm -f $@
+	klayout -zz -r flow/lpbk_top/stream.py -rd platform_dir=$(PLATFORM_DIR) -rd design=lpbk_top \
+	    -rd def_file=$(G11_TOP)/final.def -rd gds_file=$@ -rd block=lpbk_quad -rd block_gds=$(G11_QUAD)/final.gds \
+	    -rd block_lef=$(G11_PARTITION_LEF) 2>&1 | tee $(@D)/gds.log
+	test -s $@
+
+$(G11_TOP)/gds.inputs: $(G11_TOP)/final.def $(G11_QUAD)/final.gds
+$(G11_TOP)/gds.inputs: INPUTS = $(G11_TOP)/final.def $(G11_QUAD)/final.gds $(G11_PARTITION_LEF) flow/lpbk_top/stream.py \
+    $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS) $(CELL_LEFS)
+$(G11_TOP)/gds.inputs: SETTINGS = $(shell klayout -v)
