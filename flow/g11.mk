@@ -18,7 +18,7 @@ G11_SETTINGS = threads $(THREADS) $(shell $(PNR) --version) $(shell $(SYNTH) --v
 
 # the grade's script of a stage, or the released level's
 g11_script = $(firstword $(wildcard flow/$1_g11/$2.tcl) flow/$1/$2.tcl)
-g11_scripts = $(foreach stage,$2,$(call g11_script,$1,$(stage))) $(wildcard flow/$1_g11/*.tcl)
+g11_scripts = $(foreach stage,$2,$(call g11_script,$1,$(stage)))
 
 .PHONY: g11-quad g11-quad-route g11-quad-views g11-top g11-top-route g11-synth
 
@@ -161,3 +161,18 @@ $(G11_TOP)/gds.inputs: $(G11_TOP)/final.def $(G11_QUAD)/final.gds
 $(G11_TOP)/gds.inputs: INPUTS = $(G11_TOP)/final.def $(G11_QUAD)/final.gds $(G11_PARTITION_LEF) flow/lpbk_top/stream.py \
     $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS) $(CELL_LEFS)
 $(G11_TOP)/gds.inputs: SETTINGS = $(shell klayout -v)
+
+# hand-off views of the grade, in a folder of their own beside the released ones
+G11_HANDOFF = $(BUILD)/handoff_g11
+g11_handoff_make = $(MAKE) --no-print-directory HANDOFF=$(G11_HANDOFF) HANDOFF_GRADE=_g11 HANDOFF_GRADE_NAME='1.1 GHz' \
+    HANDOFF_QUAD_BUILD=$(G11_QUAD) HANDOFF_QUAD_CONFIG=lpbk_quad_g11 HANDOFF_QUAD_RUN=$(BUILD)/signoff/lpbk_quad_g11 \
+    HANDOFF_QUAD_VIEWS=$(G11_QUAD_VIEWS) HANDOFF_TOP_BUILD=$(G11_TOP) HANDOFF_TOP_CONFIG=lpbk_top_g11 \
+    HANDOFF_TOP_SDC=$(G11_TOP_SDC)
+
+.PHONY: g11-handoff g11-check-handoff-sdc
+
+g11-handoff:
+	$(g11_handoff_make) handoff
+
+g11-check-handoff-sdc:
+	$(g11_handoff_make) check-handoff-sdc
