@@ -19,15 +19,25 @@ TOP_VIEWS = $(HANDOFF_TOP_BUILD)/views
 # extraction rules, so the three files of a level are the same.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_QUAD_RUN ?= $(HANDOFF_SIGNOFF)/lpbk_quad
+HANDOFF_QUAD_BUILD ?= $(BUILD)/lpbk_quad
+HANDOFF_QUAD_CONFIG ?= lpbk_quad
+HANDOFF_QUAD_VIEWS ?= $(QUAD_VIEWS)
+HANDOFF_TOP_SDC ?= $(TOP_SDC)
+handoff_partition_lib = $(HANDOFF_QUAD_VIEWS)/lpbk_quad_$1.lib
 HANDOFF_TOP_RUN ?= $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_CONFIG)
 HANDOFF_QUAD_REPORT ?= $(HANDOFF_QUAD_RUN)/report.json
 HANDOFF_TOP_REPORT ?= $(HANDOFF_TOP_RUN)/report.json
 
 view_corner = $(if $(filter SS,$1),slow,$(if $(filter TT,$1),typical,fast))
-view_folder = $(if $(filter lpbk_quad,$1),$(QUAD_VIEWS),$(TOP_VIEWS))
-handoff_build = $(if $(filter lpbk_top,$1),$(HANDOFF_TOP_BUILD),$(BUILD)/$1)
+view_folder = $(if $(filter lpbk_quad,$1),$(HANDOFF_QUAD_VIEWS),$(TOP_VIEWS))
+handoff_build = $(if $(filter lpbk_top,$1),$(HANDOFF_TOP_BUILD),$(HANDOFF_QUAD_BUILD))
 handoff_run = $(if $(filter lpbk_top,$1),$(HANDOFF_TOP_RUN),$(HANDOFF_QUAD_RUN))
-handoff_config = $(if $(filter lpbk_top,$1),$(HANDOFF_TOP_CONFIG),lpbk_quad)
+handoff_config = $(if $(filter lpbk_top,$1),$(HANDOFF_TOP_CONFIG),$(HANDOFF_QUAD_CONFIG))
+
+# A speed grade hands off the same levels from its own builds, runs and constraints (constraints/LEVEL_GRADE_MODE.sdc).
+HANDOFF_GRADE ?=
+HANDOFF_GRADE_NAME ?= 1.0 GHz
+handoff_constraints = constraints/$1$(HANDOFF_GRADE)_$2.sdc
 
 .PHONY: handoff top-views check-handoff-sdc check-handoff-sdc-bad check-handoff-views-bad check-handoff-manifest-bad handoff-arcs
 
@@ -40,14 +50,15 @@ $(TOP_VIEWS)/lpbk_top_fast.lib: $(TOP_VIEWS).inputs
 	mkdir -p $(@D)
 	for corner in $(TOP_VIEW_CORNERS); do \
 	  RESULTS_DIR=$(@D) VIEW_CORNER=$$corner VIEW_DB=$(HANDOFF_TOP_BUILD)/eco.odb VIEW_SPEF=$(HANDOFF_TOP_BUILD)/final.spef \
-	    SDC_FILE=$(TOP_SDC) VIEW_PARTITION_LIB=$(QUAD_VIEWS)/lpbk_quad_$$corner.lib $(PNR) flow/lpbk_top/views.tcl 2>&1 \
+	    SDC_FILE=$(HANDOFF_TOP_SDC) VIEW_PARTITION_LIB=$(call handoff_partition_lib,$$corner) $(PNR) flow/lpbk_top/views.tcl 2>&1 \
 	    | tee $(@D)/$$corner.log || exit 1; \
 	done
 	test -s $(@D)/lpbk_top.lef && test -s $(@D)/lpbk_top_slow.lib && test -s $(@D)/lpbk_top_typical.lib && test -s $@
 
-$(TOP_VIEWS).inputs: $(HANDOFF_TOP_BUILD)/final.timing.rpt $(PARTITION_FAST_LIB)
-$(TOP_VIEWS).inputs: INPUTS = $(HANDOFF_TOP_BUILD)/eco.odb $(HANDOFF_TOP_BUILD)/final.spef $(TOP_SDC_FILES) $(LAYOUT_COMMON) \
-    $(PARTITION_SLOW_LIB) $(PARTITION_TYPICAL_LIB) $(PARTITION_FAST_LIB) flow/lpbk_top/setup.tcl flow/lpbk_top/views.tcl
+$(TOP_VIEWS).inputs: $(HANDOFF_TOP_BUILD)/final.timing.rpt $(call handoff_partition_lib,fast)
+$(TOP_VIEWS).inputs: INPUTS = $(HANDOFF_TOP_BUILD)/eco.odb $(HANDOFF_TOP_BUILD)/final.spef $(HANDOFF_TOP_SDC) \
+    $(wildcard $(HANDOFF_TOP_SDC:%_func.sdc=%_common.sdc)) $(LAYOUT_COMMON) $(foreach corner,slow typical fast,$(call handoff_partition_lib,$(corner))) \
+    flow/lpbk_top/setup.tcl flow/lpbk_top/views.tcl
 $(TOP_VIEWS).inputs: SETTINGS = top views
 
 # The views' constraints leave out the driving cells. The bad case adds one on the clock port, and the
@@ -83,7 +94,7 @@ handoff_sources = $1.gds=$(call handoff_build,$1)/final.gds $1.lef=$(call view_f
     $1.v=$(call handoff_build,$1)/final.v $1_pins.csv=$(call handoff_build,$1)/final.def \
     $(foreach corner,$(HANDOFF_CORNERS),$1_$(corner).lib=$(call view_folder,$1)/$1_$(call view_corner,$(corner)).lib \
       $1_$(corner).spef=$(call handoff_run,$1)/parasitics/$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$1_$(mode)_$(corner).sdc=constraints/$1_$(mode).sdc))
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$1_$(mode)_$(corner).sdc=$(call handoff_constraints,$1,$(mode))))
 
 # Every output is removed before it is written, so that nothing is written through an earlier file.
 define handoff_copies
@@ -110,7 +121,8 @@ $(HANDOFF)/$1/$1_pins.csv: $(call handoff_build,$1)/final.def scripts/pin_order.
 $(HANDOFF)/$1/manifest.csv: $(addprefix $(HANDOFF)/$1/,$(call handoff_files,$1)) $(call handoff_run,$1)/report.json \
     scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py $$(@D) $(call handoff_sources,$1) --report $(call handoff_run,$1)/report.json \
-	    --config $(call handoff_config,$1) --judged $(call handoff_build,$1)/final.def
+	    --config $(call handoff_config,$1) --judged $(call handoff_build,$1)/final.def --grade '$(HANDOFF_GRADE_NAME)' \
+	    --commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- || echo -modified)
 
 $(foreach corner,$(HANDOFF_CORNERS),
 $(HANDOFF)/$1/$1_$(corner).lib: $(call view_folder,$1)/$1_$(call view_corner,$(corner)).lib
@@ -138,14 +150,15 @@ $(HANDOFF_RUN_FILES):
 # times the level. The slack at each port under the committed constraints is kept for the check.
 define handoff_sdc
 $(HANDOFF)/$1/sdc/$1_$2_$3.sdc: $(call handoff_build,$1)/final.def $(call handoff_run,$1)/parasitics/$3.spef \
-    $(HANDOFF_LIBERTY)/$3.stamp constraints/$1_$2.sdc constraints/$1_common.sdc $(SDC_HELPER_DIR)/sdc.tcl scripts/handoff_sdc.tcl \
-    $(if $(filter lpbk_top,$1),$(PARTITION_LEF) $(QUAD_VIEWS)/lpbk_quad_$(call view_corner,$3).lib)
+    $(HANDOFF_LIBERTY)/$3.stamp $(call handoff_constraints,$1,$2) $(call handoff_constraints,$1,common) $(SDC_HELPER_DIR)/sdc.tcl \
+    scripts/handoff_sdc.tcl \
+    $(if $(filter lpbk_top,$1),$(HANDOFF_QUAD_VIEWS)/lpbk_quad.lef $(call handoff_partition_lib,$(call view_corner,$3)))
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
 	rm -f $$@ $$@.timer $(HANDOFF_LOGS)/$1_$2_$3.ports $(HANDOFF_LOGS)/$1_$2_$3.log
-	DESIGN=$1 MODE=$2 CORNER=$3 OUTPUT=$$@ SDC_FILE=constraints/$1_$2.sdc HANDOFF_DEF=$(call handoff_build,$1)/final.def \
+	DESIGN=$1 MODE=$2 CORNER=$3 OUTPUT=$$@ SDC_FILE=$(call handoff_constraints,$1,$2) HANDOFF_DEF=$(call handoff_build,$1)/final.def \
 	    HANDOFF_SPEF=$(call handoff_run,$1)/parasitics/$3.spef PORT_SLACKS=$(HANDOFF_LOGS)/$1_$2_$3.ports \
-	    HANDOFF_LEFS="$(CELL_LEFS) $(if $(filter lpbk_top,$1),$(PARTITION_LEF))" \
-	    HANDOFF_LIBS="$(call handoff_libs,$3) $(if $(filter lpbk_top,$1),$(QUAD_VIEWS)/lpbk_quad_$(call view_corner,$3).lib)" \
+	    HANDOFF_LEFS="$(CELL_LEFS) $(if $(filter lpbk_top,$1),$(HANDOFF_QUAD_VIEWS)/lpbk_quad.lef)" \
+	    HANDOFF_LIBS="$(call handoff_libs,$3) $(if $(filter lpbk_top,$1),$(call handoff_partition_lib,$(call view_corner,$3)))" \
 	    $(OPENROAD_BATCH) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$1_$2_$3.log 2>&1 \
 	    || { tail -5 $(HANDOFF_LOGS)/$1_$2_$3.log; exit 1; }
 	test -s $$@
@@ -203,7 +216,7 @@ check-handoff-sdc-bad:
 # handed off, and against a run that read an earlier version of it. Neither may leave a manifest.
 MANIFEST_BAD = $(HANDOFF_CHECK)/manifest_bad
 MANIFEST_CASE = $(PYTHON) scripts/handoff_manifest.py $(MANIFEST_BAD) lpbk_top_pins.csv=tests/cases/scan_short_chain.def \
-    --config lpbk_top_eco1 --judged tests/cases/scan_short_chain.def
+    --config lpbk_top_eco1 --judged tests/cases/scan_short_chain.def --grade "1.0 GHz" --commit 0000000
 
 check-handoff-manifest-bad:
 	rm -rf $(MANIFEST_BAD) $(MANIFEST_BAD)_*.log
@@ -233,7 +246,8 @@ $(HANDOFF_CHECK)/arc_$1_$2_$3.log: $(call handoff_build,$1)/eco.odb $4 $(HANDOFF
     scripts/corner_libraries.tcl
 	mkdir -p $$(@D)
 	rm -f $$@.new
-	DESIGN=$1 CORNER=$2 PORT='$(ARC_PORT_$1)' DATABASE=$(call handoff_build,$1)/eco.odb SPEF=$4 SDC_FILE=constraints/$1_func.sdc \
+	DESIGN=$1 CORNER=$2 PORT='$(ARC_PORT_$1)' DATABASE=$(call handoff_build,$1)/eco.odb SPEF=$4 \
+	    SDC_FILE=$(call handoff_constraints,$1,func) \
 	    $(if $(filter lpbk_top,$1),PARTITION_LIB=$(HANDOFF)/lpbk_quad/lpbk_quad_$2.lib) \
 	    $(PNR) scripts/view_arc.tcl > $$@.new 2>&1 || { tail -5 $$@.new; exit 1; }
 	mv $$@.new $$@

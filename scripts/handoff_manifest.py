@@ -27,6 +27,8 @@ def main():
     parser.add_argument("--report", required=True, help="report.json of the sign-off run")
     parser.add_argument("--config", required=True, help="name of the sign-off configuration that the run must be of")
     parser.add_argument("--judged", nargs="+", default=[], help="sources that the run must have read as they are")
+    parser.add_argument("--grade", required=True, help="speed grade of the views, such as '1.1 GHz'")
+    parser.add_argument("--commit", required=True, help="commit of the sources that built the views")
     parser.add_argument("-o", "--output", default="manifest.csv")
     args = parser.parse_args()
 
@@ -67,7 +69,7 @@ def main():
             judged = run
         else:
             judged = ""
-        rows.append(f"{name},{os.path.getsize(path)},{digest},{source},{judged}")
+        rows.append(f"{name},{os.path.getsize(path)},{digest},{source},{judged},{args.grade},{args.commit}")
 
     for source in args.judged:
         source = os.path.normpath(source)
@@ -96,7 +98,7 @@ def main():
 
     # written aside and moved over the old manifest, so that an earlier file is never written through
     with open(output + ".new", "w") as manifest:
-        manifest.write("file,bytes,sha256,source,signoff\n")
+        manifest.write("file,bytes,sha256,source,signoff,grade,commit\n")
         manifest.write("\n".join(rows) + "\n")
     os.replace(output + ".new", output)
     print(f"{output}: {len(rows)} files, sign-off run {run} ({report.get('verdict', 'no verdict')}) in {run_folder}")
