@@ -75,7 +75,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/lpbk_quad_g11_func.sdc"
+   "constraints/g11/lpbk_quad_func.sdc"
   ]
  },
  "goal": {

@@ -89,7 +89,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "constraints/lpbk_top_g11_func.sdc"
+   "constraints/g11/lpbk_top_func.sdc"
   ]
  },
  "goal": {

@@ -4,11 +4,11 @@
 # grade's netlist, constraints and build folder.
 G11_QUAD = $(BUILD)/lpbk_quad_g11
 G11_TOP = $(BUILD)/lpbk_top_g11
-G11_QUAD_SDC = constraints/lpbk_quad_g11_func.sdc
-G11_TOP_SDC = constraints/lpbk_top_g11_func.sdc
-G11_QUAD_SDC_FILES = $(wildcard constraints/lpbk_quad_g11_*.sdc)
-G11_TOP_SDC_FILES = $(wildcard constraints/lpbk_top_g11_*.sdc)
-G11_TOP_TEST_SDC = constraints/lpbk_top_g11_shift.sdc constraints/lpbk_top_g11_capture.sdc
+G11_QUAD_SDC = constraints/g11/lpbk_quad_func.sdc
+G11_TOP_SDC = constraints/g11/lpbk_top_func.sdc
+G11_QUAD_SDC_FILES = $(wildcard constraints/g11/lpbk_quad_*.sdc)
+G11_TOP_SDC_FILES = $(wildcard constraints/g11/lpbk_top_*.sdc)
+G11_TOP_TEST_SDC = constraints/g11/lpbk_top_shift.sdc constraints/g11/lpbk_top_capture.sdc
 G11_QUAD_VIEWS = $(G11_QUAD)/views
 G11_PARTITION_LEF = $(G11_QUAD_VIEWS)/lpbk_quad.lef
 G11_PARTITION_SLOW_LIB = $(G11_QUAD_VIEWS)/lpbk_quad_slow.lib
@@ -164,7 +164,7 @@ $(G11_TOP)/gds.inputs: SETTINGS = $(shell klayout -v)
 
 # hand-off views of the grade, in a folder of their own beside the released ones
 G11_HANDOFF = $(BUILD)/handoff_g11
-g11_handoff_make = $(MAKE) --no-print-directory HANDOFF=$(G11_HANDOFF) HANDOFF_GRADE=_g11 HANDOFF_GRADE_NAME='1.1 GHz' \
+g11_handoff_make = $(MAKE) --no-print-directory HANDOFF=$(G11_HANDOFF) HANDOFF_GRADE=g11/ HANDOFF_GRADE_NAME='1.1 GHz' \
     HANDOFF_QUAD_BUILD=$(G11_QUAD) HANDOFF_QUAD_CONFIG=lpbk_quad_g11 HANDOFF_QUAD_RUN=$(BUILD)/signoff/lpbk_quad_g11 \
     HANDOFF_QUAD_VIEWS=$(G11_QUAD_VIEWS) HANDOFF_TOP_BUILD=$(G11_TOP) HANDOFF_TOP_CONFIG=lpbk_top_g11 \
     HANDOFF_TOP_SDC=$(G11_TOP_SDC)

@@ -34,10 +34,10 @@ handoff_build = $(if $(filter lpbk_top,$1),$(HANDOFF_TOP_BUILD),$(HANDOFF_QUAD_B
 handoff_run = $(if $(filter lpbk_top,$1),$(HANDOFF_TOP_RUN),$(HANDOFF_QUAD_RUN))
 handoff_config = $(if $(filter lpbk_top,$1),$(HANDOFF_TOP_CONFIG),$(HANDOFF_QUAD_CONFIG))
 
-# A speed grade hands off the same levels from its own builds, runs and constraints (constraints/LEVEL_GRADE_MODE.sdc).
+# A speed grade hands off the same levels from its own builds, runs and constraints (constraints/GRADE/LEVEL_MODE.sdc).
 HANDOFF_GRADE ?=
 HANDOFF_GRADE_NAME ?= 1.0 GHz
-handoff_constraints = constraints/$1$(HANDOFF_GRADE)_$2.sdc
+handoff_constraints = constraints/$(HANDOFF_GRADE)$1_$2.sdc
 
 .PHONY: handoff top-views check-handoff-sdc check-handoff-sdc-bad check-handoff-views-bad check-handoff-manifest-bad handoff-arcs
 

@@ -9,20 +9,20 @@ gds = "build/lpbk_quad_g11/final.gds"
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/lpbk_quad_g11_func.sdc"]
+sdc = ["constraints/g11/lpbk_quad_func.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/lpbk_quad_g11_mbist.sdc"]
+sdc = ["constraints/g11/lpbk_quad_mbist.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lpbk_quad_g11_shift.sdc"]
+sdc = ["constraints/g11/lpbk_quad_shift.sdc"]
 
 # scan capture between clock domains is timed at the test clock (design review case S5)
 [[mode]]
 name = "capture"
-sdc = ["constraints/lpbk_quad_g11_capture.sdc"]
+sdc = ["constraints/g11/lpbk_quad_capture.sdc"]
 
 [[timing.clock]]
 name = ["*"]

@@ -9,20 +9,20 @@ gds = "build/lpbk_top_g11/final.gds"
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/lpbk_top_g11_func.sdc"]
+sdc = ["constraints/g11/lpbk_top_func.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/lpbk_top_g11_mbist.sdc"]
+sdc = ["constraints/g11/lpbk_top_mbist.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lpbk_top_g11_shift.sdc"]
+sdc = ["constraints/g11/lpbk_top_shift.sdc"]
 
 # scan capture between clock domains is timed at the test clock (design review case S5)
 [[mode]]
 name = "capture"
-sdc = ["constraints/lpbk_top_g11_capture.sdc"]
+sdc = ["constraints/g11/lpbk_top_capture.sdc"]
 
 [[timing.clock]]
 name = ["*"]

@@ -1,3 +1,3 @@
 set timing_mode mbist
 # memory BIST runs at speed with the clocks and budgets of func, which already times the collars' BIST paths
-source constraints/lpbk_top_g11_common.sdc
+source constraints/g11/lpbk_top_common.sdc
