@@ -133,6 +133,22 @@ check-base-unchanged-bad: $(BUILD)/checks/base_sources.inputs
 	grep -q 'flow/spares.tcl' $(BUILD)/checks/base_unchanged_bad.log
 	@echo "inputs changed since release 1.1 refused as expected"
 
+# The released levels' routed DEF and netlist as make rebuilds them, against checksums committed in
+# tests/cases/released_layouts.sha256. The bad case changes one checksum, which must be refused.
+RELEASED_LAYOUTS = tests/cases/released_layouts.sha256
+
+.PHONY: check-released-layouts check-released-layouts-bad
+
+check-released-layouts:
+	sha256sum --check --strict $(RELEASED_LAYOUTS)
+
+check-released-layouts-bad:
+	mkdir -p $(BUILD)/checks
+	sed '2s/^0/1/' $(RELEASED_LAYOUTS) > $(BUILD)/checks/released_layouts_bad.sha256
+	! sha256sum --check --strict $(BUILD)/checks/released_layouts_bad.sha256 > $(BUILD)/checks/released_layouts_bad.log 2>&1
+	grep -q '^build/lpbk_quad/final.def: FAILED$$' $(BUILD)/checks/released_layouts_bad.log
+	@echo "changed released layout refused as expected"
+
 # the new paths into the flag and through its read, on the extracted ECO top
 $(ECO1)/eco1.paths.rpt: $(ECO1)/final.timing.rpt flow/lpbk_top_eco1/paths.tcl
 	$(call eco1_stage,flow/lpbk_top_eco1/paths.tcl,$@)
