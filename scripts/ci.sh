@@ -15,6 +15,9 @@ step eco1-src make eco1-src
 signoff_step eco1-function "PASS|PARTIAL|OPEN" signoff/lpbk_top_eco1.toml --only lock,design,bench,mutants --out build/ci/eco1-function
 step eco1-reset-x make eco1-check-reset-x eco1-check-reset-x-bad
 
+# the 1.1 GHz grade's bench at its own period, on the patched sources
+signoff_step g11-function "PASS|PARTIAL|OPEN" signoff/lpbk_top_g11.toml --only lock,design,bench --out build/ci/g11-function
+
 # the partition through placement, its equivalence, and the floorplan targets
 step quad-place make quad-place
 step quad-equiv make equiv-quad EQUIV_NETLIST=build/checks/lpbk_quad_placed.v
