@@ -124,7 +124,8 @@ returns ``CONTROL``, the lane configuration, counters, log and drop counts and M
 to their reset values and abandons MBIST with ``mbist_done`` low. The log macros keep their
 contents. A rising edge of ``mbist_start`` is ignored, and the pin must be low when the reset
 ends. Register accesses are answered not-ready (``8'hC0``) until the core-ready flag is set,
-four ``ring_clk`` cycles after ``core_rst_n`` rises, give or take one.
+at the fourth or fifth rising edge of ``ring_clk`` after ``core_rst_n`` rises (Linden-LPBK
+interface, sections Resets and Where requests meet).
 
 A ring reset alone sends ``8'h00`` on ``ring_out``, ignores ``ring_in`` and discards the
 answer of an access in flight. The lanes keep running and the core registers are unchanged.

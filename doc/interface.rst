@@ -699,9 +699,10 @@ A core reset alone:
 - leaves the log macros' contents as they were,
 - ignores a rising edge of ``mbist_start`` while the reset lasts. The pin must be low when
   the core reset ends, to avoid a start at release,
-- has ring accesses answered ``8'hC0`` while the core-ready flag is clear. The flag is
-  cleared at once and set four ``ring_clk`` cycles after ``core_rst_n`` rises, give or
-  take one cycle of synchronization.
+- has ring accesses answered ``8'hC0`` while the core-ready flag is clear. The reset
+  clears the flag's synchronizer at once. The flag is set at the fourth rising edge of
+  ``ring_clk`` after ``core_rst_n`` rises, or at the fifth when the release comes too
+  close to the first edge for the synchronizer's first stage to take it there.
 
 A ring reset alone:
 
@@ -717,6 +718,16 @@ A ring reset alone:
 
 After its reset the ring endpoint raises no request until it has seen the core
 acknowledge low, so an old acknowledge is never taken as the answer to a new request.
+
+Ring cycle ``n`` after a reset is the cycle whose byte is sampled at the ``n``-th rising
+edge of ``ring_clk`` after the reset pin rises. The ring half decides an access on the
+core-ready flag as it stands after the second rising edge that follows the one sampling
+its last byte. An access whose last byte is in ring cycle ``n`` after a core reset is
+therefore performed when the flag is set at edge ``n + 2`` or earlier. The core half
+leaves its reset three ``core_clk`` cycles after ``core_rst_n`` rises and has seen the
+request low long before the ring half can raise it, so its rule of taking a request only
+after seeing it low adds no delay. The outcome for each ring cycle is given in section
+Where requests meet.
 
 
 Where requests meet
@@ -750,11 +761,20 @@ Where requests meet
      - The request is ignored and no response is sent.
    * - register access in the first ``ring_clk`` cycle after ring reset
      - The access is performed and answered normally.
-   * - register access during core reset
+   * - register access whose last byte arrives during core reset
      - The access is answered ``8'hC0`` and not performed.
-   * - register access in the first ``ring_clk`` cycle after core reset
-     - The core-ready flag is still clear, so the access is answered ``8'hC0`` and not
-       performed. Accesses whose last byte arrives after the flag is set are performed.
+   * - register access whose last byte arrives in the first ``ring_clk`` cycle after
+       core reset
+     - The core-ready flag is still clear when the access is decided, so it is answered
+       ``8'hC0`` and not performed.
+   * - register access whose last byte arrives in the second ``ring_clk`` cycle after
+       core reset
+     - The access is performed and answered normally if the flag was set at the fourth
+       edge. If the release came too close to the first edge and the flag was set at the
+       fifth, it is answered ``8'hC0`` and not performed.
+   * - register access whose last byte arrives in the third ``ring_clk`` cycle after
+       core reset or later
+     - The access is performed and answered normally.
    * - core reset while an access is pending or answered
      - The access is answered ``8'hC0``, and the host repeats it after the reset.
    * - MBIST started during a run

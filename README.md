@@ -182,10 +182,12 @@ off, and the top failed the release bars on `ir` alone.
   that fill held. ECO 1, the first metal-only change on them, keeps it.
 - ECO 1's flag is tested only where the bench can reach it: its rule that it stays set when a
   counter wraps needs 2^32 drops and is held by the equivalence proof alone.
-- The interface notes disagree on a register access whose last byte arrives in the first ring
-  cycle after a core reset ends: section Where requests meet answers it `8'hC0`, while section
-  Resets lets the core-ready flag be set from the third ring cycle, and the RTL performs it.
-  The testbench accepts either answer there, as it did in release 1.2.
+- The testbench does not hold the design to the outcome of a register access made just after
+  a core reset (Linden-LPBK interface, section Where requests meet). Test `reset_core` ends
+  such requests at the second and fourth rising edges of `ring_clk` after the release and
+  accepts either a normal answer or `8'hC0` for each, so an access refused where it should be
+  performed, or the reverse, would pass. The outcomes given there were read from the RTL and
+  confirmed by a directed simulation of the RTL outside the testbench.
 - The top's FF hold slack is +6.6 ps since it was rebuilt on the ECO stage's partition views,
   1.6 ps over the 5 ps margin.
 - Run alone at the top (`--only ir`), sign-off's `ir` check counted no current in the
