@@ -255,8 +255,9 @@ eco1-checks: eco1-check-scan-shift-top eco1-check-scan-chains-top eco1-check-res
     eco1-check-mbist eco1-check-record-latency eco1-check-slvt eco1-equiv eco1-check-flat-timing eco1-timing-classes \
     eco1-flat-timing-classes eco1-check-ir-sum eco1-check-hold-margin eco1-check-memory-paths
 
-# Every chain keeps the length that it has on the released top, whose scan shift log the base levels'
-# check wrote.
+# Every chain keeps the length that it has on the released top. The 28 lengths are committed, so the
+# check does not depend on a base scan shift run in the same build.
+SCAN_CHAIN_LENGTHS = tests/cases/scan_chain_lengths_top.txt
 chain_lengths = grep -o '^chain [0-9]*: [0-9]* flops' $1
 same_chain_lengths = { test $$($(call chain_lengths,$1) | wc -l) -eq 28 || { echo "FAIL $1 holds no 28 chain lengths"; exit 1; }; } \
     && { diff <($(call chain_lengths,$1)) <($(call chain_lengths,$2)) || { echo "FAIL chain lengths in $2 differ from $1"; exit 1; }; }
@@ -264,14 +265,25 @@ same_chain_lengths = { test $$($(call chain_lengths,$1) | wc -l) -eq 28 || { ech
 eco1-check-scan-shift-top: $(QUAD_ROUTED) $(ECO1_NETLIST)
 	mkdir -p $(ECO1_CHECKS)
 	$(eco1_make) check-scan-shift-top SCAN_QUAD_NETLIST=$(QUAD_ROUTED) SCAN_TOP_NETLIST=$(ECO1_NETLIST)
-	$(call same_chain_lengths,$(CHECKS)/scan_shift_top.log,$(ECO1_CHECKS)/scan_shift_top.log)
+	$(call same_chain_lengths,$(SCAN_CHAIN_LENGTHS),$(ECO1_CHECKS)/scan_shift_top.log)
 
 eco1-check-scan-shift-top-bad:
 	sed -f tests/cases/scan_chain_longer.sed $(ECO1_CHECKS)/scan_shift_top.log > $(ECO1_CHECKS)/scan_chain_longer.log
-	! ( $(call same_chain_lengths,$(CHECKS)/scan_shift_top.log,$(ECO1_CHECKS)/scan_chain_longer.log) ) \
+	! ( $(call same_chain_lengths,$(SCAN_CHAIN_LENGTHS),$(ECO1_CHECKS)/scan_chain_longer.log) ) \
 	    > $(ECO1_CHECKS)/scan_chain_longer_check.log 2>&1
 	grep -q '^FAIL chain lengths in .*scan_chain_longer.log differ' $(ECO1_CHECKS)/scan_chain_longer_check.log
 	@echo "longer chain refused as expected"
+
+# the committed lengths, rewritten from the scan shift of the released levels' routed netlists
+.PHONY: scan-chain-lengths
+
+scan-chain-lengths: $(QUAD_ROUTED) $(CHECKS)/lpbk_top_routed.v
+	$(MAKE) --no-print-directory check-scan-shift-top SCAN_QUAD_NETLIST=$(QUAD_ROUTED) SCAN_TOP_NETLIST=$(CHECKS)/lpbk_top_routed.v
+	{ echo "# Scan chain lengths of the released top, lpbk_top on four lpbk_quad, from the scan shift of their"; \
+	  echo "# routed netlists, written by make scan-chain-lengths. ECO 1 must keep every one."; \
+	  $(call chain_lengths,$(CHECKS)/scan_shift_top.log); } > $(SCAN_CHAIN_LENGTHS).new
+	test $$($(call chain_lengths,$(SCAN_CHAIN_LENGTHS).new) | wc -l) -eq 28
+	mv $(SCAN_CHAIN_LENGTHS).new $(SCAN_CHAIN_LENGTHS)
 
 eco1-check-scan-chains-top:
 	$(MAKE) --no-print-directory check-scan-chains-top SCAN_TOP_DEF=$(BUILD)/lpbk_top_eco1/final.def
