@@ -70,9 +70,10 @@ eco1-check-reset-x: $(BUILD)/lpbk_top_eco1/src/patched
 	grep -q '^RESET X PASS' $(ECO1_CHECKS)/reset_x.log
 	$(call reset_x_known,$(ECO1_CHECKS)/reset_x.vcd,reset_x_tb.dut.u_regs.dropped=0)
 
-# The routed netlists with the cell models. The bench's own verdict is not taken, because scan_out
-# comes from the last flop of each chain, which no reset reaches. Every other output it samples is read
-# from the dump instead, with the new flop's QN net.
+# The routed netlists with the cell models. The bench's own verdict is not taken, because it samples
+# scan_out whole, and the last flops of six chains (2 in each partition, 25 and 27 at the top) have no
+# reset and stay unknown until traffic loads them. Every other output it samples is read from the dump
+# instead, with the new flop's QN net.
 RESET_X_NETLIST_KNOWN = $(addprefix reset_x_tb.,ring_out mbist_done pipe_tx_data_valid pipe_tx_start_block \
     pipe_tx_sync_header) $(foreach quad,0 1 2 3,$(addprefix reset_x_tb.dut.u_quad$(quad).,rec_valid rec_age \
     rec_drop_count reg_rsp_valid mbist_done))
