@@ -187,7 +187,8 @@ off, and the top failed the release bars on `ir` alone.
   such requests at the second and fourth rising edges of `ring_clk` after the release and
   accepts either a normal answer or `8'hC0` for each, so an access refused where it should be
   performed, or the reverse, would pass. The outcomes given there were read from the RTL and
-  confirmed by a directed simulation of the RTL outside the testbench.
+  confirmed by a directed simulation of the RTL with a harness that is not in the repository,
+  so that confirmation cannot be rerun from it.
 - The top's FF hold slack is +6.6 ps since it was rebuilt on the ECO stage's partition views,
   1.6 ps over the 5 ps margin.
 - Run alone at the top (`--only ir`), sign-off's `ir` check counted no current in the
