@@ -176,3 +176,10 @@ g11-handoff:
 
 g11-check-handoff-sdc:
 	$(g11_handoff_make) check-handoff-sdc
+
+# the grade's routed partition with its SLVT cells in yellow, grey cells darkened so that they show
+doc/images/lpbk_quad_g11_slvt.png: $(G11_QUAD)/eco.odb flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(G11_QUAD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$$(( 3 * $(README_PICTURE_WIDTH) )) \
+	    PICTURE_MASTERS='*_ASAP7_75t_SL' openroad -gui -no_settings -exit flow/picture.tcl > $(G11_QUAD)/picture_slvt.log 2>&1
+	convert $@ -alpha off -resize $(README_PICTURE_WIDTH)x -fx '(max(r,max(g,b)) - min(r,min(g,b))) < 0.2 ? 0.4 * u : u' -colors 32 -strip $@

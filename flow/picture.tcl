@@ -76,6 +76,16 @@ foreach {variable kind group drivers} {PICTURE_CELLS inst 3 0 PICTURE_NETS net 3
   }
 }
 
+# cells of a threshold voltage, such as every SLVT logic cell, in the spares' group; fill and decap left out
+if {[info exists ::env(PICTURE_MASTERS)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match $::env(PICTURE_MASTERS) $master] && ![regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+      gui::highlight_inst [$inst getName] 1
+    }
+  }
+}
+
 # cells, macros and pins; the grid and nets would hide the placement
 set options {}
 foreach {control value} {Nets/* false Layers/* false Instances/* true Instances/Physical/* false Misc/Instances/Pins false Misc/Instances/Blockages false Misc/Instances/Names false} {
