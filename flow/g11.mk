@@ -16,9 +16,10 @@ G11_PARTITION_TYPICAL_LIB = $(G11_QUAD_VIEWS)/lpbk_quad_typical.lib
 G11_PARTITION_FAST_LIB = $(G11_QUAD_VIEWS)/lpbk_quad_fast.lib
 G11_SETTINGS = threads $(THREADS) $(shell $(PNR) --version) $(shell $(SYNTH) --version)
 
-# the grade's script of a stage, or the released level's
+# the grade's script of a stage, or the released level's; a stage's stamp holds both, since a grade script
+# may run the released one
 g11_script = $(firstword $(wildcard flow/$1_g11/$2.tcl) flow/$1/$2.tcl)
-g11_scripts = $(foreach stage,$2,$(call g11_script,$1,$(stage)))
+g11_scripts = $(foreach stage,$2,$(wildcard flow/$1_g11/$(stage).tcl) flow/$1/$(stage).tcl)
 
 .PHONY: g11-quad g11-quad-route g11-quad-views g11-top g11-top-route g11-synth
 
