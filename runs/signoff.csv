@@ -13,6 +13,20 @@ lpbk_quad,setup_slack_ns,0.030217
 lpbk_quad,synth_cells,27379
 lpbk_quad,timed_endpoints,77492
 lpbk_quad,wire_length_um,198295
+lpbk_quad_g11,bench_line_gbps,563.3
+lpbk_quad_g11,bench_mbist_cycles,10371
+lpbk_quad_g11,cell_area_um2,6065.53
+lpbk_quad_g11,core_area_um2,15651.7
+lpbk_quad_g11,die_area_um2,16200.2
+lpbk_quad_g11,excepted_endpoints,0
+lpbk_quad_g11,exceptions,2
+lpbk_quad_g11,hold_slack_ns,0.008477
+lpbk_quad_g11,period_ns,0.909
+lpbk_quad_g11,power_mw,38.2994
+lpbk_quad_g11,setup_slack_ns,0.023851
+lpbk_quad_g11,synth_cells,27425
+lpbk_quad_g11,timed_endpoints,77492
+lpbk_quad_g11,wire_length_um,193190
 lpbk_top,bench_line_gbps,512
 lpbk_top,bench_mbist_cycles,10371
 lpbk_top,cell_area_um2,4182.4
@@ -43,3 +57,18 @@ lpbk_top_eco1,setup_slack_ns,0.118363
 lpbk_top_eco1,synth_cells,15725
 lpbk_top_eco1,timed_endpoints,54310
 lpbk_top_eco1,wire_length_um,503056
+lpbk_top_g11,bench_line_gbps,563.3
+lpbk_top_g11,bench_mbist_cycles,10371
+lpbk_top_g11,cell_area_um2,4330.99
+lpbk_top_g11,core_area_um2,96007.8
+lpbk_top_g11,die_area_um2,96978
+lpbk_top_g11,excepted_endpoints,676
+lpbk_top_g11,exceptions,9
+lpbk_top_g11,hold_slack_ns,0.011095
+lpbk_top_g11,max_delays_ns,0.909
+lpbk_top_g11,period_ns,0.909
+lpbk_top_g11,power_mw,194.61
+lpbk_top_g11,setup_slack_ns,0.107304
+lpbk_top_g11,synth_cells,15886
+lpbk_top_g11,timed_endpoints,54314
+lpbk_top_g11,wire_length_um,490093
