@@ -370,3 +370,47 @@ came from reading release 1.1 as a block that later changes start from.
      - ECO stage timing, sign-off ``slack`` of ``lpbk_top_eco1``, flat timing and the hold
        margin check on the ECO top; run records "ECO 1 on the spares of release 1.2" and
        "Clean-checkout make signoff and the release bars (release 1.3)"
+   * - C19
+     - The 1.1 GHz grade takes more SLVT and larger cells on its late paths, which also make
+       its short paths faster. At FF the released top kept only 1.6 ps over the 5 ps hold
+       margin, so a faster grade could miss hold at a level or flat.
+     - medium
+     - The grade repairs hold to the same 10 ps in the flow as the released levels and is
+       held to the 5 ps margin at each level and flat. The grade's levels read +8.5 ps
+       (partition) and +11.1 ps (top) of hold at FF in sign-off.
+     - sign-off ``slack`` of ``lpbk_quad_g11`` and ``lpbk_top_g11``, the hold margin check and
+       flat timing on the grade; run records "Speed grade at 1.1 GHz" and "Clean-checkout make
+       signoff and the release bars (release 1.4)"
+   * - C20
+     - SLVT cells leak several times more than RVT, and the grade runs 10% faster, so its
+       power and the IR drop that it causes could pass the figures that the grid was sized
+       for.
+     - low
+     - None needed: the grade's SLVT share is lower than the released levels' (3.9% and 1.5%
+       against 5.0% and 2.0%), its power at TT on the workload is 194.6 mW against 183.9 mW,
+       and its drop 0.27% in the partition and 1.14% at the top, within 0.5% and 2.5%.
+     - sign-off ``power`` and ``ir`` of both grade levels, the SLVT share check and the IR sum
+       on the grade; run records "Speed grade at 1.1 GHz" and "Clean-checkout make signoff
+       and the release bars (release 1.4)"
+   * - C21
+     - The SRAM macros' read and write paths and the March controllers run at the core
+       period, so at 909 ps the memory paths could lose their 40 ps of setup slack and
+       MBIST could fail at speed.
+     - medium
+     - The grade's constraints time the memory paths in func and mbist at 909 ps, and the
+       memory test runs at the grade's period on the RTL and on the routed netlists.
+     - sign-off ``slack`` and ``bench`` (the ``mbist`` tests at 0.909 ns), the memory path
+       check and the MBIST result check on the grade's routed netlists; run record
+       "Clean-checkout make signoff and the release bars (release 1.4)"
+   * - C22
+     - The PIPE budgets stay at 350 ps, because the PHY's delays do not shrink with the
+       period, so they take 38.5% of the period instead of 35%, and the partition's 600 ps
+       outside its top-facing pins leaves 279 ps inside instead of 370 ps.
+     - medium
+     - The budgets stay as released, and the grade is laid out and signed off against them.
+       At 909 ps the partition's least setup slack is on ``rst_n`` into the synchronous
+       resets, +23.9 ps in sign-off, and flat timing across both levels judges the
+       crossings as they are.
+     - sign-off ``slack`` and ``corners`` of both grade levels, flat timing and the flat
+       timing classes on the grade; run records "Speed grade at 1.1 GHz" and
+       "Clean-checkout make signoff and the release bars (release 1.4)"

@@ -328,6 +328,23 @@ top        ``build/lpbk_top_eco1``   run of ``signoff/lpbk_top_eco1.toml``, ``bu
 The top's Liberty views and LEF (``make top-views``) are written in
 ``build/lpbk_top_eco1/views`` from the ECO 1 database and the flow's extraction of it.
 
+The 1.1 GHz grade (specification, section Speed grades) is handed off by ``make g11-handoff``
+into ``build/handoff_g11/lpbk_quad`` and ``build/handoff_g11/lpbk_top``, with the same file
+names and design names as the 1.0 GHz views. A top takes the partition views of its own grade,
+since the grade's partition has its own layout, timing and clock insertion delay.
+
+=========  =====  ===========================  =======================================================
+Grade      Level  Layout, netlist, views       Extraction and sign-off figures
+=========  =====  ===========================  =======================================================
+1.0 GHz    both   ``build/handoff``            runs of ``lpbk_quad`` and ``lpbk_top_eco1``
+1.1 GHz    both   ``build/handoff_g11``        runs of ``lpbk_quad_g11`` and ``lpbk_top_g11``, from
+                                               ``build/lpbk_quad_g11`` and ``build/lpbk_top_g11``
+=========  =====  ===========================  =======================================================
+
+The grade's constraints are those of ``constraints/g11/``. Its top is laid out from the RTL with
+ECO 1's patch, so it carries ``STATUS.dropped`` as an ordinary register on a scan chain. Its
+chains are stitched anew by placement, so its tester patterns are its own.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -354,8 +371,10 @@ The top's Liberty views and LEF (``make top-views``) are written in
      - one row a pin with its edge, place along the edge, direction, layer and position
    * - ``manifest.csv``
      - each file above with its size in bytes, its sha256, the file that it was copied or
-       written from (``source``), and the sign-off run that read or wrote that source as it
-       is (``signoff``), empty for a source that sign-off does not read
+       written from (``source``), the sign-off run that read or wrote that source as it
+       is (``signoff``), empty for a source that sign-off does not read, the speed grade
+       (``grade``) and the commit of the sources (``commit``, marked ``-modified`` when the
+       checkout had changes)
 
 The kit has one set of extraction rules, so sign-off's three extractions of a level are
 the same file, and the manifest shows the same sha256 for all three. Each stands for the

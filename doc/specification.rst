@@ -1156,6 +1156,59 @@ payload generator's 32-step advance (run record "Placement of both levels on the
 RTL").
 
 
+Speed grades
+============
+
+The block is built in two speed grades from the same RTL, memories, outlines, pin order and
+budgets. The released levels (``lpbk_quad``, ``lpbk_top`` and ``lpbk_top_eco1``) run the core
+clock at 1.0 GHz. The 1.1 GHz grade (``lpbk_quad_g11`` and ``lpbk_top_g11``, on four instances of
+``lpbk_quad_g11``) is laid out and signed off again at a core period of 909 ps. Each grade has its
+own build, sign-off configuration and hand-off views, and the two are never mixed in one top.
+
+What changes
+------------
+
+Only the core period changes, in func and mbist, from 1,000 ps to 909 ps. The bounds that the
+top's constraints derive from it change with it: the asynchronous inputs and the two directions
+of the register handshake are bounded to one core period. The grade's constraints are the
+released ones with these values (``constraints/g11/``).
+
+The grade's top is synthesized from the RTL with ECO 1's patch, so it carries release 1.3's
+function. It is a new layout and not a metal change, so ``STATUS.dropped`` is an ordinary
+register there and lies on a scan chain like every other flip-flop of the top.
+
+At the grade's period a line of 16 lanes x 32 bits carries 563.2 Gb/s each way.
+
+What does not change
+--------------------
+
+The PHY's own delays do not shrink with the period, so the PIPE budgets stay at 350 ps in and
+out, and the partition's PIPE pins keep 460 ps in and 390 ps out. The ring keeps 4.5 ns at
+100 MHz, and scan shift keeps 100 MHz with the test pins at half its period. Uncertainty, OCV,
+the 5 ps hold margin, the SRAM paths' 40 ps, the SLVT limit of 35%, the IR-drop split, the
+12-cycle record bound, the MBIST limit, the outlines, channels, pin order, floorplan, scan
+chain counts and the spare clusters are those of the released levels.
+
+The partition keeps 600 ps outside each way on its top-facing pins. Of the 909 ps period,
+30 ps go to uncertainty, which leaves 279 ps inside the partition for its register and its
+wire to the pin, against 370 ps at 1.0 GHz. The PIPE budgets take 38.5% of the period
+instead of 35%. Flat timing across both levels checks both.
+
+How it is reached
+-----------------
+
+The grade is built by the released flow's stage scripts on the grade's netlist and
+constraints. Synthesis sizes each level for the shorter period, and the layout's repairs
+close it, with threshold-voltage swaps among their moves. Only the top's route stage has a
+setting of its own: M2 keeps 5% of its tracks out of global routing instead of 10%, because
+with 10% one gcell edge above the middle log macro was full (run record "Speed grade at
+1.1 GHz").
+
+At 909 ps the partition's least slack lies on its top-facing inputs: ``rst_n`` reaches the
+synchronous resets of the configuration and lane registers in the 279 ps that its budget
+leaves. The payload generator's advance, which bound the partition at 1.0 GHz, keeps more.
+
+
 Verification
 ============
 

@@ -46,3 +46,7 @@ run,date,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 031_make_signoff_release,2026-12-23 12:53,both,signoff,all,29.8,0,6.6,0,0,,,clean-checkout make signoff at 5b275d8 (103 min): 22 of 22 steps; quad SIGNOFF PASS 29 and release PASS 30; top SIGNOFF PASS 30 and release PASS 31; frozen 950/1045 cells added 0 moved; flat TT setup 289.2 ps; release 1.2
 032_eco1_status_dropped,2026-12-23 19:46,lpbk_top_eco1,signoff,all,118.4,0,6.7,0,0,26661,4182,working build: ECO 1 on release 1.2's top: 15 spares rewired, 0 cells added/moved/resized, 41 nets rerouted; all 30 checks pass but record (no row yet); new paths +26.3 ps hold FF
 033_make_signoff_release,2026-12-24 00:10,all,signoff,all,29.8,0,6.6,0,0,,,clean-checkout make signoff at e09d423 (207 min): 39 of 39 steps; quad PASS 29, top PASS 30, lpbk_top_eco1 PASS 30 and release PASS 31; frozen eco1 0 cells added/removed/moved/resized 41 nets; base inputs unchanged since 5b275d8; release 1.3
+034_speed_grade_g11,2026-12-24 04:08,lpbk_quad_g11,route,func,0,0,8.7,0,0,34199,6065.5,1.1 GHz grade on the released flow: extracted setup 25.6 ps SS hold 8.7 ps FF; worst rst_n into synchronous resets
+034_speed_grade_g11,2026-12-24 04:18,lpbk_top_g11,route,func,0,0,11.3,0,0,28311,4331.0,first route stage stopped on one M2 overflow above the middle log macro; M2 cut 0.05: no overflow; 0 violations; setup 88.1 ps
+034_speed_grade_g11,2026-12-24 04:56,lpbk_quad_g11,signoff,all,23.9,0,8.5,0,0,34199,6065.5,SIGNOFF PASS 29 checks; power 38.3 mW; IR 0.27%; 563.3 Gb/s
+034_speed_grade_g11,2026-12-24 04:56,lpbk_top_g11,signoff,all,107.3,0,11.1,0,0,28311,4331.0,SIGNOFF PASS 30 checks; power 194.6 mW; IR 1.14%; SLVT 3.9% / 1.5%
