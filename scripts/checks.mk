@@ -22,17 +22,19 @@ check-slvt-bad:
 # scan chains of the placed levels
 check-scan-chains: check-scan-chains-quad check-scan-chains-top
 
-# placed DEFs unless the routed ones are named
+# placed DEFs unless the routed ones are named, each with the database that writes it
 SCAN_QUAD_DEF ?= $(BUILD)/lpbk_quad/placed.def
 SCAN_TOP_DEF ?= $(BUILD)/lpbk_top/placed.def
+SCAN_QUAD_DB ?= $(BUILD)/lpbk_quad/place.odb
+SCAN_TOP_DB ?= $(BUILD)/lpbk_top/place.odb
 
 # Spare flops of the ECO stage stay off the chains.
 SPARE_PREFIX = eco_spare_
 
-check-scan-chains-quad: $(BUILD)/lpbk_quad/place.odb
+check-scan-chains-quad: $(SCAN_QUAD_DB)
 	$(PYTHON) scripts/check_scan_chains.py --def $(SCAN_QUAD_DEF) --chains 0-5 --edge right --spare-prefix $(SPARE_PREFIX)
 
-check-scan-chains-top: $(BUILD)/lpbk_top/place.odb
+check-scan-chains-top: $(SCAN_TOP_DB)
 	$(PYTHON) scripts/check_scan_chains.py --def $(SCAN_TOP_DEF) --chains 24-27 --through 0-23 --edge top \
 	    --spare-prefix $(SPARE_PREFIX)
 
@@ -174,8 +176,12 @@ $(SEQ_LIBERTY_DIR)/%.lib: $(LIB_DIR)/%.lib
 	! cmp -s $< $@.new
 	mv $@.new $@
 
+# A speed grade's constraints are named by the grade's suffix of the level (_g11 for lpbk_top_g11_func.sdc).
+SDC_GRADE ?=
+grade_sdc = $(if $(SDC_GRADE),SDC_FILE=constraints/$1$(SDC_GRADE)_$2.sdc)
+
 timing_classes = SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR) LEVEL=$1 MODE=$2 CORNER=$3 OUT=$(CLASS_DIR)/$1.$2.$3 \
-    QUAD_NETLIST=$(CLASS_QUAD_NETLIST) TOP_NETLIST=$(CLASS_TOP_NETLIST) \
+    $(call grade_sdc,$(if $(filter flat,$1),lpbk_top,$1),$2) QUAD_NETLIST=$(CLASS_QUAD_NETLIST) TOP_NETLIST=$(CLASS_TOP_NETLIST) \
     QUAD_SPEF=$(CLASS_RUN_lpbk_quad)/parasitics/$3.spef TOP_SPEF=$(CLASS_RUN_lpbk_top)/parasitics/$3.spef \
     PARTITION_LEF=$(CLASS_QUAD_LEF) PARTITION_LIB=$(CLASS_QUAD_LIB_$3) SIGNOFF_REPORT=$(CLASS_RUN_$1)/report.json \
     $4 $(if $(filter flat,$1),$(STA),$(OPENROAD)) scripts/timing_classes.tcl
@@ -324,3 +330,113 @@ eco1-check-hold-margin:
 eco1-check-memory-paths:
 	$(eco1_make) check-memory-paths-top MEMORY_TOP_DB=$(BUILD)/lpbk_top_eco1/eco.odb \
 	    MEMORY_TOP_SPEF=$(BUILD)/lpbk_top_eco1/final.spef
+
+# own checks on the 1.1 GHz speed grade (specification, section Speed grades)
+# Each runs a check of the released levels again with the grade's routed netlists, layouts, views,
+# constraints and sign-off runs, and writes into a folder of its own. The top's function is the RTL
+# with ECO 1's patch, whose copy under lpbk_top_eco1 also gives the benches.
+G11_CHECKS = $(BUILD)/checks/g11
+G11_QUAD_BUILD = $(BUILD)/lpbk_quad_g11
+G11_TOP_BUILD = $(BUILD)/lpbk_top_g11
+G11_QUAD_NETLIST = $(BUILD)/checks/lpbk_quad_g11_routed.v
+G11_TOP_NETLIST = $(BUILD)/checks/lpbk_top_g11_routed.v
+G11_QUAD_SIGNOFF ?= $(BUILD)/signoff/lpbk_quad_g11
+G11_TOP_SIGNOFF ?= $(BUILD)/signoff/lpbk_top_g11
+G11_VIEWS = $(G11_QUAD_BUILD)/views
+G11_PERIOD_NS = 0.909
+G11_PERIOD_PS = 909.0
+# SEQ_LIBERTY_DIR is left to the timing classes, because a make variable given on the command line is
+# also in the environment of the flat timing and memory path sessions, which then read the copies.
+g11_make = $(MAKE) --no-print-directory CHECKS=$(G11_CHECKS) CELL_MODELS=$(CELL_MODELS) ICG_MODELS=$(ICG_MODELS) SDC_GRADE=_g11
+
+.PHONY: g11-checks g11-checks-bad g11-check-flat-timing g11-timing-classes g11-flat-timing-classes g11-check-hold-margin \
+    g11-check-ir-sum g11-check-memory-paths g11-check-record-latency g11-check-slvt g11-check-scan-shift \
+    g11-check-scan-chains g11-check-mbist g11-check-floorplan g11-check-flat-timing-bad
+
+# The flat classes are tabled beside each level's own, so they run once those are written.
+g11-checks: g11-check-flat-timing g11-timing-classes g11-check-hold-margin g11-check-ir-sum g11-check-memory-paths \
+    g11-check-record-latency g11-check-slvt g11-check-scan-shift g11-check-scan-chains g11-check-reset-x \
+    g11-check-reset-x-netlist g11-check-mbist g11-check-floorplan g11-equiv
+	$(MAKE) --no-print-directory g11-flat-timing-classes
+
+g11-checks-bad: g11-check-flat-timing-bad g11-check-reset-x-netlist-bad
+
+# timing on the grade's sign-off runs
+g11_flat_spefs = $(foreach corner,SS TT FF,FLAT_QUAD_SPEF_$(corner)=$(G11_QUAD_SIGNOFF)/parasitics/$(corner).spef \
+    FLAT_TOP_SPEF_$(corner)=$(G11_TOP_SIGNOFF)/parasitics/$(corner).spef)
+# The flat script reads the top's constraints of a mode by their released name unless it is given
+# others, so each func and mbist report must show core_clk captured at the grade's period.
+g11_period_read = grep -Eq '^ *$(G11_PERIOD_PS) +$(G11_PERIOD_PS) +clock core_clk \(rise edge\)' $1 || \
+    { echo "FAIL $1 shows no capture edge of core_clk at $(G11_PERIOD_PS) ps"; exit 1; }
+
+g11-check-flat-timing: $(G11_QUAD_NETLIST) $(G11_TOP_NETLIST)
+	$(g11_make) check-flat-timing FLAT_QUAD_NETLIST=$(G11_QUAD_NETLIST) FLAT_TOP_NETLIST=$(G11_TOP_NETLIST) $(g11_flat_spefs)
+	for mode in func mbist; do for corner in SS TT FF; do \
+	  $(call g11_period_read,$(G11_CHECKS)/flat/$$mode.$$corner.log); \
+	done; done
+
+# the released constraints on the grade's netlists, whose reports must be refused as not the grade's
+g11-check-flat-timing-bad: $(G11_QUAD_NETLIST) $(G11_TOP_NETLIST)
+	rm -rf $(G11_CHECKS)/flat_bad
+	$(g11_make) check-flat-timing SDC_GRADE= FLAT_DIR=$(G11_CHECKS)/flat_bad FLAT_MODES=func FLAT_CORNERS=SS \
+	    FLAT_QUAD_NETLIST=$(G11_QUAD_NETLIST) FLAT_TOP_NETLIST=$(G11_TOP_NETLIST) $(g11_flat_spefs) \
+	    > $(G11_CHECKS)/flat_bad.log 2>&1 || true
+	grep -q '^flat func SS: setup WNS' $(G11_CHECKS)/flat_bad/func.SS.log
+	! ( $(call g11_period_read,$(G11_CHECKS)/flat_bad/func.SS.log) ) > $(G11_CHECKS)/flat_bad_check.log 2>&1
+	grep -q '^FAIL .*func.SS.log shows no capture edge of core_clk at $(G11_PERIOD_PS) ps' $(G11_CHECKS)/flat_bad_check.log
+	@echo "flat timing at the released period refused as expected"
+
+g11_classes = $(g11_make) $1 SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR) CLASS_QUAD_NETLIST=$(G11_QUAD_NETLIST) \
+    CLASS_TOP_NETLIST=$(G11_TOP_NETLIST) CLASS_RUN_lpbk_quad=$(G11_QUAD_SIGNOFF) CLASS_RUN_lpbk_top=$(G11_TOP_SIGNOFF) \
+    CLASS_QUAD_LEF=$(G11_VIEWS)/lpbk_quad.lef CLASS_QUAD_LIB_SS=$(G11_VIEWS)/lpbk_quad_slow.lib CLASS_QUAD_LIB_TT=$(G11_VIEWS)/lpbk_quad_typical.lib \
+    CLASS_QUAD_LIB_FF=$(G11_VIEWS)/lpbk_quad_fast.lib
+
+g11-timing-classes: $(G11_QUAD_NETLIST) $(G11_TOP_NETLIST)
+	$(call g11_classes,timing-classes)
+
+g11-flat-timing-classes: $(G11_QUAD_NETLIST) $(G11_TOP_NETLIST)
+	$(call g11_classes,flat-timing-classes)
+
+g11-check-hold-margin:
+	$(MAKE) --no-print-directory check-hold-margin HOLD_QUAD_REPORT=$(G11_QUAD_SIGNOFF)/report.json \
+	    HOLD_TOP_REPORT=$(G11_TOP_SIGNOFF)/report.json
+
+g11-check-ir-sum:
+	$(MAKE) --no-print-directory check-ir-sum IR_QUAD_REPORT=$(G11_QUAD_SIGNOFF)/report.json \
+	    IR_TOP_REPORT=$(G11_TOP_SIGNOFF)/report.json IR_TOP_VOLTAGES=$(G11_TOP_SIGNOFF)/ir \
+	    IR_TOP_DEF=$(G11_TOP_SIGNOFF)/layout/final.def PARTITION_LEF=$(G11_VIEWS)/lpbk_quad.lef
+
+g11-check-memory-paths:
+	$(g11_make) check-memory-paths MEMORY_QUAD_DB=$(G11_QUAD_BUILD)/eco.odb MEMORY_QUAD_SPEF=$(G11_QUAD_BUILD)/final.spef \
+	    MEMORY_TOP_DB=$(G11_TOP_BUILD)/eco.odb MEMORY_TOP_SPEF=$(G11_TOP_BUILD)/final.spef \
+	    MEMORY_PARTITION_LIB=$(G11_VIEWS)/lpbk_quad_slow.lib
+
+# The record bound is counted in core cycles, so the check stays as released and only the errors run
+# takes the grade's period.
+g11-check-record-latency: $(G11_CHECKS)/sim_errors.log
+	$(MAKE) --no-print-directory check-record-latency RECORD_LOG=$<
+
+g11-check-slvt: $(G11_QUAD_NETLIST) $(G11_TOP_NETLIST)
+	$(MAKE) --no-print-directory check-slvt SLVT_QUAD_NETLIST=$(G11_QUAD_NETLIST) SLVT_TOP_NETLIST=$(G11_TOP_NETLIST)
+
+# scan shift of both levels, then the length of every chain
+g11-check-scan-shift: $(G11_QUAD_NETLIST) $(G11_TOP_NETLIST)
+	mkdir -p $(G11_CHECKS)
+	$(g11_make) check-scan-shift-quad check-scan-shift-top SCAN_QUAD_NETLIST=$(G11_QUAD_NETLIST) \
+	    SCAN_TOP_NETLIST=$(G11_TOP_NETLIST)
+	grep -H -o '^chain [0-9]*: [0-9]* flops' $(G11_CHECKS)/scan_shift_quad.log $(G11_CHECKS)/scan_shift_top.log
+
+g11-check-scan-chains:
+	$(MAKE) --no-print-directory check-scan-chains SCAN_QUAD_DB=$(G11_QUAD_BUILD)/eco.odb \
+	    SCAN_QUAD_DEF=$(G11_QUAD_BUILD)/final.def SCAN_TOP_DB=$(G11_TOP_BUILD)/eco.odb SCAN_TOP_DEF=$(G11_TOP_BUILD)/final.def
+
+# The MBIST bench has no period setting and runs the core clock at 1.0 ns. The netlists are simulated
+# without delays, so the march takes the same core cycles as at the grade's period.
+g11-check-mbist: $(G11_QUAD_NETLIST) $(G11_TOP_NETLIST) $(BUILD)/lpbk_top_eco1/src/patched
+	$(g11_make) check-mbist-netlist MBIST_QUAD_NETLIST=$(G11_QUAD_NETLIST) MBIST_TOP_NETLIST=$(G11_TOP_NETLIST) \
+	    MBIST_BENCH=$(BUILD)/lpbk_top_eco1/src/$(MBIST_BENCH)
+
+g11-check-floorplan: $(G11_QUAD_BUILD)/place.odb $(G11_TOP_BUILD)/place.odb $(G11_VIEWS)/lpbk_quad_fast.lib
+	$(FLOORPLAN_CHECK) --def $(G11_QUAD_BUILD)/placed.def --settings $(call g11_script,lpbk_quad,setup)
+	$(FLOORPLAN_CHECK) --def $(G11_TOP_BUILD)/placed.def --settings $(call g11_script,lpbk_top,setup) \
+	    --partition-lef $(G11_VIEWS)/lpbk_quad.lef
