@@ -230,6 +230,7 @@ $(MBIST_DIR)/netlist.inputs: SETTINGS = $(shell $(SIM) --version) seed $(SEED)
 MEMORY_MODES = func mbist
 MEMORY_QUAD_DB ?= $(BUILD)/lpbk_quad/place.odb
 MEMORY_TOP_DB ?= $(BUILD)/lpbk_top/place.odb
+MEMORY_PARTITION_LIB ?= $(PARTITION_SLOW_LIB)
 memory_paths = DATABASE=$1 SDC_FILE=$2 MACRO=$3 $(if $4,SPEF=$4) $(PNR) scripts/memory_paths.tcl
 
 check-memory-paths: check-memory-paths-quad check-memory-paths-top
@@ -237,15 +238,15 @@ check-memory-paths: check-memory-paths-quad check-memory-paths-top
 check-memory-paths-quad: $(MEMORY_QUAD_DB)
 	mkdir -p $(CHECKS)
 	for mode in $(MEMORY_MODES); do \
-	  $(call memory_paths,$<,constraints/lpbk_quad_$$mode.sdc,fakeram_256x64,$(MEMORY_QUAD_SPEF)) \
+	  $(call memory_paths,$<,constraints/lpbk_quad$(SDC_GRADE)_$$mode.sdc,fakeram_256x64,$(MEMORY_QUAD_SPEF)) \
 	    2>&1 | tee $(CHECKS)/memory_paths_quad_$$mode.log || exit 1; \
 	done
 
-check-memory-paths-top: $(MEMORY_TOP_DB) $(PARTITION_SLOW_LIB)
+check-memory-paths-top: $(MEMORY_TOP_DB) $(MEMORY_PARTITION_LIB)
 	mkdir -p $(CHECKS)
 	for mode in $(MEMORY_MODES); do \
-	  PARTITION_LIBS=$(PARTITION_SLOW_LIB) \
-	    $(call memory_paths,$<,constraints/lpbk_top_$$mode.sdc,fakeram7_256x256,$(MEMORY_TOP_SPEF)) \
+	  PARTITION_LIBS=$(MEMORY_PARTITION_LIB) \
+	    $(call memory_paths,$<,constraints/lpbk_top$(SDC_GRADE)_$$mode.sdc,fakeram7_256x256,$(MEMORY_TOP_SPEF)) \
 	    2>&1 | tee $(CHECKS)/memory_paths_top_$$mode.log || exit 1; \
 	done
 
@@ -270,8 +271,8 @@ FLAT_TOP_SPEF_TT ?= $(BUILD)/signoff/lpbk_top/parasitics/TT.spef
 FLAT_TOP_SPEF_FF ?= $(BUILD)/signoff/lpbk_top/parasitics/FF.spef
 # nets that an ECO added, whose paths must keep the hold margin of a level's own sign-off
 FLAT_NEW_NETS ?=
-flat_timing = $(FLAT_CLOCKS) MODE=$1 CORNER=$2 QUAD_NETLIST=$(FLAT_QUAD_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-    QUAD_SPEF=$(FLAT_QUAD_SPEF_$2) TOP_SPEF=$(FLAT_TOP_SPEF_$2) $(if $(FLAT_NEW_NETS),NEW_NETS='$(FLAT_NEW_NETS)' \
+flat_timing = $(FLAT_CLOCKS) $(call grade_sdc,lpbk_top,$1) MODE=$1 CORNER=$2 QUAD_NETLIST=$(FLAT_QUAD_NETLIST) \
+    TOP_NETLIST=$(FLAT_TOP_NETLIST) QUAD_SPEF=$(FLAT_QUAD_SPEF_$2) TOP_SPEF=$(FLAT_TOP_SPEF_$2) $(if $(FLAT_NEW_NETS),NEW_NETS='$(FLAT_NEW_NETS)' \
     HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)) $(PNR) scripts/flat_timing.tcl
 
 # One session a mode and corner. All runs are made before the verdict, so one report shows every miss.
@@ -373,3 +374,89 @@ mutant-equiv:
 	    | tee -a $(MUTANTS)/equiv.txt; \
 	  test $$status -le 2 || exit 1; \
 	done
+
+# own checks on the speed grade that run the simulator or the equivalence checker
+.PHONY: g11-check-reset-x g11-check-reset-x-netlist g11-check-reset-x-netlist-bad g11-equiv g11-equiv-quad g11-equiv-top
+
+# errors run of the patched bench at the grade's period, for the record latency check
+$(G11_CHECKS)/sim_errors.log: $(G11_CHECKS)/sim.inputs
+	$(SIM) sim --threads 2 --build-threads 1 $(ECO1_RTL) $(ECO1_BENCH) --top lpbk_tb --seed $(SEED) +test=errors \
+	    +period_ns=$(G11_PERIOD_NS) > $@.new 2>&1 || true
+	mv $@.new $@
+
+$(G11_CHECKS)/sim.inputs: $(BUILD)/lpbk_top_eco1/src/patched
+$(G11_CHECKS)/sim.inputs: INPUTS = $(ECO1_RTL) $(ECO1_BENCH) tools/checks.mk
+$(G11_CHECKS)/sim.inputs: SETTINGS = $(shell $(SIM) --version) seed $(SEED) period $(G11_PERIOD_NS) ns
+
+# four-state reset of the grade's top RTL, which is the patched RTL of the ECO 1 top
+g11-check-reset-x: $(BUILD)/lpbk_top_eco1/src/patched
+	mkdir -p $(G11_CHECKS)
+	rm -f $(G11_CHECKS)/reset_x.vcd
+	$(call reset_x_eco1,$(ECO1_RTL),$(G11_CHECKS)/reset_x.vcd) > $(G11_CHECKS)/reset_x.log 2>&1
+	grep -q '^RESET X PASS' $(G11_CHECKS)/reset_x.log
+	$(call reset_x_known,$(G11_CHECKS)/reset_x.vcd,reset_x_tb.dut.u_regs.dropped=0)
+
+# The grade's routed netlists under the patched bench, which reads STATUS over the ring at the end. As on
+# the ECO 1 top, the bench's verdict is not taken because of scan_out, and the other outputs are read
+# from the dump. The flag is a synthesized register in the grade, without a net name of its own, so it
+# is judged by the STATUS answer: the bench prints a line for an unknown answer or for dropped set.
+g11_reset_x_netlist = $(SIM) sim --threads 2 --build-threads 1 -nospecify $(SCAN_MODELS) $(G11_QUAD_NETLIST) $1 \
+    $(BUILD)/lpbk_top_eco1/src/tests/reset_x_tb.sv --top reset_x_tb --seed $(SEED) -vcd $2 > $3 2>&1 || true; \
+    grep -Eq '^RESET X (PASS|FAIL: [0-9]+ samples)' $3
+g11_status_read = if grep 'STATUS read' $1; then echo "FAIL STATUS read after reset unknown or with dropped set in $1"; \
+    exit 1; fi
+
+g11-check-reset-x-netlist: $(G11_QUAD_NETLIST) $(G11_TOP_NETLIST) $(CELL_MODELS) $(ICG_MODELS) $(BUILD)/lpbk_top_eco1/src/patched
+	mkdir -p $(G11_CHECKS)
+	rm -f $(G11_CHECKS)/reset_x_netlist.vcd
+	$(call g11_reset_x_netlist,$(G11_TOP_NETLIST),$(G11_CHECKS)/reset_x_netlist.vcd,$(G11_CHECKS)/reset_x_netlist.log)
+	$(call reset_x_known,$(G11_CHECKS)/reset_x_netlist.vcd,$(RESET_X_NETLIST_KNOWN))
+	$(call g11_status_read,$(G11_CHECKS)/reset_x_netlist.log)
+	@echo "STATUS read after reset known, with dropped low"
+
+# the flag's register with its data input left open, so that it never resets
+g11-check-reset-x-netlist-bad: $(G11_QUAD_NETLIST) $(G11_TOP_NETLIST) $(CELL_MODELS) $(ICG_MODELS) $(BUILD)/lpbk_top_eco1/src/patched
+	mkdir -p $(G11_CHECKS)/reset_x_bad
+	sed -f tests/cases/g11_dropped_open.sed $(G11_TOP_NETLIST) > $(G11_CHECKS)/reset_x_bad/lpbk_top.v
+	! cmp -s $(G11_TOP_NETLIST) $(G11_CHECKS)/reset_x_bad/lpbk_top.v
+	rm -f $(G11_CHECKS)/reset_x_bad/reset_x.vcd
+	$(call g11_reset_x_netlist,$(G11_CHECKS)/reset_x_bad/lpbk_top.v,$(G11_CHECKS)/reset_x_bad/reset_x.vcd,$(G11_CHECKS)/reset_x_bad/reset_x.log)
+	! ( $(call g11_status_read,$(G11_CHECKS)/reset_x_bad/reset_x.log) ) > $(G11_CHECKS)/reset_x_bad/check.log 2>&1
+	grep -q 'unknown after reset .*STATUS read answer' $(G11_CHECKS)/reset_x_bad/check.log
+	grep -q '^FAIL STATUS read after reset unknown' $(G11_CHECKS)/reset_x_bad/check.log
+	@echo "flag register without reset refused as expected"
+
+# Equivalence of the grade's routed netlists, each in its level's folder as for the released levels. The
+# partition runs the released partition's job with the grade's synthesis stages as hints, and the top
+# runs the ECO 1 top's job against the patched RTL.
+g11-equiv: g11-equiv-quad g11-equiv-top
+g11-equiv-quad: $(G11_QUAD_BUILD)/equiv/passed
+g11-equiv-top: $(G11_TOP_BUILD)/equiv/passed
+
+$(G11_QUAD_BUILD)/equiv/passed: $(G11_CHECKS)/equiv_quad.inputs
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SYNTH) ref --top lpbk_quad $(addprefix --lib ,$(LIBERTY) $(MACRO_LIBERTY)) --remove-port scan_out \
+	    --findings $(@D)/findings.txt -o $(@D)/reference.v $(RTL) > $(@D)/reference.log 2>&1
+	python3 scripts/netlist_without_port.py scan_out $(G11_QUAD_NETLIST) $(@D)/lpbk_quad.v
+	{ cat tools/eqcheck/lpbk_quad.yaml; \
+	  echo "hints: $(call yaml_list,$(EQUIV_HINTS))"; \
+	  echo "liberty_files: $(call yaml_list,$(LIBERTY) $(MACRO_LIBERTY))"; \
+	  echo "threads: $(EQUIV_THREADS)"; } > $(@D)/job.yaml
+	cd -P $(G11_QUAD_BUILD) && time $(EQUIV) --config equiv/job.yaml 2>&1 | tee equiv/run.log
+	touch $@
+
+$(G11_CHECKS)/equiv_quad.inputs: $(G11_QUAD_NETLIST)
+$(G11_CHECKS)/equiv_quad.inputs: INPUTS = $(G11_QUAD_NETLIST) $(G11_QUAD_BUILD)/synth/lpbk_quad.v $(RTL) tools/eqcheck/lpbk_quad.yaml \
+    tools/checks.mk scripts/netlist_without_port.py $(LIBERTY) $(MACRO_LIBERTY)
+$(G11_CHECKS)/equiv_quad.inputs: SETTINGS = $(shell $(SYNTH) --version) $(shell $(EQUIV) --version) $(EQUIV_HINTS)
+
+$(G11_TOP_BUILD)/equiv/passed: $(G11_CHECKS)/equiv_top.inputs
+	$(call eco1_equiv,$(@D),$(G11_TOP_NETLIST))
+	cd -P $(G11_TOP_BUILD) && time $(EQUIV) --config equiv/job.yaml 2>&1 | tee equiv/run.log
+	touch $@
+
+$(G11_CHECKS)/equiv_top.inputs: $(G11_TOP_NETLIST) $(BUILD)/lpbk_top_eco1/src/patched
+$(G11_CHECKS)/equiv_top.inputs: INPUTS = $(G11_TOP_NETLIST) $(ECO1_RTL) tools/eqcheck/lpbk_top_eco1.yaml tools/checks.mk \
+    scripts/netlist_without_port.py $(LIBERTY) $(MACRO_LIBERTY)
+$(G11_CHECKS)/equiv_top.inputs: SETTINGS = $(shell $(SYNTH) --version) $(shell $(EQUIV) --version)
