@@ -366,7 +366,7 @@ g11_flat_spefs = $(foreach corner,SS TT FF,FLAT_QUAD_SPEF_$(corner)=$(G11_QUAD_S
     FLAT_TOP_SPEF_$(corner)=$(G11_TOP_SIGNOFF)/parasitics/$(corner).spef)
 # The flat script reads the top's constraints of a mode by their released name unless it is given
 # others, so each func and mbist report must show core_clk captured at the grade's period.
-g11_period_read = grep -Eq '^ *$(G11_PERIOD_PS) +$(G11_PERIOD_PS) +clock core_clk \(rise edge\)' $1 || \
+g11_period_read = grep -Eq '^ *$(subst .,\.,$(G11_PERIOD_PS) +$(G11_PERIOD_PS)) +clock core_clk \(rise edge\)' $1 || \
     { echo "FAIL $1 shows no capture edge of core_clk at $(G11_PERIOD_PS) ps"; exit 1; }
 
 g11-check-flat-timing: $(G11_QUAD_NETLIST) $(G11_TOP_NETLIST)
