@@ -222,6 +222,7 @@ a stage is redone when the content of its inputs changes, not their dates.
 | `make check-mutant-proofs` | proofs that the surviving mutants change no port of the top, and `make mutant-equiv` their equivalence runs at the pins of each level |
 | `make eco1-checks` | the project's own checks on the ECO 1 top, run again on its routed netlist, layout, patched sources and sign-off run beside the partition's: scan shift and chains, four-state reset on the patched RTL and on the routed netlists, MBIST, record latency, SLVT share, equivalence with the patched RTL, flat timing with the new paths held to the 5 ps hold margin, timing classes, IR sum, hold margin and memory paths, into `build/checks/lpbk_top_eco1`, one target each (`eco1-check-...`, `eco1-equiv`, `eco1-timing-classes`, `eco1-flat-timing-classes`), with the bad cases `eco1-check-reset-x-bad`, `eco1-check-scan-shift-top-bad`, `eco1-check-flat-timing-bad` and `eco1-equiv-bad` |
 | `make scan-chain-lengths` | the released top's 28 chain lengths, which `eco1-check-scan-shift-top` holds the ECO 1 top to, written to `tests/cases/scan_chain_lengths_top.txt` from the scan shift of the released levels' routed netlists |
+| `make g11-checks` | the project's own checks on the 1.1 GHz speed grade, run again on the routed netlists, layouts, views, constraints and sign-off runs of `lpbk_quad_g11` and `lpbk_top_g11`, into `build/checks/g11` after both sign-off runs: flat timing (held to core_clk at 909 ps), timing classes at each level and flat, hold margin, IR sum, memory paths, record latency from the errors run at `+period_ns=0.909`, SLVT share, scan shift and chains, four-state reset on the patched RTL and on the routed netlists with STATUS read over the ring, MBIST on the routed netlists, floorplan, and equivalence of each routed level (`g11-equiv`), one target each (`g11-check-...`, `g11-timing-classes`, `g11-flat-timing-classes`), with the bad cases `g11-checks-bad` |
 | `make signoff` | both levels and the ECO 1 top rebuilt, signed off and checked by the project's own scripts, one line a step |
 | `signoff run signoff/lpbk_quad.toml`, then `signoff run signoff/lpbk_top.toml` | sign-off of each level |
 
