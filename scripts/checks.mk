@@ -176,9 +176,9 @@ $(SEQ_LIBERTY_DIR)/%.lib: $(LIB_DIR)/%.lib
 	! cmp -s $< $@.new
 	mv $@.new $@
 
-# A speed grade's constraints are named by the grade's suffix of the level (_g11 for lpbk_top_g11_func.sdc).
+# A speed grade's constraints are in a folder of its own (g11/ for constraints/g11/lpbk_top_func.sdc).
 SDC_GRADE ?=
-grade_sdc = $(if $(SDC_GRADE),SDC_FILE=constraints/$1$(SDC_GRADE)_$2.sdc)
+grade_sdc = $(if $(SDC_GRADE),SDC_FILE=constraints/$(SDC_GRADE)$1_$2.sdc)
 
 timing_classes = SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR) LEVEL=$1 MODE=$2 CORNER=$3 OUT=$(CLASS_DIR)/$1.$2.$3 \
     $(call grade_sdc,$(if $(filter flat,$1),lpbk_top,$1),$2) QUAD_NETLIST=$(CLASS_QUAD_NETLIST) TOP_NETLIST=$(CLASS_TOP_NETLIST) \
@@ -347,7 +347,7 @@ G11_PERIOD_NS = 0.909
 G11_PERIOD_PS = 909.0
 # SEQ_LIBERTY_DIR is left to the timing classes, because a make variable given on the command line is
 # also in the environment of the flat timing and memory path sessions, which then read the copies.
-g11_make = $(MAKE) --no-print-directory CHECKS=$(G11_CHECKS) CELL_MODELS=$(CELL_MODELS) ICG_MODELS=$(ICG_MODELS) SDC_GRADE=_g11
+g11_make = $(MAKE) --no-print-directory CHECKS=$(G11_CHECKS) CELL_MODELS=$(CELL_MODELS) ICG_MODELS=$(ICG_MODELS) SDC_GRADE=g11/
 
 .PHONY: g11-checks g11-checks-bad g11-check-flat-timing g11-timing-classes g11-flat-timing-classes g11-check-hold-margin \
     g11-check-ir-sum g11-check-memory-paths g11-check-record-latency g11-check-slvt g11-check-scan-shift \
