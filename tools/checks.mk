@@ -238,7 +238,7 @@ check-memory-paths: check-memory-paths-quad check-memory-paths-top
 check-memory-paths-quad: $(MEMORY_QUAD_DB)
 	mkdir -p $(CHECKS)
 	for mode in $(MEMORY_MODES); do \
-	  $(call memory_paths,$<,constraints/lpbk_quad$(SDC_GRADE)_$$mode.sdc,fakeram_256x64,$(MEMORY_QUAD_SPEF)) \
+	  $(call memory_paths,$<,constraints/$(SDC_GRADE)lpbk_quad_$$mode.sdc,fakeram_256x64,$(MEMORY_QUAD_SPEF)) \
 	    2>&1 | tee $(CHECKS)/memory_paths_quad_$$mode.log || exit 1; \
 	done
 
@@ -246,7 +246,7 @@ check-memory-paths-top: $(MEMORY_TOP_DB) $(MEMORY_PARTITION_LIB)
 	mkdir -p $(CHECKS)
 	for mode in $(MEMORY_MODES); do \
 	  PARTITION_LIBS=$(MEMORY_PARTITION_LIB) \
-	    $(call memory_paths,$<,constraints/lpbk_top$(SDC_GRADE)_$$mode.sdc,fakeram7_256x256,$(MEMORY_TOP_SPEF)) \
+	    $(call memory_paths,$<,constraints/$(SDC_GRADE)lpbk_top_$$mode.sdc,fakeram7_256x256,$(MEMORY_TOP_SPEF)) \
 	    2>&1 | tee $(CHECKS)/memory_paths_top_$$mode.log || exit 1; \
 	done
 
