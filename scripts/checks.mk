@@ -186,13 +186,18 @@ timing_classes = SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR) LEVEL=$1 MODE=$2 CORNER=$3 O
     PARTITION_LEF=$(CLASS_QUAD_LEF) PARTITION_LIB=$(CLASS_QUAD_LIB_$3) SIGNOFF_REPORT=$(CLASS_RUN_$1)/report.json \
     $4 $(if $(filter flat,$1),$(STA),$(OPENROAD)) scripts/timing_classes.tcl
 
-# One session a level, mode and corner, all before the verdict.
+# One session a level, mode and corner, all before the verdict. The sessions of a mode run side by side,
+# and each leaves a file of its exit status, since the shell's wait gives none.
 define run_timing_classes
 mkdir -p $(CLASS_DIR)
 failed=0; \
 for mode in $(CLASS_MODES); do \
-  $(foreach level,$1,$(foreach corner,$(CLASS_CORNERS),$(call timing_classes,$(level),$$mode,$(corner)) \
-    > $(CLASS_DIR)/$(level).$$mode.$(corner).log 2>&1 || failed=1; \
+  $(foreach level,$1,$(foreach corner,$(CLASS_CORNERS),rm -f $(CLASS_DIR)/$(level).$$mode.$(corner).status; \
+    { $(call timing_classes,$(level),$$mode,$(corner)) > $(CLASS_DIR)/$(level).$$mode.$(corner).log 2>&1; \
+      echo $$? > $(CLASS_DIR)/$(level).$$mode.$(corner).status; } & )) \
+  wait; \
+  $(foreach level,$1,$(foreach corner,$(CLASS_CORNERS),test "$$(cat $(CLASS_DIR)/$(level).$$mode.$(corner).status 2>/dev/null)" = 0 \
+    || { echo "FAIL $(CLASS_DIR)/$(level).$$mode.$(corner).log ended with status $$(cat $(CLASS_DIR)/$(level).$$mode.$(corner).status 2>/dev/null || echo none)"; failed=1; }; \
     grep -E '^(FAIL|timing classes|lpbk_[a-z]+ [a-z]+ (SS|TT|FF) [a-z]+: )' $(CLASS_DIR)/$(level).$$mode.$(corner).log \
       || { echo "no result in $(CLASS_DIR)/$(level).$$mode.$(corner).log"; failed=1; };)) \
 done; \
@@ -440,3 +445,10 @@ g11-check-floorplan: $(G11_QUAD_BUILD)/place.odb $(G11_TOP_BUILD)/place.odb $(G1
 	$(FLOORPLAN_CHECK) --def $(G11_QUAD_BUILD)/placed.def --settings $(call g11_script,lpbk_quad,setup)
 	$(FLOORPLAN_CHECK) --def $(G11_TOP_BUILD)/placed.def --settings $(call g11_script,lpbk_top,setup) \
 	    --partition-lef $(G11_VIEWS)/lpbk_quad.lef
+
+# inputs that several checks share, made once before the checks run side by side
+.PHONY: check-inputs
+
+check-inputs:
+	$(MAKE) --no-print-directory $(SEQ_LIBERTY) $(CELL_MODELS) $(ICG_MODELS) \
+	    $(foreach level,lpbk_quad lpbk_top lpbk_top_eco1 lpbk_quad_g11 lpbk_top_g11,$(CHECKS)/$(level)_routed.v)
