@@ -1206,7 +1206,8 @@ with 10% one gcell edge above the middle log macro was full (run record "Speed g
 
 At 909 ps the partition's least slack lies on its top-facing inputs: ``rst_n`` reaches the
 synchronous resets of the configuration and lane registers in the 279 ps that its budget
-leaves. The payload generator's advance, which bound the partition at 1.0 GHz, keeps more.
+leaves (+23.9 ps in sign-off). The worst path between registers is still the payload
+generator's advance (``u_lane3.u_tx.lfsr[22]`` to ``lfsr[4]``), with +34.0 ps.
 
 
 Verification
