@@ -184,3 +184,24 @@ doc/images/lpbk_quad_g11_slvt.png: $(G11_QUAD)/eco.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(G11_QUAD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$$(( 3 * $(README_PICTURE_WIDTH) )) \
 	    PICTURE_MASTERS='*_ASAP7_75t_SL' openroad -gui -no_settings -exit flow/picture.tcl > $(G11_QUAD)/picture_slvt.log 2>&1
 	convert $@ -alpha off -resize $(README_PICTURE_WIDTH)x -fx '(max(r,max(g,b)) - min(r,min(g,b))) < 0.2 ? 0.4 * u : u' -colors 32 -strip $@
+
+# The grade's constraints must be the released ones turned by tests/cases/g11_constraints.sed, which
+# lists every change that the grade makes. The bad case moves one budget in a copy of the grade's
+# partition constraints, and must be refused.
+G11_CONSTRAINTS = $(foreach level,lpbk_quad lpbk_top,$(foreach part,common func mbist shift capture,$(level)_$(part).sdc))
+g11_constraints_same = { diff <(sed -f tests/cases/g11_constraints.sed constraints/$1) $2 \
+    || { echo "FAIL $2 differs from constraints/$1 beyond the grade's changes"; exit 1; }; }
+
+.PHONY: g11-check-constraints g11-check-constraints-bad
+
+g11-check-constraints:
+	$(foreach file,$(G11_CONSTRAINTS),$(call g11_constraints_same,$(file),constraints/g11/$(file)) &&) true
+	@echo "the grade's constraints differ from the released ones in the core period alone"
+
+g11-check-constraints-bad:
+	mkdir -p $(BUILD)/checks
+	sed 's/set edge_budget 600$$/set edge_budget 540/' constraints/g11/lpbk_quad_common.sdc > $(BUILD)/checks/g11_budget_moved.sdc
+	! ( $(call g11_constraints_same,lpbk_quad_common.sdc,$(BUILD)/checks/g11_budget_moved.sdc) ) \
+	    > $(BUILD)/checks/g11_budget_moved.log 2>&1
+	grep -q '^FAIL .*g11_budget_moved.sdc differs from constraints/lpbk_quad_common.sdc' $(BUILD)/checks/g11_budget_moved.log
+	@echo "moved budget refused as expected"

@@ -17,6 +17,7 @@ step eco1-reset-x make eco1-check-reset-x eco1-check-reset-x-bad
 
 # the 1.1 GHz grade's bench at its own period, on the patched sources
 signoff_step g11-function "PASS|PARTIAL|OPEN" signoff/lpbk_top_g11.toml --only lock,design,bench --out build/ci/g11-function
+step g11-constraints make g11-check-constraints g11-check-constraints-bad
 
 # the partition through placement, its equivalence, and the floorplan targets
 step quad-place make quad-place
