@@ -47,12 +47,12 @@ count: synth-quad synth-top
 	@cat $(BUILD)/lpbk_top/synth/counts.txt
 
 # A stage depends on its stamp, which holds the hashes of the stage's input files and its
-# settings, and is rewritten only when they change. Dates alone never redo a stage.
+# settings, and is rewritten only when they change. Dates alone never redo a stage. make signoff
+# runs several make calls at once that read the same stamps, so each writes its own new file.
 $(BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS) > $@.new
-	@echo '$(SETTINGS)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(INPUTS) > $$new && echo '$(SETTINGS)' >> $$new && \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 
