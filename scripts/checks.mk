@@ -73,10 +73,11 @@ IR_TOP_REPORT ?= $(BUILD)/signoff/lpbk_top/report.json
 # strap pins, because the sign-off run draws each partition's whole current at one point of each strap.
 IR_TOP_VOLTAGES ?= $(BUILD)/signoff/lpbk_top/ir
 IR_TOP_DEF ?= $(BUILD)/signoff/lpbk_top/layout/final.def
+IR_PARTITION_LEF ?= $(PARTITION_LEF)
 
 check-ir-sum:
 	$(PYTHON) scripts/check_ir_sum.py --partition $(IR_QUAD_REPORT) --top $(IR_TOP_REPORT) \
-	    --top-voltages $(IR_TOP_VOLTAGES) --exclude u_quad --top-def $(IR_TOP_DEF) --partition-lef $(PARTITION_LEF)
+	    --top-voltages $(IR_TOP_VOLTAGES) --exclude u_quad --top-def $(IR_TOP_DEF) --partition-lef $(IR_PARTITION_LEF)
 
 check-ir-sum-bad:
 	mkdir -p $(CHECKS)
@@ -409,7 +410,7 @@ g11-check-hold-margin:
 g11-check-ir-sum:
 	$(MAKE) --no-print-directory check-ir-sum IR_QUAD_REPORT=$(G11_QUAD_SIGNOFF)/report.json \
 	    IR_TOP_REPORT=$(G11_TOP_SIGNOFF)/report.json IR_TOP_VOLTAGES=$(G11_TOP_SIGNOFF)/ir \
-	    IR_TOP_DEF=$(G11_TOP_SIGNOFF)/layout/final.def PARTITION_LEF=$(G11_VIEWS)/lpbk_quad.lef
+	    IR_TOP_DEF=$(G11_TOP_SIGNOFF)/layout/final.def IR_PARTITION_LEF=$(G11_VIEWS)/lpbk_quad.lef
 
 g11-check-memory-paths:
 	$(g11_make) check-memory-paths MEMORY_QUAD_DB=$(G11_QUAD_BUILD)/eco.odb MEMORY_QUAD_SPEF=$(G11_QUAD_BUILD)/final.spef \
