@@ -6,6 +6,8 @@ keeps the last 512 data words that it sent in an SRAM ring, finds the looped-bac
 ring and compares it bit for bit. Errored words become records in a 2,304-entry error log. The
 block runs on the PIPE clock at 1.0 GHz in ASAP7, with memory BIST on all 19 SRAM macros and full
 scan, and is built as four hardened lane-quad partitions (`lpbk_quad`) and a top (`lpbk_top`).
+A second speed grade of the same design runs the core clock at 1.1 GHz (`lpbk_quad_g11` and
+`lpbk_top_g11`).
 
 ![Routed top level: u_quad0 and u_quad1 (green), the central region with the three log macros (blue), u_quad2 and u_quad3 (mirrored), with the top's M7 wires](doc/images/lpbk_top_routed.png)
 
@@ -15,44 +17,128 @@ top's M7 wires crossing the partitions (`make pictures`; partitions green, log m
 
 ## Targets and results
 
-Figures come from run 033, the clean-checkout `make signoff` of release 1.3 on commit
-`e09d423`, unless the last column names another run. The partition and the top are rebuilt
-there exactly as in run 031 (release 1.2), and `lpbk_top_eco1` is the top with ECO 1. Figures
-that rest on the SRAM macros' typical-only views (slack at the macro pins, power, IR drop) are
-estimates.
+Figures of the 1.0 GHz levels come from run 036, the clean-checkout `make signoff` of release
+1.4 on commit `fd8be00`, unless the last column names another run. The partition, the top and
+`lpbk_top_eco1` (the top with ECO 1) are rebuilt there with the same layout files as in releases
+1.2 and 1.3, and their figures equal run 033's. The 1.1 GHz grade's figures are in section
+Release 1.4. Figures that rest on the SRAM macros' typical-only views (slack at the macro pins,
+power, IR drop) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 033, testbench `workload` |
-| MBIST, start to done | at most 25,000 cycles | 10,371 cycles in mid-traffic; 10,367 from idle on the RTL and the routed netlists | 033, testbench `mbist`, own check `check-mbist` |
-| MBIST results over the ring | each macro's pass/fail and first failing address | 19 of 19 pass; planted faults read at their rows (ring of lane 11, row 173; log macro 2, row 58) | 033, `check-mbist` |
-| record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | 033, `check-record-latency` |
-| partition size | about 26,000 cells | 27,379 cells at synthesis (`SIG_ENTRIES` = 24) | 033 |
-| top's own size | about 12,000 cells | 15,763 cells at synthesis; 125,217 over all levels | 033 |
-| SLVT share | at most 35% of cells | 5.0% in the partition, 2.0% at the top, 4.5% over the whole, routed | 033, `check-slvt` |
-| partition utilization, outline | 52%; die at most 16,300 um2 | 52% at RTL freeze, 57.1% routed with the spares; 142.18 x 113.94 um, 16,200 um2 | 033 (goals) |
-| top outline, channels | die at most 97,500 um2; channels at most 12 um | 774.09 x 125.28 um, 96,978 um2; 10.75 to 11.26 um | 033 (goals), `check-floorplan` |
-| partition setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +30.2 ps setup (SS), +8.9 ps hold (FF) | 033 |
-| top setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +118.3 ps setup (SS), +6.6 ps hold (FF); with ECO 1 +118.4 and +6.7 ps, its new paths +26.3 ps hold (FF) | 033, `eco1.paths.rpt` |
-| flat timing across both levels, all modes | no negative slack | +29.8 ps setup (SS), +6.6 ps hold (FF); TNS 0 in all four modes at SS, TT and FF | 033, `check-flat-timing` |
-| memory paths, func and mbist | 40 ps setup slack | 632.0 ps into the rings, 136.9 ps into the log macros, at least 673.5 ps out of them | 033, `check-memory-paths` |
-| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.25%; top 1.07% on VDD and on VSS; 1.16% summed | 033, sign-off and `check-ir-sum` |
-| scan chains | six a partition, four at the top, within 10% | 6 x 1,557 to 1,558 a partition, 4 x 1,302 to 1,303 at the top, spare flops on none; scan shift passes through all 28 chains on the routed netlists | 033, own checks on the routed DEFs and netlists |
-| spare cells | none | 20 clusters, 970 cells, 1.90% of the partition's standard-cell area; 22 clusters, 1,067 cells, 3.03% at the top, of which ECO 1 took 15 (1,052 left) | 033, `make doc/spare_clusters.rst doc/spare_clusters_eco1.rst` |
-| ECO stage against its start (`frozen`) | placement, logic, clock tree, pins, outline kept | partition 950 cells added, 289 nets rerouted; top 1,045 and 272; 0 cells moved, removed or resized at either level | 033, sign-off `frozen` |
-| DRC, LVS | clean | clean at both levels and on the ECO 1 top | 033 |
-| power (TT, workload) | none | 36.1 mW a partition, 183.9 mW in all | 033 |
-| `STATUS.dropped` (ECO 1) | set by any counted drop, cleared by run start and core reset | the patched testbench passes its 11 tests, `dropped` among them; the ECO netlist is equivalent to the patched RTL | 033, sign-off `bench` and `equiv` of `lpbk_top_eco1`, `eco1-equiv` |
-| ECO 1 metal-only | no cell added, removed, moved or resized; base layers kept | 0, 0, 0 and 0; `base_layers`, M1 and placement unchanged; 15 spares rewired, 41 nets rerouted | 033, sign-off `frozen` and goals of `lpbk_top_eco1` |
+| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 036, testbench `workload` |
+| MBIST, start to done | at most 25,000 cycles | 10,371 cycles in mid-traffic; 10,367 from idle on the RTL and the routed netlists | 036, testbench `mbist`, own check `check-mbist` |
+| MBIST results over the ring | each macro's pass/fail and first failing address | 19 of 19 pass; planted faults read at their rows (ring of lane 11, row 173; log macro 2, row 58) | 036, `check-mbist` |
+| record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | 036, `check-record-latency` |
+| partition size | about 26,000 cells | 27,379 cells at synthesis (`SIG_ENTRIES` = 24) | 036 |
+| top's own size | about 12,000 cells | 15,763 cells at synthesis; 125,217 over all levels | 036 |
+| SLVT share | at most 35% of cells | 5.0% in the partition, 2.0% at the top, 4.5% over the whole, routed | 036, `check-slvt` |
+| partition utilization, outline | 52%; die at most 16,300 um2 | 52% at RTL freeze, 57.1% routed with the spares; 142.18 x 113.94 um, 16,200 um2 | 036 (goals) |
+| top outline, channels | die at most 97,500 um2; channels at most 12 um | 774.09 x 125.28 um, 96,978 um2; 10.75 to 11.26 um | 036 (goals), `check-floorplan` |
+| partition setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +30.2 ps setup (SS), +8.9 ps hold (FF) | 036 |
+| top setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +118.3 ps setup (SS), +6.6 ps hold (FF); with ECO 1 +118.4 and +6.7 ps, its new paths +26.3 ps hold (FF) | 036, `eco1.paths.rpt` |
+| flat timing across both levels, all modes | no negative slack | +29.8 ps setup (SS), +6.6 ps hold (FF); TNS 0 in all four modes at SS, TT and FF | 036, `check-flat-timing` |
+| memory paths, func and mbist | 40 ps setup slack | 632.0 ps into the rings, 136.9 ps into the log macros, at least 673.5 ps out of them | 036, `check-memory-paths` |
+| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.25%; top 1.07% on VDD and on VSS; 1.16% summed | 036, sign-off and `check-ir-sum` |
+| scan chains | six a partition, four at the top, within 10% | 6 x 1,557 to 1,558 a partition, 4 x 1,302 to 1,303 at the top, spare flops on none; scan shift passes through all 28 chains on the routed netlists | 036, own checks on the routed DEFs and netlists |
+| spare cells | none | 20 clusters, 970 cells, 1.90% of the partition's standard-cell area; 22 clusters, 1,067 cells, 3.03% at the top, of which ECO 1 took 15 (1,052 left) | 036, `make doc/spare_clusters.rst doc/spare_clusters_eco1.rst` |
+| ECO stage against its start (`frozen`) | placement, logic, clock tree, pins, outline kept | partition 950 cells added, 289 nets rerouted; top 1,045 and 272; 0 cells moved, removed or resized at either level | 036, sign-off `frozen` |
+| DRC, LVS | clean | clean at both levels and on the ECO 1 top | 036 |
+| power (TT, workload) | none | 36.1 mW a partition, 183.9 mW in all | 036 |
+| `STATUS.dropped` (ECO 1) | set by any counted drop, cleared by run start and core reset | the patched testbench passes its 11 tests, `dropped` among them; the ECO netlist is equivalent to the patched RTL | 036, sign-off `bench` and `equiv` of `lpbk_top_eco1`, `eco1-equiv` |
+| ECO 1 metal-only | no cell added, removed, moved or resized; base layers kept | 0, 0, 0 and 0; `base_layers`, M1 and placement unchanged; 15 spares rewired, 41 nets rerouted | 036, sign-off `frozen` and goals of `lpbk_top_eco1` |
 
 ## Status
 
-The design is **signed off** as release 1.3 (section Release 1.3): `lpbk_quad`, `lpbk_top` and
-the ECO 1 top `lpbk_top_eco1` gave **SIGNOFF PASS** in run 033 (39 of 39 steps, 207 min), a `make signoff` from a fresh clone
-with an empty `build/`, and every step of the project's own checks passed. There is no pending
-item. The RTL in `rtl/` is frozen at release 1.2 (specification, section RTL freeze), and so is
-the outline (section Frozen outline). ECO 1 is a patch to a copy of it and a metal-only change
-on the top's layout.
+The design is **signed off** as release 1.4 (section Release 1.4) in both speed grades:
+`lpbk_quad`, `lpbk_top` and the ECO 1 top `lpbk_top_eco1` at 1.0 GHz, and `lpbk_quad_g11` and
+`lpbk_top_g11` at 1.1 GHz, gave **SIGNOFF PASS** in run 036 (63 of 63 steps, 111 min), a `make signoff` from a
+fresh clone with an empty `build/`, and every step of the project's own checks passed. There is
+no pending item. The RTL in `rtl/` is frozen at release 1.2 (specification, section RTL freeze),
+and so is the outline (section Frozen outline). ECO 1 is a patch to a copy of it and a metal-only
+change on the top's layout; the 1.1 GHz grade is laid out anew from the same RTL and patch.
+
+## Release 1.4
+
+Release 1.4 is commit `fd8be00`, on which run 036 ran. It adds the 1.1 GHz speed grade,
+`lpbk_quad_g11` and `lpbk_top_g11` (specification, section Speed grades): the same RTL, with
+ECO 1's patch at the top, the same memories, outlines, pin order and budgets, laid out and signed
+off again at a core period of 909 ps. Only the period, and the bounds of one period, differ in the grade's constraints
+(`constraints/g11/`), and only the top's route stage has a setting of its own (M2's global-route
+cut). The released levels are rebuilt by make with the same routed DEF and netlist as before
+(`check-released-layouts`), and every file that their stages read is as in release 1.2
+(`check-base-unchanged`). Later commits are records and documents, and one that names the
+partition's LEF of the IR sum check by a variable of its own (`748a6c8`; the grade's sum is
+1.27% before and after).
+
+| Level | Grade | Sign-off (run 036) | Release bars |
+|---|---|---|---|
+| `lpbk_quad` | 1.0 GHz | SIGNOFF PASS, 28 checks | release 1.2's stand (run 031), layout unchanged |
+| `lpbk_top` | 1.0 GHz | SIGNOFF PASS, 29 checks | release 1.2's stand (run 031), layout unchanged |
+| `lpbk_top_eco1` | 1.0 GHz | SIGNOFF PASS, 29 checks | release 1.3's stand (run 033), layout unchanged |
+| `lpbk_quad_g11` | 1.1 GHz | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `lpbk_top_g11` | 1.1 GHz | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+
+In the clone of run 036 the lock check had nothing to compare (no lock beside the clone) and
+was not applicable, so each level counts one check fewer than on the working build (run 034).
+
+Both grades' figures from run 036 (the 1.0 GHz top's are those of `lpbk_top_eco1` where it
+differs). Figures that rest on the SRAM macros' typical-only views (macro slack, power, IR drop)
+are estimates.
+
+| Figure | Specification | 1.0 GHz | 1.1 GHz |
+|---|---|---|---|
+| core period, func and mbist | | 1,000 ps | 909 ps |
+| line rate, 16 lanes each way | 512 Gb/s; 563.0 Gb/s for the grade | 512.0 Gb/s | 563.3 Gb/s |
+| partition setup (SS) and hold (FF), sign-off | no negative slack; 5 ps hold margin | +30.2 / +8.9 ps | +23.9 / +8.5 ps |
+| top setup (SS) and hold (FF), sign-off | no negative slack; 5 ps hold margin | +118.4 / +6.7 ps | +107.3 / +11.1 ps |
+| flat, both levels, all modes: setup (SS) and hold (FF) | no negative slack | +29.8 / +6.6 ps | +33.2 / +8.0 ps |
+| worst register path in the partition (SS) | | +30.2 ps, payload generator | +34.0 ps, payload generator |
+| memory paths into / out of the rings, into / out of the logs (SS) | 40 ps | 632.0 / 678.8, 135.1 / 673.5 ps | 544.2 / 591.0, 119.9 / 575.6 ps |
+| SLVT share: partition, top, whole | at most 35% | 5.0%, 2.0%, 4.5% | 3.9%, 1.5%, 3.5% |
+| cells routed: partition, top | | 34,472; 26,661 | 34,199; 28,311 |
+| standard-cell area: partition, top | | 6,063.2; 4,182.4 um2 | 6,065.5; 4,331.0 um2 |
+| utilization: partition, top | | 57.1%, 80.7% | 57.2%, 80.9% |
+| power (TT, workload), all levels | | 183.9 mW | 194.6 mW |
+| static IR drop: partition, top, summed | 0.5%, 2.5%, 3% | 0.25%, 1.07%, 1.16% | 0.27%, 1.14%, 1.27% |
+| scan chains: partition, top | six and four, within 10% | 6 x 1,557-1,558; 4 x 1,302-1,303 | 6 x 1,557-1,558; 4 x 1,302-1,303 |
+| MBIST, start to done | at most 25,000 cycles | 10,371 | 10,371 |
+| record latency | at most 12 cycles | 10 to 12 | 10 to 12 |
+
+![Routed partition of the 1.1 GHz grade with its 1,329 SLVT cells in yellow and the four ring macros in blue](doc/images/lpbk_quad_g11_slvt.png)
+
+The grade's partition (`make doc/images/lpbk_quad_g11_slvt.png`): its SLVT cells lie mostly in
+the lanes' logic above the rings and along the merge column at the east edge.
+
+Changes since release 1.3:
+
+- The grade's levels have their own sign-off configurations (`signoff/lpbk_quad_g11.toml`,
+  `signoff/lpbk_top_g11.toml`, with the locked limits), design files (`designs/`), constraints,
+  builds (`make g11-quad g11-top`), hand-off views (`make g11-handoff`, in `build/handoff_g11`)
+  and own checks (`make g11-checks`). The top's `levels` check reads the grade's partition run.
+- `make signoff` builds and signs off all five levels and runs the own checks on the released
+  levels, ECO 1 and the grade, with independent steps side by side. The timing classes run
+  their sessions of a mode side by side.
+- CI also runs the grade's bench at its own period (`lpbk_top_g11`, lock, design and bench).
+- The hand-off manifest names the grade and the commit of each view.
+- The interface notes give one outcome for each ring cycle after a core reset, as the RTL
+  does, in sections Resets and Where requests meet.
+- The ECO 1 top's chain lengths are held to a committed reference
+  (`tests/cases/scan_chain_lengths_top.txt`), and the four-state reset check on the routed
+  netlists says why six `scan_out` bits stay unknown after reset (tools/README.rst).
+
+Nothing of the grade's sign-off is open. Weak points found on the way, none of them fixed:
+
+- The partition's equivalence job, which the grade's check runs again, has no bad case.
+- The grade's chain lengths are held within 10% at each level, as the released levels' are, but
+  not to a committed reference. Its top chain 26 has one flop more than the released top's
+  (1,303 against 1,302), which fits `STATUS.dropped` standing on a chain.
+- The record latency reaches 12 cycles, exactly the bound, at both grades.
+- Flat setup at SS reads +33.2 ps in the router's flat timing and +34.0 ps in OpenSTA's flat
+  classes; the table gives the lower.
+- The ECO 1 top's flat timing and memory path checks read the run-time copies of the sequential
+  cells (clock-gate arcs without their condition), because `SEQ_LIBERTY_DIR` reaches their
+  sessions from make's command line, while the released levels' and the grade's read the kit's.
 
 ## Release 1.3
 
@@ -191,6 +277,16 @@ off, and the top failed the release bars on `ir` alone.
   so that confirmation cannot be rerun from it.
 - The top's FF hold slack is +6.6 ps since it was rebuilt on the ECO stage's partition views,
   1.6 ps over the 5 ps margin.
+- The 1.1 GHz grade's constraints are copies of the released ones. `g11-check-constraints`
+  holds them to the released files and a list of the grade's changes, so that a change to one
+  side alone fails CI.
+- The memory test bench of the project's own MBIST check has no period setting and runs the
+  grade's routed netlists at 1.0 ns without cell delays, so it counts the same cycles as at
+  909 ps. The at-speed march at the grade's period is run by sign-off's bench (tests `mbist` and
+  `mbist_fault` at 0.909 ns) on the RTL and in its gate simulation of the synthesized and final
+  netlists.
+- Both grades' hand-off views carry the design names `lpbk_quad` and `lpbk_top`, so a library
+  can hold one grade at a time.
 - Run alone at the top (`--only ir`), sign-off's `ir` check counted no current in the
   partitions. With `levels` in the same run (`--only levels,ir`) it counts each partition's own
   run's power, as the full run does, so the top's drop is judged that way (run record "Bump
@@ -206,7 +302,7 @@ a stage is redone when the content of its inputs changes, not their dates.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (bench, and at the top coverage and mutants) and of the ECO 1 top on its patched sources (bench and mutants, and its four-state reset check with the bad case), the partition through placement with equivalence, the floorplan, scan and SLVT checks with their bad cases, the bad cases of the IR, hold-margin, record-latency, MBIST and hand-off checks, the MBIST result checks on the RTL, and early sign-off of both levels (what `.ci/run` calls) |
+| `make ci` | the test command: function checks of both levels (bench, and at the top coverage and mutants) and of the ECO 1 top on its patched sources (bench and mutants, and its four-state reset check with the bad case), the 1.1 GHz grade's bench at its own period and its constraints check, the partition through placement with equivalence, the floorplan, scan and SLVT checks with their bad cases, the bad cases of the IR, hold-margin, record-latency, MBIST and hand-off checks, the MBIST result checks on the RTL, and early sign-off of both levels (what `.ci/run` calls) |
 | `make synth-quad synth-top count` | synthesis of both levels and their cell counts |
 | `make quad-gds` | the partition from synthesis to a routed, merged GDS |
 | `make quad-eco top-eco` | each level's ECO stage, with its change report and its own timing in every mode at SS and FF |
@@ -223,8 +319,12 @@ a stage is redone when the content of its inputs changes, not their dates.
 | `make eco1-checks` | the project's own checks on the ECO 1 top, run again on its routed netlist, layout, patched sources and sign-off run beside the partition's: scan shift and chains, four-state reset on the patched RTL and on the routed netlists, MBIST, record latency, SLVT share, equivalence with the patched RTL, flat timing with the new paths held to the 5 ps hold margin, timing classes, IR sum, hold margin and memory paths, into `build/checks/lpbk_top_eco1`, one target each (`eco1-check-...`, `eco1-equiv`, `eco1-timing-classes`, `eco1-flat-timing-classes`), with the bad cases `eco1-check-reset-x-bad`, `eco1-check-scan-shift-top-bad`, `eco1-check-flat-timing-bad` and `eco1-equiv-bad` |
 | `make scan-chain-lengths` | the released top's 28 chain lengths, which `eco1-check-scan-shift-top` holds the ECO 1 top to, written to `tests/cases/scan_chain_lengths_top.txt` from the scan shift of the released levels' routed netlists |
 | `make g11-checks` | the project's own checks on the 1.1 GHz speed grade, run again on the routed netlists, layouts, views, constraints and sign-off runs of `lpbk_quad_g11` and `lpbk_top_g11`, into `build/checks/g11` after both sign-off runs: flat timing (held to core_clk at 909 ps), timing classes at each level and flat, hold margin, IR sum, memory paths, record latency from the errors run at `+period_ns=0.909`, SLVT share, scan shift and chains, four-state reset on the patched RTL and on the routed netlists with STATUS read over the ring, MBIST on the routed netlists, floorplan, and equivalence of each routed level (`g11-equiv`), one target each (`g11-check-...`, `g11-timing-classes`, `g11-flat-timing-classes`), with the bad cases `g11-checks-bad` |
-| `make signoff` | both levels and the ECO 1 top rebuilt, signed off and checked by the project's own scripts, one line a step |
-| `signoff run signoff/lpbk_quad.toml`, then `signoff run signoff/lpbk_top.toml` | sign-off of each level |
+| `make g11-quad g11-top` | the 1.1 GHz grade's partition and top from synthesis to GDS, in `build/lpbk_quad_g11` and `build/lpbk_top_g11` |
+| `make g11-handoff g11-check-handoff-sdc` | the grade's hand-off views in `build/handoff_g11`, and their constraints read back against the grade's sign-off (after both grade levels are signed off) |
+| `make g11-check-constraints` | the grade's constraints held to the released ones and the list of the grade's changes in `tests/cases/g11_constraints.sed`, with the bad case `g11-check-constraints-bad` |
+| `make check-released-layouts` | the released levels' routed DEF and netlist against the checksums in `tests/cases/released_layouts.sha256` |
+| `make signoff` | all five levels rebuilt, signed off and checked by the project's own scripts, with independent steps side by side, one line a step |
+| `signoff run signoff/lpbk_quad.toml`, then `signoff run signoff/lpbk_top.toml` | sign-off of each level; the grade's are `signoff/lpbk_quad_g11.toml`, then `signoff/lpbk_top_g11.toml` |
 
 ## Contents
 
@@ -232,7 +332,7 @@ a stage is redone when the content of its inputs changes, not their dates.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `model/`, `tb/` | the reference model, the testbench, the memory test bench and the SRAM and cell models for simulation |
-| `constraints/` | SDC of each level in `func`, `mbist`, `shift` and `capture` |
+| `constraints/` | SDC of each level in `func`, `mbist`, `shift` and `capture`, and in `constraints/g11/` those of the 1.1 GHz grade |
 | `flow/` | the layout flow, a Tcl library driven by make |
 | `eco/` | each level's ECO change lists, in the order that the ECO stage applies them |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration of both levels, the locked limits and the open items |
