@@ -803,3 +803,118 @@ Where requests meet
      - The order is free. The snapshot holds either the values before the clear or zero.
    * - request while another access is in progress
      - The request is discarded with no response.
+
+
+x8 derivative
+=============
+
+``lpbk_top_x8`` is the loopback engine of a PCIe 5.0 x8 test chip. It is built from two
+of the released ``lpbk_quad`` partitions and a smaller top with two log macros
+(specification, section x8 derivative). Everything that this document gives for the x16
+holds for it at eight lanes, except what this section states. The partition and its ports
+are unchanged.
+
+Ports
+-----
+
+The derivative has the x16's ports with eight lanes. Lane ``k`` of a PIPE bus occupies
+``[32k +: 32]`` of the data buses, ``[2k +: 2]`` of the sync header buses and bit ``k`` of
+the one-bit buses. Global lane ``g`` lives in quad ``q = g / 4``. Its local lane is
+``g mod 4`` in quad 0 (``u_quad0``, west) and ``3 - (g mod 4)`` in the mirrored quad 1
+(``u_quad1``, east). The same mapping holds for the PIPE wiring, configuration,
+counters, records and MBIST results. The south-edge pin order is lane 0 to lane 7 from
+west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Port
+     - Width
+     - Differs from the x16
+   * - ``pipe_tx_data``, ``pipe_rx_data``
+     - 256
+     - eight lanes
+   * - ``pipe_tx_data_valid``, ``pipe_tx_start_block``, ``pipe_rx_data_valid``,
+       ``pipe_rx_start_block``
+     - 8 each
+     - eight lanes
+   * - ``pipe_tx_sync_header``, ``pipe_rx_sync_header``
+     - 16 each
+     - eight lanes
+   * - ``scan_in``, ``scan_out``
+     - 16 each
+     - quad ``q`` on ``[6q +: 6]`` and the top's four chains on ``[15:12]``
+
+``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``,
+``mbist_start``, ``mbist_done``, ``test_mode`` and ``scan_en`` are as at the x16.
+
+Register map
+------------
+
+The map is the x16's, with these differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 19 7 14 45
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Fields
+   * - ``16'h0005``
+     - ``LOG_COUNT``
+     - RO
+     - 0
+     - records in the log, 0 to 1,536
+   * - ``16'h0006``
+     - ``DROP_QUAD``
+     - RO
+     - 0
+     - records dropped by the two quad merges since run start
+   * - ``16'h0009``
+     - ``LOG_ADDR``
+     - RW
+     - 0
+     - record number, 0 to 1,535
+   * - ``16'h000D``
+     - ``SIZE``
+     - RO
+     - ``32'h0600_0008``
+     - ``[7:0]`` lanes (8), ``[31:16]`` log records (1,536), constant
+   * - ``16'h0010 + i``
+     - ``MBIST_RESULT`` ``i``
+     - RO
+     - 0
+     - as at the x16, for macro ``i`` = 0 to 9
+   * - ``16'h0100 + 16g`` to ``16'h0109 + 16g``
+     - lane registers ``g``
+     - as x16
+     - as x16
+     - as at the x16, for global lane ``g`` = 0 to 7
+
+``MBIST_RESULT`` 0 to 7 are the rings of global lanes 0 to 7, and 8 and 9 are log macros 0
+and 1. ``STATUS.mbist_fail`` is the OR of the fail bits of these ten results. ``snapshot``
+copies the counters of the eight lanes and the word index in one cycle. ``STATUS.dropped``
+is an ordinary register, set and cleared as the x16's register map gives.
+
+The x16 answers ``16'h000D`` as an unmapped address, so a read returns 0 there. Software
+that reads ``SIZE`` as 0 has the x16 (16 lanes, 2,304 log records), and one that reads
+``32'h0600_0008`` has the derivative.
+
+The addresses of the x16's lanes 8 to 15 (``16'h0180`` to ``16'h01FF``) and of its macros 10
+to 18 (``MBIST_RESULT`` 10 to 18, ``16'h001A`` to ``16'h0022``) are unmapped in the
+derivative. They are answered as every unmapped address is: a read returns 0 with a normal
+read-done response, and a write is ignored and answered write-done.
+
+Log
+---
+
+The log holds 1,536 records in 512 rows of three, in two macros of 256 rows. Record ``r``
+lies in row ``r / 3`` at slot ``r mod 3``, and row ``w`` is row ``w mod 256`` of macro
+``w / 256``. The log stops at 1,536 records, sets ``STATUS.log_full`` and counts later records
+in ``DROP_LOG``. A host log read during capture waits for a cycle with no write to either
+log macro, and the wait is bounded because the log takes at most 1,536 writes a run.
+Reading a record number not below ``LOG_COUNT``, 1,536 to 4,095 included, returns
+unspecified data.
