@@ -35,6 +35,7 @@ include tools/checks.mk
 -include flow/handoff.mk
 include tools/g11.mk
 -include flow/g11.mk
+-include flow/x8.mk
 
 synth-quad: $(BUILD)/lpbk_quad/synth/lpbk_quad.v
 synth-top: $(BUILD)/lpbk_top/synth/lpbk_top.v
