@@ -414,3 +414,111 @@ came from reading release 1.1 as a block that later changes start from.
      - sign-off ``slack`` and ``corners`` of both grade levels, flat timing and the flat
        timing classes on the grade; run records "Speed grade at 1.1 GHz" and
        "Clean-checkout make signoff and the release bars (release 1.4)"
+
+
+x8 derivative
+=============
+
+The plan of the x8 derivative, ``lpbk_top_x8`` on two of the released partitions, was
+reviewed by reading, against the requirements, the first plan and the finished design, in
+one pass over ordinary operation, limits and mode changes, and budgets. The plan was fixed
+for D1 and D2 before the derivative was built. Rows D3 to D10 are the derivative's own
+hazards, each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The sizes of the design (quads, lanes, log rows and records, log and MBIST macros)
+       all came from the one package, which is also the first of the partition's design
+       files. Patching it made the partition's RTL in the derivative's copy differ from the
+       RTL of the partition's sign-off run, so the top's ``levels`` check, which needs that
+       run on the same GDS and RTL, could not pass. An equivalence proof of the partition
+       would pass and not help.
+     - high
+     - The derivative's constants are in a package of their own, imported only by the
+       derivative's top units. Every file of the partition's design file stays
+       byte-identical in the copy.
+     - the make check of the partition's files in the copy, with its bad case; sign-off
+       ``levels`` of ``lpbk_top_x8``
+   * - D2
+     - Continuous integration ran only the derivative's bench, while the plan also asks for
+       its mutants there, and the requirements want an early sign-off run on every level's
+       synthesized netlist. A constraint or setting copied from the x16 that names
+       ``u_quad2``, ``u_log.u_mem2`` or ``scan_in[24]`` would first fail in the four-hour
+       ``make signoff``.
+     - medium
+     - Continuous integration builds the derivative's sources, runs sign-off's lock,
+       design, bench and mutants checks on it, synthesizes its top and runs the early
+       sign-off on that netlist.
+     - the derivative's steps of continuous integration
+   * - D3
+     - The partitions' crossing budgets (600 ps outside the top-facing pins) were set for the
+       x16, where records of the end partitions cross a neighbour. In the shorter strip the
+       wires are shorter, but the top's tree and buffers differ, so a crossing could miss
+       setup or hold in the new context.
+     - medium
+     - None needed in the plan. The derivative is timed flat across both levels in every
+       mode at SS, TT and FF.
+     - flat timing and the flat timing classes on the derivative
+   * - D4
+     - ``u_quad1`` is mirrored, so its local lane ``j`` is global lane 7 - ``j``. A top that
+       took the x16's rule (mirrored from quad 2 on) would number the east lanes' records,
+       counters and configuration in reverse.
+     - high
+     - The top mirrors the partitions of the east half, quad 1 in the derivative. Records'
+       lane field, counters and configuration follow the PIPE pin order.
+     - the bench's tests on all eight lanes (records' lane field and counters against the
+       TX and RX pin order)
+   * - D5
+     - The x16's addresses of lanes 8 to 15 and macros 10 to 18 lie inside decoded ranges.
+       A decode that only dropped the upper lanes' registers could alias lane 8 onto lane 0
+       or answer a macro 10 read with a ring's result.
+     - medium
+     - The derivative decodes lanes at ``16'h0100`` to ``16'h017F`` and results at
+       ``16'h0010`` to ``16'h0019`` only. The other addresses are unmapped, read 0 and
+       ignore writes (interface, section x8 derivative).
+     - the bench's test of the absent lanes' and macros' addresses
+   * - D6
+     - The log's row arithmetic and full count were built for 768 rows and 2,304 records. A
+       derivative that kept either would write past its two macros or stop at the wrong count.
+     - medium
+     - The log takes its rows, records and macros from the derivative's package, stops at
+       1,536 records and counts later ones in ``DROP_LOG``.
+     - the bench's log test at exactly 1,536 records and the next one refused
+   * - D7
+     - The MBIST sequencer collects one result a macro and ends when all have reported. With
+       ten macros a sequencer sized for nineteen would wait for results that never come or
+       read absent ones.
+     - medium
+     - The sequencer is sized by the derivative's package. Faults are planted in a ring of
+       ``u_quad1`` and in log macro 1 and must be read at their own result index.
+     - the bench's MBIST tests, and MBIST on the routed netlist with its results over the
+       ring
+   * - D8
+     - The bump array is shorter, so the partitions' current reaches fewer bumps, and the
+       top's drop at the landings on the partitions' supply pins could rise.
+     - low
+     - Bumps alternate VDD and VSS at the x16's pitch over the derivative's die, and the drop
+       is summed with the partition's.
+     - sign-off ``ir`` of ``lpbk_top_x8`` and the IR sum check
+   * - D9
+     - The scan ports shrink to 16 bits. Chains stitched with the x16's port base (24) would
+       name absent ports, and the top's own chains could grow past the partition's 1,558 flops.
+     - medium
+     - The top's four chains use ``scan_in[15:12]``, are balanced within 10% and stay below
+       the partition's length.
+     - scan shift through all 16 chains of the routed netlist against committed lengths, the
+       scan chain check, the floorplan check
+   * - D10
+     - A core reset with ten macros and eight lanes could leave a control output unknown
+       where the x16 had none, for example a result register of an absent macro.
+     - low
+     - None needed: absent macros have no register.
+     - the four-state reset check on the derivative's RTL and routed netlist
