@@ -783,6 +783,10 @@ Where requests meet
        cycles later. ``mbist_done`` falls at the start.
    * - MBIST started during MBIST
      - The start is ignored, from the pin and from ``CONTROL`` alike.
+   * - ``MBIST_RESULT`` read during MBIST
+     - The read returns the result as it stands in the cycle of the read. A macro's fail bit
+       and first failing row can therefore read set before its march has finished and before
+       ``mbist_done`` rises.
    * - ``run`` written to 1 during MBIST
      - The write is ignored and ``run`` stays 0.
    * - ``capture`` written to 1 during MBIST
