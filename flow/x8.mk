@@ -9,7 +9,7 @@ X8_RTL_ADDED = rtl/lpbk_x8_pkg.sv rtl/lpbk_top_x8.sv
 X8_RTL := $(call packages_first,$(filter-out $(X8_SRC)/rtl/lpbk_top.sv,$(RTL:%=$(X8_SRC)/%)) $(X8_RTL_ADDED:%=$(X8_SRC)/%))
 X8_BENCH_ADDED =
 X8_BENCH := $(BENCH:%=$(X8_SRC)/%) $(X8_BENCH_ADDED:%=$(X8_SRC)/%)
-X8_TESTS = $(ECO1_TESTS) x8_map log_full mbist_fault_x8
+X8_TESTS = $(ECO1_TESTS) x8_map log_full mbist_fault_x8 derivative
 
 .PHONY: x8-src x8-synth x8-sim
 
