@@ -150,6 +150,30 @@ eco1-equiv-bad: $(ECO1_NETLIST) $(BUILD)/lpbk_top_eco1/src/patched
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO1_EQUIV_BAD)/run.log
 	@echo "STATUS bit 6 unwired refused as expected"
 
+# The partition's job on its synthesized netlist with the NOR2 in front of u_regs.rsp_data[5] turned into a
+# NAND2 must differ at reg_rsp_data[5], and must not end without an answer.
+QUAD_EQUIV_BAD = $(BUILD)/lpbk_quad/equiv_bad
+QUAD_EQUIV_BAD_NETLIST = $(BUILD)/lpbk_quad/synth/lpbk_quad.v
+
+.PHONY: equiv-quad-bad
+
+equiv-quad-bad: $(QUAD_EQUIV_BAD_NETLIST)
+	rm -rf $(QUAD_EQUIV_BAD)
+	mkdir -p $(QUAD_EQUIV_BAD)
+	sed -f tests/cases/quad_rsp_gate_changed.sed $< > $(QUAD_EQUIV_BAD)/changed.v
+	! cmp -s $< $(QUAD_EQUIV_BAD)/changed.v
+	$(SYNTH) ref --top lpbk_quad $(addprefix --lib ,$(LIBERTY) $(MACRO_LIBERTY)) --remove-port scan_out \
+	    --findings $(QUAD_EQUIV_BAD)/findings.txt -o $(QUAD_EQUIV_BAD)/reference.v $(RTL) > $(QUAD_EQUIV_BAD)/reference.log 2>&1
+	python3 scripts/netlist_without_port.py scan_out $(QUAD_EQUIV_BAD)/changed.v $(QUAD_EQUIV_BAD)/lpbk_quad.v
+	{ sed 's#equiv/#equiv_bad/#g' tools/eqcheck/lpbk_quad.yaml; \
+	  echo "hints: $(call yaml_list,$(EQUIV_HINTS))"; \
+	  echo "liberty_files: $(call yaml_list,$(LIBERTY) $(MACRO_LIBERTY))"; \
+	  echo "threads: $(EQUIV_THREADS)"; } > $(QUAD_EQUIV_BAD)/job.yaml
+	cd -P $(BUILD)/lpbk_quad && { time $(EQUIV) --config equiv_bad/job.yaml > equiv_bad/run.log 2>&1; test $$? -eq 1; }
+	grep -q 'Found difference for PO: reg_rsp_data\[5\]' $(QUAD_EQUIV_BAD)/run.log
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(QUAD_EQUIV_BAD)/run.log
+	@echo "partition netlist with a changed gate refused as expected"
+
 # netlists and estimated parasitics of the placed levels
 $(CHECKS)/%_placed.v: $(BUILD)/%/place.odb scripts/write_netlist.tcl
 	mkdir -p $(@D)
