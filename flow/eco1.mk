@@ -133,8 +133,9 @@ check-base-unchanged-bad: $(BUILD)/checks/base_sources.inputs
 	grep -q 'flow/spares.tcl' $(BUILD)/checks/base_unchanged_bad.log
 	@echo "inputs changed since release 1.1 refused as expected"
 
-# The released levels' routed DEF and netlist as make rebuilds them, against checksums committed in
-# tests/cases/released_layouts.sha256. The bad case changes one checksum, which must be refused.
+# The released levels' and the 1.1 GHz grade's routed DEF and netlist as make rebuilds them, against
+# checksums committed in tests/cases/released_layouts.sha256. The bad case changes one checksum, which
+# must be refused.
 RELEASED_LAYOUTS = tests/cases/released_layouts.sha256
 
 .PHONY: check-released-layouts check-released-layouts-bad
