@@ -271,17 +271,17 @@ eco1-checks: eco1-check-scan-shift-top eco1-check-scan-chains-top eco1-check-res
 # check does not depend on a base scan shift run in the same build.
 SCAN_CHAIN_LENGTHS = tests/cases/scan_chain_lengths_top.txt
 chain_lengths = grep -o '^chain [0-9]*: [0-9]* flops' $1
-same_chain_lengths = { test $$($(call chain_lengths,$1) | wc -l) -eq 28 || { echo "FAIL $1 holds no 28 chain lengths"; exit 1; }; } \
+same_chain_lengths = { test $$($(call chain_lengths,$1) | wc -l) -eq $3 || { echo "FAIL $1 holds no $3 chain lengths"; exit 1; }; } \
     && { diff <($(call chain_lengths,$1)) <($(call chain_lengths,$2)) || { echo "FAIL chain lengths in $2 differ from $1"; exit 1; }; }
 
 eco1-check-scan-shift-top: $(QUAD_ROUTED) $(ECO1_NETLIST)
 	mkdir -p $(ECO1_CHECKS)
 	$(eco1_make) check-scan-shift-top SCAN_QUAD_NETLIST=$(QUAD_ROUTED) SCAN_TOP_NETLIST=$(ECO1_NETLIST)
-	$(call same_chain_lengths,$(SCAN_CHAIN_LENGTHS),$(ECO1_CHECKS)/scan_shift_top.log)
+	$(call same_chain_lengths,$(SCAN_CHAIN_LENGTHS),$(ECO1_CHECKS)/scan_shift_top.log,28)
 
 eco1-check-scan-shift-top-bad:
 	sed -f tests/cases/scan_chain_longer.sed $(ECO1_CHECKS)/scan_shift_top.log > $(ECO1_CHECKS)/scan_chain_longer.log
-	! ( $(call same_chain_lengths,$(SCAN_CHAIN_LENGTHS),$(ECO1_CHECKS)/scan_chain_longer.log) ) \
+	! ( $(call same_chain_lengths,$(SCAN_CHAIN_LENGTHS),$(ECO1_CHECKS)/scan_chain_longer.log,28) ) \
 	    > $(ECO1_CHECKS)/scan_chain_longer_check.log 2>&1
 	grep -q '^FAIL chain lengths in .*scan_chain_longer.log differ' $(ECO1_CHECKS)/scan_chain_longer_check.log
 	@echo "longer chain refused as expected"
@@ -357,7 +357,8 @@ g11_make = $(MAKE) --no-print-directory CHECKS=$(G11_CHECKS) CELL_MODELS=$(CELL_
 
 .PHONY: g11-checks g11-checks-bad g11-check-flat-timing g11-timing-classes g11-flat-timing-classes g11-check-hold-margin \
     g11-check-ir-sum g11-check-memory-paths g11-check-record-latency g11-check-slvt g11-check-scan-shift \
-    g11-check-scan-chains g11-check-mbist g11-check-floorplan g11-check-flat-timing-bad
+    g11-check-scan-chains g11-check-mbist g11-check-floorplan g11-check-flat-timing-bad g11-check-scan-shift-bad \
+    g11-scan-chain-lengths
 
 # The flat classes are tabled beside each level's own, so they run once those are written.
 g11-checks: g11-check-flat-timing g11-timing-classes g11-check-hold-margin g11-check-ir-sum g11-check-memory-paths \
@@ -365,7 +366,7 @@ g11-checks: g11-check-flat-timing g11-timing-classes g11-check-hold-margin g11-c
     g11-check-reset-x-netlist g11-check-mbist g11-check-floorplan g11-equiv
 	$(MAKE) --no-print-directory g11-flat-timing-classes
 
-g11-checks-bad: g11-check-flat-timing-bad g11-check-reset-x-netlist-bad
+g11-checks-bad: g11-check-flat-timing-bad g11-check-reset-x-netlist-bad g11-check-scan-shift-bad
 
 # timing on the grade's sign-off runs
 g11_flat_spefs = $(foreach corner,SS TT FF,FLAT_QUAD_SPEF_$(corner)=$(G11_QUAD_SIGNOFF)/parasitics/$(corner).spef \
@@ -425,12 +426,46 @@ g11-check-record-latency: $(G11_CHECKS)/sim_errors.log
 g11-check-slvt: $(G11_QUAD_NETLIST) $(G11_TOP_NETLIST)
 	$(MAKE) --no-print-directory check-slvt SLVT_QUAD_NETLIST=$(G11_QUAD_NETLIST) SLVT_TOP_NETLIST=$(G11_TOP_NETLIST)
 
-# scan shift of both levels, then the length of every chain
+# Scan shift of both levels, then the length of every chain against the grade's committed lengths, the
+# partition's six alone and the top's 28 through the four partitions.
+G11_QUAD_CHAIN_LENGTHS = tests/cases/scan_chain_lengths_quad_g11.txt
+G11_TOP_CHAIN_LENGTHS = tests/cases/scan_chain_lengths_top_g11.txt
+g11_scan_shift = $(g11_make) check-scan-shift-quad check-scan-shift-top SCAN_QUAD_NETLIST=$(G11_QUAD_NETLIST) \
+    SCAN_TOP_NETLIST=$(G11_TOP_NETLIST)
+
 g11-check-scan-shift: $(G11_QUAD_NETLIST) $(G11_TOP_NETLIST)
 	mkdir -p $(G11_CHECKS)
-	$(g11_make) check-scan-shift-quad check-scan-shift-top SCAN_QUAD_NETLIST=$(G11_QUAD_NETLIST) \
-	    SCAN_TOP_NETLIST=$(G11_TOP_NETLIST)
+	$(g11_scan_shift)
 	grep -H -o '^chain [0-9]*: [0-9]* flops' $(G11_CHECKS)/scan_shift_quad.log $(G11_CHECKS)/scan_shift_top.log
+	$(call same_chain_lengths,$(G11_QUAD_CHAIN_LENGTHS),$(G11_CHECKS)/scan_shift_quad.log,6)
+	$(call same_chain_lengths,$(G11_TOP_CHAIN_LENGTHS),$(G11_CHECKS)/scan_shift_top.log,28)
+
+# a chain ten times longer in the partition's log and in the top's
+g11-check-scan-shift-bad:
+	sed -f tests/cases/scan_chain_quad_longer.sed $(G11_CHECKS)/scan_shift_quad.log > $(G11_CHECKS)/scan_chain_quad_longer.log
+	! ( $(call same_chain_lengths,$(G11_QUAD_CHAIN_LENGTHS),$(G11_CHECKS)/scan_chain_quad_longer.log,6) ) \
+	    > $(G11_CHECKS)/scan_chain_quad_longer_check.log 2>&1
+	grep -q '^FAIL chain lengths in .*scan_chain_quad_longer.log differ' $(G11_CHECKS)/scan_chain_quad_longer_check.log
+	sed -f tests/cases/scan_chain_longer.sed $(G11_CHECKS)/scan_shift_top.log > $(G11_CHECKS)/scan_chain_longer.log
+	! ( $(call same_chain_lengths,$(G11_TOP_CHAIN_LENGTHS),$(G11_CHECKS)/scan_chain_longer.log,28) ) \
+	    > $(G11_CHECKS)/scan_chain_longer_check.log 2>&1
+	grep -q '^FAIL chain lengths in .*scan_chain_longer.log differ' $(G11_CHECKS)/scan_chain_longer_check.log
+	@echo "longer chains of the grade refused as expected"
+
+# the grade's committed lengths, rewritten from the scan shift of its routed netlists
+g11-scan-chain-lengths: $(G11_QUAD_NETLIST) $(G11_TOP_NETLIST)
+	mkdir -p $(G11_CHECKS)
+	$(g11_scan_shift)
+	{ echo "# Scan chain lengths of the 1.1 GHz grade's partition, lpbk_quad_g11, from the scan shift of its routed"; \
+	  echo "# netlist, written by make g11-scan-chain-lengths."; \
+	  $(call chain_lengths,$(G11_CHECKS)/scan_shift_quad.log); } > $(G11_QUAD_CHAIN_LENGTHS).new
+	{ echo "# Scan chain lengths of the 1.1 GHz grade's top, lpbk_top_g11 on four lpbk_quad_g11, from the scan shift of"; \
+	  echo "# their routed netlists, written by make g11-scan-chain-lengths."; \
+	  $(call chain_lengths,$(G11_CHECKS)/scan_shift_top.log); } > $(G11_TOP_CHAIN_LENGTHS).new
+	test $$($(call chain_lengths,$(G11_QUAD_CHAIN_LENGTHS).new) | wc -l) -eq 6
+	test $$($(call chain_lengths,$(G11_TOP_CHAIN_LENGTHS).new) | wc -l) -eq 28
+	mv $(G11_QUAD_CHAIN_LENGTHS).new $(G11_QUAD_CHAIN_LENGTHS)
+	mv $(G11_TOP_CHAIN_LENGTHS).new $(G11_TOP_CHAIN_LENGTHS)
 
 g11-check-scan-chains:
 	$(MAKE) --no-print-directory check-scan-chains SCAN_QUAD_DB=$(G11_QUAD_BUILD)/eco.odb \

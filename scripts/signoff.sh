@@ -64,7 +64,7 @@ step_side 'step g11_scan_shift make g11-check-scan-shift
   step g11_floorplan make g11-check-floorplan
   step g11_memory_paths make g11-check-memory-paths
   step g11_equiv make g11-equiv
-  step g11_bad_cases make g11-check-reset-x-netlist-bad'
+  step g11_bad_cases make g11-check-reset-x-netlist-bad g11-check-scan-shift-bad'
 wait_steps
 
 # hand-off views and the checks that read the sign-off runs
