@@ -256,8 +256,9 @@ ECO1_CHECKS = $(BUILD)/checks/lpbk_top_eco1
 ECO1_NETLIST = $(BUILD)/checks/lpbk_top_eco1_routed.v
 ECO1_SIGNOFF ?= $(BUILD)/signoff/lpbk_top_eco1
 QUAD_ROUTED = $(BUILD)/checks/lpbk_quad_routed.v
-eco1_make = $(MAKE) --no-print-directory CHECKS=$(ECO1_CHECKS) CELL_MODELS=$(CELL_MODELS) ICG_MODELS=$(ICG_MODELS) \
-    SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR)
+# SEQ_LIBERTY_DIR is given to the timing classes alone, as for the grade, so that flat timing and memory
+# paths read the kit's sequential cells as at the other levels.
+eco1_make = $(MAKE) --no-print-directory CHECKS=$(ECO1_CHECKS) CELL_MODELS=$(CELL_MODELS) ICG_MODELS=$(ICG_MODELS)
 
 .PHONY: eco1-checks eco1-check-scan-shift-top eco1-check-scan-shift-top-bad eco1-check-scan-chains-top eco1-check-mbist \
     eco1-check-record-latency eco1-check-slvt eco1-check-flat-timing eco1-timing-classes eco1-flat-timing-classes \
@@ -317,8 +318,8 @@ eco1-check-flat-timing: $(QUAD_ROUTED) $(ECO1_NETLIST)
 	    $(foreach corner,SS TT FF,FLAT_TOP_SPEF_$(corner)=$(ECO1_SIGNOFF)/parasitics/$(corner).spef)
 
 # the top alone and flat, beside the partition's own summaries from the base levels' check
-eco1_classes = $(eco1_make) $1 CLASS_LEVELS=lpbk_top CLASS_PARTITION_DIR=$(CLASS_DIR) CLASS_QUAD_NETLIST=$(QUAD_ROUTED) \
-    CLASS_TOP_NETLIST=$(ECO1_NETLIST) CLASS_RUN_lpbk_top=$(ECO1_SIGNOFF)
+eco1_classes = $(eco1_make) $1 SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR) CLASS_LEVELS=lpbk_top CLASS_PARTITION_DIR=$(CLASS_DIR) \
+    CLASS_QUAD_NETLIST=$(QUAD_ROUTED) CLASS_TOP_NETLIST=$(ECO1_NETLIST) CLASS_RUN_lpbk_top=$(ECO1_SIGNOFF)
 
 eco1-timing-classes: $(QUAD_ROUTED) $(ECO1_NETLIST)
 	$(call eco1_classes,timing-classes)
