@@ -330,8 +330,32 @@ The top's Liberty views and LEF (``make top-views``) are written in
 
 The 1.1 GHz grade (specification, section Speed grades) is handed off by ``make g11-handoff``
 into ``build/handoff_g11/lpbk_quad`` and ``build/handoff_g11/lpbk_top``, with the same file
-names and design names as the 1.0 GHz views. A top takes the partition views of its own grade,
-since the grade's partition has its own layout, timing and clock insertion delay.
+names as the 1.0 GHz views. A top takes the partition views of its own grade, since the grade's
+partition has its own layout, timing and clock insertion delay.
+
+The grade's views carry the design names ``lpbk_quad_g11`` and ``lpbk_top_g11``, so that one
+library can hold both grades. The names are written into the views as they are made. The
+grade's layouts, netlists and sign-off runs keep ``lpbk_quad`` and ``lpbk_top``, so its GDS,
+LEF, Liberty, netlist and SPEF differ from the sources that the manifest gives in these names
+alone.
+
+=======  ======================================================================================
+View     Carries the grade's design name in
+=======  ======================================================================================
+GDS      the top cell, the partition cell that the top references, and the partition's via cells
+         that the top's stream names after the partition (``lpbk_quad_g11_VIA_...``)
+LEF      ``MACRO``, ``FOREIGN`` and ``END``
+Liberty  ``cell``, and the library name (``lpbk_quad_g11_slow``)
+netlist  ``module``, and the master of the top's four partition instances
+SPEF     ``*DESIGN``, and at the top the partition master (``*D``) of each partition pin
+SDC      ``current_design`` and the header line
+=======  ======================================================================================
+
+``make g11-check-handoff-names`` reads the names back from every view and fails if a view
+names a level otherwise or still carries a released name anywhere. ``make
+g11-check-handoff-sdc`` runs it as well, and its read-back links the renamed netlist, Liberty
+views and SPEF. ``make g11-check-handoff-names-bad`` gives one partition of the top's netlist its
+released master name, which must be refused.
 
 =========  =====  ===========================  =======================================================
 Grade      Level  Layout, netlist, views       Extraction and sign-off figures

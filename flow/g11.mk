@@ -168,15 +168,35 @@ G11_HANDOFF = $(BUILD)/handoff_g11
 g11_handoff_make = $(MAKE) --no-print-directory HANDOFF=$(G11_HANDOFF) HANDOFF_GRADE=g11/ HANDOFF_GRADE_NAME='1.1 GHz' \
     HANDOFF_QUAD_BUILD=$(G11_QUAD) HANDOFF_QUAD_CONFIG=lpbk_quad_g11 HANDOFF_QUAD_RUN=$(BUILD)/signoff/lpbk_quad_g11 \
     HANDOFF_QUAD_VIEWS=$(G11_QUAD_VIEWS) HANDOFF_TOP_BUILD=$(G11_TOP) HANDOFF_TOP_CONFIG=lpbk_top_g11 \
-    HANDOFF_TOP_SDC=$(G11_TOP_SDC)
+    HANDOFF_TOP_SDC=$(G11_TOP_SDC) HANDOFF_NAME_lpbk_quad=lpbk_quad_g11 HANDOFF_NAME_lpbk_top=lpbk_top_g11
 
-.PHONY: g11-handoff g11-check-handoff-sdc
+.PHONY: g11-handoff g11-check-handoff-sdc g11-check-handoff-names g11-check-handoff-names-bad
 
 g11-handoff:
 	$(g11_handoff_make) handoff
 
 g11-check-handoff-sdc:
 	$(g11_handoff_make) check-handoff-sdc
+
+g11-check-handoff-names:
+	$(g11_handoff_make) check-handoff-names
+
+# The grade's views with one partition of the top's netlist instantiated by its released name must be
+# refused. The other views are links to the grade's.
+G11_NAMES_BAD = $(G11_HANDOFF)/check/names_bad
+
+g11-check-handoff-names-bad: g11-check-handoff-names
+	rm -rf $(G11_NAMES_BAD) $(G11_NAMES_BAD).log
+	mkdir -p $(G11_NAMES_BAD)
+	cp -rs $(abspath $(G11_HANDOFF)/lpbk_quad $(G11_HANDOFF)/lpbk_top) $(G11_NAMES_BAD)
+	rm $(G11_NAMES_BAD)/lpbk_top/lpbk_top.v
+	sed -f tests/cases/handoff_released_master.sed $(G11_HANDOFF)/lpbk_top/lpbk_top.v > $(G11_NAMES_BAD)/lpbk_top/lpbk_top.v
+	! cmp -s $(G11_HANDOFF)/lpbk_top/lpbk_top.v $(G11_NAMES_BAD)/lpbk_top/lpbk_top.v
+	! $(PYTHON) scripts/check_handoff_names.py $(G11_NAMES_BAD) --design lpbk_quad=lpbk_quad_g11 --design lpbk_top=lpbk_top_g11 \
+	    > $(G11_NAMES_BAD).log 2>&1
+	grep -q '^FAIL .*/lpbk_top.v:[0-9]* carries the name lpbk_quad: lpbk_quad u_quad2 (' $(G11_NAMES_BAD).log
+	grep -q '^FAIL .*/lpbk_top.v has instances of the level masters lpbk_quad, lpbk_quad_g11, not lpbk_quad_g11$$' $(G11_NAMES_BAD).log
+	@echo "grade's top netlist with a partition of the released name refused as expected"
 
 # the grade's routed partition with its SLVT cells in yellow, grey cells darkened so that they show
 doc/images/lpbk_quad_g11_slvt.png: $(G11_QUAD)/eco.odb flow/picture.tcl

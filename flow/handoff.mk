@@ -39,7 +39,16 @@ HANDOFF_GRADE ?=
 HANDOFF_GRADE_NAME ?= 1.0 GHz
 handoff_constraints = constraints/$(HANDOFF_GRADE)$1_$2.sdc
 
-.PHONY: handoff top-views check-handoff-sdc check-handoff-sdc-bad check-handoff-views-bad check-handoff-manifest-bad handoff-arcs
+# Design names in the views. A grade that gives its own has them written into its views as they are made,
+# so its layouts, netlists and sign-off runs keep the released names.
+HANDOFF_NAME_lpbk_quad ?= lpbk_quad
+HANDOFF_NAME_lpbk_top ?= lpbk_top
+HANDOFF_NAMES = $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_NAME_$(level)))
+handoff_renamed = $(filter-out $(HANDOFF_LEVELS),$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_NAME_$(level))))
+handoff_copy = $(if $(handoff_renamed),$(PYTHON) scripts/handoff_rename.py --kind $1 $(addprefix --name ,$(HANDOFF_NAMES)) $2 $3,cp $2 $3)
+handoff_rename_script = $(if $(handoff_renamed),scripts/handoff_rename.py)
+
+.PHONY: handoff top-views check-handoff-names check-handoff-sdc check-handoff-sdc-bad check-handoff-views-bad check-handoff-manifest-bad handoff-arcs
 
 handoff: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/manifest.csv)
 top-views: $(TOP_VIEWS)/lpbk_top_fast.lib
@@ -98,20 +107,20 @@ handoff_sources = $1.gds=$(call handoff_build,$1)/final.gds $1.lef=$(call view_f
 
 # Every output is removed before it is written, so that nothing is written through an earlier file.
 define handoff_copies
-$(HANDOFF)/$1/$1.gds: $(call handoff_build,$1)/final.gds
+$(HANDOFF)/$1/$1.gds: $(call handoff_build,$1)/final.gds $(handoff_rename_script)
 	mkdir -p $$(@D)
 	rm -f $$@
-	cp $$< $$@
+	$(call handoff_copy,gds,$$<,$$@)
 
-$(HANDOFF)/$1/$1.v: $(call handoff_build,$1)/final.v
+$(HANDOFF)/$1/$1.v: $(call handoff_build,$1)/final.v $(handoff_rename_script)
 	mkdir -p $$(@D)
 	rm -f $$@
-	cp $$< $$@
+	$(call handoff_copy,v,$$<,$$@)
 
-$(HANDOFF)/$1/$1.lef: $(call view_folder,$1)/$1.lef
+$(HANDOFF)/$1/$1.lef: $(call view_folder,$1)/$1.lef $(handoff_rename_script)
 	mkdir -p $$(@D)
 	rm -f $$@
-	cp $$< $$@
+	$(call handoff_copy,lef,$$<,$$@)
 
 $(HANDOFF)/$1/$1_pins.csv: $(call handoff_build,$1)/final.def scripts/pin_order.py
 	mkdir -p $$(@D)
@@ -125,15 +134,15 @@ $(HANDOFF)/$1/manifest.csv: $(addprefix $(HANDOFF)/$1/,$(call handoff_files,$1))
 	    --commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- || echo -modified)
 
 $(foreach corner,$(HANDOFF_CORNERS),
-$(HANDOFF)/$1/$1_$(corner).lib: $(call view_folder,$1)/$1_$(call view_corner,$(corner)).lib
+$(HANDOFF)/$1/$1_$(corner).lib: $(call view_folder,$1)/$1_$(call view_corner,$(corner)).lib $(handoff_rename_script)
 	mkdir -p $$(@D)
 	rm -f $$@
-	cp $$< $$@
+	$(call handoff_copy,lib,$$<,$$@)
 
-$(HANDOFF)/$1/$1_$(corner).spef: $(call handoff_run,$1)/parasitics/$(corner).spef
+$(HANDOFF)/$1/$1_$(corner).spef: $(call handoff_run,$1)/parasitics/$(corner).spef $(handoff_rename_script)
 	mkdir -p $$(@D)
 	rm -f $$@
-	cp $$< $$@
+	$(call handoff_copy,spef,$$<,$$@)
 )
 endef
 
@@ -155,7 +164,7 @@ $(HANDOFF)/$1/sdc/$1_$2_$3.sdc: $(call handoff_build,$1)/final.def $(call handof
     $(if $(filter lpbk_top,$1),$(HANDOFF_QUAD_VIEWS)/lpbk_quad.lef $(call handoff_partition_lib,$(call view_corner,$3)))
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
 	rm -f $$@ $$@.timer $(HANDOFF_LOGS)/$1_$2_$3.ports $(HANDOFF_LOGS)/$1_$2_$3.log
-	DESIGN=$1 MODE=$2 CORNER=$3 OUTPUT=$$@ SDC_FILE=$(call handoff_constraints,$1,$2) HANDOFF_DEF=$(call handoff_build,$1)/final.def \
+	DESIGN=$1 HANDOFF_NAME=$(HANDOFF_NAME_$1) MODE=$2 CORNER=$3 OUTPUT=$$@ SDC_FILE=$(call handoff_constraints,$1,$2) HANDOFF_DEF=$(call handoff_build,$1)/final.def \
 	    HANDOFF_SPEF=$(call handoff_run,$1)/parasitics/$3.spef PORT_SLACKS=$(HANDOFF_LOGS)/$1_$2_$3.ports \
 	    HANDOFF_LEFS="$(CELL_LEFS) $(if $(filter lpbk_top,$1),$(HANDOFF_QUAD_VIEWS)/lpbk_quad.lef)" \
 	    HANDOFF_LIBS="$(call handoff_libs,$3) $(if $(filter lpbk_top,$1),$(call handoff_partition_lib,$(call view_corner,$3)))" \
@@ -170,7 +179,7 @@ $(HANDOFF_CHECK)/$1_$2_$3.log: $(HANDOFF)/$1/sdc/$1_$2_$3.sdc $(HANDOFF)/$1/$1.v
     $(HANDOFF_LIBERTY)/$3.stamp scripts/handoff_readback.tcl $(if $(filter lpbk_top,$1),$(HANDOFF)/lpbk_quad/lpbk_quad_$3.lib)
 	mkdir -p $$(@D)
 	rm -f $$@.new $(HANDOFF_CHECK)/$1_$2_$3.ports
-	DESIGN=$1 MODE=$2 CORNER=$3 HANDOFF_NETLIST=$(HANDOFF)/$1/$1.v HANDOFF_SPEF=$(HANDOFF)/$1/$1_$3.spef \
+	DESIGN=$(HANDOFF_NAME_$1) MODE=$2 CORNER=$3 HANDOFF_NETLIST=$(HANDOFF)/$1/$1.v HANDOFF_SPEF=$(HANDOFF)/$1/$1_$3.spef \
 	    HANDOFF_SDC=$(HANDOFF)/$1/sdc/$1_$2_$3.sdc PORT_SLACKS=$(HANDOFF_CHECK)/$1_$2_$3.ports \
 	    HANDOFF_LIBS="$(call handoff_libs,$3) $(if $(filter lpbk_top,$1),$(HANDOFF)/lpbk_quad/lpbk_quad_$3.lib)" \
 	    $(STA_BATCH) scripts/handoff_readback.tcl > $$@.new 2>&1 || { tail -5 $$@.new; exit 1; }
@@ -187,13 +196,21 @@ HANDOFF_RUNS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES)
 HANDOFF_SDC = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(HANDOFF)/$(level)/sdc/$(level)_$(mode)_$(corner).sdc)))
 
-check-handoff-sdc: $(HANDOFF_RUNS:%=$(HANDOFF_CHECK)/%.log) $(HANDOFF_LEVELS:%=$(HANDOFF)/%/manifest.csv)
+check-handoff-sdc: $(HANDOFF_RUNS:%=$(HANDOFF_CHECK)/%.log) $(HANDOFF_LEVELS:%=$(HANDOFF)/%/manifest.csv) check-handoff-names
 	rm -f $(HANDOFF_CHECK)/sdc.rpt
-	$(PYTHON) scripts/check_handoff_sdc.py --report lpbk_quad=$(HANDOFF_QUAD_REPORT) --report lpbk_top=$(HANDOFF_TOP_REPORT) \
+	$(PYTHON) scripts/check_handoff_sdc.py --report $(HANDOFF_NAME_lpbk_quad)=$(HANDOFF_QUAD_REPORT) \
+	    --report $(HANDOFF_NAME_lpbk_top)=$(HANDOFF_TOP_REPORT) \
 	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --readback $(HANDOFF_RUNS:%=$(HANDOFF_CHECK)/%.log) \
 	    --sdc $(HANDOFF_SDC) \
 	    $(foreach run,$(HANDOFF_RUNS),--ports $(HANDOFF_LOGS)/$(run).ports $(HANDOFF_CHECK)/$(run).ports) \
 	    | tee $(HANDOFF_CHECK)/sdc.rpt
+
+# the design names of every view read back
+check-handoff-names: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/manifest.csv)
+	mkdir -p $(HANDOFF_CHECK)
+	rm -f $(HANDOFF_CHECK)/names.rpt
+	$(PYTHON) scripts/check_handoff_names.py $(HANDOFF) $(addprefix --design ,$(HANDOFF_NAMES)) --corners $(HANDOFF_CORNERS) \
+	    | tee $(HANDOFF_CHECK)/names.rpt
 
 # The bad cases: a read-back 1.5 ps off sign-off, a read-back without its sign-off figure, and
 # constraints that still source the sign-off helper.

@@ -2,6 +2,8 @@
 # the extraction that sign-off timed, propagated clocks and the committed constraints read from the
 # project's root. The constraints are then written back with every value resolved.
 set design $::env(DESIGN)
+# the design name that the hand-off views carry, which a speed grade gives its own
+set name [expr {[info exists ::env(HANDOFF_NAME)] ? $::env(HANDOFF_NAME) : $design}]
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set output $::env(OUTPUT)
@@ -60,6 +62,10 @@ foreach line [split [read $channel] \n] {
   if {[string match "create_clock*-waveform*" $line]} {
     error "clock with a waveform of its own: $line"
   }
+  if {[regexp {^current_design } $line]} {
+    lappend lines "current_design $name"
+    continue
+  }
   if {[string first -reference_pin $line] < 0} {
     lappend lines $line
     continue
@@ -82,7 +88,7 @@ if {$converted == 0} {
 }
 
 set channel [open $output w]
-puts $channel "# $design, mode $mode, corner $corner"
+puts $channel "# $name, mode $mode, corner $corner"
 puts $channel "# Written from [file tail $::env(SDC_FILE)] on the routed level and its extraction at $corner by scripts/handoff_sdc.tcl."
 puts $channel "# Port delays count from each clock's mean arrival at the registers at $corner:"
 dict for {clock pins} $references {

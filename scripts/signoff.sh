@@ -71,7 +71,8 @@ wait_steps
 step_side 'step handoff make handoff
   step handoff_sdc make check-handoff-sdc'
 step_side 'step g11_handoff make g11-handoff
-  step g11_handoff_sdc make g11-check-handoff-sdc'
+  step g11_handoff_sdc make g11-check-handoff-sdc
+  step g11_handoff_names_bad make g11-check-handoff-names-bad'
 step_side 'step flat_timing make check-flat-timing
   step ir_sum make check-ir-sum
   step hold_margin make check-hold-margin
