@@ -64,14 +64,15 @@ step_side 'step g11_scan_shift make g11-check-scan-shift
   step g11_floorplan make g11-check-floorplan
   step g11_memory_paths make g11-check-memory-paths
   step g11_equiv make g11-equiv
-  step g11_bad_cases make g11-check-reset-x-netlist-bad'
+  step g11_bad_cases make g11-check-reset-x-netlist-bad g11-check-scan-shift-bad'
 wait_steps
 
 # hand-off views and the checks that read the sign-off runs
 step_side 'step handoff make handoff
   step handoff_sdc make check-handoff-sdc'
 step_side 'step g11_handoff make g11-handoff
-  step g11_handoff_sdc make g11-check-handoff-sdc'
+  step g11_handoff_sdc make g11-check-handoff-sdc
+  step g11_handoff_names_bad make g11-check-handoff-names-bad'
 step_side 'step flat_timing make check-flat-timing
   step ir_sum make check-ir-sum
   step hold_margin make check-hold-margin
