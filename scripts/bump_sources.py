@@ -6,6 +6,8 @@ The bumps stand in rows 25 um apart, 50 um apart along a row, each row offset by
 below, the whole pattern centred on the die (x = 12 + 25 (r mod 2) + 50i, y = 12.6 + 25r), with square
 pads of 16 um. The rails alternate along every row, and the alternation moves on by one bump every
 second row, so each rail has as many bumps as the other and the same pattern shifted by 50 um.
+With --centred the pattern's first column moves so that its outer bumps stand equally far from the
+die's west and east edges, for a die whose width is not the x16 top's.
 """
 import argparse
 import re
@@ -17,14 +19,14 @@ PAD = 16.0
 ORIGIN = (12.0, 12.6)
 
 
-def bumps(x_high, y_high):
+def bumps(x_high, y_high, origin_x=ORIGIN[0]):
     """Centre and rail of every bump on the die."""
     found = []
     row = 0
     y = ORIGIN[1]
     while y <= y_high - PAD / 2:
         column = 0
-        x = ORIGIN[0] + (row % 2) * ROW_PITCH
+        x = origin_x + (row % 2) * ROW_PITCH
         while x <= x_high - PAD / 2:
             net = "VDD" if (column + (row + 1) // 2) % 2 == 0 else "VSS"
             found.append((net, x, y))
@@ -59,6 +61,7 @@ def straps(text, net, units):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--centred", action="store_true")
     arguments = parser.parse_args()
     with open(arguments.def_file) as handle:
         text = handle.read()
@@ -69,7 +72,13 @@ def main():
 
     print("# feed points on the M9 straps under each bump pad, written by scripts/bump_sources.py")
     print("[power]")
-    placed = bumps(x_high, y_high)
+    origin_x = ORIGIN[0]
+    if arguments.centred:
+        # columns a row pitch apart, half of them in each row, the first a pad and a margin from the edge
+        columns = int((x_high - x_low - 2 * ORIGIN[0]) // ROW_PITCH)
+        origin_x = x_low + (x_high - x_low - columns * ROW_PITCH) / 2
+        print("# bump pattern centred on the die, first column at x = %.3f um" % origin_x)
+    placed = bumps(x_high, y_high, origin_x)
     for net in ("VDD", "VSS"):
         net_straps = straps(specials, net, units)
         points = []
