@@ -1,0 +1,98 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common.tcl]
+
+read_views
+read_lef $::env(PARTITION_LEF)
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC_FILE)
+set_wire_values
+
+source $flow_dir/scan_swap.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+
+initialize_floorplan -site asap7sc7p5t -rows $core_rows -sites $core_sites -core_space $core_margin
+source $platform_dir/openRoad/make_tracks.tcl
+align_tracks
+set die [$block getDieArea]
+lassign $centre_span centre_x centre_end
+puts [format "floorplan: die %.3f x %.3f um, %.0f um2, central region %.3f um, top cells %.0f um2" \
+  [microns [$die dx]] [microns [$die dy]] [expr {[microns [$die dx]] * [microns [$die dy]]}] \
+  [expr {$centre_end - $centre_x}] $cell_area]
+
+# partitions west and east of the central region, clear of the south buffer strip
+foreach {name orientation} $partitions {
+  place_macro -macro_name $name -location [dict get $partition_origins $name] -orientation $orientation
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Both log macros stand upright at the outer edges of the central region, since a turned macro leaves its
+# M4 pins off the tracks. Their pin edges face each other, so the merge, the row register and the read
+# path sit between them and between the partitions' record pins.
+set logs {}
+dict for {name place} $log_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $log_master} {
+    error "no $log_master named $name"
+  }
+  lassign $place x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  lappend logs $inst
+}
+foreach inst [concat [lmap {name orientation} $partitions {$block findInst $name}] $logs] {
+  set box [$inst getBBox]
+  puts [format "%s at %.3f %.3f %s" [$inst getName] [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient]]
+}
+
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pipe ports straight below the partition pins they feed
+set pipe_ports {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match pipe_* $name]} {
+    continue
+  }
+  lappend pipe_ports $name
+  set target {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+      set target [$iterm getBBox]
+    }
+  }
+  if {$target eq {}} {
+    error "$name reaches no partition pin"
+  }
+  place_pin -pin_name $name -layer $pin_layer_south \
+    -location [list [microns [expr {([$target xMin] + [$target xMax]) / 2}]] 0] -force_to_die_boundary
+}
+
+# clock in at the south edge of the central region, the host side along its north edge
+set centre_middle [expr {($centre_x + $centre_end) / 2}]
+place_pin -pin_name core_clk -layer $pin_layer_south -location [list $centre_middle 0] -force_to_die_boundary
+set north_ports {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[lsearch -exact $pipe_ports $name] < 0 && $name ne "core_clk"} {
+    lappend north_ports $name
+  }
+}
+set_io_pin_constraint -pin_names $north_ports -region top:[expr {$centre_x + 2}]-[expr {$centre_end - 2}]
+place_pins -hor_layers M4 -ver_layers $pin_layer_north -min_distance 2 -min_distance_in_tracks
+
+save_stage floorplan
