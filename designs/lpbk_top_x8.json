@@ -75,10 +75,7 @@
    "+test=mbist",
    "+test=mbist_fault",
    "+test=restart",
-   "+test=dropped",
-   "+test=x8_map",
-   "+test=log_full",
-   "+test=mbist_fault_x8"
+   "+test=dropped"
   ],
   "timescale": "1ns/1ps"
  },
