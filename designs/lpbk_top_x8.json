@@ -75,7 +75,8 @@
    "+test=mbist",
    "+test=mbist_fault",
    "+test=restart",
-   "+test=dropped"
+   "+test=dropped",
+   "+test=derivative"
   ],
   "timescale": "1ns/1ps"
  },
