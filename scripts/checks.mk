@@ -453,3 +453,36 @@ g11-check-floorplan: $(G11_QUAD_BUILD)/place.odb $(G11_TOP_BUILD)/place.odb $(G1
 check-inputs:
 	$(MAKE) --no-print-directory $(SEQ_LIBERTY) $(CELL_MODELS) $(ICG_MODELS) \
 	    $(foreach level,lpbk_quad lpbk_top lpbk_top_eco1 lpbk_quad_g11 lpbk_top_g11,$(CHECKS)/$(level)_routed.v)
+
+# own checks on the x8 derivative lpbk_top_x8 (specification, section x8 derivative)
+# Each runs a check of the released levels again with the derivative's routed netlist, layout, patched
+# sources and sign-off run, beside the released partition's routed netlist, views and sign-off run, and
+# writes into a folder of its own. X8 and X8_RTL come from flow/x8.mk, included later, so they are
+# named in recipes only.
+X8_CHECKS = $(BUILD)/checks/x8
+X8_LAYOUT = $(BUILD)/lpbk_top_x8
+X8_PATCHED = $(X8_LAYOUT)/src/patched
+X8_NETLIST = $(BUILD)/checks/lpbk_top_x8_routed.v
+X8_SIGNOFF ?= $(BUILD)/signoff/lpbk_top_x8
+x8_make = $(MAKE) --no-print-directory CHECKS=$(X8_CHECKS) CELL_MODELS=$(CELL_MODELS) ICG_MODELS=$(ICG_MODELS)
+
+.PHONY: x8-checks x8-checks-bad x8-check-partition-sources x8-check-partition-sources-bad
+
+# The partition is the released one, so every source that designs/lpbk_quad.json names must reach the
+# derivative's copy untouched by ECO 1's patches and the derivative's own.
+PARTITION_SOURCES = $(PYTHON) scripts/check_partition_sources.py --design designs/lpbk_quad.json
+
+x8-check-partition-sources: $(X8_PATCHED)
+	$(PARTITION_SOURCES) --copy $(X8_LAYOUT)/src
+
+# a copy whose package is cut to two quads, as a derivative might be tempted to do
+x8-check-partition-sources-bad: $(X8_PATCHED)
+	rm -rf $(X8_CHECKS)/partition_bad
+	mkdir -p $(X8_CHECKS)/partition_bad
+	cp -r $(X8_LAYOUT)/src/rtl $(X8_CHECKS)/partition_bad
+	sed -i -f tests/cases/x8_pkg_two_quads.sed $(X8_CHECKS)/partition_bad/rtl/lpbk_pkg.sv
+	! cmp -s rtl/lpbk_pkg.sv $(X8_CHECKS)/partition_bad/rtl/lpbk_pkg.sv
+	! $(PARTITION_SOURCES) --copy $(X8_CHECKS)/partition_bad > $(X8_CHECKS)/partition_bad.log 2>&1
+	grep -q '^FAIL rtl/lpbk_pkg.sv differs in the copy$$' $(X8_CHECKS)/partition_bad.log
+	grep -q '^FAIL 1 of the 15 sources of lpbk_quad are not the released ones' $(X8_CHECKS)/partition_bad.log
+	@echo "partition package changed in the derivative's copy refused as expected"

@@ -1,0 +1,1 @@
+s/localparam int QUADS = 4;/localparam int QUADS = 2;/
