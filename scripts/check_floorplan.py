@@ -11,8 +11,11 @@ UTILIZATION_RANGE = (0.47, 0.60)
 RING_LIFT_RANGE = (12.0, 18.0)
 CHANNEL_RANGE = (10.0, 12.0)
 CHAIN_SPREAD = 0.10
-LAYER_LIMITS = {"lpbk_quad": ("M5", "M5"), "lpbk_top": ("M7", "M9")}
-CHAIN_COUNTS = {"lpbk_quad": 6, "lpbk_top": 4}
+LAYER_LIMITS = {"lpbk_quad": ("M5", "M5"), "lpbk_top": ("M7", "M9"), "lpbk_top_x8": ("M7", "M9")}
+CHAIN_COUNTS = {"lpbk_quad": 6, "lpbk_top": 4, "lpbk_top_x8": 4}
+# partitions and log macros of each top
+PARTITION_COUNTS = {"lpbk_top": 4, "lpbk_top_x8": 2}
+LOG_COUNTS = {"lpbk_top": 3, "lpbk_top_x8": 2}
 ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MXR90": "FW", "MYR90": "FE"}
 # side that a fakeram's pin edge faces, by DEF orientation
 PIN_EDGE = {"N": "west", "FN": "east", "S": "east", "FS": "west", "W": "south", "FE": "south", "E": "north", "FW": "north"}
@@ -190,7 +193,7 @@ def check_outline(design, settings, level):
     else:
         passed("die %.3f x %.3f um as frozen (%d sites, %d rows)" % (width, height, int(settings["core_sites"]),
                                                                    int(settings["core_rows"])))
-    if level != "lpbk_top":
+    if level == "lpbk_quad":
         return
     components = design["components"]
     moved = []
@@ -199,8 +202,9 @@ def check_outline(design, settings, level):
     for name, x, y, orientation in re.findall(r"(\S+)\s+\{\s*([-0-9.]+)\s+([-0-9.]+)\s+(\w+)\s*\}",
                                               settings["log_places"]):
         places[name] = (float(x), float(y), ORIENTATIONS[orientation])
-    if len(places) != 7:
-        fail("the settings give %d partition and log macro places, expected 7" % len(places))
+    expected = PARTITION_COUNTS[level] + LOG_COUNTS[level]
+    if len(places) != expected:
+        fail("the settings give %d partition and log macro places, expected %d" % (len(places), expected))
     for name, (x, y, orientation) in sorted(places.items()):
         if name not in components:
             moved.append("%s missing" % name)
@@ -283,10 +287,12 @@ def check_quad(design, settings, sizes):
         passed("%d other pins on the %s edge on %s" % (len(others), edge, settings["pin_layer_side"]))
 
 
-def check_top(design, settings, sizes):
+def check_top(design, settings, sizes, level):
     die = design["die"]
     components = design["components"]
     partitions = settings["partitions"].split()
+    if len(partitions) != 2 * PARTITION_COUNTS[level]:
+        fail("the settings place %d partitions, %s has %d" % (len(partitions) // 2, level, PARTITION_COUNTS[level]))
     boxes = {}
     for name, orientation in zip(partitions[0::2], partitions[1::2]):
         if name not in components:
@@ -301,17 +307,20 @@ def check_top(design, settings, sizes):
     passed("partitions %s west to east, turned %s" % (" ".join(names), " ".join(partitions[1::2])))
 
     # channels and the south buffer strip
+    # The log macros stand in the central region, between the west and the east half of the partitions.
     strip = float(settings["buffer_strip"])
     before = len(failures)
-    for first, second in ((names[0], names[1]), (names[2], names[3])):
+    half = len(names) // 2
+    west, east = names[half - 1], names[half]
+    for first, second in list(zip(names[:half], names[1:half])) + list(zip(names[half:], names[half + 1:])):
         channel = boxes[second][0] - boxes[first][2]
         if not CHANNEL_RANGE[0] - 0.5 <= channel <= CHANNEL_RANGE[1]:
             fail("channel of %.2f um between %s and %s" % (channel, first, second))
     logs = [name for name, value in components.items() if value[0] == settings["log_master"]]
     log_boxes = [component_box(design, sizes, name) for name in logs]
-    west_gap = min(box[0] for box in log_boxes) - boxes[names[1]][2]
-    east_gap = boxes[names[2]][0] - max(box[2] for box in log_boxes)
-    for gap, side in ((west_gap, names[1]), (east_gap, names[2])):
+    west_gap = min(box[0] for box in log_boxes) - boxes[west][2]
+    east_gap = boxes[east][0] - max(box[2] for box in log_boxes)
+    for gap, side in ((west_gap, west), (east_gap, east)):
         if not CHANNEL_RANGE[0] - 0.5 <= gap <= CHANNEL_RANGE[1]:
             fail("channel of %.2f um between %s and the nearest log macro" % (gap, side))
     if len(failures) == before:
@@ -326,17 +335,18 @@ def check_top(design, settings, sizes):
     passed("south strip %.2f um deep with %d rows, partitions clear of it" % (low - die[1], len(strip_rows)))
 
     # log macros around the row register, pin edges facing it
+    count = LOG_COUNTS[level]
     centre = ((max(box[2] for box in log_boxes if box[3] - box[1] > 60) + min(box[0] for box in log_boxes if box[3] - box[1] > 60)) / 2
-              if len(log_boxes) == 3 else None)
+              if len(log_boxes) == count else None)
     if centre is None:
-        fail("%d log macros, expected 3" % len(logs))
+        fail("%d log macros, expected %d" % (len(logs), count))
     else:
-        middle_y = sum(box[3] for box in log_boxes) / 3
+        middle_y = sum(box[3] for box in log_boxes) / count
         for name, box in zip(logs, log_boxes):
             if components[name][3] not in UPRIGHT:
                 fail("%s turned %s, log macros must stand upright" % (name, components[name][3]))
             facing = PIN_EDGE[components[name][3]]
-            if not box[0] > boxes[names[1]][2] or not box[2] < boxes[names[2]][0]:
+            if not box[0] > boxes[west][2] or not box[2] < boxes[east][0]:
                 fail("%s outside the central region" % name)
             toward = {"east": centre > box[2] - 0.01, "west": centre < box[0] + 0.01,
                       "north": middle_y > box[3] - 0.01, "south": middle_y < box[1] + 0.01}[facing]
@@ -354,7 +364,7 @@ def check_top(design, settings, sizes):
             break
     check_pipe_order(design, pipe, "top")
     stray = [name for name in north if abs(design["pins"][name]["y"] - die[3]) > 0.5
-             or not boxes[names[1]][2] < design["pins"][name]["x"] < boxes[names[2]][0]]
+             or not boxes[west][2] < design["pins"][name]["x"] < boxes[east][0]]
     if stray:
         fail("%d ports off the north edge of the central region, such as %s" % (len(stray), stray[0]))
     else:
@@ -506,7 +516,7 @@ def main():
     if level == "lpbk_quad":
         check_quad(design, settings, sizes)
     else:
-        check_top(design, settings, sizes)
+        check_top(design, settings, sizes, level)
     check_chains(design, settings, level)
 
     if failures:

@@ -18,7 +18,7 @@ PLANTED = re.compile(r"^mbist (?P<run>\w+): planted \S+ row \d+ bit \d+ stuck at
 BENCH_DONE = "MBIST BENCH DONE: 0 errors"
 
 
-def read_expected(path):
+def read_expected(path, macros):
     """Reads lines 'RUN MACRO pass' or 'RUN MACRO fail ROW'; MACRO * stands for every macro not listed."""
     runs = []
     listed = {}
@@ -39,13 +39,13 @@ def read_expected(path):
                 runs.append(run)
             if macro == "*":
                 others[run] = result
-            elif macro.isdigit() and int(macro) < MACROS:
+            elif macro.isdigit() and int(macro) < macros:
                 listed.setdefault(run, {})[int(macro)] = result
             else:
                 raise ValueError("%s:%d: no macro %s" % (path, number, macro))
     expected = {}
     for run in runs:
-        for macro in range(MACROS):
+        for macro in range(macros):
             result = listed.get(run, {}).get(macro, others.get(run))
             if result is None:
                 raise ValueError("%s: run %s gives no result for macro %d" % (path, run, macro))
@@ -60,10 +60,11 @@ def describe(result):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--expected", required=True, help="expected result of every macro in every run")
+    parser.add_argument("--macros", type=int, default=MACROS, help="macros under MBIST in the design")
     parser.add_argument("log", help="log of the MBIST bench")
     arguments = parser.parse_args()
 
-    expected = read_expected(arguments.expected)
+    expected = read_expected(arguments.expected, arguments.macros)
     with open(arguments.log) as handle:
         lines = handle.read().splitlines()
 
@@ -102,6 +103,9 @@ def main():
     for run in results.keys() | cycles.keys():
         if run not in expected:
             problems.append("run %s is not in %s" % (run, arguments.expected))
+        for macro in sorted(results.get(run, {})):
+            if macro >= arguments.macros:
+                problems.append("run %s printed macro %d, the design has %d" % (run, macro, arguments.macros))
 
     for run, macros in expected.items():
         if run not in cycles:
@@ -132,7 +136,8 @@ def main():
             print("FAIL %s" % problem)
         print("MBIST RESULTS FAIL: %d problems in %s" % (len(problems), arguments.log))
         return 1
-    print("MBIST RESULTS PASS: %d of %d macros as expected in each of %d runs in %s" % (MACROS, MACROS, len(expected), arguments.log))
+    print("MBIST RESULTS PASS: %d of %d macros as expected in each of %d runs in %s" % (
+        arguments.macros, arguments.macros, len(expected), arguments.log))
     return 0
 
 

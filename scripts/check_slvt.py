@@ -37,6 +37,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition", required=True, help="netlist of the hardened partition")
     parser.add_argument("--top", help="netlist of the top, which instantiates the partition")
+    parser.add_argument("--copies", type=int, help="copies of the partition that the top must hold")
     arguments = parser.parse_args()
 
     passed = True
@@ -49,6 +50,8 @@ def main():
         copies = len(re.findall(r"^\s*%s\s+\S+\s*\(" % partition, text, re.M))
         if copies == 0:
             raise ValueError("%s holds no instance of %s" % (arguments.top, partition))
+        if arguments.copies is not None and copies != arguments.copies:
+            raise ValueError("%s holds %d copies of %s, expected %d" % (arguments.top, copies, partition, arguments.copies))
         passed &= judge("whole", top_total + copies * partition_total, top_slvt + copies * partition_slvt)
         print("whole counts %d copies of %s" % (copies, partition))
 

@@ -10,8 +10,11 @@ PYTHON = python3
 SLVT_QUAD_NETLIST ?= $(BUILD)/lpbk_quad/synth/lpbk_quad.v
 SLVT_TOP_NETLIST ?= $(BUILD)/lpbk_top/synth/lpbk_top.v
 
+# copies of the partition that the top must hold, if given
+SLVT_COPIES ?=
+
 check-slvt: $(SLVT_QUAD_NETLIST) $(SLVT_TOP_NETLIST)
-	$(PYTHON) scripts/check_slvt.py --partition $(SLVT_QUAD_NETLIST) --top $(SLVT_TOP_NETLIST)
+	$(PYTHON) scripts/check_slvt.py --partition $(SLVT_QUAD_NETLIST) --top $(SLVT_TOP_NETLIST)$(if $(SLVT_COPIES), --copies $(SLVT_COPIES))
 
 check-slvt-bad:
 	mkdir -p $(CHECKS)
@@ -27,6 +30,9 @@ SCAN_QUAD_DEF ?= $(BUILD)/lpbk_quad/placed.def
 SCAN_TOP_DEF ?= $(BUILD)/lpbk_top/placed.def
 SCAN_QUAD_DB ?= $(BUILD)/lpbk_quad/place.odb
 SCAN_TOP_DB ?= $(BUILD)/lpbk_top/place.odb
+# the top's own chains, and those through the partitions, by port number
+SCAN_TOP_CHAINS ?= 24-27
+SCAN_TOP_THROUGH ?= 0-23
 
 # Spare flops of the ECO stage stay off the chains.
 SPARE_PREFIX = eco_spare_
@@ -35,7 +41,7 @@ check-scan-chains-quad: $(SCAN_QUAD_DB)
 	$(PYTHON) scripts/check_scan_chains.py --def $(SCAN_QUAD_DEF) --chains 0-5 --edge right --spare-prefix $(SPARE_PREFIX)
 
 check-scan-chains-top: $(SCAN_TOP_DB)
-	$(PYTHON) scripts/check_scan_chains.py --def $(SCAN_TOP_DEF) --chains 24-27 --through 0-23 --edge top \
+	$(PYTHON) scripts/check_scan_chains.py --def $(SCAN_TOP_DEF) --chains $(SCAN_TOP_CHAINS) --through $(SCAN_TOP_THROUGH) --edge top \
 	    --spare-prefix $(SPARE_PREFIX)
 
 # The second bad case adds a spare flop and a loose one to the placed partition, and only the loose
@@ -113,8 +119,12 @@ check-hold-margin-bad:
 	@echo "thin hold margin refused as expected"
 
 # memory BIST results of every macro, read over the register ring, in the RTL and the routed netlists
+# expected files by their prefix, and the design's macro count where it is not the x16's 19
 MBIST_DIR = $(CHECKS)/mbist
-mbist_results = $(PYTHON) scripts/check_mbist_results.py --expected tests/cases/mbist_$2.expected $(MBIST_DIR)/$1_$2.log
+MBIST_CASES ?= mbist_
+MBIST_MACROS ?=
+mbist_results = $(PYTHON) scripts/check_mbist_results.py --expected tests/cases/$(MBIST_CASES)$2.expected$(if $(MBIST_MACROS), \
+    --macros $(MBIST_MACROS)) $(MBIST_DIR)/$1_$2.log
 
 .PHONY: check-mbist check-mbist-rtl check-mbist-netlist check-mbist-rtl-pass check-mbist-rtl-faults \
     check-mbist-netlist-pass check-mbist-netlist-faults check-mbist-bad
@@ -268,10 +278,10 @@ eco1-checks: eco1-check-scan-shift-top eco1-check-scan-chains-top eco1-check-res
     eco1-flat-timing-classes eco1-check-ir-sum eco1-check-hold-margin eco1-check-memory-paths
 
 # Every chain keeps the length that it has on the released top. The 28 lengths are committed, so the
-# check does not depend on a base scan shift run in the same build.
+# check does not depend on a base scan shift run in the same build. A third argument gives another count.
 SCAN_CHAIN_LENGTHS = tests/cases/scan_chain_lengths_top.txt
 chain_lengths = grep -o '^chain [0-9]*: [0-9]* flops' $1
-same_chain_lengths = { test $$($(call chain_lengths,$1) | wc -l) -eq 28 || { echo "FAIL $1 holds no 28 chain lengths"; exit 1; }; } \
+same_chain_lengths = { test $$($(call chain_lengths,$1) | wc -l) -eq $(or $3,28) || { echo "FAIL $1 holds no $(or $3,28) chain lengths"; exit 1; }; } \
     && { diff <($(call chain_lengths,$1)) <($(call chain_lengths,$2)) || { echo "FAIL chain lengths in $2 differ from $1"; exit 1; }; }
 
 eco1-check-scan-shift-top: $(QUAD_ROUTED) $(ECO1_NETLIST)
@@ -462,7 +472,7 @@ check-inputs:
 X8_CHECKS = $(BUILD)/checks/x8
 X8_LAYOUT = $(BUILD)/lpbk_top_x8
 X8_PATCHED = $(X8_LAYOUT)/src/patched
-X8_NETLIST = $(BUILD)/checks/lpbk_top_x8_routed.v
+X8_ROUTED = $(BUILD)/checks/lpbk_top_x8_routed.v
 X8_SIGNOFF ?= $(BUILD)/signoff/lpbk_top_x8
 x8_make = $(MAKE) --no-print-directory CHECKS=$(X8_CHECKS) CELL_MODELS=$(CELL_MODELS) ICG_MODELS=$(ICG_MODELS)
 

@@ -1,6 +1,7 @@
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set partitions {u_quad0 u_quad1 u_quad2 u_quad3}
+set top [expr {[info exists ::env(TOP_DESIGN)] ? $::env(TOP_DESIGN) : "lpbk_top"}]
+set partitions [expr {[info exists ::env(PARTITIONS)] ? $::env(PARTITIONS) : {u_quad0 u_quad1 u_quad2 u_quad3}}]
 set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/lpbk_top_${mode}.sdc"}]
 
 foreach name {QUAD_NETLIST TOP_NETLIST QUAD_SPEF TOP_SPEF} {
@@ -15,7 +16,14 @@ source [file join [file dirname [info script]] corner_libraries.tcl]
 # both levels, linked at the top
 read_verilog $::env(QUAD_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design lpbk_top
+link_design $top
+
+# Each copy of the partition takes the partition's parasitics, so the list must name every copy.
+set copies [lsort [lmap cell [get_cells -quiet -filter "ref_name == lpbk_quad"] {get_full_name $cell}]]
+if {$copies ne [lsort $partitions]} {
+  puts "FAIL the partitions of $top are $copies, the list names $partitions"
+  exit 1
+}
 
 read_spef $::env(TOP_SPEF)
 foreach partition $partitions {

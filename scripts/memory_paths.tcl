@@ -29,7 +29,12 @@ set pins 0
 set failures 0
 set worst_in INF
 set worst_out INF
-foreach inst [get_cells -hierarchical -filter "ref_name == $macro"] {
+set instances [get_cells -hierarchical -filter "ref_name == $macro"]
+if {[info exists ::env(MACRO_COUNT)] && [llength $instances] != $::env(MACRO_COUNT)} {
+  puts "FAIL [llength $instances] instances of $macro, the design has $::env(MACRO_COUNT)"
+  exit 1
+}
+foreach inst $instances {
   set inst_in INF
   set inst_out INF
   foreach pin [get_pins -of_objects $inst] {
