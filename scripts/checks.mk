@@ -164,6 +164,8 @@ CLASS_MODES = func mbist shift capture
 CLASS_CORNERS = SS TT FF
 CLASS_DIR ?= $(CHECKS)/timing_classes
 CLASS_LEVELS ?= lpbk_quad lpbk_top
+# a top other than lpbk_top, which then names its level in CLASS_LEVELS
+CLASS_TOP_DESIGN ?=
 # the partition's own summaries, where CLASS_LEVELS leaves it out
 CLASS_PARTITION_DIR ?= $(CLASS_DIR)
 CLASS_QUAD_NETLIST ?= $(CHECKS)/lpbk_quad_routed.v
@@ -192,6 +194,7 @@ SDC_GRADE ?=
 grade_sdc = $(if $(SDC_GRADE),SDC_FILE=constraints/$(SDC_GRADE)$1_$2.sdc)
 
 timing_classes = SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR) LEVEL=$1 MODE=$2 CORNER=$3 OUT=$(CLASS_DIR)/$1.$2.$3 \
+    $(if $(CLASS_TOP_DESIGN),TOP_DESIGN=$(CLASS_TOP_DESIGN)) \
     $(call grade_sdc,$(if $(filter flat,$1),lpbk_top,$1),$2) QUAD_NETLIST=$(CLASS_QUAD_NETLIST) TOP_NETLIST=$(CLASS_TOP_NETLIST) \
     QUAD_SPEF=$(CLASS_RUN_lpbk_quad)/parasitics/$3.spef TOP_SPEF=$(CLASS_RUN_lpbk_top)/parasitics/$3.spef \
     PARTITION_LEF=$(CLASS_QUAD_LEF) PARTITION_LIB=$(CLASS_QUAD_LIB_$3) SIGNOFF_REPORT=$(CLASS_RUN_$1)/report.json \
@@ -209,7 +212,7 @@ for mode in $(CLASS_MODES); do \
   wait; \
   $(foreach level,$1,$(foreach corner,$(CLASS_CORNERS),test "$$(cat $(CLASS_DIR)/$(level).$$mode.$(corner).status 2>/dev/null)" = 0 \
     || { echo "FAIL $(CLASS_DIR)/$(level).$$mode.$(corner).log ended with status $$(cat $(CLASS_DIR)/$(level).$$mode.$(corner).status 2>/dev/null || echo none)"; failed=1; }; \
-    grep -E '^(FAIL|timing classes|lpbk_[a-z]+ [a-z]+ (SS|TT|FF) [a-z]+: )' $(CLASS_DIR)/$(level).$$mode.$(corner).log \
+    grep -E '^(FAIL|timing classes|lpbk_[a-z0-9_]+ [a-z]+ (SS|TT|FF) [a-z]+: )' $(CLASS_DIR)/$(level).$$mode.$(corner).log \
       || { echo "no result in $(CLASS_DIR)/$(level).$$mode.$(corner).log"; failed=1; };)) \
 done; \
 test $$failed = 0
@@ -217,15 +220,17 @@ endef
 
 .PHONY: timing-classes timing-classes-bad flat-timing-classes flat-timing-classes-bad
 
+class_top = $(if $(CLASS_TOP_DESIGN), --top $(CLASS_TOP_DESIGN))
+
 timing-classes: $(SEQ_LIBERTY) $(CLASS_QUAD_NETLIST) $(CLASS_TOP_NETLIST)
 	$(call run_timing_classes,$(CLASS_LEVELS))
-	$(PYTHON) scripts/timing_classes_tables.py $(CLASS_DIR) --partition $(CLASS_PARTITION_DIR) > $(CLASS_DIR)/levels.rst
+	$(PYTHON) scripts/timing_classes_tables.py $(CLASS_DIR) --partition $(CLASS_PARTITION_DIR)$(class_top) > $(CLASS_DIR)/levels.rst
 
 # flat beside each level alone, whose summaries timing-classes writes
 flat-timing-classes: $(SEQ_LIBERTY) $(CLASS_QUAD_NETLIST) $(CLASS_TOP_NETLIST)
 	$(call run_timing_classes,flat)
-	$(PYTHON) scripts/timing_classes_tables.py --flat $(CLASS_DIR) --partition $(CLASS_PARTITION_DIR) > $(CLASS_DIR)/flat.rst
-	$(PYTHON) scripts/timing_classes_tables.py --summary $(CLASS_DIR) --partition $(CLASS_PARTITION_DIR) \
+	$(PYTHON) scripts/timing_classes_tables.py --flat $(CLASS_DIR) --partition $(CLASS_PARTITION_DIR)$(class_top) > $(CLASS_DIR)/flat.rst
+	$(PYTHON) scripts/timing_classes_tables.py --summary $(CLASS_DIR) --partition $(CLASS_PARTITION_DIR)$(class_top) \
 	    > $(CLASS_DIR)/summary.rst
 
 # a sign-off figure that the layout does not give, at SS and TT, and a class list that misses the worst path

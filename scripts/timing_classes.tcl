@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(OUT)
+set top [expr {[info exists ::env(TOP_DESIGN)] ? $::env(TOP_DESIGN) : "lpbk_top"}]
 set macro_masters {fakeram_256x64 fakeram7_256x256 lpbk_quad}
 
 proc fail {message} {
@@ -9,9 +10,15 @@ proc fail {message} {
   exit 1
 }
 
+# the top's role is taken by lpbk_top or by the top that TOP_DESIGN names
 switch $level {
-  lpbk_quad { set inputs {QUAD_NETLIST QUAD_SPEF} }
-  lpbk_top { set inputs {TOP_NETLIST TOP_SPEF PARTITION_LIB PARTITION_LEF} }
+  lpbk_quad { set role quad }
+  flat { set role flat }
+  default { set role [expr {$level eq $top ? "top" : ""}] }
+}
+switch $role {
+  quad { set inputs {QUAD_NETLIST QUAD_SPEF} }
+  top { set inputs {TOP_NETLIST TOP_SPEF PARTITION_LIB PARTITION_LEF} }
   flat { set inputs {QUAD_NETLIST TOP_NETLIST QUAD_SPEF TOP_SPEF} }
   default { fail "unknown level $level" }
 }
@@ -23,7 +30,7 @@ foreach name $inputs {
     fail "$name [expr {[info exists ::env($name)] ? $::env($name) : {}}] does not exist"
   }
 }
-set sdc_level [expr {$level eq "flat" ? "lpbk_top" : $level}]
+set sdc_level [expr {$role eq "quad" ? "lpbk_quad" : "lpbk_top"}]
 set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/${sdc_level}_${mode}.sdc"}]
 
 # views
@@ -38,31 +45,31 @@ if {[info commands read_lef] ne ""} {
   }
   read_lef $platform/lef/fakeram_256x64.lef
   read_lef $platform/lef/fakeram7_256x256.lef
-  if {$level eq "lpbk_top"} {
+  if {$role eq "top"} {
     read_lef $::env(PARTITION_LEF)
   }
 }
 source [file join [file dirname [info script]] corner_libraries.tcl]
-if {$level eq "lpbk_top"} {
+if {$role eq "top"} {
   read_liberty $::env(PARTITION_LIB)
 }
 
 # netlists and parasitics
-switch $level {
-  lpbk_quad {
+switch $role {
+  quad {
     read_verilog $::env(QUAD_NETLIST)
     link_design lpbk_quad
     set spefs [list {} $::env(QUAD_SPEF)]
   }
-  lpbk_top {
+  top {
     read_verilog $::env(TOP_NETLIST)
-    link_design lpbk_top
+    link_design $top
     set spefs [list {} $::env(TOP_SPEF)]
   }
   flat {
     read_verilog $::env(QUAD_NETLIST)
     read_verilog $::env(TOP_NETLIST)
-    link_design lpbk_top
+    link_design $top
     set spefs [list {} $::env(TOP_SPEF)]
   }
 }

@@ -127,7 +127,7 @@ def level_tables(rows, level):
     return out
 
 
-def flat_tables(rows):
+def flat_tables(rows, top):
     out = []
     for corner, side in CHECKS:
         def key_rows(mode):
@@ -135,7 +135,7 @@ def flat_tables(rows):
             for name, slack, start, end in rows[("flat", mode, corner, side)]:
                 if not name.startswith("edge_"):
                     continue
-                alone = [slack_of(rows, level, mode, corner, side, name) for level in ["lpbk_top", "lpbk_quad"]]
+                alone = [slack_of(rows, level, mode, corner, side, name) for level in [top, "lpbk_quad"]]
                 joined.append([name[len("edge_"):], slack, *alone,
                                start if slack == "no path" else literal(start), "" if slack == "no path" else literal(end)])
             return joined
@@ -147,9 +147,10 @@ def flat_tables(rows):
     return out
 
 
-def summary_table(rows):
+def summary_table(rows, top):
     body = []
     for label, level, name in SUMMARY:
+        level = top if level == "lpbk_top" else level
         cells = [label]
         for corner in CORNERS:
             figures = []
@@ -167,20 +168,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--partition", type=pathlib.Path, help="the partition's summaries, if not in the folder")
+    parser.add_argument("--top", default="lpbk_top", help="the top level's name in the summaries")
     output = parser.add_mutually_exclusive_group()
     output.add_argument("--flat", action="store_true", help="the flat classes beside each level's own")
     output.add_argument("--summary", action="store_true", help="the budget rows of the integration notes, func")
     args = parser.parse_args()
     if args.flat or args.summary:
-        rows = read_summaries(args.folder, ["flat", "lpbk_top", "lpbk_quad"], args.partition)
+        rows = read_summaries(args.folder, ["flat", args.top, "lpbk_quad"], args.partition)
         if args.flat:
-            lines = overview(rows, ["flat"], "Worst slack of the flat design") + flat_tables(rows)
+            lines = overview(rows, ["flat"], "Worst slack of the flat design") + flat_tables(rows, args.top)
         else:
-            lines = summary_table(rows)
+            lines = summary_table(rows, args.top)
     else:
-        rows = read_summaries(args.folder, ["lpbk_quad", "lpbk_top"], args.partition)
-        lines = overview(rows, ["lpbk_quad", "lpbk_top"], "Worst slack of each level")
-        lines += level_tables(rows, "lpbk_quad") + level_tables(rows, "lpbk_top")
+        rows = read_summaries(args.folder, ["lpbk_quad", args.top], args.partition)
+        lines = overview(rows, ["lpbk_quad", args.top], "Worst slack of each level")
+        lines += level_tables(rows, "lpbk_quad") + level_tables(rows, args.top)
     print("\n".join(lines))
 
 
