@@ -271,7 +271,13 @@ FLAT_TOP_SPEF_TT ?= $(BUILD)/signoff/lpbk_top/parasitics/TT.spef
 FLAT_TOP_SPEF_FF ?= $(BUILD)/signoff/lpbk_top/parasitics/FF.spef
 # nets that an ECO added, whose paths must keep the hold margin of a level's own sign-off
 FLAT_NEW_NETS ?=
-flat_timing = $(FLAT_CLOCKS) $(call grade_sdc,lpbk_top,$1) MODE=$1 CORNER=$2 QUAD_NETLIST=$(FLAT_QUAD_NETLIST) \
+# a top other than lpbk_top, with its copies of the partition, and constraints other than the top's own
+FLAT_TOP_DESIGN ?=
+FLAT_PARTITIONS ?=
+FLAT_SDC ?=
+flat_timing = $(FLAT_CLOCKS) $(call grade_sdc,lpbk_top,$1) $(if $(FLAT_SDC),SDC_FILE=$(FLAT_SDC)) \
+    $(if $(FLAT_TOP_DESIGN),TOP_DESIGN=$(FLAT_TOP_DESIGN)) $(if $(FLAT_PARTITIONS),PARTITIONS='$(FLAT_PARTITIONS)') \
+    MODE=$1 CORNER=$2 QUAD_NETLIST=$(FLAT_QUAD_NETLIST) \
     TOP_NETLIST=$(FLAT_TOP_NETLIST) QUAD_SPEF=$(FLAT_QUAD_SPEF_$2) TOP_SPEF=$(FLAT_TOP_SPEF_$2) $(if $(FLAT_NEW_NETS),NEW_NETS='$(FLAT_NEW_NETS)' \
     HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)) $(PNR) scripts/flat_timing.tcl
 
@@ -460,3 +466,156 @@ $(G11_CHECKS)/equiv_top.inputs: $(G11_TOP_NETLIST) $(BUILD)/lpbk_top_eco1/src/pa
 $(G11_CHECKS)/equiv_top.inputs: INPUTS = $(G11_TOP_NETLIST) $(ECO1_RTL) tools/eqcheck/lpbk_top_eco1.yaml tools/checks.mk \
     scripts/netlist_without_port.py $(LIBERTY) $(MACRO_LIBERTY)
 $(G11_CHECKS)/equiv_top.inputs: SETTINGS = $(shell $(SYNTH) --version) $(shell $(EQUIV) --version)
+
+# own checks on the x8 derivative that run the simulator or the equivalence checker
+# The benches are the derivative's, from its patched copy of the sources.
+.PHONY: x8-check-scan-shift x8-check-scan-shift-bad x8-scan-chain-lengths x8-check-reset-x x8-check-reset-x-bad \
+    x8-check-reset-x-netlist x8-check-reset-x-netlist-bad x8-equiv x8-equiv-bad
+
+X8_SRC_TESTS = $(X8_LAYOUT)/src/tests
+X8_TB_MODELS = $(TB_MODELS:%=$(X8_LAYOUT)/src/%)
+
+# scan shift through the 16 chains of the routed netlists, then the length of every chain
+X8_SCAN_CHAINS = 16
+X8_SCAN_CHAIN_LENGTHS = tests/cases/x8_scan_chain_lengths.txt
+
+$(X8_CHECKS)/scan_shift.log: $(X8_CHECKS)/scan_shift.inputs
+	$(SIM) sim --threads 2 --build-threads 1 -D SCAN_LEVEL=lpbk_top_x8 -D SCAN_CHAINS=$(X8_SCAN_CHAINS) -nospecify \
+	    $(SCAN_MODELS) $(QUAD_ROUTED) $(X8_ROUTED) $(X8_SRC_TESTS)/scan_shift_tb.sv --top scan_shift_tb --seed $(SEED) \
+	    > $@.new 2>&1
+	mv $@.new $@
+
+$(X8_CHECKS)/scan_shift.inputs: $(QUAD_ROUTED) $(X8_ROUTED) $(CELL_MODELS) $(ICG_MODELS) $(X8_PATCHED)
+$(X8_CHECKS)/scan_shift.inputs: INPUTS = $(QUAD_ROUTED) $(X8_ROUTED) $(SCAN_MODELS) $(X8_SRC_TESTS)/scan_shift_tb.sv tools/checks.mk
+$(X8_CHECKS)/scan_shift.inputs: SETTINGS = $(shell $(SIM) --version) seed $(SEED) chains $(X8_SCAN_CHAINS)
+
+x8-check-scan-shift: $(X8_CHECKS)/scan_shift.log
+	grep '^chain [0-9]*: ' $<
+	grep -q '^SCAN SHIFT PASS: $(X8_SCAN_CHAINS) chains$$' $<
+	$(call same_chain_lengths,$(X8_SCAN_CHAIN_LENGTHS),$<,$(X8_SCAN_CHAINS))
+
+# the last chain one flop longer than committed
+x8-check-scan-shift-bad: $(X8_CHECKS)/scan_shift.log
+	sed -f tests/cases/x8_scan_chain_longer.sed $< > $(X8_CHECKS)/scan_chain_longer.log
+	! cmp -s $< $(X8_CHECKS)/scan_chain_longer.log
+	! ( $(call same_chain_lengths,$(X8_SCAN_CHAIN_LENGTHS),$(X8_CHECKS)/scan_chain_longer.log,$(X8_SCAN_CHAINS)) ) \
+	    > $(X8_CHECKS)/scan_chain_longer_check.log 2>&1
+	grep -q '^FAIL chain lengths in .*scan_chain_longer.log differ' $(X8_CHECKS)/scan_chain_longer_check.log
+	@echo "longer chain refused as expected"
+
+# the committed lengths, rewritten from the scan shift of the derivative's routed netlists
+x8-scan-chain-lengths: $(X8_CHECKS)/scan_shift.log
+	grep -q '^SCAN SHIFT PASS: $(X8_SCAN_CHAINS) chains$$' $<
+	{ echo "# Scan chain lengths of the x8 derivative, lpbk_top_x8 on two lpbk_quad, from the scan shift of their"; \
+	  echo "# routed netlists, written by make x8-scan-chain-lengths."; \
+	  $(call chain_lengths,$<); } > $(X8_SCAN_CHAIN_LENGTHS).new
+	test $$($(call chain_lengths,$(X8_SCAN_CHAIN_LENGTHS).new) | wc -l) -eq $(X8_SCAN_CHAINS)
+	mv $(X8_SCAN_CHAIN_LENGTHS).new $(X8_SCAN_CHAIN_LENGTHS)
+
+# four-state reset of the derivative's RTL, with STATUS.dropped read from the dump as on the ECO 1 top
+reset_x_x8 = $(SIM) sim --threads 2 --build-threads 1 $1 $(X8_TB_MODELS) $(X8_SRC_TESTS)/reset_x_tb.sv --top reset_x_tb \
+    --seed $(SEED) -vcd $2
+
+x8-check-reset-x: $(X8_PATCHED)
+	mkdir -p $(X8_CHECKS)
+	rm -f $(X8_CHECKS)/reset_x.vcd
+	$(call reset_x_x8,$(X8_RTL),$(X8_CHECKS)/reset_x.vcd) > $(X8_CHECKS)/reset_x.log 2>&1
+	grep -q '^RESET X PASS' $(X8_CHECKS)/reset_x.log
+	$(call reset_x_known,$(X8_CHECKS)/reset_x.vcd,reset_x_tb.dut.u_regs.dropped=0)
+
+# the derivative's RTL with the flag's reset taken out
+x8-check-reset-x-bad: $(X8_PATCHED)
+	rm -rf $(X8_CHECKS)/reset_x_bad
+	mkdir -p $(X8_CHECKS)/reset_x_bad
+	cp $(X8_RTL) $(X8_CHECKS)/reset_x_bad
+	sed -i -f tests/cases/dropped_no_reset.sed $(X8_CHECKS)/reset_x_bad/lpbk_regs.sv
+	! cmp -s $(X8_LAYOUT)/src/rtl/lpbk_regs.sv $(X8_CHECKS)/reset_x_bad/lpbk_regs.sv
+	$(call reset_x_x8,$(addprefix $(X8_CHECKS)/reset_x_bad/,$(notdir $(X8_RTL))),$(X8_CHECKS)/reset_x_bad.vcd) \
+	    > $(X8_CHECKS)/reset_x_bad.log 2>&1 || true
+	grep -Eq '^RESET X (PASS|FAIL: [0-9]+ samples)' $(X8_CHECKS)/reset_x_bad.log
+	! $(call reset_x_known,$(X8_CHECKS)/reset_x_bad.vcd,reset_x_tb.dut.u_regs.dropped=0) > $(X8_CHECKS)/reset_x_bad_check.log 2>&1
+	grep -q '^FAIL reset_x_tb.dut.u_regs.dropped unknown after reset' $(X8_CHECKS)/reset_x_bad_check.log
+	@echo "flag without reset refused as expected"
+
+# The routed netlists, judged as the grade's are: every sampled output but scan_out from the dump, and
+# the flag, a synthesized register without a net name of its own, by the STATUS answer.
+RESET_X_X8_KNOWN = $(addprefix reset_x_tb.,ring_out mbist_done pipe_tx_data_valid pipe_tx_start_block pipe_tx_sync_header) \
+    $(foreach quad,0 1,$(addprefix reset_x_tb.dut.u_quad$(quad).,rec_valid rec_age rec_drop_count reg_rsp_valid mbist_done))
+x8_reset_x_netlist = $(SIM) sim --threads 2 --build-threads 1 -nospecify $(SCAN_MODELS) $(QUAD_ROUTED) $1 \
+    $(X8_SRC_TESTS)/reset_x_tb.sv --top reset_x_tb --seed $(SEED) -vcd $2 > $3 2>&1 || true; \
+    grep -Eq '^RESET X (PASS|FAIL: [0-9]+ samples)' $3
+
+x8-check-reset-x-netlist: $(QUAD_ROUTED) $(X8_ROUTED) $(CELL_MODELS) $(ICG_MODELS) $(X8_PATCHED)
+	mkdir -p $(X8_CHECKS)
+	rm -f $(X8_CHECKS)/reset_x_netlist.vcd
+	$(call x8_reset_x_netlist,$(X8_ROUTED),$(X8_CHECKS)/reset_x_netlist.vcd,$(X8_CHECKS)/reset_x_netlist.log)
+	$(call reset_x_known,$(X8_CHECKS)/reset_x_netlist.vcd,$(RESET_X_X8_KNOWN))
+	$(call g11_status_read,$(X8_CHECKS)/reset_x_netlist.log)
+	@echo "STATUS read after reset known, with dropped low"
+
+# the flag's register with its data input left open, so that it never resets
+x8-check-reset-x-netlist-bad: $(QUAD_ROUTED) $(X8_ROUTED) $(CELL_MODELS) $(ICG_MODELS) $(X8_PATCHED)
+	mkdir -p $(X8_CHECKS)/reset_x_netlist_bad
+	sed -f tests/cases/x8_dropped_open.sed $(X8_ROUTED) > $(X8_CHECKS)/reset_x_netlist_bad/lpbk_top_x8.v
+	! cmp -s $(X8_ROUTED) $(X8_CHECKS)/reset_x_netlist_bad/lpbk_top_x8.v
+	rm -f $(X8_CHECKS)/reset_x_netlist_bad/reset_x.vcd
+	$(call x8_reset_x_netlist,$(X8_CHECKS)/reset_x_netlist_bad/lpbk_top_x8.v,$(X8_CHECKS)/reset_x_netlist_bad/reset_x.vcd,$(X8_CHECKS)/reset_x_netlist_bad/reset_x.log)
+	! ( $(call g11_status_read,$(X8_CHECKS)/reset_x_netlist_bad/reset_x.log) ) > $(X8_CHECKS)/reset_x_netlist_bad/check.log 2>&1
+	grep -q '^FAIL STATUS read after reset unknown' $(X8_CHECKS)/reset_x_netlist_bad/check.log
+	@echo "flag register without reset refused as expected"
+
+# errors run of the derivative's bench on its RTL, for the record latency check
+$(X8_CHECKS)/sim_errors.log: $(X8_CHECKS)/sim.inputs
+	$(SIM) sim --threads 2 --build-threads 1 $(X8_RTL) $(X8_BENCH) --top lpbk_tb --seed $(SEED) +test=errors > $@.new 2>&1 || true
+	mv $@.new $@
+
+$(X8_CHECKS)/sim.inputs: $(X8_PATCHED)
+$(X8_CHECKS)/sim.inputs: INPUTS = $(X8_RTL) $(X8_BENCH) tools/checks.mk
+$(X8_CHECKS)/sim.inputs: SETTINGS = $(shell $(SIM) --version) seed $(SEED)
+
+# Equivalence of the derivative's routed netlist with its RTL, as for the ECO 1 top: the partitions and
+# macros are compared at their pins, both clocks are listed, and scan_en and test_mode are held at 0. The
+# derivative's synthesis stages are given as hints, since without them a run at two threads ended after
+# 384 s without an answer (no relation found between the registers).
+X8_EQUIV_HINTS = synth/stages
+
+define x8_equiv
+rm -rf $1
+mkdir -p $1
+$(SYNTH) ref --top lpbk_top_x8 $(addprefix --lib ,$(LIBERTY) $(MACRO_LIBERTY)) --blackbox lpbk_quad --remove-port scan_out \
+    --findings $1/findings.txt -o $1/reference.v $(X8_RTL) > $1/reference.log 2>&1
+python3 scripts/netlist_without_port.py scan_out $2 $1/lpbk_top_x8.v
+{ cat tools/eqcheck/lpbk_top_x8.yaml; \
+  echo "input_paths:"; \
+  echo "  - ['$(notdir $1)/reference.v', '$(notdir $1)/reference.v.boxes']"; \
+  echo "  - ['$(notdir $1)/lpbk_top_x8.v', '$(notdir $1)/reference.v.boxes']"; \
+  echo "report_json: $(notdir $1)/report.json"; \
+  echo "log_file: $(notdir $1)/eqcheck.log"; \
+  echo "hints: $(call yaml_list,$(X8_EQUIV_HINTS))"; \
+  echo "liberty_files: $(call yaml_list,$(LIBERTY) $(MACRO_LIBERTY))"; \
+  echo "threads: $(EQUIV_THREADS)"; } > $1/job.yaml
+endef
+
+x8-equiv: $(X8_LAYOUT)/equiv/passed
+
+$(X8_LAYOUT)/equiv/passed: $(X8_CHECKS)/equiv.inputs
+	$(call x8_equiv,$(@D),$(X8_ROUTED))
+	cd -P $(X8_LAYOUT) && time $(EQUIV) --config equiv/job.yaml 2>&1 | tee equiv/run.log
+	touch $@
+
+$(X8_CHECKS)/equiv.inputs: $(X8_ROUTED) $(X8_PATCHED) $(X8_LAYOUT)/synth/lpbk_top_x8.v
+$(X8_CHECKS)/equiv.inputs: INPUTS = $(X8_ROUTED) $(X8_RTL) $(X8_LAYOUT)/synth/lpbk_top_x8.v tools/eqcheck/lpbk_top_x8.yaml \
+    tools/checks.mk scripts/netlist_without_port.py $(LIBERTY) $(MACRO_LIBERTY)
+$(X8_CHECKS)/equiv.inputs: SETTINGS = $(shell $(SYNTH) --version) $(shell $(EQUIV) --version) $(X8_EQUIV_HINTS)
+
+# The derivative's netlist with bit 0 of the ring answer register tied low must differ at ring_out, and
+# must not end without an answer.
+x8-equiv-bad: $(X8_ROUTED) $(X8_PATCHED) $(X8_LAYOUT)/synth/lpbk_top_x8.v
+	mkdir -p $(X8_CHECKS)
+	sed -f tests/cases/x8_equiv_changed.sed $(X8_ROUTED) > $(X8_CHECKS)/equiv_changed.v
+	! cmp -s $(X8_ROUTED) $(X8_CHECKS)/equiv_changed.v
+	$(call x8_equiv,$(X8_LAYOUT)/equiv_bad,$(X8_CHECKS)/equiv_changed.v)
+	cd -P $(X8_LAYOUT) && { $(EQUIV) --config equiv_bad/job.yaml > equiv_bad/run.log 2>&1; test $$? -eq 1; }
+	grep -q 'Found difference for PO: ring_out' $(X8_LAYOUT)/equiv_bad/run.log
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(X8_LAYOUT)/equiv_bad/run.log
+	@echo "answer bit tied low refused as expected"
