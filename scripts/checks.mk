@@ -481,7 +481,23 @@ X8_ROUTED = $(BUILD)/checks/lpbk_top_x8_routed.v
 X8_SIGNOFF ?= $(BUILD)/signoff/lpbk_top_x8
 x8_make = $(MAKE) --no-print-directory CHECKS=$(X8_CHECKS) CELL_MODELS=$(CELL_MODELS) ICG_MODELS=$(ICG_MODELS)
 
-.PHONY: x8-checks x8-checks-bad x8-check-partition-sources x8-check-partition-sources-bad
+.PHONY: x8-checks x8-checks-bad x8-check-partition-sources x8-check-partition-sources-bad x8-check-hold-margin \
+    x8-check-hold-margin-bad x8-check-ir-sum x8-check-ir-sum-bad x8-check-memory-paths x8-check-memory-paths-bad \
+    x8-check-record-latency x8-check-record-latency-bad x8-check-slvt x8-check-slvt-bad x8-check-scan-chains \
+    x8-check-scan-chains-bad x8-check-mbist x8-check-mbist-bad x8-check-floorplan x8-check-floorplan-bad \
+    x8-check-flat-timing x8-check-flat-timing-bad x8-timing-classes x8-flat-timing-classes x8-timing-classes-bad
+
+# The flat classes are tabled beside the top's own and the released partition's, so they run last.
+x8-checks: x8-check-partition-sources x8-check-flat-timing x8-timing-classes x8-check-hold-margin x8-check-ir-sum \
+    x8-check-memory-paths x8-check-record-latency x8-check-slvt x8-check-scan-shift x8-check-scan-chains \
+    x8-check-reset-x x8-check-reset-x-netlist x8-check-mbist x8-check-floorplan x8-equiv
+	$(MAKE) --no-print-directory x8-flat-timing-classes
+
+# The bad cases read what the checks wrote, so they run after x8-checks.
+x8-checks-bad: x8-check-partition-sources-bad x8-check-flat-timing-bad x8-timing-classes-bad x8-check-hold-margin-bad \
+    x8-check-ir-sum-bad x8-check-memory-paths-bad x8-check-record-latency-bad x8-check-slvt-bad x8-check-scan-shift-bad \
+    x8-check-scan-chains-bad x8-check-reset-x-bad x8-check-reset-x-netlist-bad x8-check-mbist-bad x8-check-floorplan-bad \
+    x8-equiv-bad
 
 # The partition is the released one, so every source that designs/lpbk_quad.json names must reach the
 # derivative's copy untouched by ECO 1's patches and the derivative's own.
@@ -501,3 +517,172 @@ x8-check-partition-sources-bad: $(X8_PATCHED)
 	grep -q '^FAIL rtl/lpbk_pkg.sv differs in the copy$$' $(X8_CHECKS)/partition_bad.log
 	grep -q '^FAIL 1 of the 15 sources of lpbk_quad are not the released ones' $(X8_CHECKS)/partition_bad.log
 	@echo "partition package changed in the derivative's copy refused as expected"
+
+# hold margin of the derivative's own sign-off, beside the released partition's
+x8-check-hold-margin:
+	$(MAKE) --no-print-directory check-hold-margin HOLD_TOP_REPORT=$(X8_SIGNOFF)/report.json
+
+# the derivative's report with its func hold slack at FF cut to 3.1 ps
+x8-check-hold-margin-bad:
+	mkdir -p $(X8_CHECKS)
+	sed -f tests/cases/hold_thin_func_ff.sed $(X8_SIGNOFF)/report.json > $(X8_CHECKS)/hold_thin_report.json
+	! cmp -s $(X8_SIGNOFF)/report.json $(X8_CHECKS)/hold_thin_report.json
+	! $(PYTHON) scripts/check_hold_margin.py --report $(X8_CHECKS)/hold_thin_report.json --margin-ps $(HOLD_MARGIN_PS) \
+	    > $(X8_CHECKS)/hold_margin_bad.log 2>&1
+	grep -q "^FAIL hold func     FF +3.1 ps" $(X8_CHECKS)/hold_margin_bad.log
+	@echo "thin hold margin refused as expected"
+
+# static drop of the released partition and the derivative's top together
+x8-check-ir-sum:
+	$(MAKE) --no-print-directory check-ir-sum IR_TOP_REPORT=$(X8_SIGNOFF)/report.json IR_TOP_VOLTAGES=$(X8_SIGNOFF)/ir \
+	    IR_TOP_DEF=$(X8_SIGNOFF)/layout/final.def
+
+# the derivative's own voltages with one instance of the top at 680 mV
+x8-check-ir-sum-bad:
+	rm -rf $(X8_CHECKS)/ir_low
+	mkdir -p $(X8_CHECKS)/ir_low
+	cp $(X8_SIGNOFF)/ir/VDD.voltage.csv $(X8_SIGNOFF)/ir/VSS.voltage.csv $(X8_CHECKS)/ir_low
+	sed -i -f tests/cases/ir_top_instance_low.sed $(X8_CHECKS)/ir_low/VDD.voltage.csv
+	! cmp -s $(X8_SIGNOFF)/ir/VDD.voltage.csv $(X8_CHECKS)/ir_low/VDD.voltage.csv
+	! $(PYTHON) scripts/check_ir_sum.py --partition $(IR_QUAD_REPORT) --top $(X8_SIGNOFF)/report.json \
+	    --top-voltages $(X8_CHECKS)/ir_low --exclude u_quad > $(X8_CHECKS)/ir_sum_bad.log 2>&1
+	grep -q "^FAIL static drop of the top's own instances on VDD: 2.86%" $(X8_CHECKS)/ir_sum_bad.log
+	@echo "high static drop refused as expected"
+
+# setup slack at the pins of the two log macros, func and mbist, slow corner
+x8-check-memory-paths:
+	$(x8_make) check-memory-paths-top MEMORY_TOP_DB=$(X8_LAYOUT)/eco.odb MEMORY_TOP_SPEF=$(X8_LAYOUT)/final.spef MACRO_COUNT=2
+
+x8-check-memory-paths-bad:
+	mkdir -p $(X8_CHECKS)
+	! DATABASE=$(X8_LAYOUT)/eco.odb SDC_FILE=tests/cases/lpbk_top_func_tight.sdc MACRO=fakeram7_256x256 MACRO_COUNT=2 \
+	    $(PNR) scripts/memory_paths.tcl > $(X8_CHECKS)/memory_paths_bad.log 2>&1
+	grep -q 'macro pins below the margin' $(X8_CHECKS)/memory_paths_bad.log
+	! DATABASE=$(X8_LAYOUT)/eco.odb SDC_FILE=constraints/lpbk_top_func.sdc MACRO=fakeram7_256x256 MACRO_COUNT=3 \
+	    $(PNR) scripts/memory_paths.tcl > $(X8_CHECKS)/memory_paths_count.log 2>&1
+	grep -q '^FAIL 2 instances of fakeram7_256x256, the design has 3$$' $(X8_CHECKS)/memory_paths_count.log
+	@echo "log macro paths under a tight clock and the x16's macro count refused as expected"
+
+# record age at the log write, from the errors run of the derivative's bench
+x8-check-record-latency: $(X8_CHECKS)/sim_errors.log
+	$(MAKE) --no-print-directory check-record-latency RECORD_LOG=$<
+
+x8-check-record-latency-bad: $(X8_CHECKS)/sim_errors.log
+	sed -f tests/cases/record_age_raised.sed $< > $(X8_CHECKS)/sim_errors_age_13.log
+	! cmp -s $< $(X8_CHECKS)/sim_errors_age_13.log
+	! $(PYTHON) scripts/check_record_latency.py $(X8_CHECKS)/sim_errors_age_13.log > $(X8_CHECKS)/record_latency_bad.log 2>&1
+	grep -q '^FAIL a record was written at age 13' $(X8_CHECKS)/record_latency_bad.log
+	@echo "record of age 13 refused as expected"
+
+# SLVT share of each level and of the whole, which counts two copies of the partition
+x8-check-slvt: $(QUAD_ROUTED) $(X8_ROUTED)
+	$(MAKE) --no-print-directory check-slvt SLVT_QUAD_NETLIST=$(QUAD_ROUTED) SLVT_TOP_NETLIST=$(X8_ROUTED) SLVT_COPIES=2
+
+x8-check-slvt-bad: $(QUAD_ROUTED) $(X8_ROUTED)
+	mkdir -p $(X8_CHECKS)
+	sed -f tests/cases/slvt_everywhere.sed $(X8_ROUTED) > $(X8_CHECKS)/slvt_heavy.v
+	! cmp -s $(X8_ROUTED) $(X8_CHECKS)/slvt_heavy.v
+	! $(PYTHON) scripts/check_slvt.py --partition $(QUAD_ROUTED) --top $(X8_CHECKS)/slvt_heavy.v --copies 2 \
+	    > $(X8_CHECKS)/slvt_bad.log 2>&1
+	grep -q '^FAIL SLVT share' $(X8_CHECKS)/slvt_bad.log
+	! $(PYTHON) scripts/check_slvt.py --partition $(QUAD_ROUTED) --top $(X8_ROUTED) --copies 4 > $(X8_CHECKS)/slvt_copies.log 2>&1
+	grep -q 'holds 2 copies of lpbk_quad, expected 4' $(X8_CHECKS)/slvt_copies.log
+	@echo "SLVT-heavy top and the x16's copy count refused as expected"
+
+# the routed DEF's chains: the top's four on ports 12 to 15, and 0 to 11 through the partitions
+x8-check-scan-chains:
+	$(MAKE) --no-print-directory check-scan-chains-top SCAN_TOP_DB=$(X8_LAYOUT)/eco.odb SCAN_TOP_DEF=$(X8_LAYOUT)/final.def \
+	    SCAN_TOP_CHAINS=12-15 SCAN_TOP_THROUGH=0-11
+
+# the routed DEF with the first scan input of the net list cut off its flop
+x8-check-scan-chains-bad:
+	mkdir -p $(X8_CHECKS)
+	sed -f tests/cases/scan_first_si_cut.sed $(X8_LAYOUT)/final.def > $(X8_CHECKS)/scan_si_cut.def
+	! cmp -s $(X8_LAYOUT)/final.def $(X8_CHECKS)/scan_si_cut.def
+	! $(PYTHON) scripts/check_scan_chains.py --def $(X8_CHECKS)/scan_si_cut.def --chains 12-15 --through 0-11 --edge top \
+	    --spare-prefix $(SPARE_PREFIX) > $(X8_CHECKS)/scan_chains_bad.log 2>&1
+	grep -q '^FAIL chain [0-9]* breaks after' $(X8_CHECKS)/scan_chains_bad.log
+	@echo "scan chain cut in the routed DEF refused as expected"
+
+# memory BIST of the ten macros over the register ring, in the derivative's RTL and routed netlist, with
+# the faults that its bench plants in a ring of u_quad1 and in log macro 1
+x8-check-mbist: $(QUAD_ROUTED) $(X8_ROUTED) $(X8_PATCHED)
+	$(x8_make) check-mbist MBIST_QUAD_NETLIST=$(QUAD_ROUTED) MBIST_TOP_NETLIST=$(X8_ROUTED) MBIST_RTL="$(X8_RTL)" \
+	    MBIST_BENCH=$(X8_LAYOUT)/src/$(MBIST_BENCH) MBIST_CASES=x8_mbist_ MBIST_MACROS=10
+
+# the faults run held to the lane numbering without the mirror, and to the x16's 19 macros
+x8-check-mbist-bad: $(X8_CHECKS)/mbist/netlist_faults.log
+	! $(PYTHON) scripts/check_mbist_results.py --expected tests/cases/x8_mbist_faults_unmirrored.expected --macros 10 $< \
+	    > $(X8_CHECKS)/mbist/unmirrored.log 2>&1
+	grep -q '^FAIL ring_fault macro 4: read pass, expected fail at row 173$$' $(X8_CHECKS)/mbist/unmirrored.log
+	grep -q '^FAIL ring_fault macro 7: read fail at row 173, expected pass$$' $(X8_CHECKS)/mbist/unmirrored.log
+	! $(PYTHON) scripts/check_mbist_results.py --expected tests/cases/x8_mbist_faults.expected $< \
+	    > $(X8_CHECKS)/mbist/x16_count.log 2>&1
+	grep -q '^FAIL ring_fault macro 10: no result line$$' $(X8_CHECKS)/mbist/x16_count.log
+	@echo "unmirrored lane numbering and the x16's macro count refused as expected"
+
+# floorplan of the placed derivative: partitions, channels, log macros, pin sides, chains and layers
+x8-check-floorplan: $(X8_LAYOUT)/place.odb
+	$(FLOORPLAN_CHECK) --def $(X8_LAYOUT)/placed.def --settings flow/lpbk_top_x8/setup.tcl --partition-lef $(PARTITION_LEF)
+
+x8-check-floorplan-bad: $(X8_LAYOUT)/place.odb
+	mkdir -p $(X8_CHECKS)
+	sed -f tests/cases/x8_log_moved.sed $(X8_LAYOUT)/placed.def > $(X8_CHECKS)/log_moved.def
+	! cmp -s $(X8_LAYOUT)/placed.def $(X8_CHECKS)/log_moved.def
+	! $(FLOORPLAN_CHECK) --def $(X8_CHECKS)/log_moved.def --settings flow/lpbk_top_x8/setup.tcl --partition-lef $(PARTITION_LEF) \
+	    > $(X8_CHECKS)/log_moved.log 2>&1
+	grep -q 'channel of .* between u_quad0 and the nearest log macro' $(X8_CHECKS)/log_moved.log
+	@echo "log macro moved into the channel refused as expected"
+
+# flat timing on the derivative's sign-off run, both partitions with the released partition's extraction
+X8_QUADS = u_quad0 u_quad1
+x8_flat_spefs = $(foreach corner,SS TT FF,FLAT_TOP_SPEF_$(corner)=$(X8_SIGNOFF)/parasitics/$(corner).spef)
+
+x8-check-flat-timing: $(QUAD_ROUTED) $(X8_ROUTED)
+	$(x8_make) check-flat-timing FLAT_QUAD_NETLIST=$(QUAD_ROUTED) FLAT_TOP_NETLIST=$(X8_ROUTED) FLAT_TOP_DESIGN=lpbk_top_x8 \
+	    FLAT_PARTITIONS="$(X8_QUADS)" $(x8_flat_spefs)
+
+# the x16's partition list, which must be refused before any timing, and a clock too tight for the derivative
+x8-check-flat-timing-bad: $(QUAD_ROUTED) $(X8_ROUTED)
+	mkdir -p $(X8_CHECKS)
+	! $(x8_make) check-flat-timing FLAT_DIR=$(X8_CHECKS)/flat_bad FLAT_MODES=func FLAT_CORNERS=SS FLAT_QUAD_NETLIST=$(QUAD_ROUTED) \
+	    FLAT_TOP_NETLIST=$(X8_ROUTED) FLAT_TOP_DESIGN=lpbk_top_x8 $(x8_flat_spefs) > $(X8_CHECKS)/flat_bad.log 2>&1
+	grep -q '^FAIL the partitions of lpbk_top_x8 are u_quad0 u_quad1, the list names u_quad0 u_quad1 u_quad2 u_quad3$$' \
+	    $(X8_CHECKS)/flat_bad/func.SS.log
+	! $(x8_make) check-flat-timing FLAT_DIR=$(X8_CHECKS)/flat_tight FLAT_MODES=func FLAT_CORNERS=SS FLAT_QUAD_NETLIST=$(QUAD_ROUTED) \
+	    FLAT_TOP_NETLIST=$(X8_ROUTED) FLAT_TOP_DESIGN=lpbk_top_x8 FLAT_PARTITIONS="$(X8_QUADS)" $(x8_flat_spefs) \
+	    FLAT_SDC=tests/cases/lpbk_top_func_tight.sdc > $(X8_CHECKS)/flat_tight.log 2>&1
+	grep -q '^FAIL flat timing of func at SS' $(X8_CHECKS)/flat_tight/func.SS.log
+	@echo "the x16's partition list and flat timing under a tight clock refused as expected"
+
+# the top alone and flat, beside the released partition's own summaries from the released levels' check
+x8_classes = $(x8_make) $1 SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR) CLASS_LEVELS=lpbk_top_x8 CLASS_TOP_DESIGN=lpbk_top_x8 \
+    CLASS_PARTITION_DIR=$(CLASS_DIR) CLASS_QUAD_NETLIST=$(QUAD_ROUTED) CLASS_TOP_NETLIST=$(X8_ROUTED) \
+    CLASS_RUN_lpbk_top_x8=$(X8_SIGNOFF) $2
+
+x8-timing-classes: $(QUAD_ROUTED) $(X8_ROUTED)
+	$(call x8_classes,timing-classes)
+
+x8-flat-timing-classes: $(QUAD_ROUTED) $(X8_ROUTED)
+	$(call x8_classes,flat-timing-classes)
+
+# a sign-off figure that the derivative's layout does not give, and a summary row whose class is missing from
+# the summaries that x8-timing-classes and x8-flat-timing-classes wrote
+X8_CLASS_DIR = $(X8_CHECKS)/timing_classes
+
+x8-timing-classes-bad: CLASS_TOP_DESIGN = lpbk_top_x8
+x8-timing-classes-bad: CLASS_TOP_NETLIST = $(X8_ROUTED)
+x8-timing-classes-bad: $(SEQ_LIBERTY) $(X8_ROUTED)
+	rm -rf $(X8_CLASS_DIR)/bad
+	mkdir -p $(X8_CLASS_DIR)/bad/summaries
+	! $(call timing_classes,lpbk_top_x8,func,SS,SIGNOFF_REPORT=tests/cases/timing_classes_report.json \
+	    OUT=$(X8_CLASS_DIR)/bad/report) > $(X8_CLASS_DIR)/bad/report.log 2>&1
+	grep -q '^FAIL setup slack of lpbk_top_x8 in func at SS differs from sign-off' $(X8_CLASS_DIR)/bad/report.log
+	cp $(X8_CLASS_DIR)/*.summary $(CLASS_DIR)/lpbk_quad.*.summary $(X8_CLASS_DIR)/bad/summaries/
+	sed -f tests/cases/x8_timing_classes_row_dropped.sed $(X8_CLASS_DIR)/lpbk_top_x8.func.TT.summary \
+	    > $(X8_CLASS_DIR)/bad/summaries/lpbk_top_x8.func.TT.summary
+	! cmp -s $(X8_CLASS_DIR)/lpbk_top_x8.func.TT.summary $(X8_CLASS_DIR)/bad/summaries/lpbk_top_x8.func.TT.summary
+	! $(PYTHON) scripts/timing_classes_tables.py --summary $(X8_CLASS_DIR)/bad/summaries --top lpbk_top_x8 \
+	    > $(X8_CLASS_DIR)/bad/summary.log 2>&1
+	grep -q '^FAIL no lpbk_top_x8 figure of registers_to_partitions in func, hold at TT' $(X8_CLASS_DIR)/bad/summary.log
+	@echo "foreign sign-off figure and a summary without its class refused as expected"
