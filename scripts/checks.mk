@@ -467,7 +467,7 @@ g11-check-floorplan: $(G11_QUAD_BUILD)/place.odb $(G11_TOP_BUILD)/place.odb $(G1
 
 check-inputs:
 	$(MAKE) --no-print-directory $(SEQ_LIBERTY) $(CELL_MODELS) $(ICG_MODELS) \
-	    $(foreach level,lpbk_quad lpbk_top lpbk_top_eco1 lpbk_quad_g11 lpbk_top_g11,$(CHECKS)/$(level)_routed.v)
+	    $(foreach level,lpbk_quad lpbk_top lpbk_top_eco1 lpbk_quad_g11 lpbk_top_g11 lpbk_top_x8,$(CHECKS)/$(level)_routed.v)
 
 # own checks on the x8 derivative lpbk_top_x8 (specification, section x8 derivative)
 # Each runs a check of the released levels again with the derivative's routed netlist, layout, patched

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # make signoff: every level rebuilt from the committed files, the sign-off command on each, the hand-off
 # views, and the project's own checks on the routed levels: the released partition and top, ECO 1 on the
-# released top, and the 1.1 GHz grade. One line a step and a closing count; only a SIGNOFF PASS passes a
-# level's step. Independent steps run side by side in phases, each with a pinned thread count.
+# released top, the 1.1 GHz grade and the x8 derivative. One line a step and a closing count; only a
+# SIGNOFF PASS passes a level's step. Independent steps run side by side in phases, each with a pinned
+# thread count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,12 +12,14 @@ source scripts/steps.sh
 CHECKS=build/checks
 started=$SECONDS
 
-# builds: the released levels and ECO 1 in one sequence, the grade in another
+# builds: the released levels, ECO 1 and the x8 derivative in one sequence, the grade in another
 # The patched sources come first, since both sequences read them.
 step eco1-src make eco1-src
+step x8-src make x8-src
 step_side 'step quad-build make quad-gds quad-route quad-views
   step top-build make top-gds top-route
-  step eco1-build make eco1-synth eco1-gds eco1-route'
+  step eco1-build make eco1-synth eco1-gds eco1-route
+  step x8-build make x8-synth x8-top'
 step_side 'step g11-quad-build make g11-quad
   step g11-top-build make g11-top'
 wait_steps
@@ -33,6 +36,7 @@ wait_steps
 step_side 'signoff_step top-signoff PASS signoff/lpbk_top.toml -j 4 --record'
 step_side 'signoff_step eco1-signoff PASS signoff/lpbk_top_eco1.toml -j 4 --record'
 step_side 'signoff_step g11-top-signoff PASS signoff/lpbk_top_g11.toml -j 4 --record'
+step_side 'signoff_step x8-signoff PASS signoff/lpbk_top_x8.toml -j 4 --record'
 routed="SCAN_QUAD_NETLIST=$CHECKS/lpbk_quad_routed.v SCAN_TOP_NETLIST=$CHECKS/lpbk_top_routed.v"
 step_side "step scan_shift_quad make check-scan-shift-quad $routed
   step scan_shift_top make check-scan-shift-top $routed
@@ -65,6 +69,16 @@ step_side 'step g11_scan_shift make g11-check-scan-shift
   step g11_memory_paths make g11-check-memory-paths
   step g11_equiv make g11-equiv
   step g11_bad_cases make g11-check-reset-x-netlist-bad'
+step_side 'step x8_partition_sources make x8-check-partition-sources
+  step x8_scan_shift make x8-check-scan-shift
+  step x8_scan_chains make x8-check-scan-chains
+  step x8_reset_x make x8-check-reset-x x8-check-reset-x-netlist
+  step x8_mbist_results make x8-check-mbist
+  step x8_record_latency make x8-check-record-latency
+  step x8_slvt make x8-check-slvt
+  step x8_floorplan make x8-check-floorplan
+  step x8_memory_paths make x8-check-memory-paths
+  step x8_equiv make x8-equiv'
 wait_steps
 
 # hand-off views and the checks that read the sign-off runs
@@ -84,13 +98,21 @@ step_side 'step timing_classes make timing-classes
   step_side "step flat_timing_classes make flat-timing-classes"
   step_side "step eco1_timing_classes make eco1-timing-classes
     step eco1_flat_timing_classes make eco1-flat-timing-classes"
+  step_side "step x8_timing_classes make x8-timing-classes
+    step x8_flat_timing_classes make x8-flat-timing-classes"
   wait_steps'
 step_side 'step g11_flat_timing make g11-check-flat-timing g11-check-flat-timing-bad
   step g11_ir_sum make g11-check-ir-sum
   step g11_hold_margin make g11-check-hold-margin'
 step_side 'step g11_timing_classes make g11-timing-classes
   step g11_flat_timing_classes make g11-flat-timing-classes'
+step_side 'step x8_flat_timing make x8-check-flat-timing
+  step x8_ir_sum make x8-check-ir-sum
+  step x8_hold_margin make x8-check-hold-margin'
 wait_steps
+
+# the x8 derivative's bad cases, which read what its checks wrote
+step x8_bad_cases make x8-checks-bad
 
 echo "make signoff: $(( (SECONDS - started) / 60 )) min"
 steps_summary signoff
