@@ -15,6 +15,11 @@ step eco1-src make eco1-src
 signoff_step eco1-function "PASS|PARTIAL|OPEN" signoff/lpbk_top_eco1.toml --only lock,design,bench,mutants --out build/ci/eco1-function
 step eco1-reset-x make eco1-check-reset-x eco1-check-reset-x-bad
 
+# the x8 derivative's patched copy of the sources: the partition's files as released, and its reset check
+step x8-src make x8-src
+step x8-partition-sources make x8-check-partition-sources x8-check-partition-sources-bad
+step x8-reset-x make x8-check-reset-x x8-check-reset-x-bad
+
 # the 1.1 GHz grade's bench at its own period, on the patched sources
 signoff_step g11-function "PASS|PARTIAL|OPEN" signoff/lpbk_top_g11.toml --only lock,design,bench --out build/ci/g11-function
 step g11-constraints make g11-check-constraints g11-check-constraints-bad
