@@ -196,7 +196,7 @@ grade_sdc = $(if $(SDC_GRADE),SDC_FILE=constraints/$(SDC_GRADE)$1_$2.sdc)
 timing_classes = SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR) LEVEL=$1 MODE=$2 CORNER=$3 OUT=$(CLASS_DIR)/$1.$2.$3 \
     $(if $(CLASS_TOP_DESIGN),TOP_DESIGN=$(CLASS_TOP_DESIGN)) \
     $(call grade_sdc,$(if $(filter flat,$1),lpbk_top,$1),$2) QUAD_NETLIST=$(CLASS_QUAD_NETLIST) TOP_NETLIST=$(CLASS_TOP_NETLIST) \
-    QUAD_SPEF=$(CLASS_RUN_lpbk_quad)/parasitics/$3.spef TOP_SPEF=$(CLASS_RUN_lpbk_top)/parasitics/$3.spef \
+    QUAD_SPEF=$(CLASS_RUN_lpbk_quad)/parasitics/$3.spef TOP_SPEF=$(CLASS_RUN_$(or $(CLASS_TOP_DESIGN),lpbk_top))/parasitics/$3.spef \
     PARTITION_LEF=$(CLASS_QUAD_LEF) PARTITION_LIB=$(CLASS_QUAD_LIB_$3) SIGNOFF_REPORT=$(CLASS_RUN_$1)/report.json \
     $4 $(if $(filter flat,$1),$(STA),$(OPENROAD)) scripts/timing_classes.tcl
 
@@ -672,6 +672,7 @@ X8_CLASS_DIR = $(X8_CHECKS)/timing_classes
 
 x8-timing-classes-bad: CLASS_TOP_DESIGN = lpbk_top_x8
 x8-timing-classes-bad: CLASS_TOP_NETLIST = $(X8_ROUTED)
+x8-timing-classes-bad: CLASS_RUN_lpbk_top_x8 = $(X8_SIGNOFF)
 x8-timing-classes-bad: $(SEQ_LIBERTY) $(X8_ROUTED)
 	rm -rf $(X8_CLASS_DIR)/bad
 	mkdir -p $(X8_CLASS_DIR)/bad/summaries
