@@ -1210,6 +1210,145 @@ leaves (+23.9 ps in sign-off). The worst path between registers is still the pay
 generator's advance (``u_lane3.u_tx.lfsr[22]`` to ``lfsr[4]``), with +34.0 ps.
 
 
+x8 derivative
+=============
+
+``lpbk_top_x8`` is the loopback engine of a PCIe 5.0 x8 test chip. It places two of the
+released ``lpbk_quad`` partitions around a smaller top with two log macros, in a strip
+between the PHY's two lane quads on the south and the host subsystem on the north. Its eight
+lanes carry 8 x 32 bits / 1.0 ns = 256.0 Gb/s each way. It is a level of its own beside the
+released ones, with its own design file, sign-off configuration, build and hand-off views,
+and its module name is ``lpbk_top_x8`` in every view. Its ports and registers are given in
+the interface, section x8 derivative.
+
+What is reused
+--------------
+
+The partition is release 1.2's ``lpbk_quad``: its routed layout, views and sign-off run are
+read from the partition's build and never rebuilt for the derivative. Every file of the
+partition's design file stays byte-identical in the derivative's sources, so the top's
+``levels`` check reads the partition's own run (design review, row D1).
+
+The top's function is release 1.3's, with ECO 1's patch. ``STATUS.dropped`` is an ordinary
+register on a scan chain, as in the 1.1 GHz grade. The clocks, modes, budgets, uncertainty,
+OCV, the 5 ps hold margin, the SRAM paths' 40 ps, the SLVT limit, the IR-drop split, the
+12-cycle record bound, the MBIST limit and the channel width are those of the x16 top at
+1.0 GHz, and so are its constraints, which name only ports and the ring clock mux. The macro
+power figures are the x16's.
+
+The top's stage scripts for the power grid, placement, routing, the ECO stage, finishing and
+views run unchanged, and the stream script runs with two partition copies.
+
+What changes
+------------
+
+The derivative's RTL and bench changes are patches in ``derivative/lpbk_top_x8/``, which make
+applies to a copy of the sources after ECO 1's patches. Its sizes are in a package of its own,
+``lpbk_x8_pkg``, which only the top's units import: two quads, eight lanes, 512 log rows of
+three records (1,536), two log macros and ten MBIST macros. ``u_quad1`` is mirrored, as the
+x16's east half is, so its local lane ``j`` is global lane 7 - ``j``. The register map gains
+``SIZE`` and answers the x16's lanes 8 to 15 and macros 10 to 18 as unmapped. The scan ports
+are 16 bits wide, with the partitions' twelve chains and the top's four.
+
+The flow reads the derivative's own setup, floorplan, clock trunk and spare list
+(``flow/lpbk_top_x8/``, ``eco/lpbk_top_x8/``). Its other stage scripts are links to the top's,
+which then read the derivative's setup. The clock trunk has one buffer in each channel beside
+the central region, which drives the clock pin of the partition on that side.
+
+Size
+----
+
+The plan put the top's own logic at about 11,500 cells, the x16 top's 15,763 at synthesis with
+the per-lane configuration and the merge queues halved and the log's row logic kept. The
+first synthesis of the derivative counts 10,870 logic cells of its own, 3,597 of them
+flip-flops, on 1,817.7 um2 of standard-cell area. The same synthesis counts 15,719 for the
+x16 top. The planned figure is therefore about 10,900 cells. Routed, the top holds 15,678
+cells on 2,537.8 um2, spare cells and repair buffers included (run record "x8 derivative").
+
+Outline
+-------
+
+The strip has the x16 top's height, 460 rows, with the 5 um south strip for the PIPE port
+buffers. From west to east it holds ``u_quad0``, a channel, the central region, a channel and
+``u_quad1``. The channels are as wide as the x16's beside its central region, 11.18 and
+11.26 um.
+
+The central region is sized from the two log macros and the top's own cells at the cell
+density of the x16's central region. In the routed x16 top of run 036 that region is
+158.11 um wide and 124.2 um high (19,637 um2). It holds the three log macros (8,379 um2) and
+3,240.2 um2 of top cells, a density of 59.2%, and those cells are 1.235 times the top's
+standard-cell area at synthesis. The derivative's 1,817.7 um2 at synthesis thus become about
+2,245 um2 placed. With the two macros (5,586 um2) the region needs 7,831 / 0.592 = 13,228 um2,
+106.5 um of width. On the 0.432 um grid that keeps the macros' pins on the top's tracks it is
+106.69 um wide, and the routed derivative fills it to 59.2%.
+
+The die is 416.83 x 125.28 um, 52,220 um2, within the 55,000 um2 limit. The plan expected
+2 x 142.18 + 2 x 11 + 110 = 416.4 um of width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Instance
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_quad0``
+     - 0.864, 6.480
+     - R0
+   * - ``u_log.u_mem0.u_ram``
+     - 154.224, 10.800
+     - MY
+   * - ``u_log.u_mem1.u_ram``
+     - 227.664, 10.800
+     - R0
+   * - ``u_quad1``
+     - 272.178, 6.480
+     - MY
+
+The core is 7,699 sites by 460 rows. The central region spans x = 154.22 to 260.91 um. The
+two log macros stand at its outer edges with their pin edges facing each other, so the merge,
+the row register and the log's read path lie between them, 40.19 um wide, and between the
+two partitions' record pins. The ring endpoint, the MBIST sequencer and the host-side ports
+stand along the region's north edge, and ``core_clk`` enters at the middle of its south edge.
+
+Bumps
+-----
+
+The bumps follow the x16's pattern (section Bumps) at the same pitch, centred on the
+derivative's die: five rows, both rails alternating along every row. Each rail has 20 bumps,
+and sign-off gets 66 feed points on VDD and 64 on VSS.
+
+
+Verification
+------------
+
+The derivative's bench is the released bench with ECO 1's test, at eight lanes and against
+``lpbk_top_x8``, with the tests below for what differs. Sign-off's bench takes twelve runs at
+most, so it runs the eleven released tests and ``derivative``, which runs the other three one
+after another, each from a fresh reference model and a reset of both domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - ``x8_map``
+     - ``ID`` and ``SIZE``; every register of lanes 8 to 15 and ``MBIST_RESULT`` 10 to 18
+       reads 0 with a normal answer, writes to them are ignored and leave lanes 0 to 7 as they
+       were; each of the eight lanes errs alone, and its records' lane field, counters and
+       status follow the PIPE pin order through the mirrored ``u_quad1``
+   * - ``log_full``
+     - ``LOG_COUNT``, ``log_full`` and ``DROP_LOG`` at 1,535 and 1,536 records and at the next
+       three, records read back across the two macros, and the next run start clearing them
+   * - ``mbist_fault_x8``
+     - four marches with faults in rings of ``u_quad1`` (results 4 and 7) and in log macro 1
+       (result 9), and one without, all ten results and ``mbist_fail`` checked, results 10
+       to 18 reading 0
+   * - ``derivative``
+     - the three runs above in one
+
+
 Verification
 ============
 
