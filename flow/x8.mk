@@ -196,3 +196,16 @@ $(X8)/power_sources.toml: $(X8)/route.def scripts/bump_sources.py
 
 x8-signoff: $(X8)/final.gds $(X8)/final.timing.rpt
 	signoff run signoff/lpbk_top_x8.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/lpbk_top_x8
+
+# the routed derivative for the README, drawn as the x16 top's picture at the same scale
+X8_PICTURE_WIDTH = 490
+
+.PHONY: x8-pictures
+
+x8-pictures: doc/images/lpbk_top_x8_routed.png
+
+doc/images/lpbk_top_x8_routed.png: $(X8)/eco.odb flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(X8)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$$(( 3 * $(X8_PICTURE_WIDTH) )) \
+	    BLOCK_LEFS=$(PARTITION_LEF) PICTURE_ROUTES=M7 openroad -gui -no_settings -exit flow/picture.tcl > $(X8)/picture_routed.log 2>&1
+	convert $@ -resize $(X8_PICTURE_WIDTH)x $@
