@@ -1,6 +1,11 @@
 # hand-off views of both levels, gathered under build/handoff/LEVEL
 HANDOFF = $(BUILD)/handoff
-HANDOFF_LEVELS = lpbk_quad lpbk_top
+# The top is the level that instantiates the partition. A derivative hands off its own top under its
+# own name, from its own layout scripts, and may be timed by another top's constraints.
+HANDOFF_TOP ?= lpbk_top
+HANDOFF_TOP_SCRIPTS ?= flow/lpbk_top
+HANDOFF_TOP_CONSTRAINTS ?= $(HANDOFF_TOP)
+HANDOFF_LEVELS = lpbk_quad $(HANDOFF_TOP)
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func mbist shift capture
 HANDOFF_LOGS = $(HANDOFF)/logs
@@ -30,20 +35,23 @@ HANDOFF_TOP_REPORT ?= $(HANDOFF_TOP_RUN)/report.json
 
 view_corner = $(if $(filter SS,$1),slow,$(if $(filter TT,$1),typical,fast))
 view_folder = $(if $(filter lpbk_quad,$1),$(HANDOFF_QUAD_VIEWS),$(TOP_VIEWS))
-handoff_build = $(if $(filter lpbk_top,$1),$(HANDOFF_TOP_BUILD),$(HANDOFF_QUAD_BUILD))
-handoff_run = $(if $(filter lpbk_top,$1),$(HANDOFF_TOP_RUN),$(HANDOFF_QUAD_RUN))
-handoff_config = $(if $(filter lpbk_top,$1),$(HANDOFF_TOP_CONFIG),$(HANDOFF_QUAD_CONFIG))
+handoff_top = $(filter $(HANDOFF_TOP),$1)
+handoff_build = $(if $(call handoff_top,$1),$(HANDOFF_TOP_BUILD),$(HANDOFF_QUAD_BUILD))
+handoff_run = $(if $(call handoff_top,$1),$(HANDOFF_TOP_RUN),$(HANDOFF_QUAD_RUN))
+handoff_config = $(if $(call handoff_top,$1),$(HANDOFF_TOP_CONFIG),$(HANDOFF_QUAD_CONFIG))
 
 # A speed grade hands off the same levels from its own builds, runs and constraints (constraints/GRADE/LEVEL_MODE.sdc).
 HANDOFF_GRADE ?=
 HANDOFF_GRADE_NAME ?= 1.0 GHz
-handoff_constraints = constraints/$(HANDOFF_GRADE)$1_$2.sdc
+handoff_constraints = constraints/$(HANDOFF_GRADE)$(if $(call handoff_top,$1),$(HANDOFF_TOP_CONSTRAINTS),$1)_$2.sdc
 
 # Design names in the views. A grade that gives its own has them written into its views as they are made,
 # so its layouts, netlists and sign-off runs keep the released names.
 HANDOFF_NAME_lpbk_quad ?= lpbk_quad
 HANDOFF_NAME_lpbk_top ?= lpbk_top
 HANDOFF_NAMES = $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_NAME_$(level)))
+# design names of other products, which no view may carry
+HANDOFF_FOREIGN_NAMES ?=
 handoff_renamed = $(filter-out $(HANDOFF_LEVELS),$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_NAME_$(level))))
 handoff_copy = $(if $(handoff_renamed),$(PYTHON) scripts/handoff_rename.py --kind $1 $(addprefix --name ,$(HANDOFF_NAMES)) $2 $3,cp $2 $3)
 handoff_rename_script = $(if $(handoff_renamed),scripts/handoff_rename.py)
@@ -51,23 +59,23 @@ handoff_rename_script = $(if $(handoff_renamed),scripts/handoff_rename.py)
 .PHONY: handoff top-views check-handoff-names check-handoff-sdc check-handoff-sdc-bad check-handoff-views-bad check-handoff-manifest-bad handoff-arcs
 
 handoff: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/manifest.csv)
-top-views: $(TOP_VIEWS)/lpbk_top_fast.lib
+top-views: $(TOP_VIEWS)/$(HANDOFF_TOP)_fast.lib
 
 # top views, one session a corner, each with the partition's view of its corner
-$(TOP_VIEWS)/lpbk_top_fast.lib: $(TOP_VIEWS).inputs
+$(TOP_VIEWS)/$(HANDOFF_TOP)_fast.lib: $(TOP_VIEWS).inputs
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	for corner in $(TOP_VIEW_CORNERS); do \
 	  RESULTS_DIR=$(@D) VIEW_CORNER=$$corner VIEW_DB=$(HANDOFF_TOP_BUILD)/eco.odb VIEW_SPEF=$(HANDOFF_TOP_BUILD)/final.spef \
-	    SDC_FILE=$(HANDOFF_TOP_SDC) VIEW_PARTITION_LIB=$(call handoff_partition_lib,$$corner) $(PNR) flow/lpbk_top/views.tcl 2>&1 \
+	    SDC_FILE=$(HANDOFF_TOP_SDC) VIEW_PARTITION_LIB=$(call handoff_partition_lib,$$corner) $(PNR) $(HANDOFF_TOP_SCRIPTS)/views.tcl 2>&1 \
 	    | tee $(@D)/$$corner.log || exit 1; \
 	done
-	test -s $(@D)/lpbk_top.lef && test -s $(@D)/lpbk_top_slow.lib && test -s $(@D)/lpbk_top_typical.lib && test -s $@
+	test -s $(@D)/$(HANDOFF_TOP).lef && test -s $(@D)/$(HANDOFF_TOP)_slow.lib && test -s $(@D)/$(HANDOFF_TOP)_typical.lib && test -s $@
 
 $(TOP_VIEWS).inputs: $(HANDOFF_TOP_BUILD)/final.timing.rpt $(call handoff_partition_lib,fast)
 $(TOP_VIEWS).inputs: INPUTS = $(HANDOFF_TOP_BUILD)/eco.odb $(HANDOFF_TOP_BUILD)/final.spef $(HANDOFF_TOP_SDC) \
     $(wildcard $(HANDOFF_TOP_SDC:%_func.sdc=%_common.sdc)) $(LAYOUT_COMMON) $(foreach corner,slow typical fast,$(call handoff_partition_lib,$(corner))) \
-    flow/lpbk_top/setup.tcl flow/lpbk_top/views.tcl
+    $(HANDOFF_TOP_SCRIPTS)/setup.tcl $(HANDOFF_TOP_SCRIPTS)/views.tcl
 $(TOP_VIEWS).inputs: SETTINGS = top views
 
 # The views' constraints leave out the driving cells. The bad case adds one on the clock port, and the
@@ -105,6 +113,10 @@ handoff_sources = $1.gds=$(call handoff_build,$1)/final.gds $1.lef=$(call view_f
       $1_$(corner).spef=$(call handoff_run,$1)/parasitics/$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$1_$(mode)_$(corner).sdc=$(call handoff_constraints,$1,$(mode))))
 
+# A derivative's top manifest lists the partition's views too, as the partition's manifest has them.
+HANDOFF_TOP_LISTS_PARTITION ?=
+handoff_partition_rows = $(if $(HANDOFF_TOP_LISTS_PARTITION),$(if $(call handoff_top,$1),$2))
+
 # Every output is removed before it is written, so that nothing is written through an earlier file.
 define handoff_copies
 $(HANDOFF)/$1/$1.gds: $(call handoff_build,$1)/final.gds $(handoff_rename_script)
@@ -128,10 +140,11 @@ $(HANDOFF)/$1/$1_pins.csv: $(call handoff_build,$1)/final.def scripts/pin_order.
 	$(PYTHON) scripts/pin_order.py --def $$< -o $$@
 
 $(HANDOFF)/$1/manifest.csv: $(addprefix $(HANDOFF)/$1/,$(call handoff_files,$1)) $(call handoff_run,$1)/report.json \
-    scripts/handoff_manifest.py
+    scripts/handoff_manifest.py $(call handoff_partition_rows,$1,$(HANDOFF)/lpbk_quad/manifest.csv)
 	$(PYTHON) scripts/handoff_manifest.py $$(@D) $(call handoff_sources,$1) --report $(call handoff_run,$1)/report.json \
 	    --config $(call handoff_config,$1) --judged $(call handoff_build,$1)/final.def --grade '$(HANDOFF_GRADE_NAME)' \
-	    --commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- || echo -modified)
+	    --commit $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD -- || echo -modified) \
+	    $(call handoff_partition_rows,$1,--partition $(HANDOFF)/lpbk_quad)
 
 $(foreach corner,$(HANDOFF_CORNERS),
 $(HANDOFF)/$1/$1_$(corner).lib: $(call view_folder,$1)/$1_$(call view_corner,$(corner)).lib $(handoff_rename_script)
@@ -146,7 +159,8 @@ $(HANDOFF)/$1/$1_$(corner).spef: $(call handoff_run,$1)/parasitics/$(corner).spe
 )
 endef
 
-$(TOP_VIEWS)/lpbk_top.lef $(TOP_VIEWS)/lpbk_top_slow.lib $(TOP_VIEWS)/lpbk_top_typical.lib: $(TOP_VIEWS)/lpbk_top_fast.lib ;
+$(TOP_VIEWS)/$(HANDOFF_TOP).lef $(TOP_VIEWS)/$(HANDOFF_TOP)_slow.lib $(TOP_VIEWS)/$(HANDOFF_TOP)_typical.lib: \
+    $(TOP_VIEWS)/$(HANDOFF_TOP)_fast.lib ;
 
 HANDOFF_RUN_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_run,$(level))/report.json \
     $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_run,$(level))/parasitics/$(corner).spef))
@@ -161,13 +175,13 @@ define handoff_sdc
 $(HANDOFF)/$1/sdc/$1_$2_$3.sdc: $(call handoff_build,$1)/final.def $(call handoff_run,$1)/parasitics/$3.spef \
     $(HANDOFF_LIBERTY)/$3.stamp $(call handoff_constraints,$1,$2) $(call handoff_constraints,$1,common) $(SDC_HELPER_DIR)/sdc.tcl \
     scripts/handoff_sdc.tcl \
-    $(if $(filter lpbk_top,$1),$(HANDOFF_QUAD_VIEWS)/lpbk_quad.lef $(call handoff_partition_lib,$(call view_corner,$3)))
+    $(if $(call handoff_top,$1),$(HANDOFF_QUAD_VIEWS)/lpbk_quad.lef $(call handoff_partition_lib,$(call view_corner,$3)))
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
 	rm -f $$@ $$@.timer $(HANDOFF_LOGS)/$1_$2_$3.ports $(HANDOFF_LOGS)/$1_$2_$3.log
 	DESIGN=$1 HANDOFF_NAME=$(HANDOFF_NAME_$1) MODE=$2 CORNER=$3 OUTPUT=$$@ SDC_FILE=$(call handoff_constraints,$1,$2) HANDOFF_DEF=$(call handoff_build,$1)/final.def \
 	    HANDOFF_SPEF=$(call handoff_run,$1)/parasitics/$3.spef PORT_SLACKS=$(HANDOFF_LOGS)/$1_$2_$3.ports \
-	    HANDOFF_LEFS="$(CELL_LEFS) $(if $(filter lpbk_top,$1),$(HANDOFF_QUAD_VIEWS)/lpbk_quad.lef)" \
-	    HANDOFF_LIBS="$(call handoff_libs,$3) $(if $(filter lpbk_top,$1),$(call handoff_partition_lib,$(call view_corner,$3)))" \
+	    HANDOFF_LEFS="$(CELL_LEFS) $(if $(call handoff_top,$1),$(HANDOFF_QUAD_VIEWS)/lpbk_quad.lef)" \
+	    HANDOFF_LIBS="$(call handoff_libs,$3) $(if $(call handoff_top,$1),$(call handoff_partition_lib,$(call view_corner,$3)))" \
 	    $(OPENROAD_BATCH) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$1_$2_$3.log 2>&1 \
 	    || { tail -5 $(HANDOFF_LOGS)/$1_$2_$3.log; exit 1; }
 	test -s $$@
@@ -176,12 +190,12 @@ $(HANDOFF_LOGS)/$1_$2_$3.ports: $(HANDOFF)/$1/sdc/$1_$2_$3.sdc ;
 
 # read back alone: the hand-off netlist, extraction, constraints and, at the top, the partition's view
 $(HANDOFF_CHECK)/$1_$2_$3.log: $(HANDOFF)/$1/sdc/$1_$2_$3.sdc $(HANDOFF)/$1/$1.v $(HANDOFF)/$1/$1_$3.spef \
-    $(HANDOFF_LIBERTY)/$3.stamp scripts/handoff_readback.tcl $(if $(filter lpbk_top,$1),$(HANDOFF)/lpbk_quad/lpbk_quad_$3.lib)
+    $(HANDOFF_LIBERTY)/$3.stamp scripts/handoff_readback.tcl $(if $(call handoff_top,$1),$(HANDOFF)/lpbk_quad/lpbk_quad_$3.lib)
 	mkdir -p $$(@D)
 	rm -f $$@.new $(HANDOFF_CHECK)/$1_$2_$3.ports
 	DESIGN=$(HANDOFF_NAME_$1) MODE=$2 CORNER=$3 HANDOFF_NETLIST=$(HANDOFF)/$1/$1.v HANDOFF_SPEF=$(HANDOFF)/$1/$1_$3.spef \
 	    HANDOFF_SDC=$(HANDOFF)/$1/sdc/$1_$2_$3.sdc PORT_SLACKS=$(HANDOFF_CHECK)/$1_$2_$3.ports \
-	    HANDOFF_LIBS="$(call handoff_libs,$3) $(if $(filter lpbk_top,$1),$(HANDOFF)/lpbk_quad/lpbk_quad_$3.lib)" \
+	    HANDOFF_LIBS="$(call handoff_libs,$3) $(if $(call handoff_top,$1),$(HANDOFF)/lpbk_quad/lpbk_quad_$3.lib)" \
 	    $(STA_BATCH) scripts/handoff_readback.tcl > $$@.new 2>&1 || { tail -5 $$@.new; exit 1; }
 	mv $$@.new $$@
 endef
@@ -199,7 +213,7 @@ HANDOFF_SDC = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),
 check-handoff-sdc: $(HANDOFF_RUNS:%=$(HANDOFF_CHECK)/%.log) $(HANDOFF_LEVELS:%=$(HANDOFF)/%/manifest.csv) check-handoff-names
 	rm -f $(HANDOFF_CHECK)/sdc.rpt
 	$(PYTHON) scripts/check_handoff_sdc.py --report $(HANDOFF_NAME_lpbk_quad)=$(HANDOFF_QUAD_REPORT) \
-	    --report $(HANDOFF_NAME_lpbk_top)=$(HANDOFF_TOP_REPORT) \
+	    --report $(HANDOFF_NAME_$(HANDOFF_TOP))=$(HANDOFF_TOP_REPORT) \
 	    --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --readback $(HANDOFF_RUNS:%=$(HANDOFF_CHECK)/%.log) \
 	    --sdc $(HANDOFF_SDC) \
 	    $(foreach run,$(HANDOFF_RUNS),--ports $(HANDOFF_LOGS)/$(run).ports $(HANDOFF_CHECK)/$(run).ports) \
@@ -210,6 +224,7 @@ check-handoff-names: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/manifest.csv)
 	mkdir -p $(HANDOFF_CHECK)
 	rm -f $(HANDOFF_CHECK)/names.rpt
 	$(PYTHON) scripts/check_handoff_names.py $(HANDOFF) $(addprefix --design ,$(HANDOFF_NAMES)) --corners $(HANDOFF_CORNERS) \
+	    $(addprefix --foreign ,$(HANDOFF_FOREIGN_NAMES)) \
 	    | tee $(HANDOFF_CHECK)/names.rpt
 
 # The bad cases: a read-back 1.5 ps off sign-off, a read-back without its sign-off figure, and
@@ -265,7 +280,7 @@ $(HANDOFF_CHECK)/arc_$1_$2_$3.log: $(call handoff_build,$1)/eco.odb $4 $(HANDOFF
 	rm -f $$@.new
 	DESIGN=$1 CORNER=$2 PORT='$(ARC_PORT_$1)' DATABASE=$(call handoff_build,$1)/eco.odb SPEF=$4 \
 	    SDC_FILE=$(call handoff_constraints,$1,func) \
-	    $(if $(filter lpbk_top,$1),PARTITION_LIB=$(HANDOFF)/lpbk_quad/lpbk_quad_$2.lib) \
+	    $(if $(call handoff_top,$1),PARTITION_LIB=$(HANDOFF)/lpbk_quad/lpbk_quad_$2.lib) \
 	    $(PNR) scripts/view_arc.tcl > $$@.new 2>&1 || { tail -5 $$@.new; exit 1; }
 	mv $$@.new $$@
 

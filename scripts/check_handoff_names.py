@@ -45,9 +45,10 @@ def carries(name, foreign, expected):
 
 
 class Views:
-    def __init__(self, levels, partition):
+    def __init__(self, levels, partition, foreign=()):
         self.levels = levels
         self.partition = partition
+        self.foreign = set(foreign)
         self.failures = []
         self.read = 0
 
@@ -87,7 +88,7 @@ class Views:
         top = level != self.partition
         inner = {self.levels[self.partition]} if top else set()
         expected = {design} | inner
-        names = set(self.levels) | set(self.levels.values())
+        names = set(self.levels) | set(self.levels.values()) | self.foreign
         foreign = sorted(names - expected, key=len, reverse=True)
         base = os.path.join(folder, level)
 
@@ -158,13 +159,19 @@ def main():
                         help="a level and the design name that its views must carry")
     parser.add_argument("--partition", default="lpbk_quad", help="the level that the others instantiate")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--foreign", action="append", default=[], metavar="NAME",
+                        help="design name of another product, which no view may carry")
     args = parser.parse_args()
 
     levels = dict(entry.split("=", 1) for entry in args.design)
     if args.partition not in levels:
         print(f"FAIL no design name given for the partition {args.partition}")
         return 1
-    views = Views(levels, args.partition)
+    clashing = set(args.foreign) & (set(levels) | set(levels.values()))
+    if clashing:
+        print(f"FAIL {', '.join(sorted(clashing))} given both as a design name and as a foreign one")
+        return 1
+    views = Views(levels, args.partition, args.foreign)
     for level in levels:
         views.level(args.folder, level, args.corners)
 

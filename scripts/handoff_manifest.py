@@ -3,6 +3,7 @@
 that it was copied or written from, and whether the sign-off run read or wrote that source as it is."""
 
 import argparse
+import csv
 import functools
 import hashlib
 import json
@@ -29,6 +30,7 @@ def main():
     parser.add_argument("--judged", nargs="+", default=[], help="sources that the run must have read as they are")
     parser.add_argument("--grade", required=True, help="speed grade of the views, such as '1.1 GHz'")
     parser.add_argument("--commit", required=True, help="commit of the sources that built the views")
+    parser.add_argument("--partition", help="hand-off folder of the partition, whose manifest's rows are listed too")
     parser.add_argument("-o", "--output", default="manifest.csv")
     args = parser.parse_args()
 
@@ -70,6 +72,26 @@ def main():
         else:
             judged = ""
         rows.append(f"{name},{os.path.getsize(path)},{digest},{source},{judged},{args.grade},{args.commit}")
+
+    # the partition's views as its own manifest lists them, each read again against its checksum
+    if args.partition:
+        listed = os.path.join(args.partition, args.output)
+        try:
+            with open(listed, newline="") as handle:
+                entries = list(csv.DictReader(handle))
+        except OSError as error:
+            entries = []
+            failures.append(f"cannot read the partition's manifest: {error}")
+        if not entries and os.path.isfile(listed):
+            failures.append(f"{listed} lists no view")
+        for entry in entries:
+            path = os.path.join(args.partition, entry["file"])
+            if not os.path.isfile(path) or sha256(path) != entry["sha256"] or str(os.path.getsize(path)) != entry["bytes"]:
+                failures.append(f"{path} is not the file that {listed} lists")
+                continue
+            name = os.path.relpath(path, args.folder)
+            rows.append(f"{name},{entry['bytes']},{entry['sha256']},{entry['source']},{entry['signoff']},"
+                        f"{entry['grade']},{entry['commit']}")
 
     for source in args.judged:
         source = os.path.normpath(source)
