@@ -36,6 +36,7 @@ include tools/checks.mk
 include tools/g11.mk
 -include flow/g11.mk
 -include flow/x8.mk
+-include flow/handoff_x8.mk
 
 synth-quad: $(BUILD)/lpbk_quad/synth/lpbk_quad.v
 synth-top: $(BUILD)/lpbk_top/synth/lpbk_top.v

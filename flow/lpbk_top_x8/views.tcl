@@ -1,0 +1,1 @@
+../lpbk_top/views.tcl
