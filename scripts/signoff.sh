@@ -73,6 +73,8 @@ step_side 'step handoff make handoff
 step_side 'step g11_handoff make g11-handoff
   step g11_handoff_sdc make g11-check-handoff-sdc
   step g11_handoff_names_bad make g11-check-handoff-names-bad'
+step_side 'step x8_handoff make x8-handoff
+  step x8_handoff_sdc make x8-check-handoff-sdc x8-check-handoff-names-bad'
 step_side 'step flat_timing make check-flat-timing
   step ir_sum make check-ir-sum
   step hold_margin make check-hold-margin
