@@ -357,17 +357,38 @@ g11-check-handoff-sdc`` runs it as well, and its read-back links the renamed net
 views and SPEF. ``make g11-check-handoff-names-bad`` gives one partition of the top's netlist its
 released master name, which must be refused.
 
-=========  =====  ===========================  =======================================================
-Grade      Level  Layout, netlist, views       Extraction and sign-off figures
-=========  =====  ===========================  =======================================================
-1.0 GHz    both   ``build/handoff``            runs of ``lpbk_quad`` and ``lpbk_top_eco1``
-1.1 GHz    both   ``build/handoff_g11``        runs of ``lpbk_quad_g11`` and ``lpbk_top_g11``, from
-                                               ``build/lpbk_quad_g11`` and ``build/lpbk_top_g11``
-=========  =====  ===========================  =======================================================
+============  =====================  ==========================================  ===============================================
+Product       Folder                 Design names                                Extraction and sign-off figures
+============  =====================  ==========================================  ===============================================
+x16, 1.0 GHz  ``build/handoff``      ``lpbk_top`` on four ``lpbk_quad``          runs of ``lpbk_quad`` and ``lpbk_top_eco1``
+x16, 1.1 GHz  ``build/handoff_g11``  ``lpbk_top_g11`` on four ``lpbk_quad_g11``  runs of ``lpbk_quad_g11`` and ``lpbk_top_g11``,
+                                                                                 from ``build/lpbk_quad_g11`` and
+                                                                                 ``build/lpbk_top_g11``
+x8, 1.0 GHz   ``build/handoff_x8``   ``lpbk_top_x8`` on two ``lpbk_quad``, the   runs of ``lpbk_quad`` and ``lpbk_top_x8``, from
+                                     partition views of the x16 at 1.0 GHz       ``build/lpbk_quad`` and ``build/lpbk_top_x8``
+============  =====================  ==========================================  ===============================================
 
 The grade's constraints are those of ``constraints/g11/``. Its top is laid out from the RTL with
 ECO 1's patch, so it carries ``STATUS.dropped`` as an ordinary register on a scan chain. Its
 chains are stitched anew by placement, so its tester patterns are its own.
+
+The x8 derivative (interface, section x8 derivative) is handed off by ``make x8-handoff`` into
+``build/handoff_x8/lpbk_quad`` and ``build/handoff_x8/lpbk_top_x8``. Its partition is the
+released 1.0 GHz one, so ``build/handoff_x8/lpbk_quad`` is written by the same rules from the same
+build and sign-off run as ``build/handoff/lpbk_quad`` and holds the same files with the same
+sha256. The top's views carry ``lpbk_top_x8`` and instantiate ``lpbk_quad`` twice. The top is
+timed by the x16 top's constraints, so its SDC files are written from ``constraints/lpbk_top_*.sdc``
+and set ``current_design lpbk_top_x8``. Its manifest also lists the partition's views, each with
+the row of the partition's manifest under the path ``../lpbk_quad/``, so one file gives every view
+that the derivative needs.
+
+``make x8-check-handoff-names`` also refuses a view that carries the top or grade names of the
+other products (``lpbk_top``, ``lpbk_top_eco1``, ``lpbk_top_g11``, ``lpbk_quad_g11``). ``make
+x8-check-handoff-sdc`` runs it and reads the constraints back as for the x16. The derivative's
+scan chains 12 and 13 end on ring-domain registers, so in func and mbist its read-back gives the
+paths to ``scan_out[12]`` and ``scan_out[13]`` more slack than the committed constraints do, for
+the reason given in section Constraints. ``make x8-check-handoff-names-bad`` sets the top's func
+constraints at SS on ``lpbk_top``, which must be refused.
 
 .. list-table::
    :header-rows: 1
