@@ -72,3 +72,18 @@ lpbk_top_g11,setup_slack_ns,0.107304
 lpbk_top_g11,synth_cells,15886
 lpbk_top_g11,timed_endpoints,54314
 lpbk_top_g11,wire_length_um,490093
+lpbk_top_x8,bench_line_gbps,256
+lpbk_top_x8,bench_mbist_cycles,10323
+lpbk_top_x8,cell_area_um2,2537.75
+lpbk_top_x8,core_area_um2,51635.7
+lpbk_top_x8,die_area_um2,52220
+lpbk_top_x8,excepted_endpoints,600
+lpbk_top_x8,exceptions,9
+lpbk_top_x8,hold_slack_ns,0.009371
+lpbk_top_x8,max_delays_ns,1
+lpbk_top_x8,period_ns,1
+lpbk_top_x8,power_mw,98.5793
+lpbk_top_x8,setup_slack_ns,0.131216
+lpbk_top_x8,synth_cells,10876
+lpbk_top_x8,timed_endpoints,35620
+lpbk_top_x8,wire_length_um,161396
