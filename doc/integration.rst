@@ -574,6 +574,52 @@ spares. ``make check-spare-clusters-bad`` plants each of these faults and must b
    counters' clock leaf.
 
 
+x8 derivative
+=============
+
+The x8 derivative ``lpbk_top_x8`` is a block of its own for the x8 test chip, placed as a strip
+between the PHY's two lane quads on the south and the host subsystem on the north. It contains
+two copies of the released ``lpbk_quad`` and two log macros. Its views are in
+``build/handoff_x8`` (section Hand-off views). Its behaviour is the x16's at eight lanes
+(Linden-LPBK interface, section x8 derivative). The figures come from the working build's
+sign-off of the derivative (run 037), which the clean-checkout run of release 1.5 rebuilt with
+the same routed DEF and netlist.
+
+============  =================  =========  =================  ============  ===========
+Level         Die (um)           Area um2   Core (um)          Core origin   Utilization
+============  =================  =========  =================  ============  ===========
+lpbk_top_x8   416.826 x 125.280  52,220     415.746 x 124.200  (0.54, 0.54)  78.6%
+============  =================  =========  =================  ============  ===========
+
+======================  ================  =================  ===========
+Instance                Master            Origin (um)        Orientation
+======================  ================  =================  ===========
+``u_quad0``             lpbk_quad         (0.864, 6.480)     R0
+``u_log.u_mem0.u_ram``  fakeram7_256x256  (154.224, 10.800)  MY
+``u_log.u_mem1.u_ram``  fakeram7_256x256  (227.664, 10.800)  R0
+``u_quad1``             lpbk_quad         (272.178, 6.480)   MY
+======================  ================  =================  ===========
+
+The channels beside the central region are 11.18 and 11.26 um wide, as at the x16. The south
+edge holds the 576 PIPE ports of lanes 0 to 7 from west to east, each below the partition pin
+that it feeds, and ``core_clk`` at the middle of the central region. The north edge holds the
+other 55 ports over the central region. The partitions' supply pins, the top's stacks onto
+them and the M8 and M9 mesh are the x16's. Each rail has 20 bumps on the x16's pattern, centred
+on the die.
+
+The clock reaches each partition pin through one buffer in the channel on its side. On the
+extracted tree the partition pins are reached 97.2 to 97.6 ps (SS) and 63.2 to 63.5 ps (FF) after
+the clock port, ahead of the top's registers by about the partition's insertion delay (216.2 and
+133.3 ps), and the flow reports 3.5 to 3.9 ps (SS) and 9.6 to 9.9 ps (FF) of remaining skew
+between the two sides of the crossings. The top's budgets count from the mean arrival at its
+registers, 308.2, 230.2 and 186.4 ps at SS, TT and FF in sign-off.
+
+Scan chains 0 to 11 pass through the partitions on ``scan_in[11:0]`` and ``scan_out[11:0]``,
+six a partition (1,557 to 1,558 flops), and the top's four chains use ``[15:12]`` (897 to 898
+flops). Chains 12 and 13 end on ring endpoint registers (section Hand-off views). The ten MBIST
+results are read over the ring at ``16'h0010`` to ``16'h0019``.
+
+
 Known limits
 ============
 

@@ -7,7 +7,8 @@ ring and compares it bit for bit. Errored words become records in a 2,304-entry 
 block runs on the PIPE clock at 1.0 GHz in ASAP7, with memory BIST on all 19 SRAM macros and full
 scan, and is built as four hardened lane-quad partitions (`lpbk_quad`) and a top (`lpbk_top`).
 A second speed grade of the same design runs the core clock at 1.1 GHz (`lpbk_quad_g11` and
-`lpbk_top_g11`).
+`lpbk_top_g11`), and an x8 derivative for a PCIe 5.0 x8 test chip places two of the released
+partitions around a smaller top with two log macros (`lpbk_top_x8`).
 
 ![Routed top level: u_quad0 and u_quad1 (green), the central region with the three log macros (blue), u_quad2 and u_quad3 (mirrored), with the top's M7 wires](doc/images/lpbk_top_routed.png)
 
@@ -57,6 +58,84 @@ fresh clone with an empty `build/`, and every step of the project's own checks p
 no pending item. The RTL in `rtl/` is frozen at release 1.2 (specification, section RTL freeze),
 and so is the outline (section Frozen outline). ECO 1 is a patch to a copy of it and a metal-only
 change on the top's layout; the 1.1 GHz grade is laid out anew from the same RTL and patch.
+
+## Release 1.5
+
+Release 1.5 is commit `@COMMIT@`, on which run 038 ran. It adds the x8 derivative
+`lpbk_top_x8` (specification, section x8 derivative; interface, section x8 derivative): the
+loopback engine of a PCIe 5.0 x8 test chip, built from two of the released `lpbk_quad`
+partitions, read from the partition's build and never laid out again, around a smaller top
+with two log macros (1,536 records), in a strip of 416.8 x 125.3 um. Its RTL, bench and model
+changes are patches in `derivative/lpbk_top_x8/`, applied to a copy of the sources after ECO
+1's, so it carries release 1.3's function. The five released levels are rebuilt with the same
+routed DEF and netlist as before (`check-released-layouts`, which now holds the grade's too),
+and every file that their stages read is as in release 1.2 (`check-base-unchanged`).
+
+| Level | Product | Sign-off (run 038) | Release bars |
+|---|---|---|---|
+| `lpbk_quad` | x16 and x8, 1.0 GHz | @Q@ | release 1.2's stand (run 031), layout unchanged |
+| `lpbk_top` | x16, 1.0 GHz | @T@ | release 1.2's stand (run 031), layout unchanged |
+| `lpbk_top_eco1` | x16, 1.0 GHz | @E@ | release 1.3's stand (run 033), layout unchanged |
+| `lpbk_quad_g11` | x16, 1.1 GHz | @QG@ | release 1.4's stand (run 036), layout unchanged |
+| `lpbk_top_g11` | x16, 1.1 GHz | @TG@ | release 1.4's stand (run 036), layout unchanged |
+| `lpbk_top_x8` | x8, 1.0 GHz | @X@ | @XR@ |
+
+![Routed x8 derivative: u_quad0 and u_quad1 (green, u_quad1 mirrored), the central region with the two log macros (blue), with the top's M7 wires](doc/images/lpbk_top_x8_routed.png)
+
+The routed derivative, 417 x 125 um, at the scale of the x16's picture above (`make
+x8-pictures`): `u_quad0`, the central region with the two log macros facing each other and the
+merge, row register and log read path between them, and `u_quad1` (mirrored), with 11 um
+channels.
+
+The derivative against the x16 at 1.0 GHz, both from run 038 (the x16's top figures are those
+of `lpbk_top_eco1`, its released layout). Figures that rest on the SRAM macros' typical-only
+views (macro slack, power, IR drop) are estimates.
+
+| Figure | Specification | x16, `lpbk_top` (run 036) | x8, `lpbk_top_x8` |
+|---|---|---|---|
+| line rate, each way | 512 and 256 Gb/s | 512.0 Gb/s | 256.0 Gb/s |
+| partitions, log macros, MBIST macros | | 4, 3, 19 | 2, 2, 10 |
+| top's own cells at synthesis | about 12,000 and 11,500 | 15,763 (15,719 with the derivative's synthesis) | 10,870 |
+| top's cells routed, with spares and repair | | 26,661 | 15,678 |
+| cells over all levels | | 125,179 | 65,600 |
+| top's standard-cell area | | 4,182.4 um2 | 2,537.8 um2 |
+| die | at most 97,500 and 55,000 um2 | 774.09 x 125.28 um, 96,978 um2 | 416.83 x 125.28 um, 52,220 um2 |
+| top utilization | | 80.7% | 78.6% |
+| top setup, func and mbist, SS / TT / FF | no negative slack | +118.4 / +317.7 / +391.9 ps | +131.2 / +281.5 / +363.4 ps |
+| top setup, shift and capture, SS | no negative slack | +4,027.9 ps | +3,978.1 ps |
+| top hold, SS / TT / FF | 5 ps margin | +28.8 / +18.3 / +6.7 ps | +38.1 / +22.0 / +9.4 ps |
+| flat, both levels, all modes: setup SS, hold FF | no negative slack | +29.8 / +6.6 ps | +29.8 / +9.0 ps |
+| top, registers to partition pins (SS, setup / hold) | | +166.7 / +111.0 ps | +258.1 / +142.6 ps |
+| top, partition pins to registers (SS) | | +276.9 / +95.1 ps | +427.9 / +116.5 ps |
+| top, PIPE inputs to partition pins (SS; hold FF) | | +282.3 ps; +21.6 ps | +343.6 ps; +11.1 ps |
+| top, partition pins to PIPE outputs (SS) | | +197.3 / +162.5 ps | +194.5 / +178.4 ps |
+| memory paths into / out of the log macros (SS) | 40 ps | 135.1 / 673.5 ps | 211.2 / 684.7 ps |
+| SLVT share: partition, top, whole | at most 35% | 5.0%, 2.0%, 4.5% | 5.0%, 0.1%, 4.1% |
+| power (TT, workload), all levels | | 183.9 mW | 98.6 mW |
+| static IR drop: partition, top, summed | 0.5%, 2.5%, 3% | 0.25%, 1.07%, 1.16% | 0.25%, 1.14%, 1.24% |
+| bumps a rail | | 39 | 20 |
+| MBIST, start to done (mid-traffic) | at most 25,000 cycles | 10,371 | 10,323 |
+| record latency | at most 12 cycles | 10 to 12 | 10 to 12 |
+| scan chains: partitions, top | within 10%, top no longer than the partition | 24 x 1,557-1,558; 4 x 1,302-1,303 | 12 x 1,557-1,558; 4 x 897-898 |
+
+Changes since release 1.4:
+
+- The derivative has its own design file, sign-off configuration (`signoff/lpbk_top_x8.toml`
+  with the locked limits), build (`make x8-top`), hand-off views (`make x8-handoff`, in
+  `build/handoff_x8`) and own checks (`make x8-checks x8-checks-bad`). Its flow has its own
+  setup, floorplan, clock trunk and spare list in `flow/lpbk_top_x8/` and `eco/lpbk_top_x8/`,
+  and links to the x16 top's other stage scripts. Its constraints are the x16 top's.
+- The partition's design files are held byte-identical in the derivative's sources
+  (`x8-check-partition-sources`), and each derivative stage first checks the released
+  partition's DEF and netlist against their checksums.
+- CI builds the derivative's sources and runs its lock, design, bench and mutants, its reset
+  check, its top's synthesis and the early sign-off on that netlist.
+- `make signoff` builds and signs off all six levels and runs the own checks on each.
+- The 1.1 GHz grade's hand-off views carry the design names `lpbk_quad_g11` and `lpbk_top_g11`
+  in GDS, LEF, Liberty, netlist, SPEF and SDC, read back by `check-handoff-names`.
+- The grade's chain lengths are held to committed references, the partition's equivalence job
+  has a bad case (`equiv-quad-bad`), and the ECO 1 top's flat timing and memory path checks read
+  the kit's sequential cells like the other levels' (no figure moved).
 
 ## Release 1.4
 
@@ -127,18 +206,20 @@ Changes since release 1.3:
   (`tests/cases/scan_chain_lengths_top.txt`), and the four-state reset check on the routed
   netlists says why six `scan_out` bits stay unknown after reset (tools/README.rst).
 
-Nothing of the grade's sign-off is open. Weak points found on the way, none of them fixed:
+Nothing of the grade's sign-off is open. Weak points found on the way, none of them fixed in release 1.4:
 
-- The partition's equivalence job, which the grade's check runs again, has no bad case.
+- The partition's equivalence job, which the grade's check runs again, has no bad case (closed
+  in release 1.5).
 - The grade's chain lengths are held within 10% at each level, as the released levels' are, but
-  not to a committed reference. Its top chain 26 has one flop more than the released top's
-  (1,303 against 1,302), which fits `STATUS.dropped` standing on a chain.
+  not to a committed reference (closed in release 1.5). Its top chain 26 has one flop more than
+  the released top's (1,303 against 1,302), which fits `STATUS.dropped` standing on a chain.
 - The record latency reaches 12 cycles, exactly the bound, at both grades.
 - Flat setup at SS reads +33.2 ps in the router's flat timing and +34.0 ps in OpenSTA's flat
   classes; the table gives the lower.
 - The ECO 1 top's flat timing and memory path checks read the run-time copies of the sequential
   cells (clock-gate arcs without their condition), because `SEQ_LIBERTY_DIR` reaches their
-  sessions from make's command line, while the released levels' and the grade's read the kit's.
+  sessions from make's command line, while the released levels' and the grade's read the kit's
+  (closed in release 1.5, with the same figures).
 
 ## Release 1.3
 
@@ -285,8 +366,6 @@ off, and the top failed the release bars on `ir` alone.
   909 ps. The at-speed march at the grade's period is run by sign-off's bench (tests `mbist` and
   `mbist_fault` at 0.909 ns) on the RTL and in its gate simulation of the synthesized and final
   netlists.
-- Both grades' hand-off views carry the design names `lpbk_quad` and `lpbk_top`, so a library
-  can hold one grade at a time.
 - Run alone at the top (`--only ir`), sign-off's `ir` check counted no current in the
   partitions. With `levels` in the same run (`--only levels,ir`) it counts each partition's own
   run's power, as the full run does, so the top's drop is judged that way (run record "Bump
