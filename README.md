@@ -381,7 +381,7 @@ a stage is redone when the content of its inputs changes, not their dates.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (bench, and at the top coverage and mutants) and of the ECO 1 top on its patched sources (bench and mutants, and its four-state reset check with the bad case), the 1.1 GHz grade's bench at its own period and its constraints check, the partition through placement with equivalence, the floorplan, scan and SLVT checks with their bad cases, the bad cases of the IR, hold-margin, record-latency, MBIST and hand-off checks, the MBIST result checks on the RTL, and early sign-off of both levels (what `.ci/run` calls) |
+| `make ci` | the test command: function checks of both levels (bench, and at the top coverage and mutants), of the ECO 1 top on its patched sources (bench and mutants, and its four-state reset check with the bad case) and of the x8 derivative (its partition's files, bench and mutants, reset check, and early sign-off of its synthesized top), the 1.1 GHz grade's bench at its own period and its constraints check, the partition through placement with equivalence, the floorplan, scan and SLVT checks with their bad cases, the bad cases of the IR, hold-margin, record-latency, MBIST and hand-off checks, the MBIST result checks on the RTL, and early sign-off of both levels (what `.ci/run` calls) |
 | `make synth-quad synth-top count` | synthesis of both levels and their cell counts |
 | `make quad-gds` | the partition from synthesis to a routed, merged GDS |
 | `make quad-eco top-eco` | each level's ECO stage, with its change report and its own timing in every mode at SS and FF |
@@ -402,8 +402,13 @@ a stage is redone when the content of its inputs changes, not their dates.
 | `make g11-handoff g11-check-handoff-sdc` | the grade's hand-off views in `build/handoff_g11`, and their constraints read back against the grade's sign-off (after both grade levels are signed off) |
 | `make g11-check-constraints` | the grade's constraints held to the released ones and the list of the grade's changes in `tests/cases/g11_constraints.sed`, with the bad case `g11-check-constraints-bad` |
 | `make check-released-layouts` | the released levels' routed DEF and netlist against the checksums in `tests/cases/released_layouts.sha256` |
-| `make signoff` | all five levels rebuilt, signed off and checked by the project's own scripts, with independent steps side by side, one line a step |
-| `signoff run signoff/lpbk_quad.toml`, then `signoff run signoff/lpbk_top.toml` | sign-off of each level; the grade's are `signoff/lpbk_quad_g11.toml`, then `signoff/lpbk_top_g11.toml` |
+| `make x8-top x8-pictures` | the x8 derivative's top on the released partition, from its patched sources to a GDS holding two partitions, in `build/lpbk_top_x8`, and its routed picture |
+| `make x8-sim` | the derivative's testbench on its patched RTL, one run a test |
+| `make x8-checks x8-checks-bad` | the project's own checks on the derivative, into `build/checks/x8` after its sign-off: flat timing, timing classes at the level and flat, hold margin, IR sum, memory paths, record latency, SLVT share, scan shift through its 16 chains against `tests/cases/x8_scan_chain_lengths.txt`, scan chains, four-state reset on its RTL and routed netlist, MBIST on the RTL and routed netlist, floorplan, equivalence of the routed netlist with its RTL (`x8-equiv`), and the partition's files held identical in its sources (`x8-check-partition-sources`), with their bad cases |
+| `make x8-handoff x8-check-handoff-sdc` | the derivative's hand-off views in `build/handoff_x8`, with the names and constraints read back |
+| `make equiv-quad-bad` | the partition's equivalence job on a netlist with one changed gate, which it must refuse |
+| `make signoff` | all six levels rebuilt, signed off and checked by the project's own scripts, with independent steps side by side, one line a step |
+| `signoff run signoff/lpbk_quad.toml`, then `signoff run signoff/lpbk_top.toml` | sign-off of each level; the grade's are `signoff/lpbk_quad_g11.toml`, then `signoff/lpbk_top_g11.toml`, and the derivative's `signoff/lpbk_top_x8.toml`, after the partition's |
 
 ## Contents
 
@@ -414,6 +419,7 @@ a stage is redone when the content of its inputs changes, not their dates.
 | `constraints/` | SDC of each level in `func`, `mbist`, `shift` and `capture`, and in `constraints/g11/` those of the 1.1 GHz grade |
 | `flow/` | the layout flow, a Tcl library driven by make |
 | `eco/` | each level's ECO change lists, in the order that the ECO stage applies them |
+| `derivative/` | the x8 derivative's RTL and bench patches, applied to a copy of the sources after ECO 1's |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration of both levels, the locked limits and the open items |
 | `scripts/`, `tests/` | the project's own checks, their testbenches, and in `tests/cases/` their inputs, among them the bad ones that they must refuse |
 | `doc/` | the specification, the interface, the design review, integration notes and the memory BIST results |
