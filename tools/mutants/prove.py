@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""prove.py BUILD [--mutant NUMBER=FILE.json] [--only LEMMA ...] | BUILD --copies"""
+"""prove.py BUILD [--design NAME --rtl DIR] [--mutant NUMBER=FILE.json] [--only LEMMA ...] | BUILD --copies"""
 import argparse
 import json
 import pathlib
@@ -42,6 +42,28 @@ LEMMAS = {
                         HERE / "fakeram_256x64_pins.sv", HERE / "fakeram7_256x256_pins.sv"] + RTL_ALL, 2),
 }
 
+# The x8 derivative's survivors, numbered as in its own draw. Its RTL is the patched copy given with
+# --rtl, from which every file of rtl/ named below is read instead.
+X8_MUTANTS = {
+    "93": dict(MUTANTS["93"], top="lpbk_top_x8"),
+    "112": {"top": "lpbk_top_x8", "path": "u_quad1.u_lane1.u_rx", "file": "rtl/lpbk_lane_rx.sv", "line": 55,
+            "old": "(pin_header != HEADER_OS)", "new": "1'b1"},
+}
+
+X8_LEMMAS = {
+    "cmp_93": LEMMAS["cmp_93"],
+    "x8_rx_cmp_112": ("112", GATE + [RTL / "lpbk_lane_rx.sv", "MUTANT/lpbk_lane_rx_mutant.sv", RTL / "lpbk_lane_cmp.sv"], 2),
+    "quad_merge_data": LEMMAS["quad_merge_data"],
+    "x8_rec_merge_data": (None, [RTL / "lpbk_rec_merge.sv"], 2),
+    "x8_log_data": (None, GATE + [HERE / "fakeram7_256x256_pins.sv", RTL / "lpbk_log_mem.sv", RTL / "lpbk_log.sv"], 2),
+}
+
+# design: (survivors, lemmas, packages)
+DESIGNS = {
+    "lpbk_top": (MUTANTS, LEMMAS, ["lpbk_pkg.sv"]),
+    "lpbk_top_x8": (X8_MUTANTS, X8_LEMMAS, ["lpbk_pkg.sv", "lpbk_x8_pkg.sv"]),
+}
+
 
 def sby_file(lemma, files, depth):
     names = " ".join(pathlib.Path(f).name for f in files)
@@ -71,9 +93,9 @@ opt_clean
 """
 
 
-def make_copy(build, number, change):
+def make_copy(build, number, change, rtl):
     copy = build / number / "rtl"
-    subprocess.run([sys.executable, str(HERE / "mutant_copy.py"), str(RTL), str(copy), change["top"], change["path"],
+    subprocess.run([sys.executable, str(HERE / "mutant_copy.py"), str(rtl), str(copy), change["top"], change["path"],
                     change["file"], str(change["line"]), change["old"], change["new"]], check=True)
     return copy
 
@@ -84,29 +106,40 @@ def main():
     parser.add_argument("--mutant", action="append", default=[])
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--depth", type=int)
     parser.add_argument("--copies", action="store_true")
+    parser.add_argument("--design", choices=DESIGNS, default="lpbk_top")
+    parser.add_argument("--rtl", default=str(RTL))
     args = parser.parse_args()
     build = pathlib.Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
+    rtl = pathlib.Path(args.rtl).resolve()
+    survivors, table, packages = DESIGNS[args.design]
+    for name in packages:
+        if not (rtl / name).is_file():
+            sys.exit(f"no package {rtl / name}")
 
-    mutants = dict(MUTANTS)
+    mutants = dict(survivors)
     for item in args.mutant:
         number, file = item.split("=", 1)
         mutants[number] = json.loads(pathlib.Path(file).read_text())
 
     if args.copies:
         for number in mutants:
-            make_copy(build, number, mutants[number])
+            make_copy(build, number, mutants[number], rtl)
         return 0
 
-    lemmas = args.only or list(LEMMAS)
+    lemmas = args.only or list(table)
+    width = max(16, max(len(name) for name in table) + 1)
     results = []
     for lemma in lemmas:
-        number, files, depth = LEMMAS[lemma]
+        number, files, depth = table[lemma]
+        depth = args.depth or depth
+        files = [rtl / f.name if isinstance(f, pathlib.Path) and f.parent == RTL else f for f in files]
         if number is not None:
-            copy = make_copy(build, number, mutants[number])
+            copy = make_copy(build, number, mutants[number], rtl)
             files = [copy / f.split("/", 1)[1] if isinstance(f, str) else f for f in files]
-        files = [RTL / "lpbk_pkg.sv"] + files + [HERE / f"{lemma}.sv"]
+        files = [rtl / name for name in packages] + files + [HERE / f"{lemma}.sv"]
 
         work = build / "proofs"
         work.mkdir(exist_ok=True)
@@ -122,7 +155,7 @@ def main():
         verdict = "PASS" if done and "DONE (PASS" in done[-1] else "FAIL"
         failed = [line.split("summary:")[-1].strip() for line in log.splitlines() if "failed assertion" in line]
         detail = done[-1].split("]")[-1].strip() if done else log.strip().splitlines()[-1] if log.strip() else "no output"
-        results.append(f"{verdict}  {lemma:16s} depth {depth}  {detail}" + (f"; {failed[0]}" if failed else ""))
+        results.append(f"{verdict}  {lemma:{width}s} depth {depth}  {detail}" + (f"; {failed[0]}" if failed else ""))
         print(results[-1], flush=True)
 
     (build / "proofs.txt").write_text("\n".join(results) + "\n")
