@@ -491,10 +491,11 @@ $(G11_CHECKS)/equiv_top.inputs: INPUTS = $(G11_TOP_NETLIST) $(ECO1_RTL) tools/eq
     scripts/netlist_without_port.py $(LIBERTY) $(MACRO_LIBERTY)
 $(G11_CHECKS)/equiv_top.inputs: SETTINGS = $(shell $(SYNTH) --version) $(shell $(EQUIV) --version)
 
-# own checks on the x8 derivative that run the simulator or the equivalence checker
+# own checks on the x8 derivative that run the simulator, the equivalence checker or the proofs
 # The benches are the derivative's, from its patched copy of the sources.
 .PHONY: x8-check-scan-shift x8-check-scan-shift-bad x8-scan-chain-lengths x8-check-reset-x x8-check-reset-x-bad \
-    x8-check-reset-x-netlist x8-check-reset-x-netlist-bad x8-equiv x8-equiv-bad
+    x8-check-reset-x-netlist x8-check-reset-x-netlist-bad x8-equiv x8-equiv-bad x8-check-mutant-proofs \
+    x8-check-mutant-proofs-bad
 
 X8_SRC_TESTS = $(X8_LAYOUT)/src/tests
 X8_TB_MODELS = $(TB_MODELS:%=$(X8_LAYOUT)/src/%)
@@ -643,3 +644,21 @@ x8-equiv-bad: $(X8_ROUTED) $(X8_PATCHED) $(X8_LAYOUT)/synth/lpbk_top_x8.v
 	grep -q 'Found difference for PO: ring_out' $(X8_LAYOUT)/equiv_bad/run.log
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(X8_LAYOUT)/equiv_bad/run.log
 	@echo "answer bit tied low refused as expected"
+
+# proofs that the derivative's survivors change no port of its top, on its patched RTL
+X8_MUTANTS = $(X8_LAYOUT)/mutants
+x8_prove = $(PYTHON) tools/mutants/prove.py $1 --design lpbk_top_x8 --rtl $(X8_LAYOUT)/src/rtl
+
+x8-check-mutant-proofs: $(X8_PATCHED)
+	$(call x8_prove,$(X8_MUTANTS))
+
+# The receive lemma with the line's other operand stuck at 1 must fail at its own depth, and at depth 3
+# the base case must reach the difference from zeros, so that the refusal is not only an undecided step.
+x8-check-mutant-proofs-bad: $(X8_PATCHED)
+	rm -rf $(X8_MUTANTS)/bad $(X8_MUTANTS)/bad_depth3
+	! $(call x8_prove,$(X8_MUTANTS)/bad) --mutant 112=tests/cases/x8_mutant_start_stuck.json --only x8_rx_cmp_112
+	grep -q '^FAIL  x8_rx_cmp_112 .*failed assertion' $(X8_MUTANTS)/bad/proofs.txt
+	! $(call x8_prove,$(X8_MUTANTS)/bad_depth3) --mutant 112=tests/cases/x8_mutant_start_stuck.json --only x8_rx_cmp_112 \
+	    --depth 3
+	grep -q '^FAIL  x8_rx_cmp_112 .*DONE (FAIL, .*failed assertion .* step [0-9]*$$' $(X8_MUTANTS)/bad_depth3/proofs.txt
+	@echo "receive lemma with the block start taken on every word refused as expected"
