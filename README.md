@@ -137,6 +137,37 @@ Changes since release 1.4:
   has a bad case (`equiv-quad-bad`), and the ECO 1 top's flat timing and memory path checks read
   the kit's sequential cells like the other levels' (no figure moved).
 
+After the release commit, three tests of the derivative's bench were strengthened for its
+surviving mutants, and the two that no test at the top's ports can catch were proved silent
+there (run record "x8 bench against its surviving mutants"). The layout and the sources of the
+design are unchanged by it.
+
+Weak points of the derivative, none of them open in sign-off:
+
+- Sign-off's bench simulator gave a name that two packages declare the wildcard import's value
+  where the language gives the named import's. The derivative's units import their sizes by
+  name ahead of the wildcard, which every tool here reads alike, so the order is a workaround.
+- The record latency reaches 12 cycles, exactly the bound, as at the x16.
+- The derivative's `resync` test runs eight lane scenarios where the x16's ran more: the x16's
+  40-word burst, which repeated the 24-word one, is left out. The `dropped` test's drops at the
+  top merge take 8-word bursts, since two quads at one record a cycle cannot overflow it with
+  single words.
+- Top chains 12 and 13 end on ring endpoint registers. Their paths to `scan_out[12]` and `[13]`
+  are listed as a crossing of func and mbist, and the hand-off SDC's read-back gives them more
+  slack than the committed constraints.
+- On the routed netlists three `scan_out` bits (2, 8 and 15) stay unknown after reset in the
+  four-state check, which reads the other outputs from the dump, as for the grade.
+- The released ECO timing script reads constraints by the design's name, so the derivative runs
+  it in a folder whose links give the x16 top's constraints the derivative's name; the released
+  stream script runs with its count of partition copies replaced in its text. Both keep the
+  released scripts unchanged.
+- `handoff-arcs` is not run on the derivative's views.
+- The log macros' MBIST results move from `16'h0020` to `16'h0022` at the x16 to `16'h0018` and
+  `16'h0019` in the derivative, as the interface gives them, so software that reads them at the
+  x16's addresses reads 0.
+- CI took 26 min on the release commit beside the release run, over its 20-minute aim; the
+  derivative's bench and mutants take 7 min of it.
+
 ## Release 1.4
 
 Release 1.4 is commit `fd8be00`, on which run 036 ran. It adds the 1.1 GHz speed grade,
@@ -338,6 +369,9 @@ off, and the top failed the release bars on `ir` alone.
   proved by k-induction to change no port of the top (run record "Surviving mutants proved
   silent at the top"); 6 and 92 do change the partition's own ports, in cycles where the top
   does not read them.
+- Mutants 93 and 112 of the x8 derivative's draw survive its bench. Each is proved by
+  k-induction to change no port of the derivative's top (`make x8-check-mutant-proofs`); 93 is
+  the x16's 93 in another instance.
 - Records of words after a SKP ordered set that ended at its sixth word have their position
   bits unchecked, since the interface gives such words none.
 - The SRAM macros have typical-only views, so figures that rest on them are estimates.
