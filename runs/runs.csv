@@ -54,3 +54,4 @@ run,date,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 036_make_signoff_release,2026-12-24 08:32,all,signoff,all,23.9,0,6.6,0,0,,,clean-checkout make signoff at fd8be00 (111 min): 63 of 63 steps; five levels SIGNOFF PASS; grade release bars PASS 29 and 30; grade setup 23.9/107.3 ps hold 8.5/11.1 ps flat 33.2/8.0 ps
 037_x8_derivative,2026-12-24 16:38,lpbk_top_x8,signoff,all,131.2,0,9.4,0,0,15678,2537.8,SIGNOFF PASS 30 checks and release bars 31; first layout closed; bench fixed for import order and twelve runs; 256.0 Gb/s; power 98.6 mW; IR 1.14%; die 52220 um2
 039_x8_mutants,2026-12-24 18:20,lpbk_top_x8,signoff,bench,,,,,,,,design bench mutants only; mutants all 30/30 control 18/20; survivors 93 and 112 proved silent at the top's ports
+038_make_signoff_release,2026-12-24 19:05,all,signoff,all,23.9,0,6.6,0,0,,,clean-checkout make signoff at 526a626 with the lock beside it (114 min): 85 of 85 steps; six levels SIGNOFF PASS; lpbk_top_x8 release bars PASS 31; x8 setup 131.2 ps hold 9.4 ps flat 29.8/9.0 ps

@@ -18,11 +18,11 @@ top's M7 wires crossing the partitions (`make pictures`; partitions green, log m
 
 ## Targets and results
 
-Figures of the 1.0 GHz levels come from run 036, the clean-checkout `make signoff` of release
-1.4 on commit `fd8be00`, unless the last column names another run. The partition, the top and
-`lpbk_top_eco1` (the top with ECO 1) are rebuilt there with the same layout files as in releases
-1.2 and 1.3, and their figures equal run 033's. The 1.1 GHz grade's figures are in section
-Release 1.4. Figures that rest on the SRAM macros' typical-only views (slack at the macro pins,
+Figures of the x16 at 1.0 GHz come from run 036, the clean-checkout `make signoff` of release
+1.4 on commit `fd8be00`, unless the last column names another run. Run 038, that of release 1.5,
+rebuilt the partition, the top and `lpbk_top_eco1` (the top with ECO 1) with the same layout
+files as in releases 1.2 to 1.4, and their sign-off figures equal run 036's. The 1.1 GHz grade's
+figures are in section Release 1.4, and the x8 derivative's in section Release 1.5. Figures that rest on the SRAM macros' typical-only views (slack at the macro pins,
 power, IR drop) are estimates.
 
 | Target | Specification | Measured | Run |
@@ -51,17 +51,20 @@ power, IR drop) are estimates.
 
 ## Status
 
-The design is **signed off** as release 1.4 (section Release 1.4) in both speed grades:
-`lpbk_quad`, `lpbk_top` and the ECO 1 top `lpbk_top_eco1` at 1.0 GHz, and `lpbk_quad_g11` and
-`lpbk_top_g11` at 1.1 GHz, gave **SIGNOFF PASS** in run 036 (63 of 63 steps, 111 min), a `make signoff` from a
-fresh clone with an empty `build/`, and every step of the project's own checks passed. There is
-no pending item. The RTL in `rtl/` is frozen at release 1.2 (specification, section RTL freeze),
-and so is the outline (section Frozen outline). ECO 1 is a patch to a copy of it and a metal-only
-change on the top's layout; the 1.1 GHz grade is laid out anew from the same RTL and patch.
+The design is **signed off** as release 1.5 (section Release 1.5) in both products and both
+speed grades: `lpbk_quad`, `lpbk_top` and the ECO 1 top `lpbk_top_eco1` at 1.0 GHz,
+`lpbk_quad_g11` and `lpbk_top_g11` at 1.1 GHz, and the x8 derivative `lpbk_top_x8` on two
+`lpbk_quad` at 1.0 GHz, gave **SIGNOFF PASS** in run 038 (85 of 85 steps, 114 min), a `make
+signoff` from a fresh clone with an empty `build/` and the lock beside it, and every step of
+the project's own checks passed. There is no pending item. The RTL in `rtl/` is frozen at
+release 1.2 (specification, section RTL freeze), and so is the outline (section Frozen
+outline). ECO 1 and the derivative are patches to copies of it; ECO 1 is a metal-only change on
+the top's layout, the 1.1 GHz grade is laid out anew from the same RTL, and the derivative's top
+is laid out anew around the released partition's layout.
 
 ## Release 1.5
 
-Release 1.5 is commit `@COMMIT@`, on which run 038 ran. It adds the x8 derivative
+Release 1.5 is commit `526a626`, on which run 038 ran. It adds the x8 derivative
 `lpbk_top_x8` (specification, section x8 derivative; interface, section x8 derivative): the
 loopback engine of a PCIe 5.0 x8 test chip, built from two of the released `lpbk_quad`
 partitions, read from the partition's build and never laid out again, around a smaller top
@@ -73,12 +76,15 @@ and every file that their stages read is as in release 1.2 (`check-base-unchange
 
 | Level | Product | Sign-off (run 038) | Release bars |
 |---|---|---|---|
-| `lpbk_quad` | x16 and x8, 1.0 GHz | @Q@ | release 1.2's stand (run 031), layout unchanged |
-| `lpbk_top` | x16, 1.0 GHz | @T@ | release 1.2's stand (run 031), layout unchanged |
-| `lpbk_top_eco1` | x16, 1.0 GHz | @E@ | release 1.3's stand (run 033), layout unchanged |
-| `lpbk_quad_g11` | x16, 1.1 GHz | @QG@ | release 1.4's stand (run 036), layout unchanged |
-| `lpbk_top_g11` | x16, 1.1 GHz | @TG@ | release 1.4's stand (run 036), layout unchanged |
-| `lpbk_top_x8` | x8, 1.0 GHz | @X@ | @XR@ |
+| `lpbk_quad` | x16 and x8, 1.0 GHz | SIGNOFF PASS, 29 checks | release 1.2's stand (run 031), layout unchanged |
+| `lpbk_top` | x16, 1.0 GHz | SIGNOFF PASS, 30 checks | release 1.2's stand (run 031), layout unchanged |
+| `lpbk_top_eco1` | x16, 1.0 GHz | SIGNOFF PASS, 30 checks | release 1.3's stand (run 033), layout unchanged |
+| `lpbk_quad_g11` | x16, 1.1 GHz | SIGNOFF PASS, 29 checks | release 1.4's stand (run 036), layout unchanged |
+| `lpbk_top_g11` | x16, 1.1 GHz | SIGNOFF PASS, 30 checks | release 1.4's stand (run 036), layout unchanged |
+| `lpbk_top_x8` | x8, 1.0 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (run 038, same clone) |
+
+The clone of run 038 had the lock beside it, so every level's `lock` check compared the
+limits and passed. `make signoff` took 114 min for its 85 steps, and none failed.
 
 ![Routed x8 derivative: u_quad0 and u_quad1 (green, u_quad1 mirrored), the central region with the two log macros (blue), with the top's M7 wires](doc/images/lpbk_top_x8_routed.png)
 
@@ -91,7 +97,7 @@ The derivative against the x16 at 1.0 GHz, both from run 038 (the x16's top figu
 of `lpbk_top_eco1`, its released layout). Figures that rest on the SRAM macros' typical-only
 views (macro slack, power, IR drop) are estimates.
 
-| Figure | Specification | x16, `lpbk_top` (run 036) | x8, `lpbk_top_x8` |
+| Figure | Specification | x16, `lpbk_top` | x8, `lpbk_top_x8` |
 |---|---|---|---|
 | line rate, each way | 512 and 256 Gb/s | 512.0 Gb/s | 256.0 Gb/s |
 | partitions, log macros, MBIST macros | | 4, 3, 19 | 2, 2, 10 |
