@@ -72,7 +72,10 @@ with two log macros (1,536 records), in a strip of 416.8 x 125.3 um. Its RTL, be
 changes are patches in `derivative/lpbk_top_x8/`, applied to a copy of the sources after ECO
 1's, so it carries release 1.3's function. The five released levels are rebuilt with the same
 routed DEF and netlist as before (`check-released-layouts`, which now holds the grade's too),
-and every file that their stages read is as in release 1.2 (`check-base-unchanged`).
+and every file that their stages read is as in release 1.2 (`check-base-unchanged`). Later
+commits are records and documents, the derivative's bench strengthened against its surviving
+mutants and the proofs of the two that no test can catch (run 039); none changes a layout or the
+design's sources.
 
 | Level | Product | Sign-off (run 038) | Release bars |
 |---|---|---|---|
@@ -94,7 +97,8 @@ merge, row register and log read path between them, and `u_quad1` (mirrored), wi
 channels.
 
 The derivative against the x16 at 1.0 GHz, both from run 038 (the x16's top figures are those
-of `lpbk_top_eco1`, its released layout). Figures that rest on the SRAM macros' typical-only
+of `lpbk_top_eco1`, its released layout, and its timing class rows those of `lpbk_top`, which differ
+by 0.1 ps at most). Figures that rest on the SRAM macros' typical-only
 views (macro slack, power, IR drop) are estimates.
 
 | Figure | Specification | x16, `lpbk_top` | x8, `lpbk_top_x8` |
