@@ -3,6 +3,8 @@ SHELL = /bin/bash
 
 BUILD = build
 FLOW_HOME ?= /opt/orfs/flow
+# the layout scripts read it from the environment
+export FLOW_HOME
 SDC_HELPER_DIR = /opt/signoff
 
 # sources, packages first
