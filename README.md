@@ -74,8 +74,8 @@ changes are patches in `derivative/lpbk_top_x8/`, applied to a copy of the sourc
 routed DEF and netlist as before (`check-released-layouts`, which now holds the grade's too),
 and every file that their stages read is as in release 1.2 (`check-base-unchanged`). Later
 commits are records and documents, the derivative's bench strengthened against its surviving
-mutants and the proofs of the two that no test can catch (run 039); none changes a layout or the
-design's sources.
+mutants and the proofs of the two that no test can catch (run 039), and the Makefile's export of
+`FLOW_HOME` for a CI run with a bare environment; none changes a layout or the design's sources.
 
 | Level | Product | Sign-off (run 038) | Release bars |
 |---|---|---|---|
