@@ -72,6 +72,11 @@ CI
 26 min, beside this run, over its 20-minute aim. The derivative's lock, design, bench and
 mutants took 412 s of it.
 
+A CI run on the commit before ``74324e8``, started with a bare environment that had no ``FLOW_HOME``, stopped
+at the partition's floorplan (``can't read "::env(FLOW_HOME)"``), since the Makefile gave the
+variable a default without exporting it to the layout scripts. With the export, the same bare
+environment gave 32 of 32 steps in 18.4 min, the derivative's function in 246 s.
+
 Not run here
 ------------
 
