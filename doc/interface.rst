@@ -240,7 +240,9 @@ port but the clock and the scan ports is timed on ``core_clk``.
      - 1
      - in
      - one-cycle pulse. The live counters are copied into their snapshot registers at
-       the end of the cycle after the pulse is at the port.
+       the end of the cycle after the pulse is at the port. A word at ``pipe_rx_data`` in
+       cycle c is counted in the snapshot of a pulse at the port in cycle c + 3 or later,
+       and its error bits in that of a pulse in cycle c + 4 or later.
    * - ``reg_req_valid``
      - 1
      - in
@@ -282,7 +284,9 @@ port but the clock and the scan ports is timed on ``core_clk``.
      - out
      - level, high after the controller has finished, until ``mbist_run`` falls
 
-The TX schedule reaches all lanes through the same number of registers. The
+The TX schedule reaches all lanes through the same number of registers. The TX ports
+carry a word two cycles after its frame inputs are at the pins, and ``mbist_run`` stops the
+lanes from the word whose frame inputs are at the pins in the cycle in which it rises. The
 configuration inputs are static during a run, and each lane latches its own at
 ``frame_restart``. The top sends one register request at a time and waits for its
 response.
@@ -347,7 +351,8 @@ SKP ordered set
 On RX, a block whose sync header is ``2'b01`` is a SKP ordered set. Its words up to and
 including the first word whose symbol 0 is ``8'hE1`` are stripped. It is well formed when
 its first word is ``32'hAAAA_AAAA`` and its end word comes within six words. An ordered
-set that is not well formed ends at its sixth word, is stripped, and does not count as a
+set that is not well formed ends at its sixth word or at the next block start, whichever
+comes first, is stripped, and does not count as a
 SKP ordered set for the lane's watchdog. Words that follow it before the next block start
 are taken as data words and compared. A block with any other sync header is a data block
 of four words.
@@ -430,7 +435,8 @@ leaves a partition on ``rec_data``.
    * - ``[3]``
      - this word reached the burst threshold, and the lane returns to search
    * - ``[4]``
-     - first data word after a SKP ordered set
+     - first data word after a SKP ordered set that ended at its end word or at its sixth
+       word
    * - ``[8:5]``
      - age at the log write, written by the log (0 out of a quad)
 
@@ -482,11 +488,15 @@ byte other than ``8'h01`` and ``8'h02`` is ignored. The bytes of a response also
 other in consecutive cycles. A response starts at least one cycle after the last byte of
 its request. A not-ready answer starts about 4 ``ring_clk`` cycles after the last request
 byte, and a normal answer about 10. A quad register read adds up to 12 ``core_clk``
-cycles, and a log read waits as given in section Where requests meet.
+cycles, an access that meets the collection of the ring results at the end of MBIST waits
+up to 100 ``core_clk`` cycles more (50 at the x8), and a log read waits as given in section
+Where requests meet.
 
 One access is in progress at a time, from the last byte of its request to the last byte
 of its response. A request whose last byte arrives while another is in progress is
-discarded with no response, and the parser keeps the packet framing while it is busy.
+discarded with no response, and the parser keeps the packet framing while it is busy. A
+request whose last byte is sampled at the edge that drives the last byte of the response,
+or later, is taken.
 Reads of unmapped addresses return 0, writes to them or to read-only registers are
 ignored, and both are answered normally.
 
@@ -553,21 +563,21 @@ Register map
      - ``LOG_ADDR``
      - RW
      - 0
-     - record number, 0 to 2,303
+     - ``[11:0]`` record number, 0 to 2,303
    * - ``16'h000A``
      - ``LOG_DATA0``
      - RO
-     - 0
+     - not reset
      - XOR mask
    * - ``16'h000B``
      - ``LOG_DATA1``
      - RO
-     - 0
+     - not reset
      - word index ``[31:0]``
    * - ``16'h000C``
      - ``LOG_DATA2``
      - RO
-     - 0
+     - not reset
      - ``[7:0]`` word index ``[39:32]``, ``[16:8]`` flags, ``[27:24]`` lane
    * - ``16'h0010 + i``
      - ``MBIST_RESULT`` ``i``
@@ -677,8 +687,10 @@ is the OR of the fail bits of all 19 results as collected at the end of MBIST, a
 until ``mbist_done`` is set.
 
 ``LOG_ADDR`` holds a record number. A write reads that record into ``LOG_DATA0`` to
-``LOG_DATA2`` before it is answered. Reading a record number not below ``LOG_COUNT``
-returns unspecified data.
+``LOG_DATA2`` before it is answered, and ``LOG_DATA0`` to ``LOG_DATA2`` hold the last record
+read. Reading a record number not below ``LOG_COUNT`` returns unspecified data. The march
+overwrites the log macros, so after MBIST a record reads as the march left it, and
+``LOG_COUNT`` keeps its value until the next run start.
 
 
 Resets
@@ -693,7 +705,8 @@ must be held low for at least 16 ``core_clk`` cycles and ``ring_rst_n`` for at l
 A core reset alone:
 
 - stops the lanes, which hold TX ``data_valid`` low and ignore their RX inputs,
-- returns the core registers to their reset values, which clears ``CONTROL``, the lane
+- returns the core registers, except ``LOG_DATA0`` to ``LOG_DATA2``, to their reset
+  values, which clears ``CONTROL``, the lane
   configuration and seeds, the counters, ``LOG_COUNT``, the drop counters and the MBIST
   results, and abandons an MBIST run with ``mbist_done`` low,
 - leaves the log macros' contents as they were,
@@ -747,8 +760,10 @@ Where requests meet
    * - host log read during MBIST
      - The read waits until the controllers have finished, so it is answered after the march
        and may be answered before ``mbist_done`` rises. The data it returns is what the
-       march left in the macro, not a record. A ring reset while it waits
-       cancels it cleanly, as at any other time (section Resets).
+       march left in the macro, not a record. A read that the log takes before the
+       controllers start, 16 cycles after the MBIST start, one that was waiting at the
+       start included, is performed before the march and returns the record. A ring reset
+       while it waits cancels it cleanly, as at any other time (section Resets).
    * - counter read during an increment
      - Reads return snapshot values only. A snapshot holds the events counted before the
        cycle in which it is taken, and an event in that cycle is in the next snapshot. The
@@ -792,8 +807,11 @@ Where requests meet
    * - ``capture`` written to 1 during MBIST
      - ``capture`` is set, but the log refuses records while the controllers run and
        counts them in ``DROP_LOG``.
-   * - ``run`` and ``mbist_start`` written together
-     - MBIST starts and the run does not.
+   * - ``run`` or ``capture`` written with ``mbist_start``
+     - MBIST starts, and ``run`` and ``capture`` are 0.
+   * - register access while the MBIST sequencer collects the ring results
+     - The access waits until all ring results are read, up to 100 ``core_clk`` cycles (50
+       at the x8), and is then performed and answered normally.
    * - two records for one log row in consecutive cycles
      - Both are kept. The row register holds the row being filled, and each record
        rewrites the whole row from it.
@@ -881,7 +899,7 @@ The map is the x16's, with these differences.
      - ``LOG_ADDR``
      - RW
      - 0
-     - record number, 0 to 1,535
+     - ``[11:0]`` record number, 0 to 1,535
    * - ``16'h000D``
      - ``SIZE``
      - RO

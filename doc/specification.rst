@@ -195,6 +195,13 @@ LOCKED
    Each returned data word is compared with the ring's word and counted. A word that
    differs yields a record.
 
+Only a returned stream that runs ahead of the transmitter (words after the last word sent,
+or an ordered set taken as data words at a short loop) can need a ring row that has not
+been written. Such a row is read once it is written. A locked word that reaches the
+compare before its row has landed is counted as compared, but whether it is errored, its
+mask and its error bits are not specified, for it and for the lane's later words until
+the lane returns to SEARCH.
+
 SEARCH and CONFIRM neither count nor record. The first ring read after a pointer load
 takes the very next cycle (section Memories), so the row of the next block's first word
 lands in time, and the compare takes that row straight from the read-data register. The
@@ -216,7 +223,8 @@ A locked lane returns to SEARCH and counts a resync in two cases:
   zero in SEARCH and cleared at every pointer load, at lock and at each well-formed SKP
   ordered set. When it reaches 400, which one missing SKP ordered set is enough to do,
   the first word of the 400th block is still compared and, in LOCKED, counted. The lane
-  then counts a resync and returns to SEARCH. In CONFIRM the watchdog returns the lane
+  then counts a resync and returns to SEARCH. A word that reaches the burst threshold on
+  the watchdog's 400th block counts one resync. In CONFIRM the watchdog returns the lane
   to SEARCH without a resync count.
 
 After a resync the lane is in SEARCH from the next word, so the word after the one that
@@ -249,7 +257,8 @@ the design accepts. Two signature strides (32 words) are kept in hand for the wr
 pairing, the compare's read-ahead and drift of the loop through SKP edits. The design
 must therefore lock for all loop delays from 8 to 16 x ``SIG_ENTRIES`` - 32 cycles, which
 is 8 to 352 cycles at 24 entries. The lower bound is the shortest loop in which a block's
-signature and the next block's ring row are written before the block returns.
+signature and the next block's ring row are written before the block returns. The loop
+delay must be at least 8 cycles.
 
 The testbench's loops reach 300 cycles. That needs at least 21 entries
 (16 x 21 - 32 = 304), so the range of ``SIG_ENTRIES`` that the testbench covers is 21 to
@@ -307,8 +316,9 @@ cycle and counts what it drops.
 
 The quad merge has one wait slot for each lane. A record from a lane either takes the
 select stage at once and leaves the partition at age 6, or waits one cycle in its lane's
-wait slot and leaves at age 7. Waiting records win over new ones, with a round robin
-among the lanes in each group. A waiting record that is not taken in that cycle is
+wait slot and leaves at age 7. Waiting records win over new ones. Within a group the
+first lane at or after a round-robin pointer wins, and the pointer, shared by both groups,
+moves to the lane after the one taken. A waiting record that is not taken in that cycle is
 dropped and counted on ``rec_drop_count``. A record thus leaves the partition at age 7 at
 most.
 
