@@ -237,6 +237,48 @@ module lpbk_tb;
     if (expect_valid) tx_words_checked++;
   endfunction
 
+  // receive side of single lanes altered on its way out of the loop
+  longint rx_data_words [LANES];
+  bit rx_in_set [LANES];
+  longint rx_flip_index [LANES];
+  bit [31:0] rx_flip_mask [LANES];
+  bit [1:0] rx_set_header [LANES];
+  int rx_extra_words [LANES];
+
+  function automatic void rx_plain();
+    for (int g = 0; g < LANES; g++) begin
+      rx_data_words[g] = 0;
+      rx_in_set[g] = 1'b0;
+      rx_flip_index[g] = -1;
+      rx_flip_mask[g] = '0;
+      rx_set_header[g] = 2'b00;
+      rx_extra_words[g] = 0;
+    end
+  endfunction
+
+  // extra words go out only where the loop has none, two data blocks of random data
+  function automatic void rx_alter(int g, inout bit valid, inout bit [31:0] data, inout bit start, inout bit [1:0] header);
+    if (!valid && rx_extra_words[g] > 0) begin
+      start = (rx_extra_words[g] % BLOCK_WORDS) == 0;
+      header = start ? HEADER_DATA : 2'b00;
+      data = loops[g].random32();
+      valid = 1'b1;
+      rx_extra_words[g]--;
+      return;
+    end
+    if (!valid) return;
+    if (start) begin
+      rx_in_set[g] = (header == HEADER_OS);
+      if (rx_in_set[g] && rx_set_header[g] != 2'b00) begin
+        header = rx_set_header[g];
+        rx_set_header[g] = 2'b00;
+      end
+    end
+    if (rx_in_set[g]) return;
+    if (rx_data_words[g] == rx_flip_index[g]) data ^= rx_flip_mask[g];
+    rx_data_words[g]++;
+  endfunction
+
   // phy loopback and receive drive
   function automatic void loop_step();
     bit [511:0] rx_data;
@@ -248,9 +290,12 @@ module lpbk_tb;
       bit [31:0] data;
       bit start;
       bit [1:0] header;
+      bit valid;
       if (pipe_tx_data_valid[g] === 1'b1) loop.push(pipe_tx_data[32*g +: 32], pipe_tx_start_block[g] === 1'b1, pipe_tx_sync_header[2*g +: 2], cycle);
-      rx_valid[g] = loop.pop(cycle, data, start, header);
-      if (!rx_valid[g]) data = 32'hDEAD_BEEF ^ 32'(cycle);
+      valid = loop.pop(cycle, data, start, header);
+      if (!valid) data = 32'hDEAD_BEEF ^ 32'(cycle);
+      rx_alter(g, valid, data, start, header);
+      rx_valid[g] = valid;
       rx_data[32*g +: 32] = data;
       rx_start[g] = start;
       rx_header[2*g +: 2] = header;
@@ -1621,9 +1666,261 @@ module lpbk_tb;
     report_lanes("errors in flight at restart");
   endtask
 
+  // 128b/130b scrambler as the pci express base specification draws it, d22 feeding d0 and the
+  // xors in front of d2, d5, d8, d16 and d21
+  int scrambler_taps [5] = '{2, 5, 8, 16, 21};
+  bit [22:0] pcie_seeds [8] = '{23'h1DBFBC, 23'h0607BB, 23'h1EC760, 23'h18C0DB, 23'h010F12, 23'h19CFC9, 23'h0277CE, 23'h1BB807};
+  localparam int KEYSTREAM_WORDS = 1600;
+
+  function automatic bit [31:0] keystream_word(inout bit [22:0] d);
+    bit [31:0] word;
+    bit out;
+    for (int k = 0; k < 32; k++) begin
+      out = d[22];
+      word[k] = out;
+      d = {d[21:0], out};
+      foreach (scrambler_taps[t]) d[scrambler_taps[t]] ^= out;
+    end
+    return word;
+  endfunction
+
+  // every lane's data words on its transmit port against the keystream
+  bit keystream_on = 1'b0;
+  bit [22:0] keystream_state [LANES];
+  bit keystream_in_set [LANES];
+  int keystream_words [LANES];
+  int keystream_sets [LANES];
+  int keystream_errors [LANES];
+
+  function automatic void keystream_check();
+    bit [31:0] expected;
+    bit [31:0] seen;
+    for (int g = 0; g < LANES; g++) begin
+      if (pipe_tx_data_valid[g] !== 1'b1) continue;
+      if (pipe_tx_start_block[g] === 1'b1) begin
+        keystream_in_set[g] = (pipe_tx_sync_header[2*g +: 2] === HEADER_OS);
+        if (keystream_in_set[g]) keystream_sets[g]++;
+      end
+      if (keystream_in_set[g] || keystream_words[g] >= KEYSTREAM_WORDS) continue;
+      expected = keystream_word(keystream_state[g]);
+      seen = pipe_tx_data[32*g +: 32];
+      if (seen !== expected) begin
+        if (keystream_errors[g] == 0) fail($sformatf("lane %0d scrambler data word %0d: expected %08h, seen %08h", g, keystream_words[g], expected, seen));
+        keystream_errors[g]++;
+      end
+      keystream_words[g]++;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (keystream_on) keystream_check();
+  end
+
+  task automatic test_scrambler();
+    bit [22:0] state = pcie_seeds[0];
+    bit [31:0] first;
+    bit [31:0] second;
+    int waited = 0;
+    bit done;
+
+    // lane 0's first two words as the standard gives them
+    first = keystream_word(state);
+    second = keystream_word(state);
+    if (first !== 32'h9894_BD6C || second !== 32'hCED8_C653) fatal($sformatf("scrambler keystream of seed 1DBFBC starts %08h %08h, expected 9894bd6c ced8c653", first, second));
+
+    // lanes 8 to 15 take the seeds of lanes 0 to 7
+    set_delays(delays_default);
+    for (int g = 0; g < LANES; g++) begin
+      set_lane(g, 1'b1, 1'b1, 31'(pcie_seeds[g % 8]), 8'd16, 16'd256);
+      keystream_state[g] = pcie_seeds[g % 8];
+      keystream_in_set[g] = 1'b0;
+      keystream_words[g] = 0;
+      keystream_sets[g] = 0;
+      keystream_errors[g] = 0;
+    end
+    keystream_on = 1'b1;
+    start_run(1'b1);
+
+    // past the first skp ordered set
+    do begin
+      wait_cycles(16);
+      waited += 16;
+      done = 1'b1;
+      foreach (keystream_words[g]) begin
+        if (keystream_words[g] < KEYSTREAM_WORDS) done = 1'b0;
+      end
+    end while (!done && waited < 4000);
+    keystream_on = 1'b0;
+    foreach (keystream_words[g]) begin
+      if (keystream_words[g] != KEYSTREAM_WORDS || keystream_sets[g] == 0) fail($sformatf("scenario not reached: lane %0d sent %0d data words and %0d skp ordered sets", g, keystream_words[g], keystream_sets[g]));
+      if (keystream_errors[g] != 0) fail($sformatf("lane %0d: %0d of %0d data words differ from the scrambler keystream", g, keystream_errors[g], keystream_words[g]));
+    end
+    $display("scrambler: %0d data words of each of %0d lanes checked against the keystream, %0d skp ordered set on lane 0", keystream_words[0], LANES, keystream_sets[0]);
+
+    // the same stream returns and locks
+    wait_locked(1000);
+    check_states(lanes_all, "scrambler");
+    stop_run(1'b1);
+    drain();
+    check_counters("scrambler", lanes_all, lanes_none);
+    check_whole_log("scrambler");
+    check_static("after scrambler");
+    for (int g = 0; g < LANES; g++) begin
+      if (model.lanes[g].errored != 0) fail($sformatf("lane %0d errored on a clean loop", g));
+    end
+    report_lanes("scrambler");
+  endtask
+
+  // data words sent in the first cycles of a run
+  function automatic longint run_data_words(longint cycles);
+    longint slots = cycles - cycles / PERIOD_CYCLES;
+    longint group = SKP_INTERVAL_BLOCKS * BLOCK_WORDS;
+    longint skp = (slots / group) * SKP_SENT_WORDS;
+    if (slots % group > group - SKP_SENT_WORDS) skp += slots % group - (group - SKP_SENT_WORDS);
+    return slots - skp;
+  endfunction
+
+  // a clean run after the input, the lanes lock and count no error
+  task automatic ahead_recovers(input int lanes [$], input string when);
+    rx_plain();
+    start_run(1'b1);
+    wait_locked(1000);
+    wait_cycles(300);
+    check_states(lanes, when);
+    stop_run(1'b1);
+    drain();
+    check_counters(when, lanes, lanes_none);
+    check_whole_log(when);
+    foreach (lanes[n]) begin
+      int g = lanes[n];
+      if (model.lanes[g].errored != 0 || model.lanes[g].compared < 200) fail($sformatf("%s: lane %0d compared %0d and errored %0d in the reference model", when, g, model.lanes[g].compared, model.lanes[g].errored));
+    end
+  endtask
+
+  // lane 0 resynchronizes on word w - 6 and the run stops after word w + 3, so block w hits and
+  // loads the row of word w + 4, which is never written. a run's length moves in steps of one
+  // ring cycle, so w is the first multiple of 16 from 800 whose block can end a run. a stop takes
+  // effect one cycle sooner after its write than a start.
+  task automatic ahead_stopped_search();
+    int g = 0;
+    int lanes [$] = '{0};
+    int delays [LANES] = delays_default;
+    longint origin;
+    longint start_delay;
+    longint last;
+    longint w = -1;
+    delays[g] = 100;
+    set_delays(delays);
+    set_cfg(g, 1'b1, 1'b0, 8'd1, 16'd64);
+    rx_plain();
+    wait (requests.size() == 0);
+    @(negedge ring_clk);
+    #1;
+    origin = cycle;
+    start_run(1'b0);
+    start_delay = run_start_cycle - origin;
+    while (w < 0) begin
+      @(negedge ring_clk);
+      #1;
+      last = run_data_words(cycle + start_delay - 1 - run_start_cycle) - 1;
+      if (last >= 803 && (last - 3) % SIG_STRIDE_WORDS == 0) w = last - 3;
+    end
+    rx_flip_index[g] = w - 6;
+    rx_flip_mask[g] = 32'h0000_0010;
+    stop_run(1'b0);
+    if (model.frame.index != w + 4) fatal($sformatf("scenario not reached: the run sent %0d data words, planned %0d", model.frame.index, w + 4));
+    drain();
+    $display("rx_ahead a: word %0d flipped, last word sent %0d, lane 0 state %0d, expected index %0d", w - 6, model.frame.index - 1, model.lanes[g].state, model.lanes[g].expected_index);
+    if (model.lanes[g].resyncs != 1 || model.lanes[g].state != int'(STATE_CONFIRM) || model.lanes[g].expected_index != w + 4) fail($sformatf("scenario not reached: lane 0 made %0d resyncs and is in state %0d expecting word %0d", model.lanes[g].resyncs, model.lanes[g].state, model.lanes[g].expected_index));
+    check_states(lanes, "after a hit on the last block sent");
+    check_counters("after a hit on the last block sent", lanes, lanes_none);
+    ahead_recovers(lanes, "run after a hit on the last block sent");
+  endtask
+
+  // two data blocks of random words after the last word sent
+  task automatic ahead_after_run();
+    int lanes [$] = '{2, 5, 7};
+    int lane_delays [3] = '{20, 64, 120};
+    int delays [LANES] = delays_default;
+    foreach (lanes[n]) delays[lanes[n]] = lane_delays[n];
+    set_delays(delays);
+    rx_plain();
+    start_run(1'b0);
+    wait_locked(1000);
+    wait_cycles(300);
+    stop_run(1'b0);
+    drain();
+    check_counters("before words after the run", lanes, lanes_none);
+    foreach (lanes[n]) begin
+      if (model.lanes[lanes[n]].state != int'(STATE_LOCKED)) fail($sformatf("scenario not reached: lane %0d not locked at the end of the run", lanes[n]));
+      rx_extra_words[lanes[n]] = 2 * BLOCK_WORDS;
+    end
+    wait_cycles(40);
+    foreach (lanes[n]) begin
+      if (rx_extra_words[lanes[n]] != 0) fail($sformatf("scenario not reached: lane %0d has %0d words left to return", lanes[n], rx_extra_words[lanes[n]]));
+    end
+    $display("rx_ahead b: two data blocks after the last word sent on lanes 2, 5 and 7 at loops of 20, 64 and 120 cycles");
+    ahead_recovers(lanes, "run after words after the run");
+  endtask
+
+  // a skp ordered set whose sync header arrives as 2'b11 is taken as a data block at a loop of 8
+  task automatic ahead_set_as_data();
+    int g = 3;
+    int lanes [$] = '{3};
+    int delays [LANES] = delays_default;
+    int waited = 0;
+    delays[g] = 8;
+    set_delays(delays);
+    set_cfg(g, 1'b1, 1'b0, 8'd0, 16'd256);
+    rx_plain();
+    rx_set_header[g] = 2'b11;
+    start_run(1'b0);
+    wait_locked(1000);
+    while (rx_set_header[g] != 2'b00 && waited < 3000) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    if (rx_set_header[g] != 2'b00) fatal("scenario not reached: no skp ordered set returned on lane 3");
+    wait_cycles(200);
+    if (model.lanes[g].state != int'(STATE_LOCKED) || model.lanes[g].errored == 0) fail($sformatf("scenario not reached: lane 3 in state %0d with %0d errored words after the set", model.lanes[g].state, model.lanes[g].errored));
+    stop_run(1'b0);
+    drain();
+    $display("rx_ahead c: a skp ordered set with sync header 11 on lane 3 at a loop of 8 cycles");
+    ahead_recovers(lanes, "run after a skp ordered set taken as data");
+  endtask
+
+  string ahead_case = "";
+
+  task automatic test_rx_ahead();
+    void'($value$plusargs("case=%s", ahead_case));
+    if (!(ahead_case inside {"", "a", "b", "c"})) fatal($sformatf("unknown case %s", ahead_case));
+    if (ahead_case inside {"", "a"}) ahead_stopped_search();
+    if (ahead_case inside {"", "b"}) ahead_after_run();
+    if (ahead_case inside {"", "c"}) ahead_set_as_data();
+    check_static("after rx_ahead");
+    report_lanes("rx_ahead");
+  endtask
+
+  // sign-off takes twelve runs at most, so both tests also run in one, each from a fresh model
+  // and a reset of both domains
+  task automatic fresh_start();
+    model = new();
+    for (int g = 0; g < LANES; g++) loops[g] = new(g, delays_default[g]);
+    reset_shadows();
+    rx_plain();
+    lpbk_sram_fault_pkg::fault_instance = "";
+    reset_all();
+  endtask
+
+  task automatic test_lanes();
+    test_scrambler();
+    fresh_start();
+    test_rx_ahead();
+  endtask
+
   // run control
   bit bench_started = 1'b0;
-  string tests [10] = '{"workload", "errors", "resync", "skp", "log", "reset_core", "reset_ring", "mbist", "mbist_fault", "restart"};
+  string tests [13] = '{"workload", "errors", "resync", "skp", "log", "reset_core", "reset_ring", "mbist", "mbist_fault", "restart", "scrambler", "rx_ahead", "lanes"};
   function automatic longint cycle_limit(string name);
     case (name)
       "reset_ring": return 30000;
@@ -1633,6 +1930,9 @@ module lpbk_tb;
       "errors": return 50000;
       "mbist", "restart": return 50000;
       "mbist_fault": return 70000;
+      "scrambler": return 40000;
+      "rx_ahead": return 40000;
+      "lanes": return 80000;
       default: return 40000;
     endcase
   endfunction
@@ -1655,6 +1955,7 @@ module lpbk_tb;
     model = new();
     for (int g = 0; g < LANES; g++) loops[g] = new(g, delays_default[g]);
     reset_shadows();
+    rx_plain();
     lpbk_sram_fault_pkg::fault_instance = "";
     if (!(test_name inside {tests})) fatal($sformatf("unknown test %s", test_name));
     reset_all();
@@ -1747,6 +2048,30 @@ module lpbk_tb;
     wait (bench_started);
     if (test_name == "restart") begin
       test_restart();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "scrambler") begin
+      test_scrambler();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "rx_ahead") begin
+      test_rx_ahead();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "lanes") begin
+      test_lanes();
       finish_test();
     end
   end
