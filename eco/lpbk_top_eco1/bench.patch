@@ -253,7 +253,7 @@
      endfunction
 --- a/tb/lpbk_tb.sv
 +++ b/tb/lpbk_tb.sv
-@@ -292,6 +292,7 @@
+@@ -337,6 +337,7 @@
        end
        tx_check();
        loop_step();
@@ -261,7 +261,7 @@
      end
    end
  
-@@ -377,6 +378,7 @@
+@@ -422,6 +423,7 @@
          longint last_edge;
          bit bounded;
          bytes.delete();
@@ -269,7 +269,7 @@
          bytes.push_back(requests[0].write ? 8'h02 : 8'h01);
          bytes.push_back(requests[0].addr[7:0]);
          bytes.push_back(requests[0].addr[15:8]);
-@@ -427,12 +429,19 @@
+@@ -472,12 +474,19 @@
      end
    end
  
@@ -289,7 +289,7 @@
    endfunction
  
    task automatic ring_request(input request_t request, output byte status, output bit [31:0] rdata);
-@@ -474,7 +483,10 @@
+@@ -519,7 +528,10 @@
  
    function automatic void note_write(bit [15:0] addr, bit [31:0] data);
      int g;
@@ -301,7 +301,7 @@
      if (addr >= ADDR_LANE && addr < ADDR_LANE + 16'h0100) begin
        g = int'(addr[7:4]);
        if (addr[3:0] == 4'h0) cfg_reg[g] = data;
-@@ -526,6 +538,7 @@
+@@ -571,6 +583,7 @@
        waited++;
      end
      if (tx_state != TX_RUN) fatal("run did not start on the transmit ports");
@@ -309,7 +309,7 @@
    endtask
  
    task automatic stop_run(input bit capture);
-@@ -606,12 +619,33 @@
+@@ -651,12 +664,33 @@
      if ({high, low} !== 64'(model.frame.index[39:0])) fail($sformatf("%s: WORD_INDEX read %0d expected %0d", when, {high, low}, model.frame.index));
    endtask
  
@@ -346,7 +346,7 @@
    endtask
  
    // registers whose value every run knows
-@@ -709,9 +743,20 @@
+@@ -754,9 +788,20 @@
      reg_read(ADDR_DROP_LOG, drop_log);
    endtask
  
@@ -368,7 +368,7 @@
      total = model.total_records();
      $display("%s: records %0d, LOG_COUNT %0d, DROP_QUAD %0d, DROP_TOP %0d, DROP_LOG %0d", when, total, count, drop_quad, drop_top, drop_log);
      if (longint'(count) + longint'(drop_quad) + longint'(drop_top) + longint'(drop_log) != total) fail($sformatf("%s: logged and dropped records %0d, model predicts %0d", when, longint'(count) + drop_quad + drop_top + drop_log, total));
-@@ -765,8 +810,13 @@
+@@ -810,8 +855,13 @@
        #0.2;
        mbist_start = 1'b1;
        started = cycle;
@@ -382,7 +382,7 @@
      while (mbist_done !== 1'b0 && waited < 200) begin
        @(posedge core_clk);
        waited++;
-@@ -785,6 +835,8 @@
+@@ -830,6 +880,8 @@
      mbist_done_cycle = cycle;
      mbist_level = MBIST_HIGH;
      mbist_done_flag = 1'b1;
@@ -391,7 +391,7 @@
      mbist_active = 1'b0;
      mbist_start = 1'b0;
      control_reg = '0;
-@@ -1616,14 +1668,266 @@
+@@ -1661,11 +1713,263 @@
      stop_run(1'b0);
      drain();
      check_counters("errors in flight at restart", lanes, lanes_none);
@@ -653,22 +653,27 @@
 +    report_lanes("dropped");
 +  endtask
 +
+   // 128b/130b scrambler as the pci express base specification draws it, d22 feeding d0 and the
+   // xors in front of d2, d5, d8, d16 and d21
+   int scrambler_taps [5] = '{2, 5, 8, 16, 21};
+@@ -1920,7 +2224,7 @@
+ 
    // run control
    bit bench_started = 1'b0;
--  string tests [10] = '{"workload", "errors", "resync", "skp", "log", "reset_core", "reset_ring", "mbist", "mbist_fault", "restart"};
-+  string tests [11] = '{"workload", "errors", "resync", "skp", "log", "reset_core", "reset_ring", "mbist", "mbist_fault", "restart", "dropped"};
+-  string tests [13] = '{"workload", "errors", "resync", "skp", "log", "reset_core", "reset_ring", "mbist", "mbist_fault", "restart", "scrambler", "rx_ahead", "lanes"};
++  string tests [14] = '{"workload", "errors", "resync", "skp", "log", "reset_core", "reset_ring", "mbist", "mbist_fault", "restart", "scrambler", "rx_ahead", "lanes", "dropped"};
    function automatic longint cycle_limit(string name);
      case (name)
        "reset_ring": return 30000;
-@@ -1633,6 +1937,7 @@
-       "errors": return 50000;
-       "mbist", "restart": return 50000;
-       "mbist_fault": return 70000;
+@@ -1933,6 +2237,7 @@
+       "scrambler": return 40000;
+       "rx_ahead": return 40000;
+       "lanes": return 80000;
 +      "dropped": return 80000;
        default: return 40000;
      endcase
    endfunction
-@@ -1750,5 +2055,13 @@
+@@ -2075,5 +2380,13 @@
        finish_test();
      end
    end
