@@ -373,15 +373,19 @@ PRBS31 (pattern 0) has the state ``p[30:0]``, which is loaded with ``seed[30:0]`
 
 and its output is ``b``. This is x^31 + x^28 + 1.
 
-Scrambled idle data (pattern 1) is a Fibonacci LFSR with x^23 + x^21 + x^16 + x^8 + x^5 +
-x^2 + 1. Its state ``s[22:0]`` is loaded with ``seed[22:0]``, or with ``23'h1`` when that is
-zero. One step is::
+Scrambled idle data (pattern 1) is the keystream of the 128b/130b scrambler of the PCI
+Express Base Specification, G(X) = X^23 + X^21 + X^16 + X^8 + X^5 + X^2 + 1. Its state
+``s[22:0]`` holds the scrambler's D0 to D22 and is loaded with ``seed[22:0]``, bit ``k``
+into ``Dk``, or with ``23'h1`` when that is zero. One step is::
 
    o = s[22]
-   f = s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]
-   s = {s[21:0], f}
+   s = {s[21:0], o} ^ ({23{o}} & 23'h21_0124)
 
-and its output is ``o``. The scrambled data are zero, so the word is the keystream.
+and its output is ``o``, so ``D22`` feeds ``D0`` and the XORs in front of ``D2``, ``D5``,
+``D8``, ``D16`` and ``D21``. The scrambled data are zero, so the word is the keystream. A
+lane seeded with the value that the standard gives its lane sends that lane's scrambling
+sequence (``23'h1DBFBC`` for lane 0, whose first word is ``32'h9894_BD6C``), and lanes 8 to
+15 take the seeds of lanes 0 to 7.
 
 Transmit schedule
 -----------------

@@ -146,8 +146,9 @@ A 65-cycle period carries 64 words, which are 16 blocks of 130 bits, or 2,080 bi
 32 GT/s. A SKP ordered set as sent takes the place of one data block and carries the same
 130 bits, so the rate holds over the whole schedule.
 
-Each lane fills its data blocks with PRBS31 or with the keystream of the 128b/130b
-scrambler polynomial (Linden-LPBK interface, section Payload). The pattern and the seed
+Each lane fills its data blocks with PRBS31 or with the keystream of the PCIe 128b/130b
+scrambler, which with the standard's lane seeds is each lane's scrambling sequence
+(Linden-LPBK interface, section Payload). The pattern and the seed
 are chosen per lane and latched at run start. The generators advance only on data words.
 
 Ring and signatures

@@ -206,8 +206,7 @@ package lpbk_model_pkg;
       end else begin
         for (int k = 0; k < 32; k++) begin
           word[k] = scrambler[22];
-          feedback = scrambler[22] ^ scrambler[20] ^ scrambler[15] ^ scrambler[7] ^ scrambler[4] ^ scrambler[1];
-          scrambler = {scrambler[21:0], feedback};
+          scrambler = {scrambler[21:0], scrambler[22]} ^ (23'h21_0124 & {23{scrambler[22]}});
         end
       end
       return word;

@@ -363,8 +363,15 @@ module lpbk_lane_cmp
       checks_armed <= 1'b1;
     end
   end
-  a_row_landed: assert property (@(posedge clk) disable iff (!checks_armed || rst) (compare && locked) |-> row_ready);
-  a_load_read: assert property (@(posedge clk) disable iff (!checks_armed || rst || stop) pointer_loaded |-> read);
+  // A returned stream that runs ahead of the transmitter (words after the last word sent, or an
+  // ordered set taken as data words at a short loop) can need a row that has not been written:
+  // the read waits for it, and a locked word whose row has not landed is compared with the last
+  // row read. Such input is legal, so these two are covers; the testbench's scoreboard finds a
+  // compare against a wrong row on a stream that the transmitter has already sent.
+  c_row_late: cover property (@(posedge clk) disable iff (!checks_armed || rst) compare && locked && !row_ready);
+  c_load_unwritten: cover property (@(posedge clk) disable iff (!checks_armed || rst || stop) pointer_loaded && !written);
+  // a loaded row that the transmitter has written is read at once
+  a_load_read: assert property (@(posedge clk) disable iff (!checks_armed || rst || stop) (pointer_loaded && written) |-> read);
   a_queue_room: assert property (@(posedge clk) disable iff (!checks_armed || rst) push |-> (queue_count != 2'd2 || pop));
   a_read_written: assert property (@(posedge clk) disable iff (!checks_armed || rst) read |-> written);
 `endif

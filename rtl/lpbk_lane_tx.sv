@@ -61,12 +61,16 @@ module lpbk_lane_tx
     end
   end
 
+  // 128b/130b scrambler as the PCI Express Base Specification draws it: D22 is the output
+  // and feeds D0 and the XORs in front of D2, D5, D8, D16 and D21
+  localparam logic [22:0] SCRAMBLER_TAPS = 23'h21_0124;
+
   always_comb begin
     scrambler_state = lfsr[22:0];
     for (int k = 0; k < 32; k++) begin
       scrambler_word[k] = scrambler_state[22];
-      scrambler_state = {scrambler_state[21:0], scrambler_state[22] ^ scrambler_state[20] ^ scrambler_state[15]
-                         ^ scrambler_state[7] ^ scrambler_state[4] ^ scrambler_state[1]};
+      scrambler_state = {scrambler_state[21:0], scrambler_state[22]}
+                        ^ (SCRAMBLER_TAPS & {23{scrambler_state[22]}});
     end
   end
 
