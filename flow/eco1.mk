@@ -113,9 +113,10 @@ $(ECO1)/gds.inputs: INPUTS = $(ECO1)/final.def $(QUAD)/final.gds $(PARTITION_LEF
     $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS) $(CELL_LEFS)
 $(ECO1)/gds.inputs: SETTINGS = $(shell klayout -v)
 
-# The base stages' input files as released: ECO 1 changes none of them, so make rebuilds the base exactly.
-# The bad case compares with release 1.1, before the ECO stage and the spares.
-RELEASE_BASE = 5b275d8
+# The base stages' input files as last laid out, with pattern 1 as the standard's scrambler: ECO 1
+# changes none of them, so make rebuilds the base exactly. The bad case compares with release 1.1,
+# before the ECO stage and the spares.
+RELEASE_BASE = ba8a7dc
 BASE_STAMPS = $(wildcard $(BUILD)/lpbk_quad/*.inputs $(BUILD)/lpbk_top/*.inputs)
 
 .PHONY: check-base-unchanged check-base-unchanged-bad
@@ -145,7 +146,8 @@ check-released-layouts:
 
 check-released-layouts-bad:
 	mkdir -p $(BUILD)/checks
-	sed '2s/^0/1/' $(RELEASED_LAYOUTS) > $(BUILD)/checks/released_layouts_bad.sha256
+	awk 'NR == 2 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } 1' $(RELEASED_LAYOUTS) \
+	    > $(BUILD)/checks/released_layouts_bad.sha256
 	! sha256sum --check --strict $(BUILD)/checks/released_layouts_bad.sha256 > $(BUILD)/checks/released_layouts_bad.log 2>&1
 	grep -q '^build/lpbk_quad/final.def: FAILED$$' $(BUILD)/checks/released_layouts_bad.log
 	@echo "changed released layout refused as expected"
