@@ -73,7 +73,9 @@
    "+test=reset_ring",
    "+test=mbist",
    "+test=mbist_fault",
-   "+test=restart"
+   "+test=restart",
+   "+test=scrambler",
+   "+test=rx_ahead"
   ],
   "timescale": "1ns/1ps"
  },

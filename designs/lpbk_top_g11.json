@@ -74,7 +74,8 @@
    "+test=mbist",
    "+test=mbist_fault",
    "+test=restart",
-   "+test=dropped"
+   "+test=dropped",
+   "+test=lanes"
   ],
   "timescale": "1ns/1ps"
  },
