@@ -1335,8 +1335,9 @@ Verification
 
 The derivative's bench is the released bench with ECO 1's test, at eight lanes and against
 ``lpbk_top_x8``, with the tests below for what differs. Sign-off's bench takes twelve runs at
-most, so it runs the eleven released tests and ``derivative``, which runs the other three one
-after another, each from a fresh reference model and a reset of both domains.
+most, so it runs the eleven released tests and ``derivative``, which runs the other three and
+the released ``scrambler`` and ``rx_ahead`` at eight lanes one after another, each from a fresh
+reference model and a reset of both domains.
 
 .. list-table::
    :header-rows: 1
@@ -1357,7 +1358,7 @@ after another, each from a fresh reference model and a reset of both domains.
        (result 9), and one without, all ten results and ``mbist_fail`` checked, results 10
        to 18 reading 0
    * - ``derivative``
-     - the three runs above in one
+     - the three runs above, ``scrambler`` and ``rx_ahead`` in one
 
 
 Verification
@@ -1411,6 +1412,22 @@ netlists of both levels. Its runs are:
    * - restart
      - a second run without reset, after draining and with words in flight
      - no errors, counters exact
+   * - scrambler
+     - pattern 1 on all 16 lanes with the standard's lane seeds, lanes 8 to 15 taking those
+       of lanes 0 to 7
+     - the first 1,600 data words of every lane equal the 128b/130b keystream of the bench's
+       own scrambler, which is held to lane 0's first two words (``32'h9894_BD6C``,
+       ``32'hCED8_C653``), and the stream locks with no errors
+   * - rx_ahead
+     - three returned streams that run ahead of the transmitter: a run stopped after a
+       signature block that then hits in search, two data blocks after the last word sent,
+       and a SKP ordered set with sync header ``2'b11`` at an 8-cycle loop
+     - the simulation runs on, and a clean run after each locks with no errors and matches
+       the model. What the lane does with the ahead-running words is not checked
+   * - lanes
+     - scrambler and rx_ahead in one run, each from a fresh model and a reset of both
+       domains
+     - as for the two runs
 
 The workload run prints ``FIGURE line_gbps``, the lesser of the rates sent and received,
 summed over the lanes. A data block counts 130 bits and a SKP ordered set 2 bits plus 32 a
