@@ -54,7 +54,7 @@ $(BUILD)/lpbk_quad/%.odb: $(BUILD)/lpbk_quad/%.inputs
 
 $(BUILD)/lpbk_quad/floorplan.inputs: $(QUAD_NETLIST)
 $(BUILD)/lpbk_quad/floorplan.inputs: INPUTS = $(QUAD_NETLIST) $(QUAD_SDC_FILES) $(LAYOUT_COMMON) \
-    flow/lpbk_quad/setup.tcl flow/lpbk_quad/floorplan.tcl flow/scan_swap.tcl
+    flow/lpbk_quad/setup.tcl flow/lpbk_quad/floorplan.tcl flow/lpbk_quad/pins.tcl flow/scan_swap.tcl
 $(BUILD)/lpbk_quad/pdn.inputs: $(BUILD)/lpbk_quad/floorplan.odb
 $(BUILD)/lpbk_quad/pdn.inputs: INPUTS = $(BUILD)/lpbk_quad/floorplan.odb $(LAYOUT_COMMON) \
     flow/lpbk_quad/setup.tcl flow/lpbk_quad/pdn.tcl

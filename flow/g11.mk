@@ -78,7 +78,8 @@ $(G11_QUAD)/clock.inputs: $(G11_QUAD)/place.odb
 $(G11_QUAD)/route.inputs: $(G11_QUAD)/clock.odb
 $(G11_QUAD)/eco.inputs: $(G11_QUAD)/route.odb
 $(G11_QUAD)/%.inputs: INPUTS = $(filter-out FORCE,$^) $(G11_QUAD_COMMON) $(call g11_scripts,lpbk_quad,$(basename $(notdir $@))) \
-    flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_enable.tcl $(ECO_COMMON) $(QUAD_ECO_CHANGES) $(PLATFORM_DIR)/rcx_patterns.rules
+    flow/lpbk_quad_g11/pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_enable.tcl $(ECO_COMMON) $(QUAD_ECO_CHANGES) \
+    $(PLATFORM_DIR)/rcx_patterns.rules
 $(G11_QUAD)/%.inputs: SETTINGS = $(G11_SETTINGS)
 
 $(G11_QUAD)/route.def: $(G11_QUAD)/route.odb ;

@@ -723,3 +723,22 @@ x8-timing-classes-bad: $(SEQ_LIBERTY) $(X8_ROUTED)
 	    > $(X8_CLASS_DIR)/bad/summary.log 2>&1
 	grep -q '^FAIL no lpbk_top_x8 figure of registers_to_partitions in func, hold at TT' $(X8_CLASS_DIR)/bad/summary.log
 	@echo "foreign sign-off figure and a summary without its class refused as expected"
+
+# released pins: each routed level's signal pins written as a table again, against the committed
+# table that its floorplan places them from; the bad case moves one pin of a copy of the table
+.PHONY: check-pin-tables check-pin-tables-bad
+
+pin_table = $(PYTHON) scripts/pin_table.py $1 $(PIN_SKIP) --source check | tail -n +2 | diff -q - <(tail -n +2 $2)
+PIN_SKIP = --skip '^pipe_' --skip '^core_clk$$'
+PIN_TABLES = $(BUILD)/lpbk_quad/final.def:flow/lpbk_quad/pins.tcl $(BUILD)/lpbk_quad_g11/final.def:flow/lpbk_quad_g11/pins.tcl
+
+check-pin-tables:
+	$(foreach pair,$(PIN_TABLES),$(call pin_table,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))) && ) true
+	@echo "routed pins equal to the committed tables"
+
+check-pin-tables-bad:
+	mkdir -p $(CHECKS)
+	sed '2s/-location {\([0-9.]*\) \([0-9]*\)\./-location {\1 1\2./' flow/lpbk_quad/pins.tcl > $(CHECKS)/pins_moved.tcl
+	! cmp -s flow/lpbk_quad/pins.tcl $(CHECKS)/pins_moved.tcl
+	! $(call pin_table,$(BUILD)/lpbk_quad/final.def,$(CHECKS)/pins_moved.tcl)
+	@echo "moved pin refused as expected"

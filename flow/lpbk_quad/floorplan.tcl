@@ -107,12 +107,21 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # everything else on the top-facing edge, clock at its middle
+# The other pins stand where the pin placer put them in the released layout, from a table, because
+# it places them anew for a changed netlist and the top's own ports then move with them.
 set die [$block getDieArea]
 set die_height [expr {double([$die dy]) / $dbu}]
 set die_width [expr {double([$die dx]) / $dbu}]
 place_pin -pin_name core_clk -layer $pin_layer_side -location [list $die_width [expr {$die_height / 2}]] \
   -force_to_die_boundary
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $other_ports core_clk] -region $top_facing_edge:*
-place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_south -min_distance 2 -min_distance_in_tracks
+if {![info exists pin_table]} {
+  set pin_table [file join [file dirname [info script]] pins.tcl]
+}
+source $pin_table
+foreach name $other_ports {
+  if {[llength [[$block findBTerm $name] getBPins]] == 0} {
+    error "$pin_table does not place $name"
+  }
+}
 
 save_stage floorplan
