@@ -125,22 +125,19 @@ start = "build/lpbk_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1"]
 # The names are those of the top as make rebuilds it, as the stage's change report gives them. Only what
-# the kept items see is listed: three more nets that the stage reroutes (top_drop_step[3], core_rst and
-# the tie net eco_spare_c07_low_7) reach their new loads on existing vias.
+# the kept items see is listed: eight more nets that the stage reroutes (_01784_, _01898_, _01900_,
+# _01901_, _01918_, _05111_, _05133_ and _13992_) reach their new loads on existing vias.
 except = [
   # the spare flop taken, a new sink of the clock tree
-  "eco_spare_c07_sdfhx1_3",
-  # tapped nets
-  "_01897_", "_01898_", "_01899_", "_01900_", "_01901_", "_01918_", "_01919_", "_01920_",
-  "_01922_", "_05111_", "_05133_", "_05152_", "_05154_", "_10872_",
+  "eco_spare_c07_sdfhx1_1",
+  # tapped nets whose new branch reaches an M1 pin through a new V1
+  "_01897_", "_01899_", "_01919_", "_01920_", "_01921_", "_01922_", "_05106_", "_05152_", "_05154_",
+  "_10872_",
   # clock nets
-  "clknet_3_8__f_core_clk", "clknet_leaf_82_core_clk",
-  # other nets rerouted by the stage
-  "net11609",
+  "clknet_leaf_113_core_clk",
   # tie nets that the taken pins left
-  "eco_spare_c03_low_8", "eco_spare_c03_low_9", "eco_spare_c06_low_8", "eco_spare_c07_low_1",
-  "eco_spare_c07_low_6", "eco_spare_c07_low_8", "eco_spare_c07_low_9",
-  "eco_spare_c07_low_10",
+  "eco_spare_c06_low_8", "eco_spare_c06_low_9", "eco_spare_c07_low_0", "eco_spare_c07_low_6",
+  "eco_spare_c07_low_7", "eco_spare_c07_low_8", "eco_spare_c07_low_9", "eco_spare_c07_low_10",
   # the cone's own nets
   "eco1_*",
 ]
