@@ -116,7 +116,7 @@ $(ECO1)/gds.inputs: SETTINGS = $(shell klayout -v)
 # The base stages' input files as last laid out, with pattern 1 as the standard's scrambler: ECO 1
 # changes none of them, so make rebuilds the base exactly. The bad case compares with release 1.1,
 # before the ECO stage and the spares.
-RELEASE_BASE = ba8a7dc
+RELEASE_BASE = 3fbfd26
 BASE_STAMPS = $(wildcard $(BUILD)/lpbk_quad/*.inputs $(BUILD)/lpbk_top/*.inputs)
 
 .PHONY: check-base-unchanged check-base-unchanged-bad
