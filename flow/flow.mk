@@ -164,7 +164,7 @@ doc/images/lpbk_quad_spares.png: $(BUILD)/lpbk_quad/eco.odb flow/picture.tcl
 # the change took and its own nets in magenta, the nets that it taps and their drivers in cyan. The
 # window is drawn at its final size, 25 pixels a um. Cells in no group are grey and would hide the
 # wires, so grey is darkened after the picture is taken.
-ECO1_PICTURE_AREA = 395 45 425 115
+ECO1_PICTURE_AREA = 395 45 425 100
 ECO1_PICTURE_WIDTH = 750
 
 doc/images/lpbk_top_eco1_registers.png: $(BUILD)/lpbk_top_eco1/eco.odb flow/picture.tcl
