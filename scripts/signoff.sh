@@ -29,7 +29,8 @@ step check_inputs make check-inputs
 step_side 'signoff_step quad-signoff PASS signoff/lpbk_quad.toml -j 6 --record'
 step_side 'signoff_step g11-quad-signoff PASS signoff/lpbk_quad_g11.toml -j 6 --record'
 step_side 'step base_unchanged make check-base-unchanged check-base-unchanged-bad
-  step released_layouts make check-released-layouts check-released-layouts-bad'
+  step released_layouts make check-released-layouts check-released-layouts-bad
+  step pin_tables make check-pin-tables check-pin-tables-bad'
 wait_steps
 
 # the tops, and the checks that read no sign-off run
