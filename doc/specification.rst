@@ -696,6 +696,13 @@ M1 to M7 and crosses the partitions on M6 and M7 only. M8 and M9 carry power. Th
 south edge holds the 1,152 PIPE ports in lane order and ``core_clk``. The north edge holds
 the resets, the register ring, the MBIST pins and the test ports, 79 in all.
 
+The partition's PIPE pins and ``core_clk`` are placed by rule. Its other pins, on the edge that
+faces the top's centre, stand where the pin placer put them in the first layout, from a table of
+their positions (one for each speed grade), because the placer puts them elsewhere for a changed
+netlist and the top's north ports, which it places against them, would then move as well.
+``make check-pin-tables`` holds the routed partitions' pins to their tables and every port of the
+x16 top, the 1.1 GHz top and the x8 top to the positions of release 1.5.
+
 
 Spare cells
 ===========
