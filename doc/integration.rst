@@ -385,9 +385,9 @@ that the derivative needs.
 ``make x8-check-handoff-names`` also refuses a view that carries the top or grade names of the
 other products (``lpbk_top``, ``lpbk_top_eco1``, ``lpbk_top_g11``, ``lpbk_quad_g11``). ``make
 x8-check-handoff-sdc`` runs it and reads the constraints back as for the x16. The derivative's
-scan chain 12 ends on a ring-domain register, so in func and mbist its read-back gives the path
-to ``scan_out[12]`` more slack than the committed constraints do, for the reason given in section
-Constraints. ``make x8-check-handoff-names-bad`` sets the top's func
+scan chains 12 and 13 end on ring-domain registers, so in func and mbist its read-back gives the
+paths to ``scan_out[12]`` and ``scan_out[13]`` more slack than the committed constraints do, for
+the reason given in section Constraints. ``make x8-check-handoff-names-bad`` sets the top's func
 constraints at SS on ``lpbk_top``, which must be refused.
 
 .. list-table::
@@ -616,7 +616,7 @@ registers, 308.2, 230.2 and 186.4 ps at SS, TT and FF in sign-off.
 
 Scan chains 0 to 11 pass through the partitions on ``scan_in[11:0]`` and ``scan_out[11:0]``,
 six a partition (1,557 to 1,558 flops), and the top's four chains use ``[15:12]`` (897 to 898
-flops). Chain 12 ends on a ring endpoint register (section Hand-off views). The ten MBIST
+flops). Chains 12 and 13 end on ring endpoint registers (section Hand-off views). The ten MBIST
 results are read over the ring at ``16'h0010`` to ``16'h0019``.
 
 

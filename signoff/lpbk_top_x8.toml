@@ -111,14 +111,14 @@ scheme = "qualified"
 from = ["u_ring.core_response"]
 reason = "the core half holds its answer stable from before it raises the acknowledge until the ring half has seen the acknowledge and taken the answer"
 
-# Chain 12 ends on a ring endpoint register, which the stitch by place reaches last at the north edge.
-# Its scan_out port is a tester output, sampled in shift, where the ring domain runs on core_clk.
+# Chains 12 and 13 end on ring endpoint registers, which the stitch by place reaches last at the north
+# edge. Their scan_out ports are tester outputs, sampled in shift, where the ring domain runs on core_clk.
 [[crossing]]
 scheme = "other"
-from = ["u_ring.ring_out[3]"]
+from = ["u_ring.byte_in[7]", "u_ring.core_ready_delay[0]"]
 to = ["scan_out"]
 modes = ["func", "mbist"]
-reason = "the last register of scan chain 12 drives scan_out[12], which the tester samples only in shift, where test_mode hands the ring domain to core_clk; in func and mbist the port carries no data that is read, and the constraints bound the path to one core period like the other ring-to-core paths"
+reason = "the last registers of scan chains 12 and 13 drive scan_out[12] and [13], which the tester samples only in shift, where test_mode hands the ring domain to core_clk; in func and mbist the ports carry no data that is read, and the constraints bound the path to one core period like the other ring-to-core paths"
 
 # supply feed points
 # feed points on the M9 straps under each bump pad, written by scripts/bump_sources.py --centred from the routed top
