@@ -59,7 +59,9 @@ Level                         First attempt on the working build
   top had them. It now gives the nets of the stage's change report that the kept items see.
 - The derivative's chain 12 ended on ``u_ring.ring_out[3]`` and chain 13 on a core-domain
   register, where its crossing entry named ``u_ring.byte_in[7]`` and
-  ``u_ring.core_ready_delay[0]``. The entry now names ``ring_out[3]`` with the same reason.
+  ``u_ring.core_ready_delay[0]``. The entry was changed to name ``ring_out[3]``; with the pins
+  held (below) the chains end as in release 1.5 again, and the entry went back to its released
+  form after the release run's sign-off failed on it.
 
 Sign-off runs of these layouts, without ``--record``, gave SIGNOFF PASS for the grade's
 partition and failed elsewhere only on ``record`` (figures moved from the recorded ones), on
