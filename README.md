@@ -62,6 +62,69 @@ outline). ECO 1 and the derivative are patches to copies of it; ECO 1 is a metal
 the top's layout, the 1.1 GHz grade is laid out anew from the same RTL, and the derivative's top
 is laid out anew around the released partition's layout.
 
+## Release 1.6
+
+Release 1.6 is commit `«REL»`, on which run 041 ran. Pattern 1 is now the keystream of the PCIe
+128b/130b scrambler as the PCI Express Base Specification draws it, with `LANE_SEED` bit k
+loaded into Dk, so that the standard's lane seeds give each lane's scrambling sequence
+(interface, section Payload); until release 1.5 the lane sent that sequence reversed in time.
+Two assertions of the lane's compare, which stopped a simulation on legal returned streams that
+run ahead of the transmitter, are a cover and a narrower check. The repair is in the partition's
+RTL, so every level was laid out and signed off again: `lpbk_quad`, `lpbk_top`, ECO 1 on the new
+top (`lpbk_top_eco1`), the 1.1 GHz grade's two levels and the x8 derivative. Every pin and port
+of every level is where release 1.5 had it (`check-pin-tables`), and the outlines, macros and
+partition places are unchanged. Every ECO change list and patch still runs on the new layouts
+(the spare lists of both levels, ECO 1's change list, the derivative's patches), so none is left
+out of the build. The interface and specification also correct two false statements and close
+twelve gaps (`LOG_DATA0` to `LOG_DATA2` are not reset, the answer wait at the end of MBIST, and
+behaviour that the design has and the documents did not state).
+
+«VERDICTS»
+
+«FIGURES»
+
+Changes since release 1.5:
+
+- `rtl/lpbk_lane_tx.sv` steps the scrambler as a Galois register, D22 feeding D0 and the XORs in
+  front of D2, D5, D8, D16 and D21. The reference model and the interface follow it. The 32-step
+  advance has fewer XOR inputs a bit than before (at most 12 against 15).
+- `rtl/lpbk_lane_cmp.sv`: `a_row_landed` is the cover `c_row_late`, `c_load_unwritten` covers a
+  load of an unwritten row, and `a_load_read` holds for a loaded row that the transmitter has
+  written. Synthesis reads none of them, so the netlist changes by the scrambler alone.
+- The testbench has the tests `scrambler` (all sixteen lanes on the standard's seeds, 1,600 data
+  words each against the bench's own scrambler) and `rx_ahead` (three returned streams that run
+  ahead of the transmitter), and `lanes`, which runs both for sign-off lists already at eleven
+  runs. Both failed on release 1.5's RTL. ECO 1's and the derivative's bench patches are rebased
+  on it, and the derivative's combined test runs both at eight lanes.
+- Each partition floorplan places its top-facing pins from a table of their released positions
+  (`flow/lpbk_quad/pins.tcl`, `flow/lpbk_quad_g11/pins.tcl`, written by `scripts/pin_table.py`).
+  The pin placer had put 418 of them elsewhere for the new netlist and 25 of the x16 top's north
+  ports moved with them. `make check-pin-tables` holds the partitions to their tables and the
+  three tops' ports to release 1.5 (`tests/cases/released_ports_*.tcl`), and `make signoff` runs
+  it with its bad case.
+- The grade's partition routes with an M2 global-route cut of 0.3, where the released 0.4
+  overflowed by one track on two gcell edges above lane 3's ring macro.
+- `check-released-layouts` and `check-base-unchanged` hold the new layouts (base commit
+  `3fbfd26`). ECO 1's frozen exceptions and the derivative's crossing entry name the nets and
+  registers of the new layouts.
+
+Weak points, none of them open in sign-off:
+
+- Sign-off draws its mutants afresh from the changed RTL: the partition's survivors are numbered
+  5 and 92 (5 is the change that was 6, `!mbist_active` stuck at 1 in `lpbk_lane_rx`), the top's
+  93 as before. The proofs of `make check-mutant-proofs` keep the old numbers as labels, and their nine lemmas
+  passed again on the new RTL on the working build.
+- The covers `c_row_late` and `c_load_unwritten` are not counted by any check. What a lane does
+  with ahead-running words is unspecified and unchecked, as the interface says.
+- Test `rx_ahead` case (a) runs at W = 832 (1,056 at 909 ps) where the input was drawn at
+  W = 800, since no run can stop after word 803.
+- The project's simulator reports a failed assertion and exits with status 1 but runs on, and
+  the bench may then print BENCH PASS. `make sim` fails on the exit status; a checker that read
+  only BENCH PASS would not.
+- The partition's pins stand where the placer put them for the netlist that they were first
+  laid out with, and the tables keep them there for every later netlist.
+- The release bars of all six levels ran in the release clone (run 041); «BARS».
+
 ## Release 1.5
 
 Release 1.5 is commit `526a626`, on which run 038 ran. It adds the x8 derivative
