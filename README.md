@@ -102,8 +102,10 @@ Changes since release 1.5:
   ports moved with them. `make check-pin-tables` holds the partitions to their tables and the
   three tops' ports to release 1.5 (`tests/cases/released_ports_*.tcl`), and `make signoff` runs
   it with its bad case.
-- The grade's partition routes with an M2 global-route cut of 0.3, where the released 0.4
-  overflowed by one track on two gcell edges above lane 3's ring macro.
+- The grade's partition routes with an M2 global-route cut of 0.3. It was set while the
+  partition's pins had moved, when the released 0.4 overflowed by one track on two gcell edges
+  above lane 3's ring macro. With the pins held, 0.4 also passes global route; the grade keeps
+  0.3, with which it was laid out and signed off.
 - `check-released-layouts` and `check-base-unchanged` hold the new layouts (base commit
   `3fbfd26`). ECO 1's frozen exceptions and the derivative's crossing entry name the nets and
   registers of the new layouts.
