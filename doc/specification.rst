@@ -1503,6 +1503,12 @@ after the freeze.
      - Each unit's assertions start once a reset has reached the unit (simulation only,
        both synthesized netlists unchanged).
      - top sign-off run 016, gatesim of the final netlist 10 of 20
+   * - ``ba8a7dc``
+     - Pattern 1 steps the 128b/130b scrambler as the PCI Express Base Specification draws
+       it. The compare's ``a_row_landed`` becomes the cover ``c_row_late`` and ``a_load_read``
+       holds for a written row only (simulation only).
+     - testbench tests ``scrambler`` (lane 0's first word ``2E1E_FEDC`` for ``9894_BD6C``) and
+       ``rx_ahead`` (both assertions failed on legal returned streams)
 
 Sign-off
 ========

@@ -18,49 +18,47 @@ top's M7 wires crossing the partitions (`make pictures`; partitions green, log m
 
 ## Targets and results
 
-Figures of the x16 at 1.0 GHz come from run 036, the clean-checkout `make signoff` of release
-1.4 on commit `fd8be00`, unless the last column names another run. Run 038, that of release 1.5,
-rebuilt the partition, the top and `lpbk_top_eco1` (the top with ECO 1) with the same layout
-files as in releases 1.2 to 1.4, and their sign-off figures equal run 036's. The 1.1 GHz grade's
-figures are in section Release 1.4, and the x8 derivative's in section Release 1.5. Figures that rest on the SRAM macros' typical-only views (slack at the macro pins,
-power, IR drop) are estimates.
+Figures of the x16 at 1.0 GHz come from run 041, the clean-checkout `make signoff` of release
+1.6, in which every level was laid out again. The 1.1 GHz grade's and the x8 derivative's
+figures are in section Release 1.6. Figures that rest on the SRAM macros' typical-only views
+(slack at the macro pins, power, IR drop) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 036, testbench `workload` |
-| MBIST, start to done | at most 25,000 cycles | 10,371 cycles in mid-traffic; 10,367 from idle on the RTL and the routed netlists | 036, testbench `mbist`, own check `check-mbist` |
-| MBIST results over the ring | each macro's pass/fail and first failing address | 19 of 19 pass; planted faults read at their rows (ring of lane 11, row 173; log macro 2, row 58) | 036, `check-mbist` |
-| record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | 036, `check-record-latency` |
-| partition size | about 26,000 cells | 27,379 cells at synthesis (`SIG_ENTRIES` = 24) | 036 |
-| top's own size | about 12,000 cells | 15,763 cells at synthesis; 125,217 over all levels | 036 |
-| SLVT share | at most 35% of cells | 5.0% in the partition, 2.0% at the top, 4.5% over the whole, routed | 036, `check-slvt` |
-| partition utilization, outline | 52%; die at most 16,300 um2 | 52% at RTL freeze, 57.1% routed with the spares; 142.18 x 113.94 um, 16,200 um2 | 036 (goals) |
-| top outline, channels | die at most 97,500 um2; channels at most 12 um | 774.09 x 125.28 um, 96,978 um2; 10.75 to 11.26 um | 036 (goals), `check-floorplan` |
-| partition setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +30.2 ps setup (SS), +8.9 ps hold (FF) | 036 |
-| top setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +118.3 ps setup (SS), +6.6 ps hold (FF); with ECO 1 +118.4 and +6.7 ps, its new paths +26.3 ps hold (FF) | 036, `eco1.paths.rpt` |
-| flat timing across both levels, all modes | no negative slack | +29.8 ps setup (SS), +6.6 ps hold (FF); TNS 0 in all four modes at SS, TT and FF | 036, `check-flat-timing` |
-| memory paths, func and mbist | 40 ps setup slack | 632.0 ps into the rings, 136.9 ps into the log macros, at least 673.5 ps out of them | 036, `check-memory-paths` |
-| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.25%; top 1.07% on VDD and on VSS; 1.16% summed | 036, sign-off and `check-ir-sum` |
-| scan chains | six a partition, four at the top, within 10% | 6 x 1,557 to 1,558 a partition, 4 x 1,302 to 1,303 at the top, spare flops on none; scan shift passes through all 28 chains on the routed netlists | 036, own checks on the routed DEFs and netlists |
-| spare cells | none | 20 clusters, 970 cells, 1.90% of the partition's standard-cell area; 22 clusters, 1,067 cells, 3.03% at the top, of which ECO 1 took 15 (1,052 left) | 036, `make doc/spare_clusters.rst doc/spare_clusters_eco1.rst` |
-| ECO stage against its start (`frozen`) | placement, logic, clock tree, pins, outline kept | partition 950 cells added, 289 nets rerouted; top 1,045 and 272; 0 cells moved, removed or resized at either level | 036, sign-off `frozen` |
-| DRC, LVS | clean | clean at both levels and on the ECO 1 top | 036 |
-| power (TT, workload) | none | 36.1 mW a partition, 183.9 mW in all | 036 |
-| `STATUS.dropped` (ECO 1) | set by any counted drop, cleared by run start and core reset | the patched testbench passes its 11 tests, `dropped` among them; the ECO netlist is equivalent to the patched RTL | 036, sign-off `bench` and `equiv` of `lpbk_top_eco1`, `eco1-equiv` |
-| ECO 1 metal-only | no cell added, removed, moved or resized; base layers kept | 0, 0, 0 and 0; `base_layers`, M1 and placement unchanged; 15 spares rewired, 41 nets rerouted | 036, sign-off `frozen` and goals of `lpbk_top_eco1` |
+| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 041, testbench `workload` |
+| pattern 1 | the PCIe 128b/130b scrambler | every lane's first 1,600 data words equal the standard's keystream for the standard's lane seeds | 041, testbench `scrambler` |
+| MBIST, start to done | at most 25,000 cycles | 10,371 cycles in mid-traffic; 10,367 from idle on the RTL and the routed netlists | 041, testbench `mbist`, own check `check-mbist` |
+| MBIST results over the ring | each macro's pass/fail and first failing address | 19 of 19 pass; planted faults read at their rows | 041, `check-mbist` |
+| record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | 041, `check-record-latency` |
+| partition size | about 26,000 cells | 27,499 cells at synthesis (`SIG_ENTRIES` = 24) | 041 |
+| top's own size | about 12,000 cells | 15,763 cells at synthesis; 125,697 over all levels | 041 |
+| SLVT share | at most 35% of cells | 2.6% in the partition, 1.6% at the top, 2.5% over the whole, routed | 041, `check-slvt` |
+| partition utilization, outline | 52%; die at most 16,300 um2 | 52% at RTL freeze, 56.8% routed with the spares; 142.18 x 113.94 um, 16,200 um2 | 041 (goals) |
+| top outline, channels | die at most 97,500 um2; channels at most 12 um | 774.09 x 125.28 um, 96,978 um2; 10.75 to 11.26 um | 041 (goals), `check-floorplan` |
+| pins and ports | | every pin of both partitions and every port of the three tops where release 1.5 had them | 041, `check-pin-tables` |
+| partition setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +27.0 ps setup (SS, payload generator), +7.2 ps hold (FF) | 041 |
+| top setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +153.0 ps setup (SS), +10.1 ps hold (FF), equal with ECO 1 | 041 |
+| flat timing across both levels, all modes | no negative slack | +26.7 ps setup (SS), +7.0 ps hold (FF); TNS 0 in all four modes at SS, TT and FF | 041, `check-flat-timing` |
+| memory paths, func and mbist | 40 ps setup slack | 653.5 ps into the rings, 243.0 ps into the log macros (240.8 ps with ECO 1), at least 674.2 ps out of them | 041, `check-memory-paths` |
+| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.31%; top 1.06%; 1.22% summed | 041, sign-off and `check-ir-sum` |
+| scan chains | six a partition, four at the top, within 10% | 6 x 1,557 to 1,558 a partition, 4 x 1,302 to 1,303 at the top, spare flops on none; scan shift passes through all 28 chains on the routed netlists | 041, own checks on the routed DEFs and netlists |
+| spare cells | none | 20 clusters, 970 cells in the partition; 22 clusters, 1,067 cells at the top, of which ECO 1 took 15 (1,052 left) | 041, `make doc/spare_clusters.rst doc/spare_clusters_eco1.rst` |
+| DRC, LVS | clean | clean at both levels and on the ECO 1 top | 041 |
+| power (TT, workload) | none | 35.9 mW a partition, 183.1 mW in all | 041 |
+| `STATUS.dropped` (ECO 1) | set by any counted drop, cleared by run start and core reset | the patched testbench passes its 12 runs, `dropped` among them; the ECO netlist is equivalent to the patched RTL | 041, sign-off `bench` and `equiv` of `lpbk_top_eco1`, `eco1-equiv` |
+| ECO 1 metal-only | no cell added, removed, moved or resized; base layers kept | 0, 0, 0 and 0; `base_layers`, M1 and placement unchanged; 15 spares rewired, 43 nets rerouted | 041, sign-off `frozen` and goals of `lpbk_top_eco1` |
 
 ## Status
 
-The design is **signed off** as release 1.5 (section Release 1.5) in both products and both
+The design is **signed off** as release 1.6 (section Release 1.6) in both products and both
 speed grades: `lpbk_quad`, `lpbk_top` and the ECO 1 top `lpbk_top_eco1` at 1.0 GHz,
 `lpbk_quad_g11` and `lpbk_top_g11` at 1.1 GHz, and the x8 derivative `lpbk_top_x8` on two
-`lpbk_quad` at 1.0 GHz, gave **SIGNOFF PASS** in run 038 (85 of 85 steps, 114 min), a `make
-signoff` from a fresh clone with an empty `build/` and the lock beside it, and every step of
-the project's own checks passed. There is no pending item. The RTL in `rtl/` is frozen at
-release 1.2 (specification, section RTL freeze), and so is the outline (section Frozen
-outline). ECO 1 and the derivative are patches to copies of it; ECO 1 is a metal-only change on
-the top's layout, the 1.1 GHz grade is laid out anew from the same RTL, and the derivative's top
-is laid out anew around the released partition's layout.
+`lpbk_quad`, with the release bars passed at every level, in run 041. «STATUSRUN» There is no
+pending item. The RTL in `rtl/` is frozen, and changed after release 1.2 only for the scrambler
+and the lane's assertions, each change named with its failing test (specification, section RTL
+freeze); the outline and every pin are as released (section Frozen outline). ECO 1 and the
+derivative are patches to copies of the sources; ECO 1 is a metal-only change on the top's
+layout, and the grade and the derivative's top are laid out from their own settings.
 
 ## Release 1.6
 
@@ -79,9 +77,37 @@ out of the build. The interface and specification also correct two false stateme
 twelve gaps (`LOG_DATA0` to `LOG_DATA2` are not reset, the answer wait at the end of MBIST, and
 behaviour that the design has and the documents did not state).
 
-«VERDICTS»
+| Level | Product | Sign-off (run 041) | Release bars (run 041) |
+|---|---|---|---|
+| `lpbk_quad` | x16 and x8, 1.0 GHz | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `lpbk_top` | x16, 1.0 GHz | SIGNOFF PASS, 30 checks | «TOPBAR» |
+| `lpbk_top_eco1` | x16, 1.0 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| `lpbk_quad_g11` | x16, 1.1 GHz | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `lpbk_top_g11` | x16, 1.1 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| `lpbk_top_x8` | x8, 1.0 GHz | «X8PLAIN» | «X8BAR» |
 
-«FIGURES»
+«RUNNOTE»
+
+Figures of release 1.6 (run 041) against release 1.5 (run 038). The x16's top figures are those
+of `lpbk_top_eco1`, its released layout, where they differ. Figures that rest on the SRAM
+macros' typical-only views (macro slack, power, IR drop) are estimates.
+
+| Figure | Specification | x16, 1.0 GHz | x16, 1.1 GHz | x8, 1.0 GHz |
+|---|---|---|---|---|
+| partition setup (SS) / hold (FF) | no negative slack; 5 ps hold margin | +30.2 / +8.9 -> +27.0 / +7.2 ps | +23.9 / +8.5 -> +21.2 / +8.5 ps | the x16's partition |
+| worst register path in the partition (SS) | | payload generator, +27.0 ps | payload generator, +21.2 ps | |
+| top setup (SS) / hold (FF) | no negative slack; 5 ps hold margin | +118.4 / +6.7 -> +153.0 / +10.1 ps | +107.3 / +11.1 -> +103.3 / +10.1 ps | +131.2 / +9.4 -> +123.9 / +9.9 ps |
+| flat, both levels, all modes: setup (SS) / hold (FF) | no negative slack | +29.8 / +6.6 -> +26.7 / +7.0 ps | +33.2 / +8.0 -> +21.1 / +8.5 ps | +29.8 / +9.0 -> +26.7 / +7.2 ps |
+| memory paths into / out of the rings (SS) | 40 ps | 632.0 / 678.8 -> 653.5 / 678.8 ps | 544.2 / 591.0 -> 532.6 / 580.0 ps | |
+| memory paths into / out of the log macros (SS) | 40 ps | 135.1 / 673.5 -> 240.8 / 674.2 ps | 119.9 / 575.6 -> 118.6 / 577.5 ps | 211.2 / 684.7 -> 214.4 / 675.2 ps |
+| SLVT share: partition, top, whole | at most 35% | 5.0, 2.0, 4.5% -> 2.6, 1.6, 2.5% | 3.9, 1.5, 3.5% -> 3.8, 1.6, 3.4% | 5.0, 0.1, 4.1% -> 2.6, 0.1, 2.2% |
+| cells routed: partition, top | | 34,472, 26,661 -> 34,287, 26,853 | 34,199, 28,311 -> 34,162, 28,303 | top 15,678 -> 15,693 |
+| partition cells at synthesis | about 26,000 | 27,379 -> 27,499 | 27,425 -> 27,369 | |
+| power (TT, workload), all levels | | 183.9 -> 183.1 mW | 194.6 -> 193.5 mW | 98.6 -> 98.2 mW |
+| static IR drop: partition, top, summed | 0.5%, 2.5%, 3% | 0.25, 1.07, 1.16% -> 0.31, 1.06, 1.22% | 0.27, 1.14, 1.27% -> 0.29, 1.14, 1.42% | 0.25, 1.14, 1.24% -> 0.31, 1.13, 1.29% |
+| line rate; MBIST, start to done | 512 / 563.0 / 256 Gb/s; 25,000 cycles | 512.0 Gb/s; 10,371 | 563.3 Gb/s; 10,371 | 256.0 Gb/s; 10,323 |
+| record latency; scan chains | 12 cycles; within 10% | 10 to 12; 6 x 1,557-1,558, 4 x 1,302-1,303 | the same | 10 to 12; 4 x 897-898 at the top |
+| pins and ports against release 1.5 | | all in place | all in place | all in place |
 
 Changes since release 1.5:
 
@@ -465,8 +491,6 @@ off, and the top failed the release bars on `ir` alone.
   performed, or the reverse, would pass. The outcomes given there were read from the RTL and
   confirmed by a directed simulation of the RTL with a harness that is not in the repository,
   so that confirmation cannot be rerun from it.
-- The top's FF hold slack is +6.6 ps since it was rebuilt on the ECO stage's partition views,
-  1.6 ps over the 5 ps margin.
 - The 1.1 GHz grade's constraints are copies of the released ones. `g11-check-constraints`
   holds them to the released files and a list of the grade's changes, so that a change to one
   side alone fails CI.
