@@ -2,19 +2,20 @@
 Linden-LPBK integration notes
 =============================
 
-Linden-LPBK is handed to chip integration as one hardened block, ``lpbk_top``. It contains
-four copies of the lane-quad partition ``lpbk_quad`` and the three error-log macros, and is
-placed as a strip between the PHY's lane quads on the south and the host subsystem on the
-north. Its behaviour, ports and registers are given in Linden-LPBK specification and
-Linden-LPBK interface. From release 1.3 the block is the ECO 1 layout of the top
-(section Metal-only changes), which adds ``STATUS.dropped``. The figures come from run 031, the
-clean-checkout ``make signoff`` of release 1.2 (commit ``5b275d8``), unless a table names
-another run. Run 033, that of release 1.3, rebuilt both levels with the same checksums, and
-ECO 1 moved the top's sign-off slack by 0.1 ps at most and its power by less than 0.01 mW,
-and the setup slack into the log macros from 136.9 to 135.1 ps. The outline and pins did
-not change since run 018, the supply pins changed in release 1.1, and release 1.2 added the ECO
-stage and the spare cells. Power, current and IR figures rest on the SRAM macros' typical-only
-views and are estimates.
+Linden-LPBK is handed to chip integration as one hardened block, ``lpbk_top``. It contains four
+copies of the lane-quad partition ``lpbk_quad`` and the three error-log macros, and is placed as
+a strip between the PHY's lane quads on the south and the host subsystem on the north. Its
+behaviour, ports and registers are given in Linden-LPBK specification and Linden-LPBK interface.
+From release 1.3 the block is the ECO 1 layout of the top (section Metal-only changes), which
+adds ``STATUS.dropped``. The figures come from run 041, the clean-checkout ``make signoff`` of
+release 1.6 (commit ``6a54368``), unless a table names another run. In that run every level was
+laid out again with the partition's pins and the tops' ports at their released places. The top's
+figures are those of its base layout. ECO 1 moves its worst setup and hold slack by 0.01 ps at
+most and its power by less than 0.01 mW, lowers its hold slack at SS by 2.5 ps, and moves the
+setup slack into the log macros from 243.0 to 240.8 ps. The outline has not changed since
+run 018, and every pin and port stands where release 1.5 placed it. The supply pins changed in
+release 1.1, and release 1.2 added the ECO stage and the spare cells. Power, current and IR
+figures rest on the SRAM macros' typical-only views and are estimates.
 
 
 Outline and placement
@@ -23,8 +24,8 @@ Outline and placement
 ==========  =================  =========  =================  ============  ===========
 Level       Die (um)           Area um2   Core (um)          Core origin   Utilization
 ==========  =================  =========  =================  ============  ===========
-lpbk_quad   142.182 x 113.940  16,200     140.022 x 111.780  (1.08, 1.08)  56.1%
-lpbk_top    774.090 x 125.280  96,978     773.010 x 124.200  (0.54, 0.54)  80.6%
+lpbk_quad   142.182 x 113.940  16,200     140.022 x 111.780  (1.08, 1.08)  56.8%
+lpbk_top    774.090 x 125.280  96,978     773.010 x 124.200  (0.54, 0.54)  80.8%
 ==========  =================  =========  =================  ============  ===========
 
 ======================  ================  =================  ===========
@@ -71,9 +72,10 @@ global lanes 0 to 15 from west to east, each top PIPE port straight below its pa
 
 ``core_clk`` enters the top on the south edge at x = 385.980 um on M5, in the middle of the
 central region, and the partition on its east edge at y = 56.988 um on M4 (the west edge in
-the MY copies). The north edge carries the scan ports of quads 0 and 1 and of the top at
-x = 308.988 to 311.580 um, the test controls, MBIST pins, resets and register ring at
-403.356 to 429.660 um, and the scan ports of quads 2 and 3 at 460.764 to 462.972 um.
+the MY copies). The north edge carries the scan ports of quads 0 and 1 and the top's scan inputs
+at x = 308.988 to 311.580 um, the top's scan outputs, the test controls, MBIST pins, resets and
+register ring at 402.684 to 428.220 um, and the scan ports of quads 2 and 3 at 460.764 to
+462.972 um.
 
 
 Clock
@@ -89,16 +91,16 @@ at SS and FF and reports the remaining skew, positive where the partition is clo
 ======  ==============  ==============  =========  ==============  ==============  ==============
 Corner  Partition tree  Insertion       Registers  Partition pins  Lead            Skew
 ======  ==============  ==============  =========  ==============  ==============  ==============
-SS      184.6 to 249.1  216.1 to 216.3  398.2      167.5 to 179.6  218.6 to 230.7  -14.6 to -2.4
-TT      137.1 to 187.2  not reported    296.6      not reported    not reported    not reported
-FF      110.6 to 155.3  133.2 to 133.3  240.9      112.1 to 113.3  127.6 to 128.8  +4.4 to +5.7
+SS      183.7 to 244.7  218.6 to 218.8  389.1      169.6 to 180.8  208.3 to 219.5  -0.9 to +10.5
+TT      138.1 to 183.7  not reported    288.8      not reported    not reported    not reported
+FF      112.7 to 151.7  135.2 to 135.3  235.2      113.4 to 114.3  120.9 to 121.8  +13.5 to +14.5
 ======  ==============  ==============  =========  ==============  ==============  ==============
 
 Figures are in ps, on the extracted tree. The partition tree is the latency range of its
 registers in its views. The registers column is the mean arrival at the top's registers, and
 the lead is that less the arrival at the partition pins. The flow neither balances nor reports
 TT, so the TT arrival at the registers is sign-off's. The top's budgets count from the mean
-arrival at its registers (396.6, 296.6 and 240.4 ps at SS, TT and FF in sign-off), so the
+arrival at its registers (385.9, 288.8 and 233.9 ps at SS, TT and FF in sign-off), so the
 chip's tree must reach the ``core_clk`` pin that much earlier than the PHY's PIPE registers.
 
 
@@ -158,15 +160,15 @@ level with the partition's middle row.
 =====================================  ===============  ==================================
 Figure (estimate)                      Value            Source
 =====================================  ===============  ==================================
-top power, TT, workload                183.9 mW         top sign-off, power check
-top current, each net                  262.7 mA         183.9 mW / 0.70 V
-partition power, TT, workload          36.10 mW         partition sign-off, power check
-partition current, each net            51.6 mA          36.09 mW / 0.70 V
-partition pin, mean                    2.15 mA          51.6 mA / 24
-partition pin, most                    3.96 mA          IR sum check, VSS of ``u_quad1``
-strap segment between nodes, most      2.99 mA          IR sum check, VDD of ``u_quad2``
-the same per um of strap width         7.3 mA/um        2.99 mA / 0.408 um
-stack onto a partition pin, most       2.05 mA          IR sum check, VDD of ``u_quad2``
+top power, TT, workload                183.1 mW         top sign-off, power check
+top current, each net                  261.6 mA         183.1 mW / 0.70 V
+partition power, TT, workload          35.86 mW         partition sign-off, power check
+partition current, each net            51.2 mA          35.86 mW / 0.70 V
+partition pin, mean                    2.13 mA          51.2 mA / 24
+partition pin, most                    3.94 mA          IR sum check, VSS of ``u_quad1``
+strap segment between nodes, most      2.97 mA          IR sum check, VDD of ``u_quad2``
+the same per um of strap width         7.3 mA/um        2.97 mA / 0.408 um
+stack onto a partition pin, most       2.04 mA          IR sum check, VDD of ``u_quad2``
 =====================================  ===============  ==================================
 
 The kit's technology LEF states no current density limit, so these currents were not checked
@@ -187,14 +189,14 @@ VSS  39     8, 8, 8, 7, 8            128
 =======================================  ===============  ===============  =====
 Static drop (estimate)                   VDD              VSS              Limit
 =======================================  ===============  ===============  =====
-partition, fed over its M5 pins          0.22% (1.53 mV)  0.25% (1.78 mV)  0.5%
-top's grid at the landings, at most      0.91% (6.36 mV)  0.84% (5.89 mV)  2.5%
-top's own instances                      0.90% (6.30 mV)  0.86% (5.99 mV)  2.5%
-top sign-off, at a partition draw point  1.07% (7.47 mV)  1.07% (7.49 mV)  2.5%
-partition plus top's grid                                 1.16%            3.0%
+partition, fed over its M5 pins          0.25% (1.75 mV)  0.31% (2.18 mV)  0.5%
+top's grid at the landings, at most      0.90% (6.32 mV)  0.84% (5.85 mV)  2.5%
+top's own instances                      0.91% (6.34 mV)  0.84% (5.89 mV)  2.5%
+top sign-off, at a partition draw point  1.06% (7.43 mV)  1.06% (7.45 mV)  2.5%
+partition plus top's grid                                 1.22%            3.0%
 =======================================  ===============  ===============  =====
 
-The top's sign-off figure falls at the partitions' draw points. Of its 7.5 mV, the strap pin
+The top's sign-off figure falls at the partitions' draw points. Of its 7.4 mV, the strap pin
 from the nearest landing to the draw point takes 1.1 to 3.2 mV on VDD and 1.6 to 4.3 mV on
 VSS, and the top's grid the rest. Release 1.0 read 2.25% and 2.89% there, with 0.12 um pins
 and a bump map that gave VDD 48 bumps and VSS 30 (run record "Bump map and partition supply
@@ -223,7 +225,7 @@ all, shift and capture                partition  5.2 ns   5.0 ns and 0.2 ns for 
 
 The table below gives the worst slack of each class of path in func mode (mbist is the
 same), in the levels' own sign-off timing and in flat timing across both levels, from the
-timing classes of run 031. The
+timing classes of run 041. The
 partition's PIPE budget takes the skew between the partition's and the top's registers as
 zero (Linden-LPBK specification, section Timing budgets), and the skew column in section
 Clock gives that term as built. The top times the partitions by their views, so its slack at
@@ -233,24 +235,24 @@ count every partition port other than PIPE and the clock.
 ===================================  =============  =============  ============
 Slack, setup / hold (ps)             SS             TT             FF
 ===================================  =============  =============  ============
-partition, PIPE inputs               270.4 / 36.1   354.1 / 22.5   392.9 / 12.6
-partition, PIPE outputs              189.2 / 118.1  319.7 / 76.5   382.4 / 52.5
-partition, top-facing inputs         93.9 / 32.2    174.4 / 21.4   210.4 / 11.7
-partition, top-facing outputs        168.0 / 120.2  238.2 / 75.5   274.1 / 50.5
-top, registers to partition pins     166.7 / 111.0  409.0 / 68.3   536.1 / 42.7
-top, partition pins to registers     276.9 / 95.1   492.6 / 62.8   612.4 / 42.9
-top, PIPE inputs to partition pins   282.3 / 79.4   406.2 / 43.0   469.3 / 21.6
-top, partition pins to PIPE outputs  197.3 / 162.5  326.5 / 115.1  394.6 / 85.8
-partition, all paths                 30.2 / 26.1    174.4 / 15.6   210.4 / 8.9
-top, all paths                       118.3 / 28.8   317.7 / 18.3   391.9 / 6.6
-flat, both levels, all paths         30.2 / 26.1    310.3 / 15.6   387.9 / 6.6
+partition, PIPE inputs               272.5 / 41.8   358.4 / 25.1   396.5 / 12.0
+partition, PIPE outputs              172.2 / 123.7  303.8 / 80.5   375.4 / 58.1
+partition, top-facing inputs         45.3 / 30.3    142.4 / 22.0   189.7 / 13.2
+partition, top-facing outputs        152.4 / 111.3  228.5 / 69.3   273.1 / 46.1
+top, registers to partition pins     185.3 / 127.9  444.7 / 75.5   569.0 / 42.4
+top, partition pins to registers     251.0 / 103.6  485.1 / 69.4   606.6 / 48.1
+top, PIPE inputs to partition pins   297.6 / 81.7   418.0 / 44.8   474.1 / 19.5
+top, partition pins to PIPE outputs  155.8 / 163.3  304.9 / 112.2  381.6 / 84.6
+partition, all paths                 27.0 / 29.4    142.4 / 18.7   189.7 / 7.2
+top, all paths                       153.0 / 29.5   304.9 / 18.6   381.6 / 10.2
+flat, both levels, all paths         27.0 / 29.4    302.8 / 18.6   379.1 / 7.2
 ===================================  =============  =============  ============
 
 Each level's figure equals sign-off's worst slack of the same mode, corner and side within
 1 ps, which the timing classes check. The flat timing check, in the layout tool's timer, reads
-+29.8 ps setup at SS, +289.2 ps at TT and +6.6 ps hold at FF on the same files. In shift and
-capture the partition's port paths keep at least 4,379 ps of setup slack at SS, and the least
-hold slack of both levels is 6.6 ps at FF, at the top.
++26.7 ps setup at SS, +281.2 ps at TT and +7.2 ps hold at FF on the same files. In shift and
+capture the partition's port paths keep at least 4,362 ps of setup slack at SS, and the least
+hold slack of both levels is 7.2 ps at FF, in the partition.
 
 
 Modes
@@ -546,8 +548,8 @@ ECO 1 adds ``STATUS.dropped`` to the top (Linden-LPBK specification, section ECO
    * - nets
      - 15 new (``eco1_*``), 17 tapped, 8 tie nets that lost pins
 
-The clusters of release 1.2 are listed below, with each unit's farthest named cell from
-its nearest and second nearest cluster.
+The clusters are listed below, with each unit's farthest named cell from its nearest and
+second nearest cluster.
 
 .. include:: spare_clusters.rst
 
@@ -581,9 +583,9 @@ The x8 derivative ``lpbk_top_x8`` is a block of its own for the x8 test chip, pl
 between the PHY's two lane quads on the south and the host subsystem on the north. It contains
 two copies of the released ``lpbk_quad`` and two log macros. Its views are in
 ``build/handoff_x8`` (section Hand-off views). Its behaviour is the x16's at eight lanes
-(Linden-LPBK interface, section x8 derivative). The figures come from the working build's
-sign-off of the derivative (run 037), which the clean-checkout run of release 1.5 rebuilt with
-the same routed DEF and netlist.
+(Linden-LPBK interface, section x8 derivative). The layout, clock and scan figures come from
+run 041. The utilization and the clock arrivals in sign-off are those of run 037, on the
+derivative's layout of release 1.5.
 
 ============  =================  =========  =================  ============  ===========
 Level         Die (um)           Area um2   Core (um)          Core origin   Utilization
@@ -608,10 +610,10 @@ them and the M8 and M9 mesh are the x16's. Each rail has 20 bumps on the x16's p
 on the die.
 
 The clock reaches each partition pin through one buffer in the channel on its side. On the
-extracted tree the partition pins are reached 97.2 to 97.6 ps (SS) and 63.2 to 63.5 ps (FF) after
-the clock port, ahead of the top's registers by about the partition's insertion delay (216.2 and
-133.3 ps), and the flow reports 3.5 to 3.9 ps (SS) and 9.6 to 9.9 ps (FF) of remaining skew
-between the two sides of the crossings. The top's budgets count from the mean arrival at its
+extracted tree the partition pins are reached 97.1 to 97.5 ps (SS) and 63.0 to 63.3 ps (FF) after
+the clock port, ahead of the top's registers by about the partition's insertion delay (218.6 to
+218.7 and 135.2 ps), and the flow reports 0.0 to 0.5 ps (SS) and 7.7 to 8.1 ps (FF) of remaining
+skew between the two sides of the crossings. The top's budgets count from the mean arrival at its
 registers, 308.2, 230.2 and 186.4 ps at SS, TT and FF in sign-off.
 
 Scan chains 0 to 11 pass through the partitions on ``scan_in[11:0]`` and ``scan_out[11:0]``,
@@ -627,10 +629,10 @@ Known limits
   IR drop and macro-pin slack are estimates.
 - The drc check samples 10 um windows (36 of the partition's 180 and 203 of the top's 1,014 a
   run). Windows that no draw reached were not checked.
-- Mutants 6 and 92 of the partition's draw and 93 of the top's survive the testbench. They
-  are proved to change no port of the top, and 6 and 92 change the partition's own ports in
+- Mutants 5 and 92 of the partition's draw and 93 of the top's survive the testbench. They
+  are proved to change no port of the top, and 5 and 92 change the partition's own ports in
   cycles where the top does not read them (run record "Surviving mutants proved silent at
-  the top").
+  the top", where mutant 5 is drawn as 6).
 - The hand-off SDC and views carry the limits given in section Hand-off views.
 - The layout flow neither balances nor reports the TT clock at the partition pins.
 - Current density was not checked, since the kit's technology LEF states no limit.
