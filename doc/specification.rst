@@ -824,23 +824,23 @@ Figures
    * - ``lpbk_quad``
      - 20
      - 970
-     - 2.81% of 34,472
-     - 1.90% (115.2 of 6,063 um2)
+     - 2.83% of 34,287
+     - 1.92% (115.2 of 6,003 um2)
    * - ``lpbk_top``
      - 22
      - 1,067
-     - 4.00% of 26,661
-     - 3.03% (126.7 of 4,182 um2)
+     - 3.97% of 26,853
+     - 3.02% (126.7 of 4,196 um2)
 
-The partition's spares take the usual 2% of its standard-cell area, and its measured
-utilization rises from 56.4% to 57.1% within the frozen outline. The top takes 3%, because
-its own logic lies in narrow strips (the PIPE strip along the whole die, the channels and the
-bands beside the log macros), each of which needs clusters of its own. With them the farthest
-named cell of every unit is within 35.3 um of a cluster in the partition and within 39.2 um
-at the top. The second nearest cluster is within 47.3 um in the partition, and at the top
-within 70 um of the registers in the channels and 106 um along the PIPE strip. These figures
-come from the cluster tables of the integration notes, written from run 031, the clean-checkout
-``make signoff`` of release 1.2.
+The partition's spares take the usual 2% of its standard-cell area, and its measured utilization
+is 56.8% within the frozen outline, the spares filling 0.7% of the core. The top takes 3%,
+because its own logic lies in narrow strips (the PIPE strip along the whole die, the channels
+and the bands beside the log macros), each of which needs clusters of its own. With them the
+farthest named cell of every unit is within 29.5 um of a cluster in the partition and within
+38.4 um at the top. The second nearest cluster is within 50.8 um in the partition, and at the
+top within 72.7 um of the registers in the channels and 106 um along the PIPE strip. These
+figures come from the cluster tables of the integration notes, which run 041, the clean-checkout
+``make signoff`` of release 1.6, wrote again from its layouts.
 
 
 ECO 1
@@ -1026,8 +1026,8 @@ height.
      - VDD
 
 Each rail has 39 bumps, and sign-off gets 125 feed points on VDD and 128 on VSS. Both rails
-carry the same current (262.6 mA at the workload), so they get the same share of the bumps.
-An earlier map gave VDD three rows and VSS two (48 and 30 bumps), and the top's grid then
+carry the same current (261.6 mA at the workload in run 041), so they get the same share of the
+bumps. An earlier map gave VDD three rows and VSS two (48 and 30 bumps), and the top's grid then
 dropped 1.83% on VSS against 1.36% on VDD at the partitions' landings.
 
 Partition supply pins
@@ -1054,10 +1054,10 @@ straps, so each net has 24 pins.
    * - top's stacks onto a pin
      - M5 to M8, 6 rows of 5 cuts on each of V5, V6 and V7, 504 a net
    * - mean current of a pin
-     - 2.15 mA (51.5 mA of a partition over 24 pins)
+     - 2.13 mA (51.2 mA of a partition over 24 pins)
    * - most current in sign-off's model
-     - 3.96 mA at one pin, 2.99 mA in one strap segment (7.3 mA a um of width), 2.05 mA
-       through one stack (run record "Bump map and partition supply pins")
+     - 3.94 mA at one pin, 2.97 mA in one strap segment (7.3 mA a um of width), 2.04 mA
+       through one stack (IR sum check of run 041)
 
 The width is set by the current. Sign-off draws a partition's current at one point of each
 pin, and at 0.12 um the strap between the nearest landing and that point dropped 7.5 to
@@ -1222,10 +1222,10 @@ setting of its own: M2 keeps 5% of its tracks out of global routing instead of 1
 with 10% one gcell edge above the middle log macro was full (run record "Speed grade at
 1.1 GHz").
 
-At 909 ps the partition's least slack lies on its top-facing inputs: ``rst_n`` reaches the
-synchronous resets of the configuration and lane registers in the 279 ps that its budget
-leaves (+23.9 ps in sign-off). The worst path between registers is still the payload
-generator's advance (``u_lane3.u_tx.lfsr[22]`` to ``lfsr[4]``), with +34.0 ps.
+At 909 ps the partition's least slack lies on the payload generator's advance
+(``u_lane3.u_tx.lfsr[21]`` to itself), with +21.2 ps in the sign-off of run 041. Its top-facing
+inputs come next: ``rst_n`` reaches the synchronous resets of the configuration and lane
+registers in the 279 ps that its budget leaves with +22.0 ps.
 
 
 x8 derivative
