@@ -849,12 +849,11 @@ ECO 1
 ECO 1 adds ``STATUS.dropped`` (bit 6), a flag that reads 1 once any of the three drop
 counters has counted a record since the last run start or core reset (section Register map of
 the interface notes). A host then learns from one read whether a run lost records, and the
-three counters are only read when it did. The change is made on the layout of release 1.2 as
-a metal-only change on its spare cells, so the base layers of the top stay as released. The
-partitions are unchanged.
+three counters are only read when it did. The change is made on the top's base layout as a
+metal-only change on its spare cells, so the base layers of the top stay as the base layout has
+them. The partitions are unchanged by it.
 
-The RTL in ``rtl/`` stays that of release 1.2, which builds the base layout. The change is a
-patch to a copy of it, with a second patch to the testbench and the reference model, and the
+The RTL in ``rtl/`` builds the base layout. The change is a patch to a copy of it, with a second patch to the testbench and the reference model, and the
 layout change is a change list on the top's released database. The flag is carried by the ECO 1
 layout of the top, from release 1.3 on.
 
@@ -1217,10 +1216,12 @@ How it is reached
 
 The grade is built by the released flow's stage scripts on the grade's netlist and
 constraints. Synthesis sizes each level for the shorter period, and the layout's repairs
-close it, with threshold-voltage swaps among their moves. Only the top's route stage has a
-setting of its own: M2 keeps 5% of its tracks out of global routing instead of 10%, because
-with 10% one gcell edge above the middle log macro was full (run record "Speed grade at
-1.1 GHz").
+close it, with threshold-voltage swaps among their moves. Only the route stages have settings
+of their own. At the top M2 keeps 5% of its tracks out of global routing instead of 10%,
+because with 10% one gcell edge above the middle log macro was full (run record "Speed grade at
+1.1 GHz"). In the partition M2 keeps 30% instead of 40%, set when two edges above lane 3's ring
+overflowed by one track, and the partition's pins stand at the grade's own released places (run
+record "Pattern 1 as the PCIe scrambler, and every level laid out again").
 
 At 909 ps the partition's least slack lies on the payload generator's advance
 (``u_lane3.u_tx.lfsr[21]`` to itself), with +21.2 ps in the sign-off of run 041. Its top-facing
@@ -1242,7 +1243,7 @@ the interface, section x8 derivative.
 What is reused
 --------------
 
-The partition is release 1.2's ``lpbk_quad``: its routed layout, views and sign-off run are
+The partition is the released ``lpbk_quad``: its routed layout, views and sign-off run are
 read from the partition's build and never rebuilt for the derivative. Every file of the
 partition's design file stays byte-identical in the derivative's sources, so the top's
 ``levels`` check reads the partition's own run (design review, row D1).
