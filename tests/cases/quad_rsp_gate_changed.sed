@@ -1,1 +1,1 @@
-/^  NOR2x1_ASAP7_75t_R _29665_ (/s/NOR2x1_/NAND2x1_/
+/^  NOR2x1_ASAP7_75t_R _28733_ (/s/NOR2x1_/NAND2x1_/
