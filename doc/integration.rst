@@ -583,14 +583,13 @@ The x8 derivative ``lpbk_top_x8`` is a block of its own for the x8 test chip, pl
 between the PHY's two lane quads on the south and the host subsystem on the north. It contains
 two copies of the released ``lpbk_quad`` and two log macros. Its views are in
 ``build/handoff_x8`` (section Hand-off views). Its behaviour is the x16's at eight lanes
-(Linden-LPBK interface, section x8 derivative). The layout, clock and scan figures come from
-run 041. The utilization and the clock arrivals in sign-off are those of run 037, on the
-derivative's layout of release 1.5.
+(Linden-LPBK interface, section x8 derivative). Its figures come from
+run 041.
 
 ============  =================  =========  =================  ============  ===========
 Level         Die (um)           Area um2   Core (um)          Core origin   Utilization
 ============  =================  =========  =================  ============  ===========
-lpbk_top_x8   416.826 x 125.280  52,220     415.746 x 124.200  (0.54, 0.54)  78.6%
+lpbk_top_x8   416.826 x 125.280  52,220     415.746 x 124.200  (0.54, 0.54)  78.7%
 ============  =================  =========  =================  ============  ===========
 
 ======================  ================  =================  ===========
@@ -614,7 +613,7 @@ extracted tree the partition pins are reached 97.1 to 97.5 ps (SS) and 63.0 to 6
 the clock port, ahead of the top's registers by about the partition's insertion delay (218.6 to
 218.7 and 135.2 ps), and the flow reports 0.0 to 0.5 ps (SS) and 7.7 to 8.1 ps (FF) of remaining
 skew between the two sides of the crossings. The top's budgets count from the mean arrival at its
-registers, 308.2, 230.2 and 186.4 ps at SS, TT and FF in sign-off.
+registers, 314.6, 234.9 and 190.1 ps at SS, TT and FF in sign-off.
 
 Scan chains 0 to 11 pass through the partitions on ``scan_in[11:0]`` and ``scan_out[11:0]``,
 six a partition (1,557 to 1,558 flops), and the top's four chains use ``[15:12]`` (897 to 898

@@ -1281,8 +1281,8 @@ The plan put the top's own logic at about 11,500 cells, the x16 top's 15,763 at 
 the per-lane configuration and the merge queues halved and the log's row logic kept. The
 first synthesis of the derivative counts 10,870 logic cells of its own, 3,597 of them
 flip-flops, on 1,817.7 um2 of standard-cell area. The same synthesis counts 15,719 for the
-x16 top. The planned figure is therefore about 10,900 cells. Routed, the top holds 15,678
-cells on 2,537.8 um2, spare cells and repair buffers included (run record "x8 derivative").
+x16 top. The planned figure is therefore about 10,900 cells. Routed, the top holds 15,693
+cells on 2,545.8 um2, spare cells and repair buffers included (run 041).
 
 Outline
 -------
@@ -1299,7 +1299,7 @@ density of the x16's central region. In the routed x16 top of run 036 that regio
 standard-cell area at synthesis. The derivative's 1,817.7 um2 at synthesis thus become about
 2,245 um2 placed. With the two macros (5,586 um2) the region needs 7,831 / 0.592 = 13,228 um2,
 106.5 um of width. On the 0.432 um grid that keeps the macros' pins on the top's tracks it is
-106.69 um wide, and the routed derivative fills it to 59.2%.
+106.69 um wide, and the routed derivative of run 037 filled it to 59.2%.
 
 The die is 416.83 x 125.28 um, 52,220 um2, within the 55,000 um2 limit. The plan expected
 2 x 142.18 + 2 x 11 + 110 = 416.4 um of width.

@@ -55,3 +55,5 @@ run,date,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 037_x8_derivative,2026-12-24 16:38,lpbk_top_x8,signoff,all,131.2,0,9.4,0,0,15678,2537.8,SIGNOFF PASS 30 checks and release bars 31; first layout closed; bench fixed for import order and twelve runs; 256.0 Gb/s; power 98.6 mW; IR 1.14%; die 52220 um2
 039_x8_mutants,2026-12-24 18:20,lpbk_top_x8,signoff,bench,,,,,,,,design bench mutants only; mutants all 30/30 control 18/20; survivors 93 and 112 proved silent at the top's ports
 038_make_signoff_release,2026-12-24 19:05,all,signoff,all,23.9,0,6.6,0,0,,,clean-checkout make signoff at 526a626 with the lock beside it (114 min): 85 of 85 steps; six levels SIGNOFF PASS; lpbk_top_x8 release bars PASS 31; x8 setup 131.2 ps hold 9.4 ps flat 29.8/9.0 ps
+040_scrambler_relayout,2026-12-25 05:55,all,layout,all,,,,,,,,pattern 1 as the PCIe 128b/130b scrambler and lane assertions narrowed; every level laid out again; grade partition M2 cut 0.3; pins moved and were held at release 1.5 positions by tables
+041_make_signoff_release,2026-12-25 08:49,all,signoff,all,21.2,0,7.0,0,0,,,clean-checkout make signoff at 6a54368 (173 min): 82 of 86 steps; six levels signed off after the derivative's crossing entry was mended and its sign-off rerun; release bars PASS at all six levels; grade top timing classes at FF in shift and capture did not finish (pending)

@@ -53,8 +53,10 @@ figures are in section Release 1.6. Figures that rest on the SRAM macros' typica
 The design is **signed off** as release 1.6 (section Release 1.6) in both products and both
 speed grades: `lpbk_quad`, `lpbk_top` and the ECO 1 top `lpbk_top_eco1` at 1.0 GHz,
 `lpbk_quad_g11` and `lpbk_top_g11` at 1.1 GHz, and the x8 derivative `lpbk_top_x8` on two
-`lpbk_quad`, with the release bars passed at every level, in run 041. «STATUSRUN» There is no
-pending item. The RTL in `rtl/` is frozen, and changed after release 1.2 only for the scrambler
+`lpbk_quad`, with the release bars passed at every level, in run 041. Two of the project's own
+checks are open and listed in `signoff/pending`: the grade top's timing classes in shift and
+capture at FF did not finish, and the grade's flat class table, whose twelve flat sessions passed,
+stops for want of them. The RTL in `rtl/` is frozen, and changed after release 1.2 only for the scrambler
 and the lane's assertions, each change named with its failing test (specification, section RTL
 freeze); the outline and every pin are as released (section Frozen outline). ECO 1 and the
 derivative are patches to copies of the sources; ECO 1 is a metal-only change on the top's
@@ -62,7 +64,10 @@ layout, and the grade and the derivative's top are laid out from their own setti
 
 ## Release 1.6
 
-Release 1.6 is commit `«REL»`, on which run 041 ran. Pattern 1 is now the keystream of the PCIe
+Release 1.6 is commit `08d31e1`. Run 041's `make signoff` ran on `6a54368`; the commits between
+change the derivative's crossing entry, a comment of the grade's route stage, `signoff/pending`,
+documents and records, and the derivative's sign-off, the steps that read it and the release bars
+ran again on them (run record "Clean-checkout make signoff of release 1.6"). Pattern 1 is now the keystream of the PCIe
 128b/130b scrambler as the PCI Express Base Specification draws it, with `LANE_SEED` bit k
 loaded into Dk, so that the standard's lane seeds give each lane's scrambling sequence
 (interface, section Payload); until release 1.5 the lane sent that sequence reversed in time.
@@ -80,13 +85,16 @@ behaviour that the design has and the documents did not state).
 | Level | Product | Sign-off (run 041) | Release bars (run 041) |
 |---|---|---|---|
 | `lpbk_quad` | x16 and x8, 1.0 GHz | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| `lpbk_top` | x16, 1.0 GHz | SIGNOFF PASS, 30 checks | «TOPBAR» |
+| `lpbk_top` | x16, 1.0 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `lpbk_top_eco1` | x16, 1.0 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `lpbk_quad_g11` | x16, 1.1 GHz | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | `lpbk_top_g11` | x16, 1.1 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| `lpbk_top_x8` | x8, 1.0 GHz | «X8PLAIN» | «X8BAR» |
+| `lpbk_top_x8` | x8, 1.0 GHz | SIGNOFF PASS, 30 checks (run again on the mended entry) | SIGNOFF PASS, 31 checks |
 
-«RUNNOTE»
+`make signoff` took 173 min beside the release bars and CI, and counted 82 steps passed and 4
+failed: the derivative's sign-off (its crossing entry, mended in `6c637e2`), the derivative's bad
+cases (whose sign-off folder the rerun was rewriting), and the grade's two timing-class steps,
+which stay open. The lock check passed at every level.
 
 Figures of release 1.6 (run 041) against release 1.5 (run 038). The x16's top figures are those
 of `lpbk_top_eco1`, its released layout, where they differ. Figures that rest on the SRAM
@@ -151,7 +159,8 @@ Weak points, none of them open in sign-off:
   only BENCH PASS would not.
 - The partition's pins stand where the placer put them for the netlist that they were first
   laid out with, and the tables keep them there for every later netlist.
-- The release bars of all six levels ran in the release clone (run 041); «BARS».
+- The grade top's timing-class sessions in shift and capture at FF sat in their first query
+  without output (82 min) and were stopped; sign-off's timing of those modes passed.
 
 ## Release 1.5
 
