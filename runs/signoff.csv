@@ -1,89 +1,89 @@
 name,figure,value
 lpbk_quad,bench_line_gbps,512
 lpbk_quad,bench_mbist_cycles,10371
-lpbk_quad,cell_area_um2,6063.15
+lpbk_quad,cell_area_um2,6003.04
 lpbk_quad,core_area_um2,15651.7
 lpbk_quad,die_area_um2,16200.2
 lpbk_quad,excepted_endpoints,0
 lpbk_quad,exceptions,2
-lpbk_quad,hold_slack_ns,0.008918
+lpbk_quad,hold_slack_ns,0.007159
 lpbk_quad,period_ns,1
-lpbk_quad,power_mw,36.0955
-lpbk_quad,setup_slack_ns,0.030217
-lpbk_quad,synth_cells,27379
+lpbk_quad,power_mw,35.8646
+lpbk_quad,setup_slack_ns,0.02698
+lpbk_quad,synth_cells,27499
 lpbk_quad,timed_endpoints,77492
-lpbk_quad,wire_length_um,198295
+lpbk_quad,wire_length_um,189899
 lpbk_quad_g11,bench_line_gbps,563.3
 lpbk_quad_g11,bench_mbist_cycles,10371
-lpbk_quad_g11,cell_area_um2,6065.53
+lpbk_quad_g11,cell_area_um2,6039.65
 lpbk_quad_g11,core_area_um2,15651.7
 lpbk_quad_g11,die_area_um2,16200.2
 lpbk_quad_g11,excepted_endpoints,0
 lpbk_quad_g11,exceptions,2
-lpbk_quad_g11,hold_slack_ns,0.008477
+lpbk_quad_g11,hold_slack_ns,0.00851
 lpbk_quad_g11,period_ns,0.909
-lpbk_quad_g11,power_mw,38.2994
-lpbk_quad_g11,setup_slack_ns,0.023851
-lpbk_quad_g11,synth_cells,27425
+lpbk_quad_g11,power_mw,38.0716
+lpbk_quad_g11,setup_slack_ns,0.021158
+lpbk_quad_g11,synth_cells,27369
 lpbk_quad_g11,timed_endpoints,77492
-lpbk_quad_g11,wire_length_um,193190
+lpbk_quad_g11,wire_length_um,195593
 lpbk_top,bench_line_gbps,512
 lpbk_top,bench_mbist_cycles,10371
-lpbk_top,cell_area_um2,4182.4
+lpbk_top,cell_area_um2,4195.77
 lpbk_top,core_area_um2,96007.8
 lpbk_top,die_area_um2,96978
 lpbk_top,excepted_endpoints,716
 lpbk_top,exceptions,9
-lpbk_top,hold_slack_ns,0.006641
+lpbk_top,hold_slack_ns,0.010147
 lpbk_top,max_delays_ns,1
 lpbk_top,period_ns,1
-lpbk_top,power_mw,183.922
-lpbk_top,setup_slack_ns,0.118325
+lpbk_top,power_mw,183.142
+lpbk_top,setup_slack_ns,0.152992
 lpbk_top,synth_cells,15763
 lpbk_top,timed_endpoints,54306
-lpbk_top,wire_length_um,502659
+lpbk_top,wire_length_um,507779
 lpbk_top_eco1,bench_line_gbps,512
 lpbk_top_eco1,bench_mbist_cycles,10371
-lpbk_top_eco1,cell_area_um2,4182.4
+lpbk_top_eco1,cell_area_um2,4195.77
 lpbk_top_eco1,core_area_um2,96007.8
 lpbk_top_eco1,die_area_um2,96978
 lpbk_top_eco1,excepted_endpoints,716
 lpbk_top_eco1,exceptions,9
-lpbk_top_eco1,hold_slack_ns,0.006676
+lpbk_top_eco1,hold_slack_ns,0.010144
 lpbk_top_eco1,max_delays_ns,1
 lpbk_top_eco1,period_ns,1
-lpbk_top_eco1,power_mw,183.923
-lpbk_top_eco1,setup_slack_ns,0.118363
+lpbk_top_eco1,power_mw,183.143
+lpbk_top_eco1,setup_slack_ns,0.153002
 lpbk_top_eco1,synth_cells,15725
 lpbk_top_eco1,timed_endpoints,54310
-lpbk_top_eco1,wire_length_um,503056
+lpbk_top_eco1,wire_length_um,508209
 lpbk_top_g11,bench_line_gbps,563.3
 lpbk_top_g11,bench_mbist_cycles,10371
-lpbk_top_g11,cell_area_um2,4330.99
+lpbk_top_g11,cell_area_um2,4286.62
 lpbk_top_g11,core_area_um2,96007.8
 lpbk_top_g11,die_area_um2,96978
 lpbk_top_g11,excepted_endpoints,676
 lpbk_top_g11,exceptions,9
-lpbk_top_g11,hold_slack_ns,0.011095
+lpbk_top_g11,hold_slack_ns,0.010059
 lpbk_top_g11,max_delays_ns,0.909
 lpbk_top_g11,period_ns,0.909
-lpbk_top_g11,power_mw,194.61
-lpbk_top_g11,setup_slack_ns,0.107304
+lpbk_top_g11,power_mw,193.541
+lpbk_top_g11,setup_slack_ns,0.103262
 lpbk_top_g11,synth_cells,15886
 lpbk_top_g11,timed_endpoints,54314
-lpbk_top_g11,wire_length_um,490093
+lpbk_top_g11,wire_length_um,484889
 lpbk_top_x8,bench_line_gbps,256
 lpbk_top_x8,bench_mbist_cycles,10323
-lpbk_top_x8,cell_area_um2,2537.75
+lpbk_top_x8,cell_area_um2,2545.78
 lpbk_top_x8,core_area_um2,51635.7
 lpbk_top_x8,die_area_um2,52220
 lpbk_top_x8,excepted_endpoints,600
 lpbk_top_x8,exceptions,9
-lpbk_top_x8,hold_slack_ns,0.009371
+lpbk_top_x8,hold_slack_ns,0.009869
 lpbk_top_x8,max_delays_ns,1
 lpbk_top_x8,period_ns,1
-lpbk_top_x8,power_mw,98.5793
-lpbk_top_x8,setup_slack_ns,0.131216
+lpbk_top_x8,power_mw,98.248
+lpbk_top_x8,setup_slack_ns,0.123911
 lpbk_top_x8,synth_cells,10876
 lpbk_top_x8,timed_endpoints,35620
-lpbk_top_x8,wire_length_um,161396
+lpbk_top_x8,wire_length_um,160793

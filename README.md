@@ -94,7 +94,8 @@ behaviour that the design has and the documents did not state).
 `make signoff` took 173 min beside the release bars and CI, and counted 82 steps passed and 4
 failed: the derivative's sign-off (its crossing entry, mended in `6c637e2`), the derivative's bad
 cases (whose sign-off folder the rerun was rewriting), and the grade's two timing-class steps,
-which stay open. The lock check passed at every level.
+which stay open. The lock check passed at every level. CI (`.ci/run`, fresh clone, empty home)
+gave 32 of 32 steps in 22.5 min on `d5e40dc`.
 
 Figures of release 1.6 (run 041) against release 1.5 (run 038). The x16's top figures are those
 of `lpbk_top_eco1`, its released layout, where they differ. Figures that rest on the SRAM
