@@ -67,7 +67,9 @@ layout, and the grade and the derivative's top are laid out from their own setti
 Release 1.6 is commit `08d31e1`. Run 041's `make signoff` ran on `6a54368`; the commits between
 change the derivative's crossing entry, a comment of the grade's route stage, `signoff/pending`,
 documents and records, and the derivative's sign-off, the steps that read it and the release bars
-ran again on them (run record "Clean-checkout make signoff of release 1.6"). Pattern 1 is now the keystream of the PCIe
+ran again on them (run record "Clean-checkout make signoff of release 1.6"). Later commits are
+documents, records, the second row of `signoff/pending`, and the gate name in the partition
+equivalence bad case (`d5e40dc`), on which CI ran. Pattern 1 is now the keystream of the PCIe
 128b/130b scrambler as the PCI Express Base Specification draws it, with `LANE_SEED` bit k
 loaded into Dk, so that the standard's lane seeds give each lane's scrambling sequence
 (interface, section Payload); until release 1.5 the lane sent that sequence reversed in time.
