@@ -1185,10 +1185,18 @@ own build, sign-off configuration and hand-off views, and the two are never mixe
 What changes
 ------------
 
-Only the core period changes, in func and mbist, from 1,000 ps to 909 ps. The bounds that the
-top's constraints derive from it change with it: the asynchronous inputs and the two directions
-of the register handshake are bounded to one core period. The grade's constraints are the
-released ones with these values (``constraints/g11/``).
+The core period changes, in func and mbist, from 1,000 ps to 909 ps. The bounds that the top's
+constraints derive from it change with it: the asynchronous inputs and the two directions of the
+register handshake are bounded to one core period. The grade's constraints are the released ones
+with these values (``constraints/g11/``).
+
+In shift and capture the grade's top also measures the mean clock arrival, from which its port
+budgets count, over the core domain's registers alone. The ring registers reach ``core_clk``
+there only through the test clock mux, whose select is the ``test_mode`` port, and with a
+reference pin behind the mux the timer's queries from a set of registers ran for over an hour
+without an answer. The mux's ``core_clk`` leg is cut while the mean is measured and restored at
+once, so every register is timed as before. The grade's layout is the same with either
+measurement.
 
 The grade's top is synthesized from the RTL with ECO 1's patch, so it carries release 1.3's
 function. It is a new layout and not a metal change, so ``STATUS.dropped`` is an ordinary

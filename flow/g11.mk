@@ -217,7 +217,7 @@ g11_constraints_same = { diff <(sed -f tests/cases/g11_constraints.sed constrain
 
 g11-check-constraints:
 	$(foreach file,$(G11_CONSTRAINTS),$(call g11_constraints_same,$(file),constraints/g11/$(file)) &&) true
-	@echo "the grade's constraints differ from the released ones in the core period alone"
+	@echo "the grade's constraints differ from the released ones by the listed changes alone"
 
 g11-check-constraints-bad:
 	mkdir -p $(BUILD)/checks

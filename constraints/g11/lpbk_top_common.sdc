@@ -38,7 +38,16 @@ if {![info exists ::timing_views]} {
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+if {$timing_mode in {shift capture}} {
+  # The ring registers reach core_clk only through the test clock mux, whose select is the test_mode port.
+  # With a reference pin behind it, the timer's queries from a set of registers did not finish, so the mux's
+  # core_clk leg is cut while the mean is measured, which leaves the ring registers out of it.
+  set_disable_timing -from A1 -to Y [get_cells u_ring.u_clock_mux.u_mux]
+  set outside [at_mean_arrival core_clk]
+  unset_disable_timing -from A1 -to Y [get_cells u_ring.u_clock_mux.u_mux]
+} else {
+  set outside [at_mean_arrival core_clk]
+}
 
 # budgets
 # The pins of the north edge that have no budget of their own (test controls, scan and mbist_done) take the
