@@ -408,12 +408,14 @@ came from reading release 1.1 as a block that later changes start from.
        outside its top-facing pins leaves 279 ps inside instead of 370 ps.
      - medium
      - The budgets stay as released, and the grade is laid out and signed off against them.
-       At 909 ps the partition's least setup slack is on ``rst_n`` into the synchronous
-       resets, +23.9 ps in sign-off, and flat timing across both levels judges the
+       At 909 ps the partition's least setup slack is on the payload generator's advance
+       (``u_lane3.u_tx.lfsr[21]`` to itself), +21.2 ps in sign-off, and ``rst_n`` into the
+       synchronous resets comes next at +22.0 ps. Flat timing across both levels judges the
        crossings as they are.
      - sign-off ``slack`` and ``corners`` of both grade levels, flat timing and the flat
-       timing classes on the grade; run records "Speed grade at 1.1 GHz" and
-       "Clean-checkout make signoff and the release bars (release 1.4)"
+       timing classes on the grade; run records "Speed grade at 1.1 GHz",
+       "Clean-checkout make signoff and the release bars (release 1.4)" and "Clean-checkout
+       make signoff of release 1.7"
 
 
 x8 derivative
