@@ -57,3 +57,5 @@ run,date,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 038_make_signoff_release,2026-12-24 19:05,all,signoff,all,23.9,0,6.6,0,0,,,clean-checkout make signoff at 526a626 with the lock beside it (114 min): 85 of 85 steps; six levels SIGNOFF PASS; lpbk_top_x8 release bars PASS 31; x8 setup 131.2 ps hold 9.4 ps flat 29.8/9.0 ps
 040_scrambler_relayout,2026-12-25 05:55,all,layout,all,,,,,,,,pattern 1 as the PCIe 128b/130b scrambler and lane assertions narrowed; every level laid out again; grade partition M2 cut 0.3; pins moved and were held at release 1.5 positions by tables
 041_make_signoff_release,2026-12-25 08:49,all,signoff,all,21.2,0,7.0,0,0,,,clean-checkout make signoff at 6a54368 (173 min): 82 of 86 steps; six levels signed off after the derivative's crossing entry was mended and its sign-off rerun; release bars PASS at all six levels; grade top timing classes at FF in shift and capture did not finish (pending)
+042_g11_test_mode_reference,2026-12-25 10:40,lpbk_top_g11,signoff,all,103.3,0,10.1,0,,,,shift and capture measure the mean arrival without the ring registers; timing classes at FF in both modes pass in 86 s (were stopped after 82 min); layout unchanged; sign-off timing group PASS
+043_make_signoff_release,2026-12-25 13:31,all,signoff,all,21.2,0,7.0,0,0,,,clean-checkout make signoff at 1ea64dc (159 min): 86 of 86 steps; six levels SIGNOFF PASS; g11 timing classes and flat classes pass; layouts as release 1.6

@@ -19,9 +19,10 @@ top's M7 wires crossing the partitions (`make pictures`; partitions green, log m
 ## Targets and results
 
 Figures of the x16 at 1.0 GHz come from run 041, the clean-checkout `make signoff` of release
-1.6, in which every level was laid out again. The 1.1 GHz grade's and the x8 derivative's
-figures are in section Release 1.6. Figures that rest on the SRAM macros' typical-only views
-(slack at the macro pins, power, IR drop) are estimates.
+1.6, in which every level was laid out again. Run 043, the clean-checkout `make signoff` of
+release 1.7, rebuilt the same layouts and gave the same figures. The 1.1 GHz grade's and the x8
+derivative's figures are in section Release 1.6. Figures that rest on the SRAM macros'
+typical-only views (slack at the macro pins, power, IR drop) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,39 +51,79 @@ figures are in section Release 1.6. Figures that rest on the SRAM macros' typica
 
 ## Status
 
-The design is **signed off** as release 1.6 (section Release 1.6) in both products and both
+The design is **signed off** as release 1.7 (section Release 1.7) in both products and both
 speed grades: `lpbk_quad`, `lpbk_top` and the ECO 1 top `lpbk_top_eco1` at 1.0 GHz,
 `lpbk_quad_g11` and `lpbk_top_g11` at 1.1 GHz, and the x8 derivative `lpbk_top_x8` on two
-`lpbk_quad`, with the release bars passed at every level, in run 041. Two of the project's own
-checks are open and listed in `signoff/pending`: the grade top's timing classes in shift and
-capture at FF did not finish, and the grade's flat class table, whose twelve flat sessions passed,
-stops for want of them. The RTL in `rtl/` is frozen, and changed after release 1.2 only for the scrambler
-and the lane's assertions, each change named with its failing test (specification, section RTL
-freeze); the outline and every pin are as released (section Frozen outline). ECO 1 and the
-derivative are patches to copies of the sources; ECO 1 is a metal-only change on the top's
-layout, and the grade and the derivative's top are laid out from their own settings.
+`lpbk_quad`. Run 043, one clean-checkout `make signoff` of commit `1ea64dc`, gave SIGNOFF PASS
+at every level and passed every one of the project's own checks (86 steps), and the release bars
+passed at every level in the same clone. `signoff/pending` holds no row. The RTL in `rtl/` is
+frozen, and changed after release 1.2 only for the scrambler and the lane's assertions, each
+change named with its failing test (specification, section RTL freeze); the outline and every
+pin are as released (section Frozen outline). ECO 1 and the derivative are patches to copies of
+the sources; ECO 1 is a metal-only change on the top's layout, and the grade and the
+derivative's top are laid out from their own settings.
+
+## Release 1.7
+
+Release 1.7 is commit `1ea64dc`, on which run 043 ran. Every level's routed DEF and netlist is
+release 1.6's (`check-released-layouts` for the five x16 levels, and the derivative's top
+compared with run 041's), so its function, pins and figures are release 1.6's. One constraint file
+changed: in shift and capture the 1.1 GHz grade's top measures the mean clock
+arrival, from which its port budgets count, without the ring registers, which reach `core_clk`
+only through the test clock mux (specification, section Speed grades;
+`constraints/g11/lpbk_top_common.sdc`, listed among the grade's changes that
+`g11-check-constraints` holds). On release 1.6's layout the register nearest the mean was a ring
+register at FF in both test modes, and with that reference pin the grade top's timing-class
+sessions sat in their first query (run record "Timing classes of the grade's top in shift and
+capture at FF"). The grade top laid out from the new constraints is the same layout. The commit
+also removes `signoff/pending`, whose two rows were those steps.
+
+| Level | Product | Sign-off (run 043) | Release bars (run 043) |
+|---|---|---|---|
+| `lpbk_quad` | x16 and x8, 1.0 GHz | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `lpbk_top` | x16, 1.0 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| `lpbk_top_eco1` | x16, 1.0 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| `lpbk_quad_g11` | x16, 1.1 GHz | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `lpbk_top_g11` | x16, 1.1 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (run again alone, see below) |
+| `lpbk_top_x8` | x8, 1.0 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+
+`make signoff` took 159 min, beside CI and the release bars, and every step passed, the grade's
+`g11_timing_classes` and `g11_flat_timing_classes` among them. The lock check passed at every
+level. Every sign-off figure equals run 041's but for the grade top's setup slack in shift and
+capture, which moved by 0.07 to 0.38 ps (+4,048.80 to +4,048.87 ps at SS), and its count of
+timing exceptions (9 to 10), since sign-off counts the cut that the measurement makes. Of the
+project's own checks, only the grade's flat timing and timing classes in shift and capture
+moved, by up to 3.2 ps of setup with thousands of picoseconds to spare, and hold not at all (run
+record "Clean-checkout make signoff of release 1.7"). CI (`.ci/run`, fresh clone, empty home)
+gave 32 of 32 steps in 29.5 min on `1ea64dc`, beside `make signoff`. The grade top's first
+release bar was stopped by the kernel when memory ran out beside `make signoff`, and passed when
+run again after it. Later commits change only `runs/` (the run records, the runs table and
+`runs/signoff.csv` as `--record` wrote it in the clone) and this README.
 
 ## Release 1.6
 
-Release 1.6 is commit `08d31e1`. Run 041's `make signoff` ran on `6a54368`; the commits between
-change the derivative's crossing entry, a comment of the grade's route stage, `signoff/pending`,
-documents and records, and the derivative's sign-off, the steps that read it and the release bars
-ran again on them (run record "Clean-checkout make signoff of release 1.6"). Later commits are
-documents, records, the second row of `signoff/pending`, and the gate name in the partition
-equivalence bad case (`d5e40dc`), on which CI ran. Pattern 1 is now the keystream of the PCIe
-128b/130b scrambler as the PCI Express Base Specification draws it, with `LANE_SEED` bit k
-loaded into Dk, so that the standard's lane seeds give each lane's scrambling sequence
-(interface, section Payload); until release 1.5 the lane sent that sequence reversed in time.
-Two assertions of the lane's compare, which stopped a simulation on legal returned streams that
-run ahead of the transmitter, are a cover and a narrower check. The repair is in the partition's
-RTL, so every level was laid out and signed off again: `lpbk_quad`, `lpbk_top`, ECO 1 on the new
-top (`lpbk_top_eco1`), the 1.1 GHz grade's two levels and the x8 derivative. Every pin and port
-of every level is where release 1.5 had it (`check-pin-tables`), and the outlines, macros and
-partition places are unchanged. Every ECO change list and patch still runs on the new layouts
-(the spare lists of both levels, ECO 1's change list, the derivative's patches), so none is left
-out of the build. The interface and specification also correct two false statements and close
-twelve gaps (`LOG_DATA0` to `LOG_DATA2` are not reset, the answer wait at the end of MBIST, and
-behaviour that the design has and the documents did not state).
+Release 1.6 is commit `08d31e1`, and it was not signed off: in run 041, its `make signoff`, the
+grade's two timing-class steps did not pass, and the derivative passed its sign-off only in a
+second, partial run, so no single run passed every step. Run 041's `make signoff` ran on
+`6a54368`; the commits between change the derivative's crossing entry, a comment of the grade's
+route stage, `signoff/pending`, documents and records, and the derivative's sign-off, the steps
+that read it and the release bars ran again on them (run record "Clean-checkout make signoff of
+release 1.6"). Later commits are documents, records, the second row of `signoff/pending`, and
+the gate name in the partition equivalence bad case (`d5e40dc`), on which CI ran. Pattern 1 is
+now the keystream of the PCIe 128b/130b scrambler as the PCI Express Base Specification draws
+it, with `LANE_SEED` bit k loaded into Dk, so that the standard's lane seeds give each lane's
+scrambling sequence (interface, section Payload); until release 1.5 the lane sent that sequence
+reversed in time. Two assertions of the lane's compare, which stopped a simulation on legal
+returned streams that run ahead of the transmitter, are a cover and a narrower check. The repair
+is in the partition's RTL, so every level was laid out and signed off again: `lpbk_quad`,
+`lpbk_top`, ECO 1 on the new top (`lpbk_top_eco1`), the 1.1 GHz grade's two levels and the x8
+derivative. Every pin and port of every level is where release 1.5 had it (`check-pin-tables`),
+and the outlines, macros and partition places are unchanged. Every ECO change list and patch
+still runs on the new layouts (the spare lists of both levels, ECO 1's change list, the
+derivative's patches), so none is left out of the build. The interface and specification also
+correct two false statements and close twelve gaps (`LOG_DATA0` to `LOG_DATA2` are not reset,
+the answer wait at the end of MBIST, and behaviour that the design has and the documents did not
+state).
 
 | Level | Product | Sign-off (run 041) | Release bars (run 041) |
 |---|---|---|---|
@@ -94,10 +135,10 @@ behaviour that the design has and the documents did not state).
 | `lpbk_top_x8` | x8, 1.0 GHz | SIGNOFF PASS, 30 checks (run again on the mended entry) | SIGNOFF PASS, 31 checks |
 
 `make signoff` took 173 min beside the release bars and CI, and counted 82 steps passed and 4
-failed: the derivative's sign-off (its crossing entry, mended in `6c637e2`), the derivative's bad
-cases (whose sign-off folder the rerun was rewriting), and the grade's two timing-class steps,
-which stay open. The lock check passed at every level. CI (`.ci/run`, fresh clone, empty home)
-gave 32 of 32 steps in 22.5 min on `d5e40dc`.
+failed: the derivative's sign-off (its crossing entry, mended in `6c637e2`), the derivative's
+bad cases (whose sign-off folder the rerun was rewriting), and the grade's two timing-class
+steps, which release 1.7 mends. The lock check passed at every level. CI (`.ci/run`, fresh
+clone, empty home) gave 32 of 32 steps in 22.5 min on `d5e40dc`.
 
 Figures of release 1.6 (run 041) against release 1.5 (run 038). The x16's top figures are those
 of `lpbk_top_eco1`, its released layout, where they differ. Figures that rest on the SRAM
@@ -147,7 +188,7 @@ Changes since release 1.5:
   `3fbfd26`). ECO 1's frozen exceptions and the derivative's crossing entry name the nets and
   registers of the new layouts.
 
-Weak points, none of them open in sign-off:
+Weak points:
 
 - Sign-off draws its mutants afresh from the changed RTL: the partition's survivors are numbered
   5 and 92 (5 is the change that was 6, `!mbist_active` stuck at 1 in `lpbk_lane_rx`), the top's
@@ -163,7 +204,8 @@ Weak points, none of them open in sign-off:
 - The partition's pins stand where the placer put them for the netlist that they were first
   laid out with, and the tables keep them there for every later netlist.
 - The grade top's timing-class sessions in shift and capture at FF sat in their first query
-  without output (82 min) and were stopped; sign-off's timing of those modes passed.
+  without output (82 min) and were stopped; sign-off's timing of those modes passed. Release
+  1.7 mends their constraints.
 
 ## Release 1.5
 
@@ -511,6 +553,17 @@ off, and the top failed the release bars on `ir` alone.
   909 ps. The at-speed march at the grade's period is run by sign-off's bench (tests `mbist` and
   `mbist_fault` at 0.909 ns) on the RTL and in its gate simulation of the synthesized and final
   netlists.
+- The x16 and x8 tops keep the released constraints, which ECO 1's base and the derivative read,
+  so in shift and capture their port budgets count from the register nearest the mean of all
+  registers, ring registers included. Their timing classes finished in runs 041 and 043, and on
+  run 043's build that register lies in the core domain in all twelve of their test-mode
+  sessions. A later layout that puts a ring register nearest the mean would leave their
+  sessions in their first query, as the grade's were. Why the timer's search does not
+  end with that reference pin was not found (run record "Timing classes of the grade's top in
+  shift and capture at FF").
+- Sign-off counts the grade top's cut of the mux's `core_clk` leg as a timing exception and notes
+  that paths through it are not timed, although the constraints restore the arc at the next
+  line. Its timed and excepted endpoint counts are those of release 1.6.
 - Run alone at the top (`--only ir`), sign-off's `ir` check counted no current in the
   partitions. With `levels` in the same run (`--only levels,ir`) it counts each partition's own
   run's power, as the full run does, so the top's drop is judged that way (run record "Bump
