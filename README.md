@@ -67,16 +67,16 @@ derivative's top are laid out from their own settings.
 
 Release 1.7 is commit `1ea64dc`, on which run 043 ran. Every level's routed DEF and netlist is
 release 1.6's (`check-released-layouts` for the five x16 levels, and the derivative's top
-compared with run 041's), so its function, pins and figures are release 1.6's. One constraint file
-changed: in shift and capture the 1.1 GHz grade's top measures the mean clock
-arrival, from which its port budgets count, without the ring registers, which reach `core_clk`
-only through the test clock mux (specification, section Speed grades;
-`constraints/g11/lpbk_top_common.sdc`, listed among the grade's changes that
-`g11-check-constraints` holds). On release 1.6's layout the register nearest the mean was a ring
-register at FF in both test modes, and with that reference pin the grade top's timing-class
-sessions sat in their first query (run record "Timing classes of the grade's top in shift and
-capture at FF"). The grade top laid out from the new constraints is the same layout. The commit
-also removes `signoff/pending`, whose two rows were those steps.
+compared with run 041's), so its function, pins and figures are release 1.6's. One constraint
+file changed: in shift and capture the 1.1 GHz grade's top measures the mean clock arrival, from
+which its port budgets count, without the ring registers, which reach `core_clk` only through
+the test clock mux (specification, section Speed grades; `constraints/g11/lpbk_top_common.sdc`,
+listed among the grade's changes that `g11-check-constraints` holds). On release 1.6's layout
+the register nearest the mean was a ring register at FF in both test modes, and with that
+reference pin the grade top's timing-class sessions sat in their first query (run record "Timing
+classes of the grade's top in shift and capture at FF"). The grade top laid out from the new
+constraints is the same layout. The commit also removes `signoff/pending`, whose two rows were
+those steps.
 
 | Level | Product | Sign-off (run 043) | Release bars (run 043) |
 |---|---|---|---|
