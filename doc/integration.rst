@@ -270,9 +270,9 @@ capture  1              0            10 ns         none, and no exception betwee
 Each level has one constraint file for each mode. In func and mbist the ``core_clk`` leg of the
 ring clock mux (``u_ring.u_clock_mux.u_mux``, pin A1 to Y) is disabled. The partition has
 ``core_clk`` alone and takes the same case values. Its ``test_mode`` pin is not read. In shift
-and capture the 1.1 GHz grade's top counts its port budgets from the mean clock arrival at the
-core domain's registers, without the ring registers behind the mux (specification, section
-Speed grades).
+and capture the 1.1 GHz grade's top sets no input delay on ``test_mode``, which is held, and
+``ring_clk``, which reaches only the deselected leg of the mux (specification, section Speed
+grades).
 
 
 Test access

@@ -1190,13 +1190,12 @@ constraints derive from it change with it: the asynchronous inputs and the two d
 register handshake are bounded to one core period. The grade's constraints are the released ones
 with these values (``constraints/g11/``).
 
-In shift and capture the grade's top also measures the mean clock arrival, from which its port
-budgets count, over the core domain's registers alone. The ring registers reach ``core_clk``
-there only through the test clock mux, whose select is the ``test_mode`` port, and with a
-reference pin behind the mux the timer's queries from a set of registers ran for over an hour
-without an answer. The mux's ``core_clk`` leg is cut while the mean is measured and restored at
-once, so every register is timed as before. The grade's layout is the same with either
-measurement.
+In shift and capture the grade's top sets no input delay on ``test_mode`` and ``ring_clk``.
+``test_mode`` is held by case analysis there, and ``ring_clk`` reaches only the deselected leg of
+the test clock mux, so neither port starts a timed path. Both ports lie ahead of the ring
+registers' clock pins, and the register that sets the reference pin of the port budgets (the
+one nearest the mean clock arrival) may be a ring register. With a delay on either port
+referenced to such a pin, the timer's queries from a set of registers do not end.
 
 The grade's top is synthesized from the RTL with ECO 1's patch, so it carries release 1.3's
 function. It is a new layout and not a metal change, so ``STATUS.dropped`` is an ordinary

@@ -38,16 +38,7 @@ if {![info exists ::timing_views]} {
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-if {$timing_mode in {shift capture}} {
-  # The ring registers reach core_clk only through the test clock mux, whose select is the test_mode port.
-  # With a reference pin behind it, the timer's queries from a set of registers did not finish, so the mux's
-  # core_clk leg is cut while the mean is measured, which leaves the ring registers out of it.
-  set_disable_timing -from A1 -to Y [get_cells u_ring.u_clock_mux.u_mux]
-  set outside [at_mean_arrival core_clk]
-  unset_disable_timing -from A1 -to Y [get_cells u_ring.u_clock_mux.u_mux]
-} else {
-  set outside [at_mean_arrival core_clk]
-}
+set outside [at_mean_arrival core_clk]
 
 # budgets
 # The pins of the north edge that have no budget of their own (test controls, scan and mbist_done) take the
@@ -79,7 +70,15 @@ set_output_delay {*}$ring_outside -max $ring_budget [get_ports ring_out]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out]
 
 # test and mbist pins
-set test_inputs [get_ports {test_mode scan_en scan_in}]
+if {$timing_mode in {func mbist}} {
+  set test_inputs [get_ports {test_mode scan_en scan_in}]
+} else {
+  # test_mode is held by case analysis in shift and capture, and ring_clk below only reaches the deselected
+  # leg of the clock mux, so neither takes an input delay there. Both lie ahead of the ring registers' clock,
+  # and with a delay referenced to a ring register, which at_mean_arrival may pick, the timer's queries
+  # from a set of registers do not end.
+  set test_inputs [get_ports {scan_en scan_in}]
+}
 set test_outputs [get_ports {scan_out mbist_done}]
 set_input_delay {*}$outside -max $test_budget $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
@@ -99,8 +98,8 @@ if {$timing_mode in {func mbist}} {
   set_false_path -hold -from $async_inputs
 } else {
   # In test mode the reset synchronizers are bypassed and the tester drives these pins on the shift clock,
-  # so they are timed like the other test pins. ring_clk only reaches the deselected leg of the clock mux.
-  set tester_inputs [get_ports {core_rst_n ring_rst_n mbist_start ring_clk}]
+  # so they are timed like the other test pins.
+  set tester_inputs [get_ports {core_rst_n ring_rst_n mbist_start}]
   set_input_delay {*}$outside -max $test_budget $tester_inputs
   set_input_delay {*}$outside -min 0 $tester_inputs
 }
