@@ -59,3 +59,5 @@ run,date,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 041_make_signoff_release,2026-12-25 08:49,all,signoff,all,21.2,0,7.0,0,0,,,clean-checkout make signoff at 6a54368 (173 min): 82 of 86 steps; six levels signed off after the derivative's crossing entry was mended and its sign-off rerun; release bars PASS at all six levels; grade top timing classes at FF in shift and capture did not finish (pending)
 042_g11_test_mode_reference,2026-12-25 10:40,lpbk_top_g11,signoff,all,103.3,0,10.1,0,,,,shift and capture measure the mean arrival without the ring registers; timing classes at FF in both modes pass in 86 s (were stopped after 82 min); layout unchanged; sign-off timing group PASS
 043_make_signoff_release,2026-12-25 13:31,all,signoff,all,21.2,0,7.0,0,0,,,clean-checkout make signoff at 1ea64dc (159 min): 86 of 86 steps; six levels SIGNOFF PASS; g11 timing classes and flat classes pass; layouts as release 1.6
+044_g11_test_pins_unreferenced,2026-12-26 08:40,lpbk_top_g11,signoff,all,103.3,0,10.1,0,,,,shift and capture give test_mode and ring_clk no input delay and cut no arc; filtered query at FF with a ring register reference ends in 2 s (no answer in 10 to 15 min with either delay kept); layout unchanged; sign-off timing group PASS with 9 exceptions
+045_make_signoff_release,2026-12-26 10:24,all,signoff,all,21.2,0,7.0,0,0,,,clean-checkout make signoff at 6d63530 (103 min): 86 of 86 steps; six levels SIGNOFF PASS; g11 timing classes and flat classes pass; layouts and figures as release 1.6

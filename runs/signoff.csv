@@ -63,7 +63,7 @@ lpbk_top_g11,cell_area_um2,4286.62
 lpbk_top_g11,core_area_um2,96007.8
 lpbk_top_g11,die_area_um2,96978
 lpbk_top_g11,excepted_endpoints,676
-lpbk_top_g11,exceptions,10
+lpbk_top_g11,exceptions,9
 lpbk_top_g11,hold_slack_ns,0.010059
 lpbk_top_g11,max_delays_ns,0.909
 lpbk_top_g11,period_ns,0.909
