@@ -19,10 +19,10 @@ top's M7 wires crossing the partitions (`make pictures`; partitions green, log m
 ## Targets and results
 
 Figures of the x16 at 1.0 GHz come from run 041, the clean-checkout `make signoff` of release
-1.6, in which every level was laid out again. Run 043, the clean-checkout `make signoff` of
-release 1.7, rebuilt the same layouts and gave the same figures. The 1.1 GHz grade's and the x8
-derivative's figures are in section Release 1.6. Figures that rest on the SRAM macros'
-typical-only views (slack at the macro pins, power, IR drop) are estimates.
+1.6, in which every level was laid out again. Runs 043 and 045, the clean-checkout `make
+signoff` of releases 1.7 and 1.8, rebuilt the same layouts and gave the same figures. The 1.1
+GHz grade's and the x8 derivative's figures are in section Release 1.6. Figures that rest on the
+SRAM macros' typical-only views (slack at the macro pins, power, IR drop) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -51,10 +51,10 @@ typical-only views (slack at the macro pins, power, IR drop) are estimates.
 
 ## Status
 
-The design is **signed off** as release 1.7 (section Release 1.7) in both products and both
+The design is **signed off** as release 1.8 (section Release 1.8) in both products and both
 speed grades: `lpbk_quad`, `lpbk_top` and the ECO 1 top `lpbk_top_eco1` at 1.0 GHz,
 `lpbk_quad_g11` and `lpbk_top_g11` at 1.1 GHz, and the x8 derivative `lpbk_top_x8` on two
-`lpbk_quad`. Run 043, one clean-checkout `make signoff` of commit `1ea64dc`, gave SIGNOFF PASS
+`lpbk_quad`. Run 045, one clean-checkout `make signoff` of commit `6d63530`, gave SIGNOFF PASS
 at every level and passed every one of the project's own checks (86 steps), and the release bars
 passed at every level in the same clone. `signoff/pending` holds no row. The RTL in `rtl/` is
 frozen, and changed after release 1.2 only for the scrambler and the lane's assertions, each
@@ -63,42 +63,51 @@ pin are as released (section Frozen outline). ECO 1 and the derivative are patch
 the sources; ECO 1 is a metal-only change on the top's layout, and the grade and the
 derivative's top are laid out from their own settings.
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 is commit `1ea64dc`, on which run 043 ran. Every level's routed DEF and netlist is
+Release 1.8 is commit `6d63530`, on which run 045 ran. Every level's routed DEF and netlist is
 release 1.6's (`check-released-layouts` for the five x16 levels, and the derivative's top
 compared with run 041's), so its function, pins and figures are release 1.6's. One constraint
-file changed: in shift and capture the 1.1 GHz grade's top measures the mean clock arrival, from
-which its port budgets count, without the ring registers, which reach `core_clk` only through
-the test clock mux (specification, section Speed grades; `constraints/g11/lpbk_top_common.sdc`,
-listed among the grade's changes that `g11-check-constraints` holds). On release 1.6's layout
-the register nearest the mean was a ring register at FF in both test modes, and with that
-reference pin the grade top's timing-class sessions sat in their first query (run record "Timing
-classes of the grade's top in shift and capture at FF"). The grade top laid out from the new
-constraints is the same layout. The commit also removes `signoff/pending`, whose two rows were
-those steps.
+file changed: in shift and capture the 1.1 GHz grade's top sets no input delay on `test_mode`,
+which is held by case analysis there, and `ring_clk`, which reaches only the deselected leg of
+the test clock mux, and it cuts no timing arc in those modes (specification, section Speed
+grades; `constraints/g11/lpbk_top_common.sdc`, listed among the grade's changes that
+`g11-check-constraints` holds). Both ports lie ahead of the ring registers' clock, and at FF a
+ring register is nearest the mean clock arrival, from which the port budgets count. With a
+delay on either port referenced to it, the timer's queries from a set of registers do not end
+(run record "Ring registers without a clock in the grade top's test modes"). Release 1.7's
+constraints cut the mux's `core_clk` leg while the mean was measured instead, and a check of
+them reported the 174 ring registers without a clock in shift and capture
+(`lpbk_top_g11:constrained:clock/shift` and `lpbk_top_g11:constrained:clock/capture`). That
+check is not installed here, and sign-off's `constrained` check passed with either version, so
+that the two findings are cleared rests on the constraint commands: no arc is cut.
 
-| Level | Product | Sign-off (run 043) | Release bars (run 043) |
+| Level | Product | Sign-off (run 045) | Release bars (run 045) |
 |---|---|---|---|
 | `lpbk_quad` | x16 and x8, 1.0 GHz | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | `lpbk_top` | x16, 1.0 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `lpbk_top_eco1` | x16, 1.0 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `lpbk_quad_g11` | x16, 1.1 GHz | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| `lpbk_top_g11` | x16, 1.1 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (run again alone, see below) |
+| `lpbk_top_g11` | x16, 1.1 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `lpbk_top_x8` | x8, 1.0 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 
-`make signoff` took 159 min, beside CI and the release bars, and every step passed, the grade's
-`g11_timing_classes` and `g11_flat_timing_classes` among them. The lock check passed at every
-level. Every sign-off figure equals run 041's but for the grade top's setup slack in shift and
-capture, which moved by 0.07 to 0.38 ps (+4,048.80 to +4,048.87 ps at SS), and its count of
-timing exceptions (9 to 10), since sign-off counts the cut that the measurement makes. Of the
-project's own checks, only the grade's flat timing and timing classes in shift and capture
-moved, by up to 3.2 ps of setup with thousands of picoseconds to spare, and hold not at all (run
-record "Clean-checkout make signoff of release 1.7"). CI (`.ci/run`, fresh clone, empty home)
-gave 32 of 32 steps in 29.5 min on `1ea64dc`, beside `make signoff`. The grade top's first
-release bar was stopped by the kernel when memory ran out beside `make signoff`, and passed when
-run again after it. Later commits change only `runs/` (the run records, the runs table and
-`runs/signoff.csv` as `--record` wrote it in the clone) and this README.
+`make signoff` took 103 min and every one of its 86 steps passed, the grade's
+`g11_timing_classes` (408 s) and `g11_flat_timing_classes` (700 s) among them. The lock check
+passed at every level. Every figure of every level's `report.json` equals run 041's, the grade
+top's exception count (9) included, and so do the grade's flat timing and timing classes in
+shift and capture (+4,048.80, +4,353.37 and +4,516.61 ps of setup at the grade top at SS, TT
+and FF; flat +4,044.7, +4,344.6 and +4,506.2 ps). `runs/signoff.csv`, as `--record` wrote it in
+the clone, changes in that exception count alone (run record "Clean-checkout make signoff of
+release 1.8"). CI (`.ci/run`, fresh clone, empty home) gave 32 of 32 steps in 23.9 min on
+`6d63530`, beside `make signoff`. Later commits change only `runs/` and this README.
+
+## Release 1.7
+
+Release 1.7 is commit `1ea64dc`, signed off by run 043, a clean-checkout `make signoff` (86 of 86
+steps) with the release bars passed at every level. Its layouts and figures are release 1.6's,
+except that the grade top counted one more timing exception, and its constraints cut the ring
+clock mux's `core_clk` leg in shift and capture while the mean clock arrival was measured (run
+record "Clean-checkout make signoff of release 1.7"). Release 1.8 replaces that cut.
 
 ## Release 1.6
 
@@ -553,17 +562,13 @@ off, and the top failed the release bars on `ir` alone.
   909 ps. The at-speed march at the grade's period is run by sign-off's bench (tests `mbist` and
   `mbist_fault` at 0.909 ns) on the RTL and in its gate simulation of the synthesized and final
   netlists.
-- The x16 and x8 tops keep the released constraints, which ECO 1's base and the derivative read,
-  so in shift and capture their port budgets count from the register nearest the mean of all
-  registers, ring registers included. Their timing classes finished in runs 041 and 043, and on
-  run 043's build that register lies in the core domain in all twelve of their test-mode
-  sessions. A later layout that puts a ring register nearest the mean would leave their
-  sessions in their first query, as the grade's were. Why the timer's search does not
-  end with that reference pin was not found (run record "Timing classes of the grade's top in
-  shift and capture at FF").
-- Sign-off counts the grade top's cut of the mux's `core_clk` leg as a timing exception and notes
-  that paths through it are not timed, although the constraints restore the arc at the next
-  line. Its timed and excepted endpoint counts are those of release 1.6.
+- The x16 and x8 tops keep the released constraints, which ECO 1's base and the derivative read.
+  In shift and capture those give `test_mode` and `ring_clk` input delays referenced to the
+  register nearest the mean clock arrival. Both ports lie ahead of the ring registers' clock, so
+  a later layout that puts a ring register nearest the mean would leave the timer's queries from
+  a set of registers, and with them the timing classes of those modes, without end (run record
+  "Ring registers without a clock in the grade top's test modes"). In run 045 that register lies
+  in the core domain in all eighteen test-mode sessions of the x16 top, ECO 1 and the derivative.
 - Run alone at the top (`--only ir`), sign-off's `ir` check counted no current in the
   partitions. With `levels` in the same run (`--only levels,ir`) it counts each partition's own
   run's power, as the full run does, so the top's drop is judged that way (run record "Bump
