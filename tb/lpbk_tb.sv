@@ -406,6 +406,7 @@ module lpbk_tb;
   request_t requests [$];
   longint requests_issued = 0;
   longint requests_done = 0;
+  longint requests_sent = 0;
   byte result_status;
   longint result_cycle;
   bit [31:0] result_data;
@@ -433,6 +434,7 @@ module lpbk_tb;
           @(negedge ring_clk);
           ring_in = bytes[k];
         end
+        requests_sent++;
         last_edge = ring_edges + 1;
         @(negedge ring_clk);
         ring_in = 8'h00;
@@ -1322,6 +1324,90 @@ module lpbk_tb;
     check_whole_log("reset_core");
     check_static("at the end");
     report_lanes("reset_core");
+    reset_short_sweep();
+  endtask
+
+  // short core resets right after the last byte of a write
+  int short_points = 0;
+  int short_refused = 0;
+  int short_written = 0;
+  int short_failed = 0;
+
+  // the reset falls offset_ns after the edge that samples the write's last byte, and the read
+  // follows gap ring cycles after the answer
+  task automatic write_across_short_reset(input bit [31:0] value, input real offset_ns, input int hold, input int gap);
+    bit [15:0] seed_addr = ADDR_LANE + 16'h0001;
+    longint sent = requests_sent;
+    int failures_before = failures;
+    int tries = 0;
+    string when;
+    byte answer;
+    byte status;
+    bit [31:0] data;
+    bit [31:0] expected;
+
+    fork
+      reg_access(1'b1, seed_addr, value, answer, data);
+      begin
+        wait (requests_sent != sent);
+        @(posedge ring_clk);
+        #(offset_ns);
+        core_rst_n = 1'b0;
+        #(hold * period_ns);
+        core_rst_n = 1'b1;
+      end
+    join
+    short_points++;
+    when = $sformatf("write of 0x%08h to LANE_SEED 0 with a core reset %0.2f ns after its last byte for %0d cycles", value, offset_ns, hold);
+
+    // the reset begins while the write is pending, so only a not-ready answer is right
+    expected = 32'h1;
+    if (answer == RSP_NOT_READY) begin
+      short_refused++;
+    end else if (answer == RSP_WRITE) begin
+      short_written++;
+      expected = {1'b0, value[30:0]};
+      fail($sformatf("%s answered 0x82", when));
+    end else begin
+      fail($sformatf("%s answered 0x%02h", when, answer));
+    end
+
+    // the host repeats a refused read
+    repeat (gap) @(negedge ring_clk);
+    do begin
+      if (tries > 0) repeat (4) @(negedge ring_clk);
+      reg_access(1'b0, seed_addr, 32'h0, status, data);
+      tries++;
+    end while (status == RSP_NOT_READY && tries < 4);
+    if (status != RSP_READ) fail($sformatf("%s: read after it answered 0x%02h %0d times", when, status, tries));
+    else if (data !== expected) fail($sformatf("%s answered 0x%02h, then LANE_SEED 0 read 0x%08h expected 0x%08h", when, answer, data, expected));
+    if (failures != failures_before) short_failed++;
+  endtask
+
+  task automatic reset_short_sweep();
+    short_points = 0;
+    short_refused = 0;
+    short_written = 0;
+    short_failed = 0;
+    latency_free = 1'b1;
+
+    // reset 0.5 ns after the next edge, held 17 cycles
+    write_across_short_reset(32'h0000_7000, 10.5, 17, 8);
+
+    // falls over the two ring cycles after the last byte, holds of 16 to 20 cycles
+    for (int hold = 16; hold <= 20; hold++) begin
+      for (int step = 0; step < 40; step++) write_across_short_reset(32'h0000_7000 + 32'(step), 0.25 + 0.5 * step, hold, 4);
+    end
+
+    repeat (10) @(negedge ring_clk);
+    latency_free = 1'b0;
+    expect_read(ADDR_ID, ID_VALUE, "ID after short core resets");
+    $display("reset_short: %0d writes across a short core reset, %0d answered 0xC0, %0d answered 0x82, %0d failed", short_points, short_refused, short_written, short_failed);
+  endtask
+
+  task automatic test_reset_short();
+    wait_cycles(200);
+    reset_short_sweep();
   endtask
 
   task automatic test_reset_ring();
@@ -1920,13 +2006,15 @@ module lpbk_tb;
 
   // run control
   bit bench_started = 1'b0;
-  string tests [13] = '{"workload", "errors", "resync", "skp", "log", "reset_core", "reset_ring", "mbist", "mbist_fault", "restart", "scrambler", "rx_ahead", "lanes"};
+  string tests [14] = '{"workload", "errors", "resync", "skp", "log", "reset_core", "reset_ring", "mbist", "mbist_fault", "restart", "scrambler", "rx_ahead", "lanes", "reset_short"};
   function automatic longint cycle_limit(string name);
     case (name)
       "reset_ring": return 30000;
       "resync": return 60000;
       "skp": return 45000;
-      "log", "reset_core": return 35000;
+      "log": return 35000;
+      "reset_core": return 140000;
+      "reset_short": return 110000;
       "errors": return 50000;
       "mbist", "restart": return 50000;
       "mbist_fault": return 70000;
@@ -2016,6 +2104,14 @@ module lpbk_tb;
     wait (bench_started);
     if (test_name == "reset_core") begin
       test_reset_core();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_started);
+    if (test_name == "reset_short") begin
+      test_reset_short();
       finish_test();
     end
   end

@@ -261,7 +261,7 @@
      end
    end
  
-@@ -422,6 +423,7 @@
+@@ -423,6 +424,7 @@
          longint last_edge;
          bit bounded;
          bytes.delete();
@@ -269,7 +269,7 @@
          bytes.push_back(requests[0].write ? 8'h02 : 8'h01);
          bytes.push_back(requests[0].addr[7:0]);
          bytes.push_back(requests[0].addr[15:8]);
-@@ -472,12 +474,19 @@
+@@ -474,12 +476,19 @@
      end
    end
  
@@ -289,7 +289,7 @@
    endfunction
  
    task automatic ring_request(input request_t request, output byte status, output bit [31:0] rdata);
-@@ -519,7 +528,10 @@
+@@ -521,7 +530,10 @@
  
    function automatic void note_write(bit [15:0] addr, bit [31:0] data);
      int g;
@@ -301,7 +301,7 @@
      if (addr >= ADDR_LANE && addr < ADDR_LANE + 16'h0100) begin
        g = int'(addr[7:4]);
        if (addr[3:0] == 4'h0) cfg_reg[g] = data;
-@@ -571,6 +583,7 @@
+@@ -573,6 +585,7 @@
        waited++;
      end
      if (tx_state != TX_RUN) fatal("run did not start on the transmit ports");
@@ -309,7 +309,7 @@
    endtask
  
    task automatic stop_run(input bit capture);
-@@ -651,12 +664,33 @@
+@@ -653,12 +666,33 @@
      if ({high, low} !== 64'(model.frame.index[39:0])) fail($sformatf("%s: WORD_INDEX read %0d expected %0d", when, {high, low}, model.frame.index));
    endtask
  
@@ -346,7 +346,7 @@
    endtask
  
    // registers whose value every run knows
-@@ -754,9 +788,20 @@
+@@ -756,9 +790,20 @@
      reg_read(ADDR_DROP_LOG, drop_log);
    endtask
  
@@ -368,7 +368,7 @@
      total = model.total_records();
      $display("%s: records %0d, LOG_COUNT %0d, DROP_QUAD %0d, DROP_TOP %0d, DROP_LOG %0d", when, total, count, drop_quad, drop_top, drop_log);
      if (longint'(count) + longint'(drop_quad) + longint'(drop_top) + longint'(drop_log) != total) fail($sformatf("%s: logged and dropped records %0d, model predicts %0d", when, longint'(count) + drop_quad + drop_top + drop_log, total));
-@@ -810,8 +855,13 @@
+@@ -812,8 +857,13 @@
        #0.2;
        mbist_start = 1'b1;
        started = cycle;
@@ -382,7 +382,7 @@
      while (mbist_done !== 1'b0 && waited < 200) begin
        @(posedge core_clk);
        waited++;
-@@ -830,6 +880,8 @@
+@@ -832,6 +882,8 @@
      mbist_done_cycle = cycle;
      mbist_level = MBIST_HIGH;
      mbist_done_flag = 1'b1;
@@ -391,7 +391,7 @@
      mbist_active = 1'b0;
      mbist_start = 1'b0;
      control_reg = '0;
-@@ -1661,11 +1713,263 @@
+@@ -1747,11 +1799,263 @@
      stop_run(1'b0);
      drain();
      check_counters("errors in flight at restart", lanes, lanes_none);
@@ -656,16 +656,16 @@
    // 128b/130b scrambler as the pci express base specification draws it, d22 feeding d0 and the
    // xors in front of d2, d5, d8, d16 and d21
    int scrambler_taps [5] = '{2, 5, 8, 16, 21};
-@@ -1920,7 +2224,7 @@
+@@ -2006,7 +2310,7 @@
  
    // run control
    bit bench_started = 1'b0;
--  string tests [13] = '{"workload", "errors", "resync", "skp", "log", "reset_core", "reset_ring", "mbist", "mbist_fault", "restart", "scrambler", "rx_ahead", "lanes"};
-+  string tests [14] = '{"workload", "errors", "resync", "skp", "log", "reset_core", "reset_ring", "mbist", "mbist_fault", "restart", "scrambler", "rx_ahead", "lanes", "dropped"};
+-  string tests [14] = '{"workload", "errors", "resync", "skp", "log", "reset_core", "reset_ring", "mbist", "mbist_fault", "restart", "scrambler", "rx_ahead", "lanes", "reset_short"};
++  string tests [15] = '{"workload", "errors", "resync", "skp", "log", "reset_core", "reset_ring", "mbist", "mbist_fault", "restart", "scrambler", "rx_ahead", "lanes", "reset_short", "dropped"};
    function automatic longint cycle_limit(string name);
      case (name)
        "reset_ring": return 30000;
-@@ -1933,6 +2237,7 @@
+@@ -2021,6 +2325,7 @@
        "scrambler": return 40000;
        "rx_ahead": return 40000;
        "lanes": return 80000;
@@ -673,7 +673,7 @@
        default: return 40000;
      endcase
    endfunction
-@@ -2075,5 +2380,13 @@
+@@ -2171,5 +2476,13 @@
        finish_test();
      end
    end
