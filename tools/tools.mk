@@ -63,7 +63,7 @@ $(BUILD)/lpbk_quad/equiv.inputs: INPUTS = $(EQUIV_NETLIST) $(RTL) tools/eqcheck/
 $(BUILD)/lpbk_quad/equiv.inputs: SETTINGS = $(shell $(SYNTH) --version) $(shell $(EQUIV) --version) $(EQUIV_HINTS)
 
 # simulation of the testbench on the RTL, one run a test
-TESTS = workload errors resync skp log reset_core reset_ring mbist mbist_fault restart scrambler rx_ahead
+TESTS = workload errors resync skp log reset_core reset_ring mbist mbist_fault restart scrambler rx_ahead reset_short
 SEED = 1
 
 $(BUILD)/sim/%.passed: $(BUILD)/sim.inputs
