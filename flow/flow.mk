@@ -108,7 +108,7 @@ $(BUILD)/lpbk_top/%.odb: $(BUILD)/lpbk_top/%.inputs
 
 $(BUILD)/lpbk_top/floorplan.inputs: $(TOP_NETLIST) $(PARTITION_FAST_LIB)
 $(BUILD)/lpbk_top/floorplan.inputs: INPUTS = $(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(TOP_SDC_FILES) $(LAYOUT_COMMON) \
-    flow/lpbk_top/setup.tcl flow/lpbk_top/floorplan.tcl flow/scan_swap.tcl
+    flow/lpbk_top/setup.tcl flow/lpbk_top/floorplan.tcl flow/lpbk_top/ports.tcl flow/scan_swap.tcl
 $(BUILD)/lpbk_top/pdn.inputs: $(BUILD)/lpbk_top/floorplan.odb
 $(BUILD)/lpbk_top/pdn.inputs: INPUTS = $(BUILD)/lpbk_top/floorplan.odb $(LAYOUT_COMMON) \
     flow/lpbk_top/setup.tcl flow/lpbk_top/pdn.tcl

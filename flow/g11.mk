@@ -127,7 +127,7 @@ $(G11_QUAD)/gds.inputs: SETTINGS = $(shell klayout -v)
 $(G11_TOP)/%.odb: $(G11_TOP)/%.inputs
 	$(call g11_stage,lpbk_top,$(G11_TOP_SDC),$(G11_PARTITION_SLOW_LIB),$(if $(filter eco,$*),$(TOP_ECO_CHANGES)))
 
-$(G11_TOP)/floorplan.inputs: $(G11_TOP)/synth/lpbk_top.v $(G11_PARTITION_FAST_LIB)
+$(G11_TOP)/floorplan.inputs: $(G11_TOP)/synth/lpbk_top.v $(G11_PARTITION_FAST_LIB) flow/lpbk_top_g11/ports.tcl
 $(G11_TOP)/pdn.inputs: $(G11_TOP)/floorplan.odb
 $(G11_TOP)/place.inputs: $(G11_TOP)/pdn.odb
 $(G11_TOP)/clock.inputs: $(G11_TOP)/place.odb

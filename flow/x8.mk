@@ -112,7 +112,8 @@ $(X8)/%.odb: $(X8)/%.inputs
 $(X8)/eco.odb: export ECO_CHANGES = $(X8_CHANGES)
 
 $(X8)/floorplan.inputs: $(X8_NETLIST)
-$(X8)/floorplan.inputs: INPUTS = $(X8_NETLIST) $(X8_STAGE_INPUTS) $(X8_SCRIPTS)/floorplan.tcl flow/scan_swap.tcl
+$(X8)/floorplan.inputs: INPUTS = $(X8_NETLIST) $(X8_STAGE_INPUTS) $(X8_SCRIPTS)/floorplan.tcl $(X8_SCRIPTS)/ports.tcl \
+    flow/scan_swap.tcl
 $(X8)/pdn.inputs: $(X8)/floorplan.odb
 $(X8)/pdn.inputs: INPUTS = $(X8)/floorplan.odb $(X8_STAGE_INPUTS) $(X8_SCRIPTS)/pdn.tcl
 $(X8)/place.inputs: $(X8)/pdn.odb

@@ -29,8 +29,9 @@ module lpbk_ring_ep (
     RING_RESPOND
   } ring_state_t;
 
-  typedef enum logic [1:0] {
-    CORE_WAIT_LOW,
+  typedef enum logic [2:0] {
+    CORE_WAIT_CLEAR,
+    CORE_WAIT_SET,
     CORE_IDLE,
     CORE_BUSY,
     CORE_ACK
@@ -213,6 +214,7 @@ module lpbk_ring_ep (
   // core half
   core_state_t core_state;
   logic        req_sync;
+  logic        ready_sync;
 
   lpbk_sync #(.WIDTH(1), .STAGES(2)) u_req_sync (
     .clk (core_clk),
@@ -220,16 +222,30 @@ module lpbk_ring_ep (
     .q   (req_sync)
   );
 
+  lpbk_sync #(.WIDTH(1), .STAGES(2)) u_ready_sync (
+    .clk (core_clk),
+    .d   (core_ready),
+    .q   (ready_sync)
+  );
+
+  // The ring half sees a core reset two ring cycles late, so after a short reset
+  // it can still raise a request on the old flag. After its reset the core half
+  // takes nothing until it has seen the flag clear and then set again.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      core_state <= CORE_WAIT_LOW;
+      core_state <= CORE_WAIT_CLEAR;
       ack_q <= 1'b0;
       bus_valid <= 1'b0;
     end else begin
       bus_valid <= 1'b0;
       case (core_state)
-        CORE_WAIT_LOW: begin
-          if (!req_sync) begin
+        CORE_WAIT_CLEAR: begin
+          if (!ready_sync) begin
+            core_state <= CORE_WAIT_SET;
+          end
+        end
+        CORE_WAIT_SET: begin
+          if (ready_sync) begin
             core_state <= CORE_IDLE;
           end
         end

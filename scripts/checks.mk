@@ -733,7 +733,7 @@ PIN_SKIP = --skip '^pipe_' --skip '^core_clk$$'
 PIN_TABLES = $(BUILD)/lpbk_quad/final.def:flow/lpbk_quad/pins.tcl $(BUILD)/lpbk_quad_g11/final.def:flow/lpbk_quad_g11/pins.tcl
 # the tops place their ports themselves, against the partitions' pins; all their ports are compared
 port_table = $(PYTHON) scripts/pin_table.py $1 --source check | tail -n +2 | diff -q - <(tail -n +2 $2)
-PORT_TABLES = $(foreach top,lpbk_top lpbk_top_g11 lpbk_top_x8,$(BUILD)/$(top)/final.def:tests/cases/released_ports_$(top).tcl)
+PORT_TABLES = $(foreach top,lpbk_top lpbk_top_g11 lpbk_top_x8,$(BUILD)/$(top)/final.def:flow/$(top)/ports.tcl)
 
 check-pin-tables:
 	$(foreach pair,$(PIN_TABLES),$(call pin_table,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))) && ) true

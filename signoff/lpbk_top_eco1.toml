@@ -98,8 +98,8 @@ reason = "asynchronous MBIST start pin, synchronized in core_clk before its edge
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.ack_q", "u_ring.req_q"]
-reason = "four-phase handshake of register requests between ring_clk and core_clk"
+from = ["u_ring.ack_q", "u_ring.req_q", "u_ring.core_ready_delay"]
+reason = "four-phase handshake of register requests between ring_clk and core_clk, and the core-ready flag, which the core half waits on after its reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -125,18 +125,18 @@ start = "build/lpbk_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1"]
 # The names are those of the top as make rebuilds it, as the stage's change report gives them. Only what
-# the kept items see is listed: eight more nets that the stage reroutes (_01784_, _01898_, _01900_,
-# _01901_, _01918_, _05111_, _05133_ and _13992_) reach their new loads on existing vias.
+# the kept items see is listed: six more nets that the stage reroutes (_01898_, _01901_, _01921_,
+# _05134_, _05153_ and _05155_) reach their new loads on existing vias.
 except = [
   # the spare flop taken, a new sink of the clock tree
-  "eco_spare_c07_sdfhx1_1",
+  "eco_spare_c07_sdfhx1_2",
   # tapped nets whose new branch reaches an M1 pin through a new V1
-  "_01897_", "_01899_", "_01919_", "_01920_", "_01921_", "_01922_", "_05106_", "_05152_", "_05154_",
-  "_10872_",
+  "_01897_", "_01899_", "_01900_", "_01918_", "_01919_", "_01920_", "_01922_", "_05107_", "_05112_",
+  "_10877_",
   # clock nets
-  "clknet_leaf_113_core_clk",
+  "clknet_leaf_81_core_clk",
   # tie nets that the taken pins left
-  "eco_spare_c06_low_8", "eco_spare_c06_low_9", "eco_spare_c07_low_0", "eco_spare_c07_low_6",
+  "eco_spare_c06_low_8", "eco_spare_c06_low_9", "eco_spare_c07_low_1", "eco_spare_c07_low_6",
   "eco_spare_c07_low_7", "eco_spare_c07_low_8", "eco_spare_c07_low_9", "eco_spare_c07_low_10",
   # the cone's own nets
   "eco1_*",

@@ -99,8 +99,8 @@ reason = "asynchronous MBIST start pin, synchronized in core_clk before its edge
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.ack_q", "u_ring.req_q"]
-reason = "four-phase handshake of register requests between ring_clk and core_clk"
+from = ["u_ring.ack_q", "u_ring.req_q", "u_ring.core_ready_delay"]
+reason = "four-phase handshake of register requests between ring_clk and core_clk, and the core-ready flag, which the core half waits on after its reset"
 
 [[crossing]]
 scheme = "qualified"

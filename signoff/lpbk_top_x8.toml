@@ -98,8 +98,8 @@ reason = "asynchronous MBIST start pin, synchronized in core_clk before its edge
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.ack_q", "u_ring.req_q"]
-reason = "four-phase handshake of register requests between ring_clk and core_clk"
+from = ["u_ring.ack_q", "u_ring.req_q", "u_ring.core_ready_delay"]
+reason = "four-phase handshake of register requests between ring_clk and core_clk, and the core-ready flag, which the core half waits on after its reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -115,7 +115,7 @@ reason = "the core half holds its answer stable from before it raises the acknow
 # edge. Their scan_out ports are tester outputs, sampled in shift, where the ring domain runs on core_clk.
 [[crossing]]
 scheme = "other"
-from = ["u_ring.byte_in[7]", "u_ring.core_ready_delay[0]"]
+from = ["u_ring.byte_in[6]", "u_ring.packet_addr[12]"]
 to = ["scan_out"]
 modes = ["func", "mbist"]
 reason = "the last registers of scan chains 12 and 13 drive scan_out[12] and [13], which the tester samples only in shift, where test_mode hands the ring domain to core_clk; in func and mbist the ports carry no data that is read, and the constraints bound the path to one core period like the other ring-to-core paths"

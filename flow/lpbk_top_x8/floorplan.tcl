@@ -92,7 +92,23 @@ foreach bterm [$block getBTerms] {
     lappend north_ports $name
   }
 }
-set_io_pin_constraint -pin_names $north_ports -region top:[expr {$centre_x + 2}]-[expr {$centre_end - 2}]
-place_pins -hor_layers M4 -ver_layers $pin_layer_north -min_distance 2 -min_distance_in_tracks
+
+# The north ports stand where the pin placer put them in release 1.5, from a table, because it places
+# them anew for a changed netlist.
+if {![info exists port_table]} {
+  set port_table [file join [file dirname [info script]] ports.tcl]
+}
+set table [open $port_table]
+foreach line [split [read $table] "\n"] {
+  if {[regexp {^place_pin -pin_name \{([^\}]+)\}} $line -> name] && $name in $north_ports} {
+    eval $line
+  }
+}
+close $table
+foreach name $north_ports {
+  if {[llength [[$block findBTerm $name] getBPins]] == 0} {
+    error "$port_table does not place $name"
+  }
+}
 
 save_stage floorplan
