@@ -113,10 +113,10 @@ $(ECO1)/gds.inputs: INPUTS = $(ECO1)/final.def $(QUAD)/final.gds $(PARTITION_LEF
     $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS) $(CELL_LEFS)
 $(ECO1)/gds.inputs: SETTINGS = $(shell klayout -v)
 
-# The base stages' input files as last laid out, with pattern 1 as the standard's scrambler: ECO 1
+# The base stages' input files as last laid out, with the ring endpoint's core-ready wait: ECO 1
 # changes none of them, so make rebuilds the base exactly. The bad case compares with release 1.1,
 # before the ECO stage and the spares.
-RELEASE_BASE = 3fbfd26
+RELEASE_BASE = 0a87b66
 BASE_STAMPS = $(wildcard $(BUILD)/lpbk_quad/*.inputs $(BUILD)/lpbk_top/*.inputs)
 
 .PHONY: check-base-unchanged check-base-unchanged-bad
