@@ -63,11 +63,13 @@ RTL, each with the reason that no test of the top can catch it.
        reset was performed on freshly reset state.
      - high
      - The ring half keeps a core-ready flag that the core reset clears at once, and
-       accesses pending or answered while it is clear are answered not-ready. The core
-       half takes a request only after it has seen the request low, and its response
-       register is not reset. S2 later deepened the flag's synchronization.
-     - bench run "reset_core" (accesses around both reset edges and in the first ring
-       cycle after release)
+       accesses pending or answered while it is clear are answered not-ready. After its
+       reset the core half takes a request only once it has seen the flag clear and then
+       set, and its response register is not reset. S2 later deepened the flag's
+       synchronization.
+     - bench run "reset_core" (accesses around both reset edges, in the first ring cycle
+       after release, and writes swept against short resets that begin in the two ring
+       cycles after their last byte, also run alone as "reset_short")
    * - R6
      - Nothing stopped the lanes when MBIST started. Locked lanes compared March data as
        errors, and their records reached the log while its controller marched it, giving
@@ -118,9 +120,11 @@ RTL, each with the reason that no test of the top can catch it.
      - The flag passes two more ``ring_clk`` stages after its asynchronously reset
        synchronizer before any logic uses it. The core acknowledge is synchronized
        through the same total depth, so a core reset is seen before an answer that raced
-       with it.
-     - bench run "reset_core" (accesses around both reset edges) and the crossing check
-       of sign-off
+       with it. Because the ring half sees the reset two ring cycles late, the core half
+       waits after its reset for the flag to clear and set (R5), so a request raised on
+       the old flag is never taken.
+     - bench run "reset_core" (accesses around both reset edges, and the short-reset
+       sweep of R5) and the crossing check of sign-off
    * - S3
      - Gating a disabled lane's clock stopped its ring's MBIST, so a good macro was
        reported as failing. Gating it in the middle of a run could freeze record valid or

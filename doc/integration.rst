@@ -547,7 +547,7 @@ ECO 1 adds ``STATUS.dropped`` to the top (Linden-LPBK specification, section ECO
    * - data input moved
      - ``u_regs.dec_read_value[6]``, now behind the flag's ``AOI21x1`` and ``INVx2``
    * - clock leaf
-     - ``clknet_leaf_113_core_clk``, the leaf of ``u_merge.quad_drop_step[0]``
+     - ``clknet_leaf_81_core_clk``, the leaf of ``u_merge.quad_drop_step[0]``
    * - nets
      - 15 new (``eco1_*``), 17 tapped, 8 tie nets that lost pins
 

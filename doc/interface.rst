@@ -484,7 +484,8 @@ significant byte first.
    * - not ready
      - 1
      - ``8'hC0``, the core domain is in reset or not yet seen out of it, and the access
-       was not performed
+       was not performed, or was completed just before a core reset (section Where
+       requests meet)
 
 The bytes of a request follow each other in consecutive cycles, and the parser takes the
 bytes after a command byte as that request whatever their values. In the idle state any
@@ -741,9 +742,10 @@ edge of ``ring_clk`` after the reset pin rises. The ring half decides an access 
 core-ready flag as it stands after the second rising edge that follows the one sampling
 its last byte. An access whose last byte is in ring cycle ``n`` after a core reset is
 therefore performed when the flag is set at edge ``n + 2`` or earlier. The core half
-leaves its reset three ``core_clk`` cycles after ``core_rst_n`` rises and has seen the
-request low long before the ring half can raise it, so its rule of taking a request only
-after seeing it low adds no delay. The outcome for each ring cycle is given in section
+leaves its reset three ``core_clk`` cycles after ``core_rst_n`` rises and takes no request
+until it has seen the flag clear and then set. It sees the flag set about two
+``core_clk`` cycles after the ring half does, before the ring half can raise a request on
+it, so the wait adds no delay. The outcome for each ring cycle is given in section
 Where requests meet.
 
 
@@ -795,7 +797,13 @@ Where requests meet
        core reset or later
      - The access is performed and answered normally.
    * - core reset while an access is pending or answered
-     - The access is answered ``8'hC0``, and the host repeats it after the reset.
+     - The access is answered ``8'hC0``, and the host repeats it after the reset. It is
+       not performed after the reset, however short the reset, because the core half takes
+       no request until the core-ready flag has been cleared and set again (section
+       Resets). An access that the core half completed just before the reset can also be
+       answered ``8'hC0``. The reset returns the registers that it wrote to their reset
+       values, and a completed log read leaves its record in ``LOG_DATA0`` to
+       ``LOG_DATA2``.
    * - MBIST started during a run
      - ``run`` and ``capture`` are cleared, the lanes stop sending and return to search,
        records still in flight are counted in ``DROP_LOG``, and the controllers start 16

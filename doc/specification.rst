@@ -456,8 +456,7 @@ high. The request passes a two-stage synchronizer into the core domain, the core
 performs the access
 and raises its acknowledge, and the ring half sends the response once it sees the
 acknowledge. The request then falls, and the acknowledge falls after it. The core half
-drops a waiting access when its synchronized request falls, and after its reset it
-takes a request only once it has seen the request low. Its response register is not
+drops a waiting access when its synchronized request falls. Its response register is not
 reset. The ring half raises no request after its reset until it has seen the
 acknowledge low.
 
@@ -467,6 +466,17 @@ through a reset synchronizer in the ring domain, and the flag then passes two mo
 synchronizer and two more ring registers, the same total depth of four stages, so a core
 reset is always seen before an answer that raced with it. An access that is pending or
 answered while the flag is clear is answered not-ready.
+
+The ring half sees a core reset two ring cycles after it begins. A core reset can be
+shorter than that (16 ``core_clk`` cycles at least), so the ring half can raise a request
+on the old flag after the core domain has already left its reset. After its reset the core
+half therefore takes no request until it has seen the flag clear and then set, through a
+two-stage synchronizer in ``core_clk``. The clear that it sees is the reset's own, because
+the reset and its release take more than one ring cycle. The flag stays clear for at least
+three ring cycles, and the ring half drops a request raised on the old flag in the second
+of them, so no such request is left when the core half starts to take requests. The flag is
+set one ring cycle before the ring half can raise a request on it, so in func and mbist the
+wait adds no delay to an access.
 The paths that cross are bounded at one ``core_clk`` period with a maximum delay that
 ignores clock latency, and have no hold check. The address and data are held for the
 whole synchronization, so the bound keeps them settled before they are sampled.
@@ -1411,8 +1421,13 @@ netlists of both levels. Its runs are:
      - log count plus the three drop counters equals the records made, drops at each merge
    * - reset_core
      - core reset in mid-traffic, accesses at both reset edges and in the first ring cycle
-       after, a disabled lane through reset
-     - answers correct or not-ready, counters zero after reset, the lanes lock again
+       after, a disabled lane through reset, then the reset_short sweep
+     - answers correct or not-ready, counters zero after reset, the lanes lock again, and
+       as for reset_short
+   * - reset_short
+     - writes of ``LANE_SEED`` 0, each with a core reset of 16 to 20 ``core_clk`` cycles that
+       falls 0.25 to 19.75 ns after the edge sampling its last byte, in 0.5 ns steps
+     - every write answered ``8'hC0`` and ``LANE_SEED`` 0 read back at its reset value
    * - reset_ring
      - ring reset alone in mid-traffic, a reset during a waiting log read, a write in the
        first ring cycle after
@@ -1517,6 +1532,10 @@ after the freeze.
        holds for a written row only (simulation only).
      - testbench tests ``scrambler`` (lane 0's first word ``2E1E_FEDC`` for ``9894_BD6C``) and
        ``rx_ahead`` (both assertions failed on legal returned streams)
+   * - ``0a87b66``
+     - After its reset the ring endpoint's core half takes no request until it has seen the
+       core-ready flag clear and then set (section Register crossing).
+     - testbench test ``reset_short`` (7 of 201 writes answered ``8'hC0`` and performed)
 
 Sign-off
 ========
