@@ -102,7 +102,8 @@ eco1-check-reset-x-bad: $(BUILD)/lpbk_top_eco1/src/patched
 	@echo "flag without reset refused as expected"
 
 # equivalence of the ECO 1 top's routed netlist with the patched RTL
-# As for the partition, with the partitions and macros compared at their pins. Both clocks are listed,
+# As for the partition, with the partitions and macros compared at their pins and the stages of the top's
+# synthesis as hints, without which the search finds no relation since release 1.9. Both clocks are listed,
 # so control_rule is off and glitches and crossings go unchecked, and test_mode is held at 0 as well.
 # The recipe stays out of tools.mk, which every layout stage takes as an input.
 EQUIV_THREADS = $(THREADS)
@@ -119,6 +120,7 @@ python3 scripts/netlist_without_port.py scan_out $2 $1/lpbk_top.v
   echo "  - ['$(notdir $1)/lpbk_top.v', '$(notdir $1)/reference.v.boxes']"; \
   echo "report_json: $(notdir $1)/report.json"; \
   echo "log_file: $(notdir $1)/eqcheck.log"; \
+  echo "hints: $(call yaml_list,$(EQUIV_HINTS))"; \
   echo "liberty_files: $(call yaml_list,$(LIBERTY) $(MACRO_LIBERTY))"; \
   echo "threads: $(EQUIV_THREADS)"; } > $1/job.yaml
 endef
@@ -135,7 +137,7 @@ $(BUILD)/lpbk_top_eco1/equiv/passed: $(BUILD)/lpbk_top_eco1/equiv.inputs
 $(BUILD)/lpbk_top_eco1/equiv.inputs: $(ECO1_NETLIST) $(BUILD)/lpbk_top_eco1/src/patched
 $(BUILD)/lpbk_top_eco1/equiv.inputs: INPUTS = $(ECO1_NETLIST) $(ECO1_RTL) tools/eqcheck/lpbk_top_eco1.yaml tools/checks.mk \
     scripts/netlist_without_port.py $(LIBERTY) $(MACRO_LIBERTY)
-$(BUILD)/lpbk_top_eco1/equiv.inputs: SETTINGS = $(shell $(SYNTH) --version) $(shell $(EQUIV) --version)
+$(BUILD)/lpbk_top_eco1/equiv.inputs: SETTINGS = $(shell $(SYNTH) --version) $(shell $(EQUIV) --version) $(EQUIV_HINTS)
 
 # The ECO netlist with the data input of STATUS bit 6's register moved back to its release 1.2 net must
 # differ at ring_out, over which STATUS is read, and must not end without an answer.
@@ -489,7 +491,7 @@ $(G11_TOP_BUILD)/equiv/passed: $(G11_CHECKS)/equiv_top.inputs
 $(G11_CHECKS)/equiv_top.inputs: $(G11_TOP_NETLIST) $(BUILD)/lpbk_top_eco1/src/patched
 $(G11_CHECKS)/equiv_top.inputs: INPUTS = $(G11_TOP_NETLIST) $(ECO1_RTL) tools/eqcheck/lpbk_top_eco1.yaml tools/checks.mk \
     scripts/netlist_without_port.py $(LIBERTY) $(MACRO_LIBERTY)
-$(G11_CHECKS)/equiv_top.inputs: SETTINGS = $(shell $(SYNTH) --version) $(shell $(EQUIV) --version)
+$(G11_CHECKS)/equiv_top.inputs: SETTINGS = $(shell $(SYNTH) --version) $(shell $(EQUIV) --version) $(EQUIV_HINTS)
 
 # own checks on the x8 derivative that run the simulator, the equivalence checker or the proofs
 # The benches are the derivative's, from its patched copy of the sources.
