@@ -129,13 +129,36 @@ endef
 
 eco1-equiv: $(BUILD)/lpbk_top_eco1/equiv/passed
 
+# On the release 1.9 top the search finds no relation between the patched RTL and the ECO netlist in
+# one job, with or without hints, so the proof passes through the patched RTL's synthesized netlist: the
+# RTL against that netlist, then that netlist against the ECO netlist, each job with the same claim.
+ECO1_SYNTH_NETLIST = $(BUILD)/lpbk_top_eco1/synth/lpbk_top.v
+
+define netlist_equiv
+rm -rf $1
+mkdir -p $1
+cp $(BUILD)/lpbk_top_eco1/equiv/reference.v.boxes $1/
+python3 scripts/netlist_without_port.py scan_out $2 $1/golden.v
+python3 scripts/netlist_without_port.py scan_out $3 $1/lpbk_top.v
+{ cat tools/eqcheck/lpbk_top_eco1.yaml; \
+  echo "input_paths:"; \
+  echo "  - ['$(notdir $1)/golden.v', '$(notdir $1)/reference.v.boxes']"; \
+  echo "  - ['$(notdir $1)/lpbk_top.v', '$(notdir $1)/reference.v.boxes']"; \
+  echo "report_json: $(notdir $1)/report.json"; \
+  echo "log_file: $(notdir $1)/eqcheck.log"; \
+  echo "liberty_files: $(call yaml_list,$(LIBERTY) $(MACRO_LIBERTY))"; \
+  echo "threads: $(EQUIV_THREADS)"; } > $1/job.yaml
+endef
+
 $(BUILD)/lpbk_top_eco1/equiv/passed: $(BUILD)/lpbk_top_eco1/equiv.inputs
-	$(call eco1_equiv,$(@D),$(ECO1_NETLIST))
+	$(call eco1_equiv,$(@D),$(ECO1_SYNTH_NETLIST))
 	cd -P $(BUILD)/lpbk_top_eco1 && time $(EQUIV) --config equiv/job.yaml 2>&1 | tee equiv/run.log
+	$(call netlist_equiv,$(BUILD)/lpbk_top_eco1/equiv_netlist,$(ECO1_SYNTH_NETLIST),$(ECO1_NETLIST))
+	cd -P $(BUILD)/lpbk_top_eco1 && time $(EQUIV) --config equiv_netlist/job.yaml 2>&1 | tee equiv_netlist/run.log
 	touch $@
 
 $(BUILD)/lpbk_top_eco1/equiv.inputs: $(ECO1_NETLIST) $(BUILD)/lpbk_top_eco1/src/patched
-$(BUILD)/lpbk_top_eco1/equiv.inputs: INPUTS = $(ECO1_NETLIST) $(ECO1_RTL) tools/eqcheck/lpbk_top_eco1.yaml tools/checks.mk \
+$(BUILD)/lpbk_top_eco1/equiv.inputs: INPUTS = $(ECO1_NETLIST) $(ECO1_SYNTH_NETLIST) $(ECO1_RTL) tools/eqcheck/lpbk_top_eco1.yaml tools/checks.mk \
     scripts/netlist_without_port.py $(LIBERTY) $(MACRO_LIBERTY)
 $(BUILD)/lpbk_top_eco1/equiv.inputs: SETTINGS = $(shell $(SYNTH) --version) $(shell $(EQUIV) --version) $(EQUIV_HINTS)
 
@@ -143,10 +166,10 @@ $(BUILD)/lpbk_top_eco1/equiv.inputs: SETTINGS = $(shell $(SYNTH) --version) $(sh
 # differ at ring_out, over which STATUS is read, and must not end without an answer.
 ECO1_EQUIV_BAD = $(BUILD)/lpbk_top_eco1/equiv_bad
 
-eco1-equiv-bad: $(ECO1_NETLIST) $(BUILD)/lpbk_top_eco1/src/patched
+eco1-equiv-bad: $(ECO1_NETLIST) $(BUILD)/lpbk_top_eco1/src/patched $(BUILD)/lpbk_top_eco1/equiv/passed
 	sed -f tests/cases/eco1_status_unwired.sed $(ECO1_NETLIST) > $(BUILD)/lpbk_top_eco1/status_unwired.v
 	! cmp -s $(ECO1_NETLIST) $(BUILD)/lpbk_top_eco1/status_unwired.v
-	$(call eco1_equiv,$(ECO1_EQUIV_BAD),$(BUILD)/lpbk_top_eco1/status_unwired.v)
+	$(call netlist_equiv,$(ECO1_EQUIV_BAD),$(ECO1_SYNTH_NETLIST),$(BUILD)/lpbk_top_eco1/status_unwired.v)
 	cd -P $(BUILD)/lpbk_top_eco1 && { $(EQUIV) --config equiv_bad/job.yaml > equiv_bad/run.log 2>&1; test $$? -eq 1; }
 	grep -q 'Found difference for PO: ring_out' $(ECO1_EQUIV_BAD)/run.log
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO1_EQUIV_BAD)/run.log
