@@ -61,3 +61,5 @@ run,date,level,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
 043_make_signoff_release,2026-12-25 13:31,all,signoff,all,21.2,0,7.0,0,0,,,clean-checkout make signoff at 1ea64dc (159 min): 86 of 86 steps; six levels SIGNOFF PASS; g11 timing classes and flat classes pass; layouts as release 1.6
 044_g11_test_pins_unreferenced,2026-12-26 08:40,lpbk_top_g11,signoff,all,103.3,0,10.1,0,,,,shift and capture give test_mode and ring_clk no input delay and cut no arc; filtered query at FF with a ring register reference ends in 2 s (no answer in 10 to 15 min with either delay kept); layout unchanged; sign-off timing group PASS with 9 exceptions
 045_make_signoff_release,2026-12-26 10:24,all,signoff,all,21.2,0,7.0,0,0,,,clean-checkout make signoff at 6d63530 (103 min): 86 of 86 steps; six levels SIGNOFF PASS; g11 timing classes and flat classes pass; layouts and figures as release 1.6
+046_ring_short_core_reset,2026-12-26 15:15,lpbk_top,signoff,all,14.3,0,10.6,0,0,32252,4507.5,ring endpoint core half waits for the core-ready flag to clear and set after a core reset; reset_short 7 of 201 writes performed after 8'hC0 on release 1.8 RTL and 0 after; every top laid out again with north ports from tables; working-build sign-off of the four tops passes all but record and levels (and the derivative's stale crossing entry); eco1 and g11 equivalence need two jobs and hints
+047_make_signoff_release,2026-12-26 18:00,all,signoff,all,14.3,0,7.2,0,0,,,clean-checkout make signoff at 6312539 (127 min): 85 of 86 steps; six levels SIGNOFF PASS; eco1_bad_cases failed on a stale flop name in its bad case (mended in 145f5f1 and passed when rerun in the clone)
