@@ -18,71 +18,87 @@ top's M7 wires crossing the partitions (`make pictures`; partitions green, log m
 
 ## Targets and results
 
-Figures of the x16 at 1.0 GHz come from run 041, the clean-checkout `make signoff` of release
-1.6, in which every level was laid out again. Runs 043 and 045, the clean-checkout `make
-signoff` of releases 1.7 and 1.8, rebuilt the same layouts and gave the same figures. The 1.1
-GHz grade's and the x8 derivative's figures are in section Release 1.6. Figures that rest on the
+Figures of the x16 at 1.0 GHz come from run 047, the clean-checkout `make signoff` of release
+1.9, in which every top was laid out again; the partition's own figures are release 1.6's (run
+041), since its layout is unchanged. The 1.1 GHz grade's and the x8 derivative's figures are in
+section Release 1.9. Figures that rest on the
 SRAM macros' typical-only views (slack at the macro pins, power, IR drop) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 041, testbench `workload` |
-| pattern 1 | the PCIe 128b/130b scrambler | every lane's first 1,600 data words equal the standard's keystream for the standard's lane seeds | 041, testbench `scrambler` |
-| MBIST, start to done | at most 25,000 cycles | 10,371 cycles in mid-traffic; 10,367 from idle on the RTL and the routed netlists | 041, testbench `mbist`, own check `check-mbist` |
-| MBIST results over the ring | each macro's pass/fail and first failing address | 19 of 19 pass; planted faults read at their rows | 041, `check-mbist` |
-| record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | 041, `check-record-latency` |
+| line rate, 16 lanes each way | 512 Gb/s | 512.0 Gb/s | 047, testbench `workload` |
+| pattern 1 | the PCIe 128b/130b scrambler | every lane's first 1,600 data words equal the standard's keystream for the standard's lane seeds | 047, testbench `scrambler` |
+| MBIST, start to done | at most 25,000 cycles | 10,371 cycles in mid-traffic; 10,367 from idle on the RTL and the routed netlists | 047, testbench `mbist`, own check `check-mbist` |
+| MBIST results over the ring | each macro's pass/fail and first failing address | 19 of 19 pass; planted faults read at their rows | 047, `check-mbist` |
+| record latency, RX pin to log write | at most 12 cycles | 10 to 12 (record ages at the log) | 047, `check-record-latency` |
+| not-ready answer (`8'hC0`) | the access was not performed | 201 of 201 writes swept against short core resets answered `8'hC0` and not performed, at 1.0 and 0.909 ns | 047, testbench `reset_short` (also in `reset_core`) |
 | partition size | about 26,000 cells | 27,499 cells at synthesis (`SIG_ENTRIES` = 24) | 041 |
-| top's own size | about 12,000 cells | 15,763 cells at synthesis; 125,697 over all levels | 041 |
-| SLVT share | at most 35% of cells | 2.6% in the partition, 1.6% at the top, 2.5% over the whole, routed | 041, `check-slvt` |
+| top's own size | about 12,000 cells | 15,841 cells at synthesis; 125,775 over all levels | 047 |
+| SLVT share | at most 35% of cells | 2.6% in the partition, 4.0% at the top, 2.9% over the whole, routed | 047, `check-slvt` |
 | partition utilization, outline | 52%; die at most 16,300 um2 | 52% at RTL freeze, 56.8% routed with the spares; 142.18 x 113.94 um, 16,200 um2 | 041 (goals) |
 | top outline, channels | die at most 97,500 um2; channels at most 12 um | 774.09 x 125.28 um, 96,978 um2; 10.75 to 11.26 um | 041 (goals), `check-floorplan` |
-| pins and ports | | every pin of both partitions and every port of the three tops where release 1.5 had them | 041, `check-pin-tables` |
+| pins and ports | | every pin of both partitions and every port of the three tops where release 1.5 had them | 047, `check-pin-tables` |
 | partition setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +27.0 ps setup (SS, payload generator), +7.2 ps hold (FF) | 041 |
-| top setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +153.0 ps setup (SS), +10.1 ps hold (FF), equal with ECO 1 | 041 |
-| flat timing across both levels, all modes | no negative slack | +26.7 ps setup (SS), +7.0 ps hold (FF); TNS 0 in all four modes at SS, TT and FF | 041, `check-flat-timing` |
-| memory paths, func and mbist | 40 ps setup slack | 653.5 ps into the rings, 243.0 ps into the log macros (240.8 ps with ECO 1), at least 674.2 ps out of them | 041, `check-memory-paths` |
-| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.31%; top 1.06%; 1.22% summed | 041, sign-off and `check-ir-sum` |
+| top setup and hold, extracted, all modes | no negative slack; 5 ps hold margin | +14.3 ps setup (SS, `scan_in[0]` to `u_quad0` in func), +10.6 ps hold (FF); ECO 1 +15.2 / +10.6 ps | 047 |
+| flat timing across both levels, all modes | no negative slack | +22.0 ps setup (SS), +7.2 ps hold (FF); TNS 0 in all four modes at SS, TT and FF | 047, `check-flat-timing` |
+| memory paths, func and mbist | 40 ps setup slack | 653.5 ps into the rings, 109.1 ps into the log macros (109.0 ps with ECO 1), at least 669.2 ps out of them | 047, `check-memory-paths` |
+| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.31%; top 1.06%; 1.24% summed | 047, sign-off and `check-ir-sum` |
 | scan chains | six a partition, four at the top, within 10% | 6 x 1,557 to 1,558 a partition, 4 x 1,302 to 1,303 at the top, spare flops on none; scan shift passes through all 28 chains on the routed netlists | 041, own checks on the routed DEFs and netlists |
-| spare cells | none | 20 clusters, 970 cells in the partition; 22 clusters, 1,067 cells at the top, of which ECO 1 took 15 (1,052 left) | 041, `make doc/spare_clusters.rst doc/spare_clusters_eco1.rst` |
-| DRC, LVS | clean | clean at both levels and on the ECO 1 top | 041 |
-| power (TT, workload) | none | 35.9 mW a partition, 183.1 mW in all | 041 |
-| `STATUS.dropped` (ECO 1) | set by any counted drop, cleared by run start and core reset | the patched testbench passes its 12 runs, `dropped` among them; the ECO netlist is equivalent to the patched RTL | 041, sign-off `bench` and `equiv` of `lpbk_top_eco1`, `eco1-equiv` |
-| ECO 1 metal-only | no cell added, removed, moved or resized; base layers kept | 0, 0, 0 and 0; `base_layers`, M1 and placement unchanged; 15 spares rewired, 43 nets rerouted | 041, sign-off `frozen` and goals of `lpbk_top_eco1` |
+| spare cells | none | 20 clusters, 970 cells in the partition; 22 clusters, 1,067 cells at the top, of which ECO 1 took 15 (1,052 left) | 047, `make doc/spare_clusters.rst doc/spare_clusters_eco1.rst` |
+| DRC, LVS | clean | clean at both levels and on the ECO 1 top | 047 |
+| power (TT, workload) | none | 35.9 mW a partition, 183.1 mW in all | 047 |
+| `STATUS.dropped` (ECO 1) | set by any counted drop, cleared by run start and core reset | the patched testbench passes its 12 runs, `dropped` among them; the ECO netlist is equivalent to the patched RTL, through its synthesized netlist | 047, sign-off `bench` and `equiv` of `lpbk_top_eco1`, `eco1-equiv` |
+| ECO 1 metal-only | no cell added, removed, moved or resized; base layers kept | 0, 0, 0 and 0; `base_layers`, M1 and placement unchanged; 15 spares rewired, 40 nets rerouted | 047, sign-off `frozen` and goals of `lpbk_top_eco1` |
 
 ## Status
 
-The design is **signed off** as release 1.8 (section Release 1.8) in both products and both
+Release 1.9 (section Release 1.9) gave SIGNOFF PASS at every level of both products and both
 speed grades: `lpbk_quad`, `lpbk_top` and the ECO 1 top `lpbk_top_eco1` at 1.0 GHz,
 `lpbk_quad_g11` and `lpbk_top_g11` at 1.1 GHz, and the x8 derivative `lpbk_top_x8` on two
-`lpbk_quad`. Run 045, one clean-checkout `make signoff` of commit `6d63530`, gave SIGNOFF PASS
-at every level and passed every one of the project's own checks (86 steps), and the release bars
-passed at every level in the same clone. `signoff/pending` holds no row. The RTL in `rtl/` is
-frozen, and changed after release 1.2 only for the scrambler and the lane's assertions, each
-change named with its failing test (specification, section RTL freeze); the outline and every
-pin are as released (section Frozen outline). ECO 1 and the derivative are patches to copies of
-the sources; ECO 1 is a metal-only change on the top's layout, and the grade and the
-derivative's top are laid out from their own settings.
+`lpbk_quad`, in run 047, one clean-checkout `make signoff` of commit `6312539`, and the release
+bars passed at every level in the same clone. It is **not signed off** by the project's rule,
+because the same run failed one of its 86 steps: `eco1_bad_cases`, the refusal test of ECO 1's
+flat hold check, whose bad-case constraints still named the flop that ECO 1 took on release 1.8's
+top, so its planted hold fault was never planted. The design and its checks passed. The case is
+mended in `145f5f1` and the step passed when run again in the same clone; no single run has
+passed all 86 steps since. Release 1.8 (run 045) is the last release signed off in one run, and
+it has the ring endpoint fault that release 1.9 mends. `signoff/pending` holds no row. The RTL in `rtl/` is
+frozen, and changed after release 1.2 for the scrambler and the lane's assertions and, in release
+1.9, for the ring endpoint's wait after a core reset, each change named with its failing test
+(specification, section RTL freeze); the outline and every pin are as released (section Frozen
+outline). ECO 1 and the derivative are patches to copies of the sources; ECO 1 is a metal-only
+change on the top's layout, and the grade and the derivative's top are laid out from their own
+settings.
 
-## Release 1.8
+## Release 1.9
 
-Release 1.8 is commit `6d63530`, on which run 045 ran. Every level's routed DEF and netlist is
-release 1.6's (`check-released-layouts` for the five x16 levels, and the derivative's top
-compared with run 041's), so its function, pins and figures are release 1.6's. One constraint
-file changed: in shift and capture the 1.1 GHz grade's top sets no input delay on `test_mode`,
-which is held by case analysis there, and `ring_clk`, which reaches only the deselected leg of
-the test clock mux, and it cuts no timing arc in those modes (specification, section Speed
-grades; `constraints/g11/lpbk_top_common.sdc`, listed among the grade's changes that
-`g11-check-constraints` holds). Both ports lie ahead of the ring registers' clock, and at FF a
-ring register is nearest the mean clock arrival, from which the port budgets count. With a
-delay on either port referenced to it, the timer's queries from a set of registers do not end
-(run record "Ring registers without a clock in the grade top's test modes"). Release 1.7's
-constraints cut the mux's `core_clk` leg while the mean was measured instead, and a check of
-them reported the 174 ring registers without a clock in shift and capture
-(`lpbk_top_g11:constrained:clock/shift` and `lpbk_top_g11:constrained:clock/capture`). That
-check is not installed here, and sign-off's `constrained` check passed with either version, so
-that the two findings are cleared rests on the constraint commands: no arc is cut.
+Release 1.9 is commit `6312539`, on which run 047 ran. It mends the register ring endpoint: a
+register access answered not-ready (`8'hC0`) was still performed when a core reset shorter than
+two ring cycles began just after its last byte. The ring half sees a core reset two `ring_clk`
+edges late, through the core-ready flag's two ring stages, so it could raise the pending request
+on the old flag after the reset had ended, and the core half, already out of reset, took it. After
+its reset the core half now takes no request until it has seen the flag clear and then set,
+through a two-stage synchronizer in `core_clk` (specification, section Register crossing;
+interface, sections Resets and Where requests meet; design review rows R5 and S2). The new
+testbench test `reset_short` sweeps the reset's fall over the two ring cycles after a write's last
+byte in 0.5 ns steps and its length over 16 to 20 cycles (201 writes), and runs at the end of
+`reset_core` too, since sign-off takes twelve bench runs. On release 1.8's RTL 7 of the 201 writes
+were answered `8'hC0` and performed (24 at 909 ps); on release 1.9's none (run record "Writes
+performed after a short core reset answered not-ready").
 
-| Level | Product | Sign-off (run 045) | Release bars (run 045) |
+The ring endpoint is in the top, so every top was laid out again: `lpbk_top`, its ECO 1 build
+`lpbk_top_eco1`, `lpbk_top_g11` and `lpbk_top_x8`. The partitions' routed DEFs and netlists are
+release 1.6's. The tops' floorplans now place their north ports from tables of their released
+positions (`flow/lpbk_top/ports.tcl` and the grade's and derivative's own), since the pin placer
+moved 22 of them for the new netlists; every pin and port is where release 1.5 had it. ECO 1's
+change list runs on the new top with the same spares of clusters c06 and c07, and its frozen
+exceptions name the new top's nets. No ECO or metal-change script is left unused. One chain of
+each top is one flop longer (x16 and grade 1,303, derivative 898). The project's equivalence of
+the ECO 1 top now passes through the patched RTL's synthesized netlist, and the grade top's job
+takes its synthesis's stages as hints, since on the new netlists the checker found no relation in
+one job without them (tools/README.rst).
+
+| Level | Product | Sign-off (run 047) | Release bars (run 047's clone) |
 |---|---|---|---|
 | `lpbk_quad` | x16 and x8, 1.0 GHz | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | `lpbk_top` | x16, 1.0 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
@@ -91,15 +107,45 @@ that the two findings are cleared rests on the constraint commands: no arc is cu
 | `lpbk_top_g11` | x16, 1.1 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | `lpbk_top_x8` | x8, 1.0 GHz | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 
-`make signoff` took 103 min and every one of its 86 steps passed, the grade's
-`g11_timing_classes` (408 s) and `g11_flat_timing_classes` (700 s) among them. The lock check
-passed at every level. Every figure of every level's `report.json` equals run 041's, the grade
-top's exception count (9) included, and so do the grade's flat timing and timing classes in
-shift and capture (+4,048.80, +4,353.37 and +4,516.61 ps of setup at the grade top at SS, TT
-and FF; flat +4,044.7, +4,344.6 and +4,506.2 ps). `runs/signoff.csv`, as `--record` wrote it in
-the clone, changes in that exception count alone (run record "Clean-checkout make signoff of
-release 1.8"). CI (`.ci/run`, fresh clone, empty home) gave 32 of 32 steps in 23.9 min on
-`6d63530`, beside `make signoff`. Later commits change only `runs/` and this README.
+`make signoff` took 127 min (beside CI and the partitions' and derivative's release bars) and
+counted 85 steps passed and 1 failed (`eco1_bad_cases`, above). The lock check passed at every
+level, `check-released-layouts` found the committed checksums, and the timing classes of every
+top, the grade's among them, passed. CI (`.ci/run`, fresh clone, empty home) gave 32 of 32 steps
+in 35.5 min on `d675645`, which differs from `6312539` in `tools/README.rst` alone, beside
+`make signoff` (over the 20-minute aim under that load).
+
+Figures of release 1.9 (run 047) against release 1.8 (run 045, whose figures are run 041's). The
+partitions' figures are unchanged. Figures that rest on the SRAM macros' typical-only views
+(macro slack, power, IR drop) are estimates.
+
+| Figure | Specification | x16, 1.0 GHz | x16, 1.1 GHz | x8, 1.0 GHz |
+|---|---|---|---|---|
+| top setup (SS) / hold (FF) | no negative slack; 5 ps hold margin | +153.0 / +10.1 -> +14.3 / +10.6 ps | +103.3 / +10.1 -> +110.4 / +10.9 ps | +123.9 / +9.9 -> +137.3 / +11.5 ps |
+| flat, both levels, all modes: setup (SS) / hold (FF) | no negative slack | +26.7 / +7.0 -> +22.0 / +7.2 ps | +21.1 / +8.5 -> +21.1 / +8.5 ps | +26.7 / +7.2 -> +26.7 / +7.2 ps |
+| memory paths into / out of the log macros (SS) | 40 ps | 240.8 / 674.2 -> 109.0 / 669.2 ps (ECO 1) | 118.6 / 577.5 -> 176.3 / 584.6 ps | 214.4 / 675.2 -> 219.1 / 675.7 ps |
+| SLVT share: top, whole | at most 35% | 1.6, 2.5% -> 4.0, 2.9% | 1.6, 3.4% -> 2.6, 3.6% | 0.1, 2.2% -> 0.1, 2.2% |
+| top cells routed; cell area | | 26,853 -> 32,252; 4,195.8 -> 4,507.5 um2 | 28,303 -> 27,544 | 15,693 -> 15,989 |
+| top's own cells at synthesis | about 12,000 | 15,763 -> 15,841 | | 10,669 |
+| power (TT, workload), all levels | | 183.1 -> 183.1 mW | 193.5 -> 193.4 mW | 98.2 -> 98.3 mW |
+| static IR drop: top, summed | 2.5%, 3% | 1.06, 1.22% -> 1.06, 1.24% | 1.14, 1.42% -> 1.13, 1.37% | 1.13, 1.29% -> 1.13, 1.29% |
+| line rate; MBIST, start to done | 512 / 563.0 / 256 Gb/s; 25,000 cycles | 512.0 Gb/s; 10,371 | 563.3 Gb/s; 10,371 | 256.0 Gb/s; 10,323 |
+| scan chains at the top | within 10% | 4 x 1,302-1,303 (chain 26 now 1,303) | 4 x 1,302-1,303 (chain 25 now 1,303) | 4 x 897-898 (chain 14 now 898) |
+| ECO 1 nets rerouted | | 43 -> 40 | | |
+
+The x16 top's worst setup path is now the test port feed-through from `scan_in[0]` to
+`u_quad0`'s `scan_in[0]`, 280 um west, timed in func with the 350 ps port budget. It had +12.6 ps
+after global routing, and the repair before detailed routing resized 5,634 cells and added 5,513
+buffers over the top to keep its margin, which is why the top's cell area grew by 7%. The path
+carries no data in func; no setting was changed for it.
+
+## Release 1.8
+
+Release 1.8 is commit `6d63530`, signed off by run 045, a clean-checkout `make signoff` (86 of 86
+steps) with the release bars passed at every level. Its layouts and figures are release 1.6's. In
+shift and capture the grade top's constraints set no input delay on `test_mode` and `ring_clk`
+and cut no timing arc, where release 1.7 had cut the ring clock mux's `core_clk` leg while the
+mean clock arrival was measured (run records "Ring registers without a clock in the grade top's
+test modes" and "Clean-checkout make signoff of release 1.8").
 
 ## Release 1.7
 
@@ -187,7 +233,7 @@ Changes since release 1.5:
   (`flow/lpbk_quad/pins.tcl`, `flow/lpbk_quad_g11/pins.tcl`, written by `scripts/pin_table.py`).
   The pin placer had put 418 of them elsewhere for the new netlist and 25 of the x16 top's north
   ports moved with them. `make check-pin-tables` holds the partitions to their tables and the
-  three tops' ports to release 1.5 (`tests/cases/released_ports_*.tcl`), and `make signoff` runs
+  three tops' ports to release 1.5 (tables now in `flow/lpbk_top*/ports.tcl`), and `make signoff` runs
   it with its bad case.
 - The grade's partition routes with an M2 global-route cut of 0.3. It was set while the
   partition's pins had moved, when the released 0.4 overflowed by one track on two gcell edges
@@ -567,8 +613,30 @@ off, and the top failed the release bars on `ir` alone.
   register nearest the mean clock arrival. Both ports lie ahead of the ring registers' clock, so
   a later layout that puts a ring register nearest the mean would leave the timer's queries from
   a set of registers, and with them the timing classes of those modes, without end (run record
-  "Ring registers without a clock in the grade top's test modes"). In run 045 that register lies
-  in the core domain in all eighteen test-mode sessions of the x16 top, ECO 1 and the derivative.
+  "Ring registers without a clock in the grade top's test modes"). On the release 1.9 layouts that
+  register lies in the core domain in all eighteen test-mode sessions of the x16 top, ECO 1 and
+  the derivative (run 047).
+- An access that the core half completed just before a core reset can still be answered
+  `8'hC0`, since the ring half sees the reset before an acknowledge that raced with it. The reset
+  returns the registers that it wrote to their reset values, but a completed log read leaves its
+  record in `LOG_DATA0` to `LOG_DATA2`, which are not reset (interface, section Where requests
+  meet). This is read from the RTL and not simulated; the register block, which decides when the
+  log read lands, is outside the ring endpoint.
+- The core half's wait after a core reset holds because the reset, at least 16 `core_clk`
+  cycles, and its release last longer than one `ring_clk` cycle; a shorter reset is outside the
+  interface. In test mode, where the ring domain runs on `core_clk`, the wait can add one cycle
+  to the first access after the reset.
+- Test `reset_short` steps the reset's fall in 0.5 ns, which at 1.0 ns meets only two phases of
+  `core_clk` against `ring_clk`, whose phase is fixed in the testbench; seeds do not change it. It
+  checks that every write is answered and how, but not the edge of the answer.
+- `reset_core` runs about four times as long as before (about 97,000 cycles), which lengthens
+  sign-off's gate-level and mutant runs of the tops (mutants about 61 min a top with 4 jobs).
+- On the release 1.9 tops the equivalence checker finds no relation between the RTL and a routed
+  top netlist in one job without the synthesis's stages as hints (the grade top), and none for
+  the ECO 1 top with any hints tried, so that proof passes through the patched RTL's synthesized
+  netlist in two jobs (tools/README.rst).
+- The x16 top's setup margin at SS is +14.3 ps, on the `scan_in[0]` feed-through to `u_quad0`
+  timed in func with the 350 ps port budget (section Release 1.9).
 - Run alone at the top (`--only ir`), sign-off's `ir` check counted no current in the
   partitions. With `levels` in the same run (`--only levels,ir`) it counts each partition's own
   run's power, as the full run does, so the top's drop is judged that way (run record "Bump
